@@ -48,6 +48,7 @@ $(ENGINE_VIEWS) &: build/engine/place/engine_dp.def
 	$(call orfs,engine,do-generate_abstract CORNERS=typ)
 	$(call orfs,engine,do-generate_abstract CORNERS=fast)
 	cp $(addprefix $(call ORFS_RESULTS,engine)/,engine_slow.lib engine_typ.lib engine_fast.lib engine.lef) build/engine/views/
+	cp build/engine/place/scan_chains.txt build/engine/views/
 
 # A picture of the placed block, drawn by OpenROAD without a display.
 build/engine/engine_place.png: build/engine/place/engine_dp.def flow/common/picture.tcl
@@ -75,7 +76,8 @@ $(ENGINE_FINAL_VIEWS) &: $(ENGINE_FINAL)/engine.def constraints/engine/views.sdc
 .PHONY: route-engine gds-engine
 route-engine: $(ENGINE_ROUTED)
 gds-engine: $(ENGINE_FINAL)/engine.gds $(ENGINE_FINAL_VIEWS)
-	cp $(ENGINE_FINAL_VIEWS) build/engine/views/
+	cp $(ENGINE_FINAL_VIEWS) $(ENGINE_FINAL)/engine.gds build/engine/views/
+	cp build/engine/place/scan_chains.txt $(ENGINE_FINAL)/
 
 # CHIP
 AISRX_RTL ?= $(call design_files,design.json)
@@ -108,6 +110,23 @@ build/aisrx/place/aisrx_dp.def: build/aisrx/place/aisrx_gp.def
 synth-aisrx: build/aisrx/synth/aisrx.v
 place-aisrx: build/aisrx/place/aisrx_gp.def
 place-aisrx-dp: build/aisrx/place/aisrx_dp.def
+
+# CHIP ROUTE AND GDS
+# The chip is placed against the routed engine's views (make gds-engine).
+AISRX_ROUTED := $(call ORFS_RESULTS,aisrx)/5_route.odb
+AISRX_FINAL := build/aisrx/final
+
+$(AISRX_ROUTED): build/aisrx/place/aisrx_dp.def
+	$(call orfs_route,aisrx)
+
+$(AISRX_FINAL)/aisrx.def $(AISRX_FINAL)/aisrx_merged.gds &: $(AISRX_ROUTED)
+	$(call orfs_final,aisrx,$(AISRX_FINAL))
+	mv $(AISRX_FINAL)/aisrx.gds $(AISRX_FINAL)/aisrx_merged.gds
+	cp build/aisrx/place/scan_chains.txt $(AISRX_FINAL)/
+
+.PHONY: route-aisrx gds-aisrx
+route-aisrx: $(AISRX_ROUTED)
+gds-aisrx: $(AISRX_FINAL)/aisrx.def $(AISRX_FINAL)/aisrx_merged.gds
 
 # CI
 # Cells are checked on rows and rails after detailed placement, the last step

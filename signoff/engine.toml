@@ -78,3 +78,13 @@ load_ff = 20
 top = "engine_tb"
 files = ["tests/engine/engine_tb.sv"]
 plusargs = ["+case=engine_clean", "+case=engine_impair", "+case=engine_errors"]
+
+# SCAN
+# The chain segments are stitched after placement, so scan_out carries the
+# last flop of each segment where the RTL ties it low. The chip gates it with
+# test_mode.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the engine's two chain segments are stitched after placement"

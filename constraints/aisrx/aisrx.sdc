@@ -64,10 +64,17 @@ if {!$test_mode} {
     # given half a period so that every input stays constrained.
     set_input_delay -clock clk -max [expr {0.5 * $period}] [get_ports scan_in*]
     set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
-    # The flow leaves scan_en free so that its buffer tree is built and timed.
+    # The flow leaves scan_en free so that its buffer tree is built and the
+    # shift paths get hold repair. Scan enable and scan data change only in
+    # the test modes, where clk runs at 40 ns, so their setup is left to the
+    # mode shift and not timed at the functional period here.
     if {$scan_en eq "free"} {
-        set_input_delay -clock clk -max [expr {0.5 * $period}] [get_ports scan_en]
+        set_input_delay -clock clk -max 0.0 [get_ports scan_en]
         set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+        set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
+        if {[llength $scan_flops] > 0} {
+            set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD || name == SCE"]
+        }
     }
 
     # LANE CROSSINGS

@@ -5,6 +5,7 @@ export PLATFORM = ihp-sg13g2
 CHIP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 FLOW_ROOT ?= $(abspath $(CHIP_FLOW_DIR)/../..)
 export SDC_FILE = $(FLOW_ROOT)/constraints/aisrx/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 
 # MACRO VIEWS
@@ -38,6 +39,7 @@ export DIE_AREA = 0 0 $(DIE_SIDE) $(DIE_SIDE)
 export CORE_AREA = $(CORE_ORIGIN) $(CORE_ORIGIN) $(CORE_END) $(CORE_END)
 
 export FOOTPRINT_TCL = $(CHIP_FLOW_DIR)/pad_ring.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/common/routing_layers.tcl
 export DONT_BUFFER_PORTS = 1
@@ -56,9 +58,21 @@ export PDN_TCL = $(CHIP_FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/lane_regions.tcl
 export CAPTURE_STRIP = 60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 
-# ROUTING
+# REPAIR AND CLOCK TREE
+export SETUP_SLACK_MARGIN = 0.0
+# Hold into the ring and FIFO memories needs margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
+
+# ROUTING AND FILL
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/common/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/tools/hooks/final_report.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

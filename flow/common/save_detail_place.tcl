@@ -6,6 +6,9 @@ write_verilog -remove_cells {bondpad_70x70} $::env(LEVEL_BUILD)/place/$::env(DES
 
 # PLACED TIMING
 # Ideal clocks and placement parasitics, before the tree and the repair after it.
+# The constraints are read again, since the copy that the flow carries was
+# written before the scan flops existed.
+source $::env(FLOW_SDC)
 set report $::env(LEVEL_BUILD)/place/timing.rpt
 report_worst_slack -max -digits 3 > $report
 report_tns -max -digits 3 >> $report

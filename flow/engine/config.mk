@@ -17,6 +17,7 @@ export CORNERS ?= slow fast
 # FLOORPLAN
 export ENGINE_UTILIZATION = 0.65
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/engine/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/common/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/common/routing_layers.tcl
 export REMOVE_ABC_BUFFERS = 1
@@ -33,7 +34,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/engine/pins.tcl
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 
 # REPAIR AND CLOCK TREE
