@@ -1,0 +1,88 @@
+# GATE-LEVEL SIMULATION OF THE FINAL NETLISTS
+# make scan-shift | scan-shift-bad | bist-gate | bist-gate-bad
+#   [GATE_CHIP_NETLIST=... GATE_ENGINE_NETLIST=... GATE_SCAN_CHAINS=... GATE_ENGINE_SCAN_CHAINS=...]
+GATE_DIR ?= build/gate
+GATE_CHIP_NETLIST ?= build/aisrx/final/aisrx.v
+GATE_ENGINE_NETLIST ?= build/engine/final/engine.v
+GATE_SCAN_CHAINS ?= build/aisrx/final/scan_chains.txt
+GATE_ENGINE_SCAN_CHAINS ?= build/engine/final/scan_chains.txt
+GATE_TIMEOUT ?= 900
+
+GATE_PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GATE_CELL_SOURCE := $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+GATE_CELLS := $(GATE_DIR)/models/sg13g2_stdcell.v
+GATE_NETLISTS = $(GATE_CHIP_NETLIST) $(GATE_ENGINE_NETLIST)
+
+# CELL MODELS
+# Every flop and latch output gets 100 ps in a copy of the kit's cell models,
+# because with zero-delay cells a flop behind a deeper clock buffer would take
+# its neighbour's new value in the same time step; clocks, clock gates and
+# logic keep zero delay, and the netlist is read unchanged.
+GATE_STORAGE_CELLS := 14
+
+$(GATE_CELLS): $(GATE_CELL_SOURCE)
+	mkdir -p $(@D)
+	sed -E 's/^(\s*ihp_[a-z0-9_]+) \(int_fwire_IQ,/\1 #(0.1) (int_fwire_IQ,/' $< > $@.new
+	test "$$(grep -c '#(0.1) (int_fwire_IQ,' $@.new)" -eq $(GATE_STORAGE_CELLS)
+	mv $@.new $@
+
+GATE_MODELS = -DFUNCTIONAL \
+  $(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,512x64 256x32 256x16,$(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  -v $(GATE_PDK)/sg13g2_io/verilog/sg13g2_io.v \
+  -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(GATE_CELLS)
+
+# Registers start unknown, and a run that outlasts GATE_TIMEOUT seconds fails.
+GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 -nospecify
+
+.PHONY: scan-shift scan-shift-bad bist-gate bist-gate-bad
+
+# SCAN SHIFT
+SCAN_BENCH := tests/gate/scan_shift_tb.sv
+SCAN_LISTS = $(GATE_SCAN_CHAINS) $(GATE_ENGINE_SCAN_CHAINS)
+SCAN_LENGTHS = python3 scripts/scan_lengths.py $(GATE_SCAN_CHAINS) --engine $(GATE_ENGINE_SCAN_CHAINS) > $(1)/lengths.f
+SCAN_SIM = $(GATE_SIM) --top scan_shift_tb -f $(1)/lengths.f $(2) $(SCAN_BENCH) $(GATE_MODELS)
+
+scan-shift: $(GATE_NETLISTS) $(SCAN_LISTS) $(SCAN_BENCH) $(GATE_CELLS)
+	mkdir -p $(GATE_DIR)/scan
+	$(call SCAN_LENGTHS,$(GATE_DIR)/scan)
+	$(call SCAN_SIM,$(GATE_DIR)/scan,$(GATE_NETLISTS)) > $(GATE_DIR)/scan/scan_shift.log 2>&1 \
+	  || { tail -20 $(GATE_DIR)/scan/scan_shift.log; exit 1; }
+	grep "^chain " $(GATE_DIR)/scan/scan_shift.log
+	grep "^SCAN PASS" $(GATE_DIR)/scan/scan_shift.log
+
+# The check must fail on a copy of the chip netlist with one link of a chain
+# tied low.
+scan-shift-bad: $(GATE_NETLISTS) $(SCAN_LISTS) $(SCAN_BENCH) $(GATE_CELLS)
+	mkdir -p $(GATE_DIR)/scan-bad
+	python3 tests/gate/break_netlist.py scan-link $(GATE_CHIP_NETLIST) $(GATE_DIR)/scan-bad/aisrx.v
+	! cmp -s $(GATE_CHIP_NETLIST) $(GATE_DIR)/scan-bad/aisrx.v
+	$(call SCAN_LENGTHS,$(GATE_DIR)/scan-bad)
+	! $(call SCAN_SIM,$(GATE_DIR)/scan-bad,$(GATE_DIR)/scan-bad/aisrx.v $(GATE_ENGINE_NETLIST)) \
+	  > $(GATE_DIR)/scan-bad/scan_shift.log 2>&1
+	grep "^chain .* wrong" $(GATE_DIR)/scan-bad/scan_shift.log
+	grep "^SCAN FAIL" $(GATE_DIR)/scan-bad/scan_shift.log
+
+# MEMORY BIST OVER SPI
+# The chip testbench's bist run on the netlist, with a monitor bound into
+# every SRAM macro.
+BIST_BENCH := tb/spi_host.sv tb/lane_driver.sv tb/record_checker.sv tb/aisrx_tb.sv tests/gate/sram_bist_monitor.sv
+BIST_SIM = $(GATE_SIM) --top aisrx_tb +test=bist $(1) $(BIST_BENCH) $(GATE_MODELS)
+
+bist-gate: $(GATE_NETLISTS) $(BIST_BENCH) $(GATE_CELLS)
+	mkdir -p $(GATE_DIR)/bist
+	$(call BIST_SIM,$(GATE_NETLISTS)) > $(GATE_DIR)/bist/bist.log 2>&1 \
+	  || { tail -20 $(GATE_DIR)/bist/bist.log; exit 1; }
+	grep "^BENCH PASS" $(GATE_DIR)/bist/bist.log
+	grep "^BIST RULE PASS" $(GATE_DIR)/bist/bist.log
+
+# The check must fail on a copy of the chip netlist in which one macro's
+# A_BIST_EN follows its BIST enable.
+bist-gate-bad: $(GATE_NETLISTS) $(BIST_BENCH) $(GATE_CELLS)
+	mkdir -p $(GATE_DIR)/bist-bad
+	python3 tests/gate/break_netlist.py bist-enable $(GATE_CHIP_NETLIST) $(GATE_DIR)/bist-bad/aisrx.v
+	! cmp -s $(GATE_CHIP_NETLIST) $(GATE_DIR)/bist-bad/aisrx.v
+	! $(call BIST_SIM,$(GATE_DIR)/bist-bad/aisrx.v $(GATE_ENGINE_NETLIST)) > $(GATE_DIR)/bist-bad/bist.log 2>&1
+	grep -m 3 "A_BIST_EN changed" $(GATE_DIR)/bist-bad/bist.log
+	grep "^BIST RULE FAIL" $(GATE_DIR)/bist-bad/bist.log
