@@ -1,5 +1,6 @@
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/gatesim.mk
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
