@@ -69,7 +69,7 @@ $(ENGINE_ROUTED): build/engine/place/engine_dp.def
 	$(call orfs_route,engine)
 
 $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.gds &: $(ENGINE_ROUTED)
-	$(call orfs_final,engine,$(ENGINE_FINAL))
+	$(call orfs_final,engine,$(ENGINE_FINAL),capture shift func)
 
 $(ENGINE_FINAL_VIEWS) &: $(ENGINE_FINAL)/engine.def constraints/engine/views.sdc
 	$(call orfs_views,engine,constraints/engine/views.sdc,$(ENGINE_FINAL)/views)
@@ -121,7 +121,7 @@ $(AISRX_ROUTED): build/aisrx/place/aisrx_dp.def
 	$(call orfs_route,aisrx)
 
 $(AISRX_FINAL)/aisrx.def $(AISRX_FINAL)/aisrx_merged.gds &: $(AISRX_ROUTED)
-	$(call orfs_final,aisrx,$(AISRX_FINAL))
+	$(call orfs_final,aisrx,$(AISRX_FINAL),capture shift func)
 	mv $(AISRX_FINAL)/aisrx.gds $(AISRX_FINAL)/aisrx_merged.gds
 	cp build/aisrx/place/scan_chains.txt $(AISRX_FINAL)/
 

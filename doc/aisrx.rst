@@ -297,18 +297,60 @@ bit, and an engine by its own bit. The SPI shift logic is held in reset by
 ``rst_n`` or by ``spi_cs_n`` high. No port accepts a transfer while the logic
 behind it is in reset. With ``test_mode`` high every asynchronous reset is
 the ``rst_n`` pad alone: the synchronizers are bypassed and the register-bit
-and ``spi_cs_n`` terms are masked, at the chip level in front of each
-engine's ``rst_n`` and inside the engine, so the chains are never cleared
-while they shift. The interface specification gives the effect of each reset.
+and ``spi_cs_n`` terms are masked, also at the chip level in front of each
+engine's ``rst_n``, so the chains are never cleared while they shift. The
+engine's own ``test_mode`` port has no load inside. The interface specification gives the effect of each reset.
 
 Test
 ----
 
-- Eight scan chains, balanced, with a lockup latch wherever a chain changes
-  clock tree. Each engine carries two chain segments behind its declared scan
-  ports. Clock gates use the test-enable gate ``sg13g2_slgcp_1``.
-- Memory BIST is started over SPI. Each macro's result is readable in
-  BIST_STATUS.
+Every flop is a scan flop (``sg13g2_sdfrbpq``). The flow swaps the flops for
+their scan twins after the floorplan and stitches them by location after global
+placement, at both levels. Each engine carries two segments of 952 and 953
+flops behind its declared scan ports, and the chip level fills eight chains of
+1,158 flops:
+
+- Chains 0 and 1 start in engine 0, chains 2 and 3 in engine 1, and each
+  continues through 205 or 206 chip-level flops. Chains 4 to 7 hold chip-level
+  flops only.
+- Within a level, flops are grouped by clock tree, and each group is ordered
+  along horizontal bands 40 um high. The lane and SPI groups stand between
+  runs of the core clock's group, so that in the functional modes a chain
+  crosses only between ``clk`` and another clock, where the constraints bound
+  the path.
+- A lockup latch (``sg13g2_dllrq_1``, transparent while its launching clock is
+  low) follows every flop whose successor is on another tree, including the
+  last flop of each engine segment.
+- The 27 falling-edge flops (the lanes' Q capture flops and the MISO
+  register) lead chains 4, 5 and 6. Their first flop captures on the falling
+  edge of the cycle in which ``scan_in`` changes, so each of these chains
+  shifts in one cycle fewer than it has flops.
+- No chain ends on a synchronizer's first stage.
+
+The stitch report (``scan_chains.txt`` beside each level's placement) lists
+every chain in order and is the input of the scan shift test.
+
+In the test modes the tester works against ``clk`` at 40 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tester timing
+   * - ``scan_in[7:0]``, ``scan_en``
+     - set 0 to 16 ns after the rising edge
+   * - ``scan_out[7:0]``
+     - valid 16 ns before the next rising edge
+   * - other inputs
+     - set 5 to 12 ns after the rising edge
+   * - ``spi_miso``, ``irq``
+     - valid 8 ns before the next rising edge
+
+The functional pins get the narrower window because the lanes' Q flops capture
+and the MISO register launches on the falling edge.
+
+Clock gates use the test-enable gate ``sg13g2_slgcp_1``. Memory BIST is
+started over SPI, and each macro's result is readable in BIST_STATUS.
 
 Pads
 ----

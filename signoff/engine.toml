@@ -88,3 +88,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the engine's two chain segments are stitched after placement"
+
+# The engine's resets are switched to rst_n in test mode at the chip level,
+# so its test_mode port has no load inside.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the chip level selects the engine's reset in test mode; the port is kept in the engine interface"
+
+# POWER
+# Power and IR come from the busiest 1,000 cycles of the full-load run.
+[power]
+workload = "test=full"
+from_ns = "busiest_start_ns"
+to_ns = "busiest_end_ns"

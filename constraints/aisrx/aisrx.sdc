@@ -111,10 +111,20 @@ if {!$test_mode} {
     set_false_path -hold -to [get_ports irq]
 } else {
     # TESTER PINS
-    # The tester drives and strobes every pin against clk at 25 MHz.
-    set inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != rst_n"]
-    set_input_delay -clock clk -max 16.0 $inputs
-    set_input_delay -clock clk -min 0.0 $inputs
-    set_output_delay -clock clk -max 16.0 [all_outputs]
-    set_output_delay -clock clk -min 0.0 [all_outputs]
+    # The tester drives and strobes every pin against clk at 25 MHz. The scan
+    # pins have 16 ns. The functional inputs change 5 ns after the rising edge
+    # and settle within 12 ns, and the functional outputs are strobed 8 ns
+    # before the next one, because the lanes' Q flops capture and MISO
+    # launches on the falling edge.
+    set scan_inputs [get_ports "scan_in* scan_en"]
+    set_input_delay -clock clk -max 16.0 $scan_inputs
+    set_input_delay -clock clk -min 0.0 $scan_inputs
+    set_output_delay -clock clk -max 16.0 [get_ports scan_out*]
+    set_output_delay -clock clk -min 0.0 [get_ports scan_out*]
+    set inputs [get_ports -filter "direction == input && name != clk && name != test_mode && name != rst_n && name !~ scan_*"]
+    set_input_delay -clock clk -max 12.0 $inputs
+    set_input_delay -clock clk -min 5.0 $inputs
+    set outputs [get_ports -filter "direction == output && name !~ scan_*"]
+    set_output_delay -clock clk -max 8.0 $outputs
+    set_output_delay -clock clk -min 0.0 $outputs
 }

@@ -3,8 +3,8 @@
 # by clock tree (the root found by tracing back through buffers, inverters and
 # clock gates), each group is ordered along a snake of horizontal bands, and
 # the groups are cut into chains of equal length. A lockup latch is put where
-# a flop launches into another tree on the same edge. Falling-edge flops lead the
-# first chain from a pad, so that no chain captures on the falling edge what a
+# a flop launches into another tree on the same edge. Falling-edge flops lead
+# chains from the pads, so that no chain captures on the falling edge what a
 # rising edge launched in the same cycle.
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -104,22 +104,47 @@ proc snake_order {insts band} {
     return $ordered
 }
 
-# Falling-edge groups first, then the larger groups.
-set group_list {}
+# DOMAIN ORDER
+# In the functional modes the clocks of a chain's neighbours meet only where
+# the constraints bound the crossing, so the smaller rising-edge groups stand
+# between runs of the core clock's group, and the frame flop stands inside the
+# SPI group. Each falling-edge group leads a chain of its own from a pad.
+set falling {}
+set rising {}
 dict for {key insts} $groups {
-    lappend group_list [list $key [lindex $key 1] [llength $insts]]
+    lassign $key root parity
+    utl::report "Scan group $root edge [expr {$parity ? "falling" : "rising"}]: [llength $insts] flops"
+    set members {}
+    foreach inst [snake_order $insts $band] {
+        lappend members [list $inst $root $parity]
+    }
+    if {$parity} {
+        lappend falling $members
+    } else {
+        lappend rising $members
+    }
 }
-set group_keys {}
-foreach item [lsort -integer -decreasing -index 1 [lsort -integer -decreasing -index 2 $group_list]] {
-    lappend group_keys [lindex $item 0]
+set rising [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $rising]
+
+set core [lindex $rising 0]
+set others [lrange $rising 1 end]
+set frame_index [lsearch -glob -index {0 1} $others *frame_clock_mux*]
+set spi_index [lsearch -glob -index {0 1} $others *spi_clock_mux*]
+if {$frame_index >= 0 && $spi_index >= 0} {
+    set spi [lindex $others $spi_index]
+    set middle [expr {[llength $spi] / 2}]
+    set spi [concat [lrange $spi 0 [expr {$middle - 1}]] [lindex $others $frame_index] [lrange $spi $middle end]]
+    set others [lreplace $others $spi_index $spi_index $spi]
+    set others [lreplace $others $frame_index $frame_index]
 }
 
 set sequence {}
-foreach key $group_keys {
-    lassign $key root parity
-    utl::report "Scan group $root edge [expr {$parity ? "falling" : "rising"}]: [llength [dict get $groups $key]] flops"
-    foreach inst [snake_order [dict get $groups $key] $band] {
-        lappend sequence [list $inst $root $parity]
+set runs [expr {[llength $others] + 1}]
+set run_length [expr {([llength $core] + $runs - 1) / $runs}]
+for {set run 0} {$run < $runs} {incr run} {
+    set sequence [concat $sequence [lrange $core [expr {$run * $run_length}] [expr {($run + 1) * $run_length - 1}]]]
+    if {$run < [llength $others]} {
+        set sequence [concat $sequence [lindex $others $run]]
     }
 }
 
@@ -189,8 +214,6 @@ if {$design eq "engine"} {
         }
         lappend chains [dict create index $index head $head_net tail $tail launcher $launcher segment $segment]
     }
-    # Chains from the pads take the first flops, so the falling-edge group
-    # leads chain 4.
     set order {4 5 6 7 0 1 2 3}
 }
 
@@ -206,12 +229,17 @@ foreach index $order {
     set chain [lindex $chains [lsearch -index 1 $chains $index]]
     set share [expr {$total / $chain_count + ($index < $total % $chain_count ? 1 : 0)}]
     set count [expr {$share - [dict get $chain segment]}]
-    set members [lrange $sequence $position [expr {$position + $count - 1}]]
+    set members {}
+    if {[dict get $chain launcher] eq {} && [llength $falling] > 0} {
+        set falling [lassign $falling members]
+    }
+    set count [expr {$count - [llength $members]}]
+    set members [concat $members [lrange $sequence $position [expr {$position + $count - 1}]]]
     incr position $count
     dict set chain members $members
     lappend stitched $chain
 }
-if {$position != [llength $sequence]} {
+if {$position != [llength $sequence] || [llength $falling] > 0} {
     utl::error FLW 914 "Scan lengths leave [expr {[llength $sequence] - $position}] flops out"
 }
 

@@ -1,0 +1,95 @@
+# ECO ON THE ROUTED DATABASE
+# One session for each mode, on the final database with its extracted
+# parasitics. The flow repaired hold in the functional constraints alone, so
+# the test modes get their hold repair here, and the functional mode its last
+# setup and hold repair. Cells that repair adds or resizes are legalized among
+# the routed ones, only their nets lose their wires, and the router completes
+# them. The result replaces the routed database, from which the final stage
+# runs again.
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+source_env_var_if_exists FASTROUTE_TCL
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Port budgets count from the tree's mean arrival, so the constraints are read
+# with the tree marked as built and the parasitics in place.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+set mode [file rootname [file tail $::env(ECO_SDC)]]
+set report $::env(LEVEL_BUILD)/route/eco_$mode.rpt
+file mkdir [file dirname $report]
+proc eco_slack {report title} {
+    set file [open $report a]
+    puts $file $title
+    close $file
+    report_worst_slack -max -digits 3 >> $report
+    report_worst_slack -min -digits 3 >> $report
+    report_tns -digits 3 >> $report
+}
+close [open $report w]
+eco_slack $report "before, final parasitics"
+
+# REPAIR
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+if {$::env(ECO_SETUP)} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Unchanged cells stay where the router left them.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# ROUTE
+set touched [dict create]
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+utl::report "ECO $mode: [llength $changed] cells added or resized, [dict size $touched] nets routed again"
+if {[llength $changed] > 0} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_${mode}_drc.rpt -verbose 0
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+eco_slack $report "after, global-route parasitics"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+utl::report "ECO $mode: routed database written"
