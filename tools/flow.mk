@@ -50,10 +50,12 @@ define orfs_route
 	$(call orfs,$(1),route NUM_CORES=$(ROUTE_THREADS))
 endef
 
-# $(call orfs_final,LEVEL,OUT_DIR) writes the final database, DEF, netlist,
-# parasitics and merged GDS, and copies them to OUT_DIR.
+# $(call orfs_final,LEVEL,OUT_DIR,ECO_MODES) writes the final database, DEF,
+# netlist, parasitics and merged GDS, runs the ECO for each mode, and copies
+# the result to OUT_DIR.
 define orfs_final
 	$(call orfs,$(1),finish NUM_CORES=$(ROUTE_THREADS))
+	$(call orfs_eco,$(1),$(3))
 	mkdir -p $(2)
 	for ext in def gds v spef sdc; do cp $(ORFS_RESULTS)/6_final.$$ext $(2)/$(1).$$ext; done
 endef
@@ -120,4 +122,22 @@ define flow_checks
 	  > build/$(1)/checks.log 2>&1 || { grep -v "^read " build/$(1)/checks.log | tail -40; exit 1; }
 	! grep -E "not found|does nothing" build/$(1)/checks.log
 	grep "flow checks" build/$(1)/checks.log
+endef
+
+# ECO
+# $(call orfs_eco,LEVEL,MODES) runs flow/common/eco.tcl on the final database
+# once for each mode, the functional one with setup repair, and the final
+# stage after each.
+define orfs_eco
+	for mode in $(2); do \
+	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    FLOW_ROOT=$(CURDIR) LEVEL_BUILD=$(CURDIR)/build/$(1) ENGINE_VIEWS=$(CURDIR)/build/engine/views \
+	    WORK_HOME=$(CURDIR)/build/$(1)/orfs OPENROAD_EXE=$(ROUTER) NUM_CORES=$(ROUTE_THREADS) \
+	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$mode \
+	    ECO_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc ECO_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    run > /dev/null; \
+	  grep -q "ECO $$mode: routed database written" build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base/7_eco_$$mode.log || exit 1; \
+	  $(call orfs,$(1),finish NUM_CORES=$(ROUTE_THREADS)) || exit 1; \
+	done
 endef
