@@ -41,26 +41,17 @@ build/engine/place/engine_dp.def: build/engine/place.sha
 	$(call orfs_start,engine,constraints/engine/flow.sdc)
 	$(call orfs,engine,place)
 
-$(ENGINE_VIEWS) &: build/engine/place/engine_dp.def
-	mkdir -p build/engine/views
-	cp $(call ORFS_RESULTS,engine)/3_place.odb $(call ORFS_RESULTS,engine)/3_9_views.odb
-	cp constraints/engine/views.sdc $(call ORFS_RESULTS,engine)/3_9_views.sdc
-	$(call orfs,engine,do-generate_abstract CORNERS=slow)
-	$(call orfs,engine,do-generate_abstract CORNERS=typ)
-	$(call orfs,engine,do-generate_abstract CORNERS=fast)
-	cp $(addprefix $(call ORFS_RESULTS,engine)/,engine_slow.lib engine_typ.lib engine_fast.lib engine.lef) build/engine/views/
-	cp build/engine/place/scan_chains.txt build/engine/views/
-
 # A picture of the placed block, drawn by OpenROAD without a display.
 build/engine/engine_place.png: build/engine/place/engine_dp.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	  openroad -no_init -exit flow/common/picture.tcl > build/engine/picture.log 2>&1
 
 synth-engine: build/engine/synth/engine.v
-place-engine: build/engine/place/engine_dp.def $(ENGINE_VIEWS) build/engine/engine_place.png
+place-engine: build/engine/place/engine_dp.def build/engine/engine_place.png
 
 # ENGINE ROUTE AND GDS
-# The routed views replace the placed ones that the chip level reads.
+# The chip level reads the routed engine's views, its GDS and its stitch
+# report, all from build/engine/views.
 ENGINE_ROUTED := $(call ORFS_RESULTS,engine)/5_route.odb
 ENGINE_FINAL := build/engine/final
 ENGINE_FINAL_VIEWS := $(foreach corner,slow typ fast,$(ENGINE_FINAL)/views/engine_$(corner).lib) $(ENGINE_FINAL)/views/engine.lef
@@ -70,15 +61,18 @@ $(ENGINE_ROUTED): build/engine/place/engine_dp.def
 
 $(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.gds &: $(ENGINE_ROUTED)
 	$(call orfs_final,engine,$(ENGINE_FINAL),capture shift func)
+	cp build/engine/place/scan_chains.txt $(ENGINE_FINAL)/
 
 $(ENGINE_FINAL_VIEWS) &: $(ENGINE_FINAL)/engine.def constraints/engine/views.sdc
 	$(call orfs_views,engine,constraints/engine/views.sdc,$(ENGINE_FINAL)/views)
 
+$(ENGINE_VIEWS) &: $(ENGINE_FINAL_VIEWS) $(ENGINE_FINAL)/engine.gds
+	mkdir -p build/engine/views
+	cp $(ENGINE_FINAL_VIEWS) $(ENGINE_FINAL)/engine.gds $(ENGINE_FINAL)/scan_chains.txt build/engine/views/
+
 .PHONY: route-engine gds-engine
 route-engine: $(ENGINE_ROUTED)
-gds-engine: $(ENGINE_FINAL)/engine.gds $(ENGINE_FINAL_VIEWS)
-	cp $(ENGINE_FINAL_VIEWS) $(ENGINE_FINAL)/engine.gds build/engine/views/
-	cp build/engine/place/scan_chains.txt $(ENGINE_FINAL)/
+gds-engine: $(ENGINE_VIEWS)
 
 # CHIP
 AISRX_RTL ?= $(call design_files,design.json)
@@ -181,14 +175,14 @@ mutants:
 ci: bench mutants ci-flow early equivalence floorplan-check xcheck xcheck-bad
 
 # PICTURES
-# The small pictures in doc/layout/ are made by this target from the placed
+# The small pictures in doc/layout/ are made by this target from the routed
 # databases and committed.
 .PHONY: pictures
-pictures: build/aisrx/place/aisrx_dp.def build/engine/place/engine_dp.def
+pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 	mkdir -p doc/layout
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=build/aisrx/place/aisrx_dp.def \
-	  PICTURE=doc/layout/aisrx_place.png PICTURE_RESOLUTION=3.5 \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=build/aisrx/final/aisrx.def \
+	  PICTURE=doc/layout/aisrx_route.png PICTURE_RESOLUTION=3.5 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/aisrx/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/place/engine_dp.def \
-	  PICTURE=doc/layout/engine_place.png PICTURE_RESOLUTION=1.0 \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/final/engine.def \
+	  PICTURE=doc/layout/engine_route.png PICTURE_RESOLUTION=1.0 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/engine/picture.log 2>&1

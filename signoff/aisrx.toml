@@ -1,4 +1,4 @@
-include = "signoff/aisrx.limits.toml"
+include = ["signoff/aisrx.limits.toml", "signoff/aisrx_crossings.toml"]
 design = "design.json"
 patience = 4
 
@@ -26,11 +26,22 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[macro]]
 name = "engine"
 lef = "build/engine/views/engine.lef"
+gds = "build/engine/final/engine.gds"
 lib = { slow = "build/engine/views/engine_slow.lib", typical = "build/engine/views/engine_typ.lib", fast = "build/engine/views/engine_fast.lib" }
 
 [files]
 synth = "build/aisrx/synth/aisrx.v"
-def = "build/aisrx/place/aisrx_dp.def"
+def = "build/aisrx/final/aisrx.def"
+gds = "build/aisrx/final/aisrx.gds"
+
+# PLATFORM
+# The layout holds the platform's I/O cells and bond pads, whose views are
+# added to the platform's technology and cell views.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # MODES
 [[mode]]
@@ -74,12 +85,30 @@ name = "spi_miso"
 modes = ["shift", "capture"]
 load_ff = 10000.0
 
-# Tester budget for every other pin in the test modes.
+# Tester budgets in the test modes. The scan pins keep 16 ns in capture as in
+# shift. The functional inputs change 5 ns after the rising edge of clk and
+# settle within 12 ns, and the functional outputs are strobed 8 ns before the
+# next rising edge, since the lanes' Q flops capture and MISO launches on the
+# falling edge.
 [[timing.port]]
-name = "*"
-modes = ["shift", "capture"]
+name = ["scan_in*", "scan_en"]
+modes = ["capture"]
 input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
 output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["lane0_*", "lane1_*", "spi_cs_n", "spi_mosi", "spi_sclk", "pps"]
+modes = ["shift", "capture"]
+input_ns = [5.0, 12.0]
+
+[[timing.port]]
+name = ["spi_miso", "irq"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
 
 # Scan inputs are static in the functional modes; half a clk period is kept
 # for them so that the paths into the chains stay timed.
@@ -99,3 +128,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; in functional mode scan_out is held low"
+
+# Lockup latches hold the last bit of a chain segment for half a period where
+# the chain changes clock tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees, transparent only while the launching clock is low"
+
+# POWER
+# Power and IR come from the busiest 1,000 cycles of the full-load run.
+[power]
+workload = "test=full"
+from_ns = "busiest_start_ns"
+to_ns = "busiest_end_ns"

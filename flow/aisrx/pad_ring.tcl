@@ -123,3 +123,31 @@ place_bondpad -bond $::env(IO_BONDPAD_NAME) $placed \
   -offset [list 5.0 [expr { -1.0 * $::env(IO_BONDPAD_SIZE) }]]
 place_io_terminals */pad
 remove_io_rows
+
+# PORT PINS
+# Each signal port keeps one pin, on Metal5 over its bond pad, which carries
+# the net on every metal. The router's checks take one pin a port, and no
+# signal stands above Metal5.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set bond ""
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] == $::env(IO_BONDPAD_NAME) } {
+      set bond [$iterm getInst]
+    }
+  }
+  if { $bond == "" } {
+    utl::error FLW 105 "Port [$bterm getName] has no bond pad."
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  set box [$bond getBBox]
+  odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
