@@ -8,6 +8,8 @@ from pathlib import Path
 TARGET_CELLS = 30000
 PARTIAL_LIMIT = 0.30
 IDLE_LIMIT = 0.15
+PARTIAL_TARGET = 0.35   # the specification's; PARTIAL_LIMIT is the plan's margin for the engine count
+COVERAGE_FLOOR = 0.95   # share of driven nets with activity, and with parasitics, on every level
 
 
 # VCD WINDOWS
@@ -104,6 +106,7 @@ UNIT_PATHS = [
     ("spi_slave, regs", r"u_core\.u_(spi_slave|regs)\."),
     ("mbist", r"u_core\.u_mbist\."),
     ("clk_rst", r"u_core\.u_clk_rst\."),
+    ("clock tree", r"clk(buf|load|inv)_"),
 ]
 
 
@@ -127,13 +130,29 @@ def read_run(folder):
     """Standard-cell power by level and unit, and the pins' annotation, of one timer run."""
     masters = dict(line.split("\t") for line in (folder / "cells.tsv").read_text().splitlines())
     pins = {}
+    nets = {}
     for line in (folder / "pins.tsv").read_text().splitlines():
-        name, master, _, origin = line.split("\t")
+        name, master, _, origin, *direction = line.split("\t")
         if is_standard_cell(master):
             counts = pins.setdefault(level_of(name), [0, 0])
             counts[1] += 1
             if origin == "vcd":
                 counts[0] += 1
+            # A net is counted at its driver. Tie cells drive constants and are left out.
+            if direction == ["output"] and not master.startswith("sg13g2_tie"):
+                level = nets.setdefault(level_of(name), {"drivers": 0, "activity": 0, "parasitics": None})
+                level["drivers"] += 1
+                level["activity"] += origin == "vcd"
+    if (folder / "parasitics.rpt").is_file():
+        for level in nets.values():
+            level["parasitics"] = level["drivers"]
+        for line in (folder / "parasitics.rpt").read_text().splitlines():
+            if not line.startswith(" "):
+                continue
+            instance = line.strip().replace("\\", "").rpartition("/")[0]
+            master = masters.get(instance)
+            if master is not None and is_standard_cell(master) and not master.startswith("sg13g2_tie"):
+                nets[level_of(instance)]["parasitics"] -= 1
     levels = {}
     units = {}
     other = {"macros": 0.0, "pads": 0.0}
@@ -159,7 +178,7 @@ def read_run(folder):
             if level == "aisrx":
                 unit = unit_of(name)
                 units[unit] = units.get(unit, 0.0) + total
-    return {"levels": levels, "units": units, "other": other, "pins": pins}
+    return {"levels": levels, "units": units, "other": other, "pins": pins, "nets": nets}
 
 
 def summary_cells(path):
@@ -258,11 +277,80 @@ def print_table(results):
         print(f"  chip level by unit (mW): {units}")
 
 
+# RATIOS ON THE FINAL NETLISTS
+
+CLOCK_PERIOD_NS = 8.68
+FINAL_WINDOWS = ("full", "idle", "partial")
+
+
+def ratios(final_dir, corners):
+    final_dir = Path(final_dir)
+    results = {}
+    failures = []
+    milli = 1000.0
+    for corner in corners:
+        volts = re.search(r"_(\d+)p(\d+)V_", corner)
+        volts = float(f"{volts.group(1)}.{volts.group(2)}")
+        rows = {}
+        for window in FINAL_WINDOWS:
+            run = read_run(final_dir / window / corner)
+            values = figures(final_dir / "runs" / f"{window}.log")
+            if f"{window}_start_ns" not in values or f"{window}_end_ns" not in values:
+                sys.exit(f"{final_dir}/runs/{window}.log does not give the window")
+            start, end = values[f"{window}_start_ns"], values[f"{window}_end_ns"]
+            activity = min(level["activity"] / level["drivers"] for level in run["nets"].values())
+            if any(level["parasitics"] is None for level in run["nets"].values()):
+                sys.exit(f"{final_dir / window / corner} has no parasitics report")
+            parasitics = min(level["parasitics"] / level["drivers"] for level in run["nets"].values())
+            rows[window] = {"workload": f"+test={window}", "start_ns": start, "end_ns": end,
+                            "cycles": (end - start) / CLOCK_PERIOD_NS, "levels": run["levels"],
+                            "total": sum(run["levels"].values()), "units": run["units"], "nets": run["nets"],
+                            "activity": activity, "parasitics": parasitics}
+            if sorted(run["levels"]) != sorted(rows["full"]["levels"]):
+                failures.append(f"{window} at {corner} has the levels {sorted(run['levels'])}")
+            for level, counts in sorted(run["nets"].items()):
+                for kind in ("activity", "parasitics"):
+                    share = counts[kind] / counts["drivers"]
+                    if share < COVERAGE_FLOOR:
+                        failures.append(f"{window} at {corner}: {level} has {kind} on {share:.1%} of its nets,"
+                                        f" below {COVERAGE_FLOOR:.0%}")
+        full = rows["full"]["total"]
+        for window, limit in (("full", None), ("idle", IDLE_LIMIT), ("partial", PARTIAL_TARGET)):
+            rows[window]["ratio"] = rows[window]["total"] / full
+            rows[window]["limit"] = limit
+            if limit is not None and rows[window]["ratio"] > limit:
+                failures.append(f"{window} at {corner} is {rows[window]['ratio']:.1%} of full load, over {limit:.0%}")
+        results[corner] = {"volts": volts, "windows": rows}
+
+        print(f"Standard-cell power, {corner}, {volts:.2f} V, parasitics from SPEF;"
+              " activity and parasitics as shares of driven nets")
+        levels = sorted(rows["full"]["levels"])
+        print(f"{'workload':14} {'window (ns)':>19} {'cycles':>8} " + " ".join(f"{level:>9}" for level in levels)
+              + f" {'total mW':>9} {'of full':>8} {'limit':>6} {'activity':>9} {'parasitics':>10}")
+        for window in FINAL_WINDOWS:
+            row = rows[window]
+            limit = f"{row['limit']:.0%}" if row["limit"] is not None else "-"
+            print(f"{row['workload']:14} {row['start_ns']:>9}-{row['end_ns']:<9} {row['cycles']:8.0f} "
+                  + " ".join(f"{row['levels'].get(level, 0.0) * milli:9.3f}" for level in levels)
+                  + f" {row['total'] * milli:9.3f} {row['ratio']:8.1%} {limit:>6} {row['activity']:9.2%}"
+                  f" {row['parasitics']:10.2%}")
+        for window in FINAL_WINDOWS:
+            print(f"  {window}, chip level by unit (mW): "
+                  + "  ".join(f"{unit} {value * milli:.3f}" for unit, value in sorted(rows[window]["units"].items())))
+        print()
+    (final_dir / "ratios.json").write_text(json.dumps(results, indent=1) + "\n")
+    if failures:
+        print("POWER RATIOS FAIL: " + "; ".join(failures))
+        sys.exit(1)
+    print(f"POWER RATIOS PASS: idle within {IDLE_LIMIT:.0%} and partial within {PARTIAL_TARGET:.0%} of full load")
+
+
 USAGE = """usage:
   power_estimate.py window LOG START_FIGURE END_FIGURE
   power_estimate.py trim VCD
   power_estimate.py wires TABLE LEVEL=NET_REPORT [LEVEL=NET_REPORT]
-  power_estimate.py table POWER_DIR --engine-cells SUMMARY --chip-cells N=SUMMARY ..."""
+  power_estimate.py table POWER_DIR --engine-cells SUMMARY --chip-cells N=SUMMARY ...
+  power_estimate.py ratios FINAL_DIR CORNER ..."""
 
 
 def main():
@@ -274,6 +362,8 @@ def main():
         wires(sys.argv[2], sys.argv[3:])
     elif len(sys.argv) >= 3 and sys.argv[1] == "table":
         table(sys.argv[2], sys.argv[3:])
+    elif len(sys.argv) >= 4 and sys.argv[1] == "ratios":
+        ratios(sys.argv[2], sys.argv[3:])
     else:
         sys.exit(USAGE)
 

@@ -45,40 +45,51 @@ link_design aisrx
 create_clock -name activity -period 8.680
 set_input_transition 0.2 [all_inputs]
 
-# The netlist has no clock tree yet, so a root gate drives hundreds of clock
-# pins. Their slew is set to what a built tree gives, to keep the flops'
-# internal power inside the Liberty tables.
-set clock_pins [get_pins -hierarchical -filter "lib_pin_name==CLK"]
-set_assigned_transition $::env(POWER_CLOCK_SLEW) $clock_pins
-
-# WIRE LOADS
-# Each net gets the mean wire capacitance of the placed nets of its level with
-# the same number of loads (pF), from the table that the wires step made.
-set wire_cap {}
-set table [open $::env(POWER_WIRES)]
-while {[gets $table line] >= 0} {
-  lassign $line level loads capacitance
-  dict set wire_cap $level $loads $capacitance
-}
-close $table
-
-set load_groups {}
-foreach net [get_nets -hierarchical *] {
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-  if {$loads == 0} {
-    continue
+# PARASITICS
+# Routed levels bring their extracted parasitics, each engine's read at its
+# instance, and their clock trees give the clock pins their slews.
+if {[info exists ::env(POWER_CHIP_SPEF)]} {
+  read_spef $::env(POWER_CHIP_SPEF)
+  foreach engine [get_cells -hierarchical -filter "ref_name == engine" *] {
+    read_spef -path [get_full_name $engine] $::env(POWER_ENGINE_SPEF)
   }
-  set level [expr {[string match *.u_engine/* [get_full_name $net]] ? "engine" : "aisrx"}]
-  set bucket [lindex [lsort -integer [dict keys [dict get $wire_cap $level]]] 0]
-  foreach bound [lsort -integer [dict keys [dict get $wire_cap $level]]] {
-    if {$bound <= $loads} {
-      set bucket $bound
+  report_parasitic_annotation -report_unannotated > $::env(POWER_OUT)/parasitics.rpt
+} else {
+  # The netlist has no clock tree yet, so a root gate drives hundreds of clock
+  # pins. Their slew is set to what a built tree gives, to keep the flops'
+  # internal power inside the Liberty tables.
+  set clock_pins [get_pins -hierarchical -filter "lib_pin_name==CLK"]
+  set_assigned_transition $::env(POWER_CLOCK_SLEW) $clock_pins
+
+  # WIRE LOADS
+  # Each net gets the mean wire capacitance of the placed nets of its level with
+  # the same number of loads (pF), from the table that the wires step made.
+  set wire_cap {}
+  set table [open $::env(POWER_WIRES)]
+  while {[gets $table line] >= 0} {
+    lassign $line level loads capacitance
+    dict set wire_cap $level $loads $capacitance
+  }
+  close $table
+
+  set load_groups {}
+  foreach net [get_nets -hierarchical *] {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    if {$loads == 0} {
+      continue
     }
+    set level [expr {[string match *.u_engine/* [get_full_name $net]] ? "engine" : "aisrx"}]
+    set bucket [lindex [lsort -integer [dict keys [dict get $wire_cap $level]]] 0]
+    foreach bound [lsort -integer [dict keys [dict get $wire_cap $level]]] {
+      if {$bound <= $loads} {
+        set bucket $bound
+      }
+    }
+    dict lappend load_groups "$level $bucket" $net
   }
-  dict lappend load_groups "$level $bucket" $net
-}
-dict for {key nets} $load_groups {
-  set_load [dict get $wire_cap {*}$key] $nets
+  dict for {key nets} $load_groups {
+    set_load [dict get $wire_cap {*}$key] $nets
+  }
 }
 
 # ACTIVITY
@@ -98,7 +109,7 @@ foreach cell $leaves {
       continue
     }
     set origin [lindex [get_property $pin activity] 2]
-    puts $coverage "$name\t$master\t[get_property $pin lib_pin_name]\t$origin"
+    puts $coverage "$name\t$master\t[get_property $pin lib_pin_name]\t$origin\t[get_property $pin direction]"
   }
 }
 close $masters
