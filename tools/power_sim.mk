@@ -23,8 +23,9 @@ POWER_NETLISTS := $(POWER_CHIP_NETLIST) $(POWER_ENGINE_NETLIST)
 
 # Gate-level runs start from random register contents, as at power-up, and
 # without cell delays, so that no glitch is counted.
-POWER_SIM := poppy sim --top aisrx_tb --timescale 1ns/1ps --threads $(THREADS) -nospecify -initreg random:1 \
-  $(POWER_NETLISTS) $(POWER_BENCH) $(POWER_MODELS)
+power_sim = poppy sim --top aisrx_tb --timescale 1ns/1ps --threads $(THREADS) -nospecify -initreg random:1 \
+  $(1) $(POWER_BENCH) $(POWER_MODELS)
+POWER_SIM = $(call power_sim,$(POWER_NETLISTS))
 
 .PHONY: power-estimate
 
@@ -39,16 +40,18 @@ $(POWER_DIR)/runs/%.log: $(POWER_BENCH)
 	-$(POWER_SIM) +test=$* > $@ 2>&1
 	grep -E "^FIGURE|BENCH (PASS|FAIL)" $@
 
+# $(call power_dump,WINDOW,RUN,DIR,NETLISTS)
 define power_dump
-$(POWER_DIR)/$(1)/activity.vcd: $(POWER_DIR)/runs/$(2).log scripts/power_estimate.sv
+$(3)/$(1)/activity.vcd: $(3)/runs/$(2).log scripts/power_estimate.sv
 	mkdir -p $$(@D)
 	window="$$$$(/usr/bin/python3 scripts/power_estimate.py window $$< $(1)_start_ns $(1)_end_ns)" && \
-	  $(POWER_SIM) scripts/power_estimate.sv --top power_estimate +test=$(2) \
+	  $(call power_sim,$(4)) scripts/power_estimate.sv --top power_estimate +test=$(2) \
 	  +power_start_ns=$$$${window% *} +power_end_ns=$$$${window#* } +power_vcd=$$@ > $$(@D)/dump.log 2>&1 || true
 	grep -E "^POWER|BENCH (PASS|FAIL)" $$(@D)/dump.log
 	/usr/bin/python3 scripts/power_estimate.py trim $$@
 endef
-$(foreach window,$(POWER_WINDOWS),$(eval $(call power_dump,$(window),$(if $(filter busiest,$(window)),full,$(window)))))
+$(foreach window,$(POWER_WINDOWS),\
+  $(eval $(call power_dump,$(window),$(if $(filter busiest,$(window)),full,$(window)),$(POWER_DIR),$(POWER_NETLISTS))))
 
 # WIRE LOADS
 POWER_LEFS_aisrx := $(POWER_PDK)/sg13g2_stdcell/lef/sg13g2_tech.lef $(POWER_PDK)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
@@ -102,3 +105,54 @@ $(POWER_DIR)/cells/%/summary.rpt: $(AISRX_RTL) $(AISRX_SDC) tools/synth.tcl
 	sed -E 's/(N_ENGINES +=) +[0-9]+/\1 $*/' rtl/aisrx_pkg.sv > $(@D)/aisrx_pkg.sv
 	grep -q "N_ENGINES *= $*;" $(@D)/aisrx_pkg.sv
 	$(call synthesize,aisrx,$(@D),constraints/aisrx/flow.sdc,$(@D)/aisrx_pkg.sv $(filter-out rtl/aisrx_pkg.sv,$(AISRX_RTL)),$(AISRX_LIBS),$(AISRX_LEFS),engine)
+
+# FINAL NETLISTS
+# The routed netlists run the same workloads, and the timer reads their
+# parasitics in place of the wire-load table. The runs are redone when the
+# content of a netlist or parasitics file changes.
+POWER_FINAL_DIR ?= build/power/final
+POWER_FINAL_CHIP_NETLIST ?= build/aisrx/final/aisrx.v
+POWER_FINAL_ENGINE_NETLIST ?= build/engine/final/engine.v
+POWER_FINAL_CHIP_SPEF ?= build/aisrx/final/aisrx.spef
+POWER_FINAL_ENGINE_SPEF ?= build/engine/final/engine.spef
+POWER_FINAL_WINDOWS := full idle partial
+POWER_FINAL_CORNERS ?= typ_1p20V_25C slow_1p08V_125C
+POWER_FINAL_NETLISTS = $(POWER_FINAL_CHIP_NETLIST) $(POWER_FINAL_ENGINE_NETLIST)
+POWER_FINAL_SIM = $(POWER_FINAL_NETLISTS) $(POWER_FINAL_DIR)/bond_pad.v
+
+$(POWER_FINAL_DIR)/inputs.sha: FORCE
+	$(call stamp,$(POWER_FINAL_NETLISTS) $(POWER_FINAL_CHIP_SPEF) $(POWER_FINAL_ENGINE_SPEF))
+
+# The bond pads of the routed pad ring are cover cells that the kit gives no
+# model. Each only joins its pad to the port, so an empty module stands in.
+$(POWER_FINAL_DIR)/bond_pad.v:
+	mkdir -p $(@D)
+	printf 'module bondpad_70x70 (inout pad);\nendmodule\n' > $@
+
+$(POWER_FINAL_DIR)/runs/%.log: $(POWER_BENCH) $(POWER_FINAL_DIR)/inputs.sha $(POWER_FINAL_DIR)/bond_pad.v
+	mkdir -p $(@D)
+	-$(call power_sim,$(POWER_FINAL_SIM)) +test=$* > $@ 2>&1
+	grep -E "^FIGURE|BENCH (PASS|FAIL)" $@
+	grep -q "^BENCH PASS" $@
+
+$(foreach window,$(POWER_FINAL_WINDOWS),\
+  $(eval $(call power_dump,$(window),$(window),$(POWER_FINAL_DIR),$(POWER_FINAL_SIM))))
+
+# $(call power_final,VCD,OUT_DIR,CORNER) reports each instance's power from
+# the activity of VCD and the parasitics of both levels.
+define power_final
+	mkdir -p $(2)
+	POWER_STEP=power POWER_CORNER=$(3) POWER_VCD=$(1) POWER_OUT=$(2) \
+	  POWER_CHIP_NETLIST=$(POWER_FINAL_CHIP_NETLIST) POWER_ENGINE_NETLIST=$(POWER_FINAL_ENGINE_NETLIST) \
+	  POWER_CHIP_SPEF=$(POWER_FINAL_CHIP_SPEF) POWER_ENGINE_SPEF=$(POWER_FINAL_ENGINE_SPEF) \
+	  sta -no_init -exit scripts/power_estimate.tcl > $(2)/sta.log 2>&1 || { tail -20 $(2)/sta.log; exit 1; }
+endef
+
+define power_final_report
+$(POWER_FINAL_DIR)/$(1)/$(2)/instances.rpt: $(POWER_FINAL_DIR)/$(1)/activity.vcd scripts/power_estimate.tcl
+	$$(call power_final,$$<,$$(@D),$(2))
+endef
+$(foreach window,$(POWER_FINAL_WINDOWS),$(foreach corner,$(POWER_FINAL_CORNERS),\
+  $(eval $(call power_final_report,$(window),$(corner)))))
+POWER_FINAL_REPORTS := $(foreach window,$(POWER_FINAL_WINDOWS),$(foreach corner,$(POWER_FINAL_CORNERS),\
+  $(POWER_FINAL_DIR)/$(window)/$(corner)/instances.rpt))
