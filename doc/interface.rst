@@ -231,6 +231,11 @@ CONTROL engine bit        the engine; an unfinished record is removed from the
                           contents and the last completed write
 ========================= =====================================================
 
+A lane's reset ends at most eight ``clk`` cycles after ``rst_n`` rises or after
+the last bit of the write that clears its CONTROL bit, and the lane then takes
+its first sample from the first period with ``laneK_frame`` high that begins at
+or after the third rising edge of ``laneK_clk``.
+
 With ``test_mode`` high every asynchronous reset is ``rst_n`` alone: the
 synchronizers are bypassed, and the register bits and ``spi_cs_n`` are masked.
 

@@ -18,6 +18,7 @@ NOISE_SIGMA = 4.0               # per component, 12-bit units
 GRID_PHASES = 4                 # decimation phases checked
 SYNC_MARGIN = 29                # weakest correlation over the variants, threshold 28
 TIMESTAMP_TOLERANCE = 16
+LENGTH_ROUND_SAMPLES = 304 * ais.SAMPLES_PER_BIT   # lead, a burst's trellis window and a margin
 
 # The chip's channelizer FIR (rtl/chan.sv) and a sharper reference filter.
 FILTERS = (("chan", np.array([7, 24, 48, 66, 66, 48, 24, 7]) * ais.BASEBAND_GAIN / 290),
@@ -182,6 +183,65 @@ def case_fullmatch():
                 "bits, antenna 2 at the smallest amplitude", sigma=sigma, sync_margin=32)
 
 
+def long_payload(rng, runs, length=184):
+    """A payload over the 168-bit limit whose only runs of five ones are `runs` runs
+    near its start, each of which takes one stuffing bit."""
+    bits = []
+    ones = 0
+    for _ in range(length):
+        bit = int(rng.integers(0, 2)) if ones < 4 else 0
+        ones = ones + 1 if bit else 0
+        bits.append(bit)
+    for run in range(runs):
+        at = 16 + 24 * run
+        bits[at - 1:at + 6] = [0, 1, 1, 1, 1, 1, 0]
+    return bits
+
+
+def length_bit(payload):
+    """On-air bit after the start flag at which a payload over 168 bits shows: the
+    192nd after unstuffing, one past 168 payload bits, 16 check bits and the first
+    seven bits of an end flag."""
+    data = list(payload) + ais.fcs_bits(payload)
+    position = 0
+    ones = 0
+    for bit in data[:191]:
+        position += 1
+        ones = ones + 1 if bit else 0
+        if ones == 5:
+            position += 1
+            ones = 0
+    return position
+
+
+def case_lengths():
+    # Each round puts a burst on both channels of one antenna at the same time and
+    # offset, both with payloads over 168 bits. The second channel's payload shows its
+    # length one bit before the first one's, one bit after it or two bits before, so
+    # that engines that take the bursts a cycle apart report their length errors in
+    # the same cycle in some round. The noise is low, so that no false hit adds a job.
+    rng = np.random.default_rng(2002)
+    quiet = 0.25
+    steps = (-1, 1, -2)
+    bursts = []
+    for round_number, step in enumerate(steps):
+        start = round_number * LENGTH_ROUND_SAMPLES + LEAD + rng.uniform(0.0, 2.0) * ais.SAMPLES_PER_BIT
+        antenna = round_number % 4
+        while True:
+            first = long_payload(rng, 1 + max(-step, 0))
+            second = long_payload(rng, 1 + max(step, 0))
+            if length_bit(second) - length_bit(first) == step:
+                break
+        offset = rng.uniform(-300.0, 300.0)
+        for channel, payload in enumerate((first, second)):
+            bursts.append(ais.Burst(stream=2 * antenna + channel, start=start, payload=payload,
+                                    amplitude=200.0, freq_offset=offset,
+                                    phase=rng.uniform(0, 2 * np.pi), note="length error", expected=False))
+    return Case("lengths", 2002, len(steps) * LENGTH_ROUND_SAMPLES, bursts,
+                "3 rounds of 304 bits, each with a burst on both channels of one antenna and a payload "
+                "over 168 bits", sigma=[quiet] * 4, exact_hits=True)
+
+
 CASES = {
     "full": case_full,
     "idle": case_idle,
@@ -194,6 +254,7 @@ CASES = {
     "lanestop": case_lanestop,
     "queue": case_queue,
     "fullmatch": case_fullmatch,
+    "lengths": case_lengths,
 }
 
 
@@ -237,6 +298,8 @@ def build(case, out_dir):
     for burst in sorted(case.bursts, key=lambda b: (b.training_start, b.stream)):
         decodes = [r for variant, r in found if match(burst, r)]
         variants = len({variant for variant, r in found if match(burst, r)})
+        if not burst.expected:
+            variants = len({variant for variant, r in found if near(burst, r) and r.status == "length"})
         scores = [0] * VARIANTS
         for variant, r in found:
             if near(burst, r):
@@ -244,7 +307,8 @@ def build(case, out_dir):
         sync = min(scores)
         error = decodes[0].training_time - burst.training_start if decodes else float("nan")
         if variants == VARIANTS and sync >= case.sync_margin:
-            records.append(ais.record_words(burst.stream, burst.training_start, burst.payload))
+            if burst.expected:
+                records.append(ais.record_words(burst.stream, burst.training_start, burst.payload))
         else:
             failures.append(f"stream {burst.stream} at {burst.training_start}")
         print(f"  {burst.stream:6d}  {burst.training_start:8d}  {len(burst.payload):4d}  "

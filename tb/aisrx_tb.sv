@@ -1086,6 +1086,73 @@ module aisrx_tb;
       fail($sformatf("STATUS lane reset bits %b after release", value[9:8]));
   endtask
 
+  // LANE RELEASE
+  // The lane clocks stand still while a lane's reset ends and start 16 clk cycles after
+  // rst_n rises or the CONTROL write ends, so that their edges count from the release.
+  // The first period a driver plays begins before the first rising edge, and period n
+  // at edge n - 1. Frames are high on the periods of high_period's parity, and two
+  // frame-low periods close the stream so that the last sample is written.
+  localparam int RELEASE_WAIT_CYCLES = 16;
+  localparam int RELEASE_PERIODS = 12;
+  localparam int FIRST_TAKEN_EDGE = 3;
+
+  task automatic play_release(input int lane, input int high_period);
+    logic frame_bit;
+    for (int period = 1; period <= RELEASE_PERIODS + 2; period++) begin
+      frame_bit = period <= RELEASE_PERIODS && (period - high_period) % 2 == 0;
+      if (lane == 0)
+        u_lane0.drive_period(frame_bit, 12'(period), 12'(-period), 1'b0);
+      else
+        u_lane1.drive_period(frame_bit, 12'(period), 12'(-period), 1'b0);
+    end
+  endtask
+
+  // Samples per antenna from the first frame-high period that begins at or after the
+  // stated edge.
+  function automatic int release_samples(input int high_period);
+    int first;
+    first = FIRST_TAKEN_EDGE + 1;
+    if ((first - high_period) % 2 != 0)
+      first++;
+    return (RELEASE_PERIODS - first) / 2 + 1;
+  endfunction
+
+  task automatic release_lanes(input bit by_control, input int high_period0, input int high_period1);
+    logic [31:0] value;
+    string how;
+    how = by_control ? "CONTROL" : "rst_n";
+    if (by_control) begin
+      write_reg(CONTROL, LANE0_RESET | LANE1_RESET);
+      write_reg(CONTROL, 0);
+    end else begin
+      rst_n = 1'b0;
+      #(clk_period_ns * 4.3);
+      rst_n = 1'b1;
+    end
+    repeat (RELEASE_WAIT_CYCLES) @(posedge clk);
+    fork
+      play_release(0, high_period0);
+      play_release(1, high_period1);
+    join
+    #(1000.0);
+    pulse_pps();
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      read_reg(PPS_COUNT0 + 7'(antenna), value);
+      expect_value($sformatf("PPS_COUNT%0d after a %s release, frames high on period %0d", antenna, how,
+                             antenna < 2 ? high_period0 : high_period1),
+                   value, release_samples(antenna < 2 ? high_period0 : high_period1));
+    end
+  endtask
+
+  task automatic resets_lane_release();
+    chip_reset();
+    release_lanes(1'b0, 1, 2);
+    release_lanes(1'b0, 2, 1);
+    release_lanes(1'b1, 1, 2);
+    release_lanes(1'b1, 2, 1);
+    write_reg(IRQ_STATUS, 32'hFF);
+  endtask
+
   task automatic run_resets();
     localparam int RESET_AT = 1200;
     int count;
@@ -1095,6 +1162,8 @@ module aisrx_tb;
     int engine_hold_at;
     int engine_release_at;
     logic [31:0] value;
+
+    resets_lane_release();
 
     // rst_n in mid-traffic, then an access in the first cycle after it. rst_n
     // falls between clock edges and must clear irq at once.
@@ -1245,6 +1314,36 @@ module aisrx_tb;
     limits_queue();
     limits_noise();
     limits_fast_lane();
+    limits_lengths();
+  endtask
+
+  // Engines are held while a round's two bursts are stored and released by one write
+  // after the lanes stop, so they take the bursts a cycle apart with no ring write in
+  // their way. Every payload is over 168 bits, and the rounds move the second burst's
+  // length error against the first one's, so that in some round both engines report
+  // theirs in the same cycle and both must be counted.
+  task automatic limits_lengths();
+    localparam int ROUND_PERIODS = 4864;     // 304 bits on both antennas of a lane
+    localparam int DECODE_CYCLES = 4000;
+    logic [31:0] counters [0:9];
+    int rounds;
+    chip_reset();
+    load_case("lengths");
+    set_lane_period(lane_period_ns);
+    rounds = lane_periods(0) / ROUND_PERIODS;
+    if (rounds == 0)
+      fail("case lengths holds no whole round");
+    for (int round = 0; round < rounds; round++) begin
+      write_reg(CONTROL, ENGINE0_RESET | ENGINE1_RESET);
+      play_both(round * ROUND_PERIODS, ROUND_PERIODS);
+      write_reg(CONTROL, 0);
+      repeat (DECODE_CYCLES) @(posedge clk);
+    end
+    read_counters(counters);
+    expect_value("MSG_COUNT after the length rounds", counters[0], 0);
+    expect_value("CRC_ERRORS after the length rounds", counters[1], 0);
+    expect_value("LENGTH_ERRORS after the length rounds", counters[2], 2 * rounds);
+    expect_value("HIT_COUNT after the length rounds", counters[3], 2 * rounds);
   endtask
 
   // A threshold of 16 of 32 bits makes noise give false hits on every stream. Each
@@ -1595,9 +1694,11 @@ module aisrx_tb;
     u_lane0.period_ns = lane_period_ns;
     u_lane1.period_ns = lane_period_ns;
 
-    // The first reset falls after the start and every clock runs during it, because
-    // from a random start a flop is cleared only at an edge of its clock or reset.
-    #(clk_period_ns * 1.3);
+    // The first reset falls just after the start, ahead of the first clock edge,
+    // and every clock runs during it, because from a random start a flop is
+    // cleared only at an edge of its clock or reset, and no assertion may see
+    // the state before the reset.
+    #(clk_period_ns * 0.1);
     rst_n = 1'b0;
     fork
       u_lane0.idle_periods(2);

@@ -66,7 +66,8 @@ class Case:
         self.jobs = []
 
     def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None):
-        """One job: its ring image, start word, timestamp and the expected outcome."""
+        """One job: its ring image, start word, timestamp and the expected outcome.
+        With no expected outcome given, the model's is taken."""
         base = int(self.rng.integers(0, 512)) if ring_base is None else ring_base
         image = job_image(words, start)
         ring = [0] * 512
@@ -74,6 +75,8 @@ class Case:
             ring[(base + k) % 512] = image[k]
         model = engine_model.Engine()
         outcome, record = model.run(ring, base, burst.stream, timestamp)
+        if expected is None:
+            expected = outcome
         want = ais.record_words(burst.stream, burst.training_start, payload) if expected == "ok" else None
         self.jobs.append(dict(image=image, base=base, stream=burst.stream, timestamp=timestamp,
                               expected=expected, record=want, model=(outcome, record)))
@@ -183,7 +186,55 @@ def errors(case):
     case.add(words, start, timestamp, burst, "ok", payload)
 
 
-MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13)}
+# Draws kept from 2,000 weak bursts at 4 to 11 dB, each from its own seed. Their outcome
+# turns on the last bits of the estimates, the branch metrics and the phase tracking, so
+# each expects what the engine model gives, a record or a CRC or length failure.
+THRESHOLD_SEED = 8000
+THRESHOLD_DRAWS = (165, 279, 360, 673, 912, 1036, 1047, 1138, 1206, 1789)
+
+
+def threshold(case):
+    for draw in THRESHOLD_DRAWS:
+        source = Case(case.name, THRESHOLD_SEED + draw)
+        rng = source.rng
+        length = [168, 168, 96, 72][draw % 4]
+        payload = ais.random_payload(rng, length)
+        amplitude = float(10 ** rng.uniform(math.log10(3.0), math.log10(2000.0)))
+        ebn0 = float(rng.uniform(4.0, 11.0))
+        offset = float(rng.uniform(-1000, 1000))
+        stream = int(rng.integers(0, 8))
+        words, start, timestamp, burst = source.burst(stream, payload, amplitude, offset, ebn0=ebn0,
+                                                      offset_bits=int(rng.integers(-4, 5)))
+        case.add(words, start, timestamp, burst, None, payload, ring_base=int(rng.integers(0, 512)))
+
+
+def stuffed_payload(rng, stuffing, length=168):
+    """Random payload, mostly ones, that needs exactly `stuffing` stuffing bits."""
+    while True:
+        payload = [int(bit) for bit in rng.random(length) < 0.75]
+        if ais.stuffing_count(payload) == stuffing:
+            return payload
+
+
+# 168-bit messages with 19 to 23 stuffing bits, whose end flag closes within the last
+# three symbols of the trellis window.
+WINDOW_SEED = 3000
+WINDOW_DRAWS = (1, 2, 4, 9, 17, 21)
+
+
+def window(case):
+    for draw in WINDOW_DRAWS:
+        source = Case(case.name, WINDOW_SEED + draw)
+        rng = source.rng
+        payload = stuffed_payload(rng, 18 + draw % 6)
+        offset_bits = int(rng.integers(-2, 3))
+        words, start, timestamp, burst = source.burst(draw % 8, payload, 600.0, float(rng.uniform(-900, 900)),
+                                                      offset_bits=offset_bits)
+        case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
+
+
+MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
+          "engine_threshold": (threshold, 14), "engine_window": (window, 15)}
 
 
 def main():
