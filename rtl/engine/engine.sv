@@ -202,12 +202,20 @@ module engine (
   logic        odd_angle_valid;
   logic [11:0] odd_angle;
 
+  // The front clock stops when the trellis pass has its steps, with the
+  // last words possibly still in the CORDICs. Both are cleared as the next
+  // estimate pass starts, so that no result of the last burst reaches it.
+  logic front_clear;
+
+  assign front_clear = (state == ESTIMATE) & state_start;
+
   engine_cordic #(
     .STEPS    (8),
     .FRACTION (1)
   ) u_cordic_first (
     .clk           (front_clk),
     .rst_n         (rst_n),
+    .clear         (front_clear),
     .in_valid      (first_valid),
     .in_i          (first_i),
     .in_q          (first_q),
@@ -226,6 +234,7 @@ module engine (
   ) u_cordic_second (
     .clk           (front_clk),
     .rst_n         (rst_n),
+    .clear         (front_clear),
     .in_valid      (sample_valid & (state == TRELLIS)),
     .in_i          (ring_data[31:16]),
     .in_q          (ring_data[15:0]),

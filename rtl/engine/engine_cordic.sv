@@ -5,6 +5,7 @@ module engine_cordic #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               clear,           // drops every sample in flight
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
@@ -86,6 +87,8 @@ module engine_cordic #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 6'd0;
+    end else if (clear) begin
+      valid <= 6'd0;
     end else begin
       valid <= {valid[4:0], in_valid};
     end
@@ -106,7 +109,7 @@ module engine_cordic #(
     end
   end
 
-  assign out_valid = valid[5];
+  assign out_valid = valid[5] & ~clear;
   assign out_angle = angle;
   assign out_nonzero = nonzero[5];
   assign out_magnitude = magnitude;
