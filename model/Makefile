@@ -5,6 +5,7 @@ cases:
 
 check:
 	$(PYTHON) make_cases.py --check
+	$(PYTHON) ../tests/engine/make_vectors.py --check
 	$(PYTHON) decode_case.py
 
 .PHONY: cases check

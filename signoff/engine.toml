@@ -77,7 +77,7 @@ load_ff = 20
 [[extra_bench]]
 top = "engine_tb"
 files = ["tests/engine/engine_tb.sv"]
-plusargs = ["+case=engine_clean", "+case=engine_impair", "+case=engine_errors", "+case=engine_threshold", "+case=engine_window"]
+plusargs = ["+case=engine_clean", "+case=engine_impair", "+case=engine_errors", "+case=engine_threshold", "+case=engine_window", "+case=engine_carryover"]
 
 # SCAN
 # The chain segments are stitched after placement, so scan_out carries the

@@ -4,6 +4,7 @@ module engine_tb;
 
   localparam int MAX_JOBS = 64;
   localparam int IMAGE_WORDS = 256;
+  localparam int TRELLIS_WORDS = 248;
   localparam int MAX_RECORD_WORDS = 1024;
   localparam int RING_LATENCY = 3;
   localparam int CYCLE_LIMIT = 2000;
@@ -22,7 +23,7 @@ module engine_tb;
   // VECTORS
   string          case_name = "engine_impair";
   logic [63:0]    images [0:MAX_JOBS*IMAGE_WORDS-1];
-  logic [51:0]    jobs [0:MAX_JOBS];
+  logic [55:0]    jobs [0:MAX_JOBS];   // hold, outcome, stream, base, timestamp
   logic [31:0]    records [0:MAX_RECORD_WORDS-1];
   int             job_count;
   int             errors = 0;
@@ -69,7 +70,7 @@ module engine_tb;
     .msg_ready          (msg_ready),
     .msg_last           (msg_last),
     .cfg_estimate_words (8'd228),
-    .cfg_trellis_words  (9'd248),
+    .cfg_trellis_words  (9'(TRELLIS_WORDS)),
     .bist_start         (bist_start),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
@@ -88,7 +89,19 @@ module engine_tb;
   int          current_job = 0;
   logic [8:0]  current_base = 9'd0;
 
-  assign ring_ack = ring_req & (ring_random[2:0] != 3'd0);
+  // A job can hold back the last word of its trellis pass for a given number
+  // of cycles. Only the trellis pass reads that word, and the estimate pass
+  // of the next job then shows whether its angles were left in the engine.
+  logic [3:0]  hold_cycles = 4'd0;
+  logic [3:0]  hold_count = 4'd0;
+  logic        hold_word;
+
+  assign hold_word = (hold_cycles != 4'd0) & (ring_addr - current_base == 9'(TRELLIS_WORDS - 1));
+  assign ring_ack = ring_req & (hold_word ? (hold_count == hold_cycles) : (ring_random[2:0] != 3'd0));
+
+  always @(posedge clk) begin
+    hold_count <= (ring_req & hold_word) ? hold_count + 4'd1 : 4'd0;
+  end
 
   function automatic logic [63:0] ring_word(input logic [8:0] address);
     logic [8:0] offset;
@@ -187,6 +200,7 @@ module engine_tb;
     expected = jobs[number + 1][51:48];
     current_job = number;
     current_base = jobs[number + 1][40:32];
+    hold_cycles = jobs[number + 1][55:52];
     @(negedge clk);
     while (job_busy) begin
       @(negedge clk);

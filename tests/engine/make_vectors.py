@@ -1,7 +1,9 @@
 import argparse
+import filecmp
 import math
 import os
 import sys
+import tempfile
 
 import numpy as np
 
@@ -16,6 +18,7 @@ from frontend_model import TAPS, chan_model  # noqa: E402
 
 CASES = os.path.join(HERE, "..", "cases")
 IMAGE_WORDS = 256                      # ring words kept per job, from its start word
+TRELLIS_WORDS = 248                    # ring words of the trellis pass, one more than its steps
 OUTCOME = {"ok": 0, "crc": 1, "length": 2}
 TIMESTAMP_TOLERANCE = 16               # samples, record word 1 against the training start
 CHAN_DELAY = (len(TAPS) - 1) / 2       # tuner samples
@@ -58,6 +61,31 @@ def job_image(words, start):
     return image
 
 
+def pack_word(even, odd):
+    word = 0
+    for part in (*even, *odd):
+        word = (word << 16) | (part & 0xFFFF)
+    return word
+
+
+class LateEstimate(engine_model.Engine):
+    """An engine whose estimate pass takes one stale sample ahead of the burst's
+    own, so that every sample index is one late and the last sample is lost."""
+
+    def __init__(self, stale):
+        super().__init__()
+        self.stale = stale
+
+    def estimate(self, ring, start):
+        late = list(ring)
+        previous = self.stale
+        for k in range(self.estimate_words):
+            even, odd = engine_model.samples_of(ring[(start + k) % 512])
+            late[(start + k) % 512] = pack_word(previous, even)
+            previous = odd
+        return super().estimate(late, start)
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -65,9 +93,10 @@ class Case:
         self.sync_rng = np.random.default_rng(seed + 1000)
         self.jobs = []
 
-    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None):
+    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None, hold=0):
         """One job: its ring image, start word, timestamp and the expected outcome.
-        With no expected outcome given, the model's is taken."""
+        With no expected outcome given, the model's is taken. A job with a hold
+        has the last word of its trellis pass acknowledged that many cycles late."""
         base = int(self.rng.integers(0, 512)) if ring_base is None else ring_base
         image = job_image(words, start)
         ring = [0] * 512
@@ -78,8 +107,14 @@ class Case:
         if expected is None:
             expected = outcome
         want = ais.record_words(burst.stream, burst.training_start, payload) if expected == "ok" else None
-        self.jobs.append(dict(image=image, base=base, stream=burst.stream, timestamp=timestamp,
-                              expected=expected, record=want, model=(outcome, record)))
+        job = dict(image=image, base=base, stream=burst.stream, timestamp=timestamp, hold=hold,
+                   fraction=model.trace["fraction"], expected=expected, record=want, model=(outcome, record))
+
+        # Outcome if the held word's even sample reached this job's estimate pass
+        if self.jobs and self.jobs[-1]["hold"]:
+            stale = engine_model.samples_of(self.jobs[-1]["image"][TRELLIS_WORDS - 1])[0]
+            job["late"] = LateEstimate(stale).run(ring, base, burst.stream, timestamp)[0]
+        self.jobs.append(job)
 
     def burst(self, stream, payload, amplitude, freq_offset, ebn0=None, offset_bits=0,
               extra=(), slot_start=2048.0, bits=None):
@@ -94,8 +129,8 @@ class Case:
         start, timestamp = scheduled_job(burst, offset_bits, int(self.sync_rng.integers(-1, 2)))
         return words, start, timestamp, burst
 
-    def write(self):
-        folder = os.path.join(CASES, self.name)
+    def write(self, cases=CASES):
+        folder = os.path.join(cases, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "ring.hex"), "w") as out:
             for job in self.jobs:
@@ -104,7 +139,8 @@ class Case:
         with open(os.path.join(folder, "jobs.hex"), "w") as out:
             out.write(f"{len(self.jobs):x}\n")
             for job in self.jobs:
-                code = (OUTCOME[job["expected"]] << 48) | (job["stream"] << 44) | (job["base"] << 32)
+                code = (job["hold"] << 52) | (OUTCOME[job["expected"]] << 48) | (job["stream"] << 44)
+                code |= job["base"] << 32
                 out.write(f"{code | (job['timestamp'] & 0xFFFFFFFF):013x}\n")
         records = [job["record"] for job in self.jobs if job["record"]]
         ais.write_records(os.path.join(folder, "records.hex"), records)
@@ -125,6 +161,12 @@ class Case:
             if outcome != job["expected"] or not same or abs(miss) > TIMESTAMP_TOLERANCE:
                 print(f"{self.name} job {number}: model gives {outcome}, timestamp off by {miss}, "
                       f"expected {job['expected']}")
+                bad += 1
+            if job["hold"] and job["fraction"] > 16:
+                print(f"{self.name} job {number}: the trellis pass waits for the held word")
+                bad += 1
+            if job.get("late") == job["expected"]:
+                print(f"{self.name} job {number}: outcome {job['late']} also with its estimate one sample late")
                 bad += 1
         print(f"{self.name}: timestamps within {worst} samples")
         return bad
@@ -233,22 +275,76 @@ def window(case):
         case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
 
 
+# Weak bursts that the model decodes, but not with their estimate one sample
+# late. Each follows a clean burst whose bit boundary is at 16/32 or less, so
+# that its trellis pass ends on its steps alone, and whose last ring word is
+# acknowledged late. Holds of 4 to 8 cycles leave that word's angles in the
+# CORDICs as the pass ends. A shorter hold lets them drain and a longer one
+# ends the pass before the word arrives.
+CARRYOVER_SEED = 6000
+CARRYOVER_DRAWS = (17, 6, 3)
+CARRYOVER_HOLDS = (4, 6, 8)
+
+
+def carryover(case):
+    for draw, hold in zip(CARRYOVER_DRAWS, CARRYOVER_HOLDS):
+        # Clean burst with the held word
+        while True:
+            payload = ais.random_payload(case.rng, 168)
+            words, start, timestamp, burst = case.burst(int(case.rng.integers(0, 8)), payload, 600.0,
+                                                        float(case.rng.uniform(-900, 900)))
+            case.add(words, start, timestamp, burst, "ok", payload, hold=hold)
+            if case.jobs[-1]["fraction"] <= 16:
+                break
+            case.jobs.pop()
+
+        # Weak burst after it
+        source = Case(case.name, CARRYOVER_SEED + draw)
+        rng = source.rng
+        length = [168, 168, 96, 72][draw % 4]
+        payload = ais.random_payload(rng, length)
+        amplitude = float(10 ** rng.uniform(math.log10(3.0), math.log10(2000.0)))
+        ebn0 = float(rng.uniform(4.0, 11.0))
+        offset = float(rng.uniform(-1000, 1000))
+        stream = int(rng.integers(0, 8))
+        words, start, timestamp, burst = source.burst(stream, payload, amplitude, offset, ebn0=ebn0,
+                                                      offset_bits=int(rng.integers(-4, 5)))
+        case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
+
+
 MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
-          "engine_threshold": (threshold, 14), "engine_window": (window, 15)}
+          "engine_threshold": (threshold, 14), "engine_window": (window, 15),
+          "engine_carryover": (carryover, 16)}
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Generate the engine testbench's cases.")
     parser.add_argument("cases", nargs="*", default=sorted(MAKERS))
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with the kept cases")
+    parser.add_argument("--out", default=CASES)
     args = parser.parse_args()
-    bad = 0
     for name in args.cases:
-        maker, seed = MAKERS[name]
-        case = Case(name, seed)
-        maker(case)
-        bad += case.check()
-        case.write()
-        print(f"{name}: {len(case.jobs)} jobs")
+        if name not in MAKERS:
+            parser.error(f"unknown case {name}")
+
+    bad = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in args.cases:
+            maker, seed = MAKERS[name]
+            case = Case(name, seed)
+            maker(case)
+            bad += case.check()
+            case.write(scratch if args.check else args.out)
+            print(f"{name}: {len(case.jobs)} jobs")
+            if not args.check:
+                continue
+            for file_name in ("ring.hex", "jobs.hex", "records.hex"):
+                made = os.path.join(scratch, name, file_name)
+                kept = os.path.join(args.out, name, file_name)
+                if not os.path.exists(kept) or not filecmp.cmp(made, kept, shallow=False):
+                    print(f"{name}: {file_name} differs from {kept}")
+                    bad += 1
     sys.exit(1 if bad else 0)
 
 
