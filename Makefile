@@ -1,6 +1,8 @@
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/gatesim.mk
+include tools/analysis.mk
+include flow/aisrx/gds.mk
 
 .DEFAULT_GOAL := ci-flow
 .DELETE_ON_ERROR:
@@ -186,3 +188,27 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/final/engine.def \
 	  PICTURE=doc/layout/engine_route.png PICTURE_RESOLUTION=1.0 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/engine/picture.log 2>&1
+
+# SIGN-OFF
+# Both levels are rebuilt from the committed files to GDS, the sign-off
+# command runs on the engine and then on the chip, and the project's own
+# checks run on the final netlists and layouts. Every step runs, and the
+# target fails at the end if any step failed.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CHECKS := floorplan-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios density-check
+
+.PHONY: signoff xcheck-final
+signoff:
+	$(MAKE) gds-engine
+	$(MAKE) gds-aisrx finish-gds
+	status=0; \
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/engine || status=1; \
+	signoff run signoff/aisrx.toml -j $(SIGNOFF_JOBS) --out build/signoff/aisrx || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || { status=1; echo "SIGNOFF CHECK FAILED: $$check"; }; \
+	done; \
+	exit $$status
+
+xcheck-final:
+	$(MAKE) xcheck XCHECK_CHIP_NETLIST=build/aisrx/final/aisrx.v XCHECK_ENGINE_NETLIST=build/engine/final/engine.v \
+	  XCHECK_DIR=build/xcheck-final
