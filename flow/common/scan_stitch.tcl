@@ -340,4 +340,8 @@ while {$removed} {
         }
     }
 }
+# The new latches, ties and buffers join the supply nets here, since the
+# grid's connections were made before they existed.
+global_connect
+
 utl::report "Scan stitch: [llength $stitched] chains, $flop_count flops, $lockups lockup latches"
