@@ -195,6 +195,7 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # checks run on the final netlists and layouts. Every step runs, and the
 # target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := floorplan-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios density-check
 
 .PHONY: signoff xcheck-final
@@ -202,8 +203,8 @@ signoff:
 	$(MAKE) gds-engine
 	$(MAKE) gds-aisrx finish-gds
 	status=0; \
-	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) --out build/signoff/engine || status=1; \
-	signoff run signoff/aisrx.toml -j $(SIGNOFF_JOBS) --out build/signoff/aisrx || status=1; \
+	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine || status=1; \
+	signoff run signoff/aisrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/aisrx || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { status=1; echo "SIGNOFF CHECK FAILED: $$check"; }; \
 	done; \
