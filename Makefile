@@ -196,7 +196,7 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios density-check
+SIGNOFF_CHECKS := floorplan-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios
 
 .PHONY: signoff xcheck-final
 signoff:

@@ -224,6 +224,15 @@ N whose partial ratio is at most 30%, and of those take the one whose cell
 count over all levels comes nearest 30,000. The choice and its figures are
 recorded in the run records.
 
+The rule falls short on the layout. The chip level's own cells draw 4.2 mW
+in the partial window against 2.6 mW at idle, for the ring reads, the
+dispatch and the SPI drain that one decoding engine needs, and the rule
+counts only the idle part. With two engines the measured partial ratio is
+42.9% (run checks-1, typ, 1.2 V). Because the chip level's partial power is
+already 36.6% of its full-load power, no engine of any size brings two
+engines under 35%. Three engines would give about 33%, at twelve SRAM
+macros and a larger core, so the count stays open with that miss.
+
 Clocks
 ------
 

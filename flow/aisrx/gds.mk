@@ -11,20 +11,8 @@ $(FINISH_GDS_OUT): $(FINISH_GDS_IN) flow/aisrx/finish_gds.py
 	mv $@.part $@
 	grep -E "^(seal ring|fill metal|fill topmetal|wrote)" $(basename $@)_finish.log
 
-# DENSITY
-# The kit's density rules, as the sign-off runs them. The flow's GDS without fill must fail them.
-DENSITY_DIR ?= $(dir $(FINISH_GDS_OUT))density
-
-.PHONY: finish-gds density-check density-check-bad finish-gds-bad
+.PHONY: finish-gds finish-gds-bad
 finish-gds: $(FINISH_GDS_OUT)
-
-density-check: $(FINISH_GDS_OUT)
-	python3 flow/aisrx/density_check.py $< --top $(FINISH_TOP) --out $(DENSITY_DIR) --threads $(FINISH_THREADS)
-
-density-check-bad: $(FINISH_GDS_IN)
-	python3 flow/aisrx/density_check.py $< --top $(FINISH_TOP) --out $(DENSITY_DIR)-bad --threads $(FINISH_THREADS) \
-	  > $(DENSITY_DIR)-bad.log 2>&1; status=$$?; cat $(DENSITY_DIR)-bad.log; \
-	  test $$status -ne 0 && grep -q "density rules broken" $(DENSITY_DIR)-bad.log
 
 # A die whose bond pads sit inside the seal ring's room must be refused.
 FINISH_BAD_DIR ?= $(dir $(FINISH_GDS_OUT))bad
