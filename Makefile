@@ -142,10 +142,10 @@ AISRX_CLOCKS := clk lane0_clk lane1_clk spi_sclk spi_cs_n
 equivalence: equivalence-engine equivalence-aisrx
 
 equivalence-engine: build/engine/place/engine_dp.def
-	$(call equivalence,engine,$(ENGINE_RTL),$(ENGINE_LIBS),,build/engine/place/engine_dp.v,clk)
+	$(call equivalence,engine,$(ENGINE_RTL),$(ENGINE_LIBS),,build/engine/place/engine_dp.v,clk,scan_en test_mode,scan_out)
 
 equivalence-aisrx: build/aisrx/place/aisrx_dp.def
-	$(call equivalence,aisrx,$(AISRX_RTL),$(AISRX_LIBS),engine,build/aisrx/place/aisrx_dp.v,$(AISRX_CLOCKS))
+	$(call equivalence,aisrx,$(AISRX_RTL),$(AISRX_LIBS),engine,build/aisrx/place/aisrx_dp.v,$(AISRX_CLOCKS),scan_en test_mode,)
 
 # FLOORPLAN CHECK
 CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
