@@ -79,16 +79,23 @@ endef
 .PHONY: eqcheck
 eqcheck: equivalence
 
-# $(call equivalence,LEVEL,RTL_FILES,LIBS,BLACKBOXES,NETLIST,CLOCKS). The checker
-# refuses paths through links and inputs in its own folder, so it runs in the
-# real folder with its inputs one folder below.
+# $(call equivalence,LEVEL,RTL_FILES,LIBS,BLACKBOXES,NETLIST,CLOCKS,HELD,SCAN_OUTPUTS).
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one folder below. HELD inputs (scan
+# enable and test mode) are tied low, and the scan outputs, which the RTL ties
+# low and the stitched netlist drives from its chains, leave both sides. The
+# checker takes pad cells for boxes, so both sides read the signal pads as
+# buffers, through which the held inputs reach the core.
 define equivalence
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in
 	$(SYNTHESIS) ref --top $(1) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(4)) \
-	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $(2) \
+	  $(addprefix --remove-port ,$(8)) --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $(2) \
 	  > build/$(1)/eqcheck/ref.log 2>&1
-	cp $(5) build/$(1)/eqcheck/in/net.v
+	$(if $(8),/usr/bin/python3 scripts/drop_outputs.py $(5) --module $(1) $(addprefix --port ,$(8)) \
+	  -o build/$(1)/eqcheck/in/net.v,cp $(5) build/$(1)/eqcheck/in/net.v)
+	/usr/bin/python3 scripts/pad_buffers.py build/$(1)/eqcheck/in/ref.v -o build/$(1)/eqcheck/in/ref.v
+	/usr/bin/python3 scripts/pad_buffers.py build/$(1)/eqcheck/in/net.v -o build/$(1)/eqcheck/in/net.v
 	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
@@ -102,6 +109,7 @@ define equivalence
 	  "coarse_cells: true" \
 	  "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]" \
 	  $(if $(word 2,$(6)),"control_rule: off") \
+	  $(if $(7),"constants: {$(subst |, ,$(subst $(space),$(comma)|,$(foreach input,$(7),$(input):|0)))}") \
 	  "hints: ['in/stages']" \
 	  "budget_wall_s: 1800" \
 	  "threads: $(THREADS)" \
