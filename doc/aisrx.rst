@@ -224,13 +224,13 @@ N whose partial ratio is at most 30%, and of those take the one whose cell
 count over all levels comes nearest 30,000. The choice and its figures are
 recorded in the run records.
 
-The rule falls short on the layout. The chip level's own cells draw 4.2 mW
-in the partial window against 2.6 mW at idle, for the ring reads, the
+The rule falls short on the layout. The chip level's own cells draw 5.4 mW
+in the partial window against 3.8 mW at idle, for the ring reads, the
 dispatch and the SPI drain that one decoding engine needs, and the rule
 counts only the idle part. With two engines the measured partial ratio is
-42.9% (run checks-1, typ, 1.2 V). Because the chip level's partial power is
-already 36.6% of its full-load power, no engine of any size brings two
-engines under 35%. Three engines would give about 33%, at twelve SRAM
+45.3% (run checks-1, typ, 1.2 V). Because the chip level's partial power is
+already 42.8% of its full-load power, no engine of any size brings two
+engines under 35%. Three engines would give about 35%, at twelve SRAM
 macros and a larger core, so the count stays open with that miss.
 
 Clocks
@@ -403,22 +403,23 @@ tree).
 
    * - Item
      - Plan
-     - Measured (run chip-2 and ci-1)
+     - Measured (runs chip-3 and engine-3)
    * - standard cells, chip level
      - 16,000
-     - 24,717 (532,263 um2, flops counted as scan flops)
+     - 25,085 after synthesis (536,859 um2, flops counted as scan flops),
+       37,633 in the final layout
    * - standard cells, per engine
      - 7,000
-     - 16,390 (261,172 um2)
+     - 16,408 after synthesis (261,758 um2), 18,305 in the final layout
    * - standard cells, all levels at two engines
      - 30,000, about 0.7 mm2
-     - 57,497, 1.05 mm2
+     - 57,901, 1.06 mm2, after synthesis
    * - SRAM macros at two engines
      - 1.307 mm2
      - 1.307 mm2
    * - core at 56% utilization
      - about 3.6 mm2, 1.9 mm square
-     - 4.23 mm2, 2056.32 um square (55.8%)
+     - 4.23 mm2, 2056.32 um square (56.0%)
    * - die with the pad ring
      - about 2.5 mm square
      - 2782.08 um square
@@ -428,8 +429,9 @@ rounded up to a multiple of 30.24 um, which is a whole number of rows
 (3.78 um) and sites (0.48 um), so the core is exactly square. The die adds
 362.88 um on each side: the pad ring is 320 um deep (seal-ring offset 70 um,
 bond pad 70 um, pad 180 um), and 42.88 um carry the core ring. The core is
-fixed at RTL freeze from the measured area. The engines are hardened at
-about 65% of their own outline (667.2 x 669.06 um), so the chip level sees
+fixed at RTL freeze from the measured area, at 2056.32 um square for the
+core and 2782.08 um square for the die (run chip-3). The engines are hardened at
+about 65% of their own outline (668.16 x 669.06 um), so the chip level sees
 about 62%.
 
 - The rings stand in two banks of four along the north and south core edges,

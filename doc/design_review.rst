@@ -67,8 +67,9 @@ Findings of the first review
      - medium
      - With ``test_mode`` high every asynchronous reset is the ``rst_n`` pad
        alone, also in front of and inside each engine.
-     - Scan shift simulation through all eight chains on the final netlist.
-       Not run yet: the chains are not inserted.
+     - Scan shift simulation through all eight chains on the final netlists
+       (``make scan-shift``): every flop toggles and each chain returns its
+       pattern after its length in cycles. Passes (run checks-1).
    * - 6
      - With separate gates on ``A_CLK`` and ``A_BIST_CLK`` a BIST read is
        timed from the wrong clock, and the ``A_BIST_EN`` rule has no check.
@@ -77,24 +78,30 @@ Findings of the first review
        keeps the enables low a cycle before and after each ``A_BIST_EN``
        change.
      - An assertion in ``march_bist`` during bench run ``bist`` (passes, run
-       ci-1); mode ``bist`` in timing (constraints checked by the early
-       sign-off; not timed on a layout yet).
+       ci-1). BIST started over SPI on the final netlists with a monitor at
+       every macro (``make bist-gate``): 11 macros, 268 ``A_BIST_EN``
+       changes, each with the enables low a cycle before and after. Passes
+       (run checks-1). Mode ``bist`` is timed on both layouts at every
+       corner (runs engine-3 and chip-3).
    * - 7
      - The partial-load ratio depends on the engine count, and the cell-count
        rule alone picks N = 1, which fails the 35% target.
      - high
      - ``N_ENGINES`` is chosen from workload power estimated at the first
        synthesis. The engine's passes are gated separately.
-     - Power estimate at first synthesis (run power-1, N = 2); the sign-off
-       power runs of the three workloads are not run yet.
+     - Power estimate at first synthesis (run power-1, N = 2). On the final
+       netlists the partial ratio is 45.3% at N = 2 (run checks-1), and the
+       rule proved too kind, because the chip level's cells also work for a
+       decoding engine. The first synthesis's direct partial run had
+       already read 37.3% at N = 2 and 30.0% at N = 3. Open: N = 2 cannot
+       meet 35%.
    * - 8
      - Output pads are characterized below the 10 pF board load.
      - high
      - ``spi_miso`` uses the 30 mA pad, the other outputs the 16 mA pad, and
        their pad pins are listed under ``[[timing.macro_pin]]``.
-     - Electrical check at all corners on the chip level. Not run yet (needs
-       the routed layout); the pad pins are listed in the sign-off
-       configuration.
+     - Electrical check at all corners on the routed chip, with the ten
+       output pad pins listed. Passes (run chip-3).
    * - 9
      - Utilization counted on the engines' outlines reads 64% for a 56% core.
      - medium
@@ -109,7 +116,9 @@ Findings of the first review
      - Multipliers and the interpolator are pipelined to 7.0 ns.
      - Placed timing at the slow corner with clock gates, derates and
        uncertainty, within 5% of the period: engine +1.084 ns, chip
-       -0.026 ns (run ci-1, plain flops; the scan flop adds about 0.2 ns).
+       -0.026 ns (run ci-1, plain flops). Routed with scan flops, setup
+       slack is +0.654 ns (engine-3), +0.273 ns (chip-3) and +0.064 ns flat
+       across both levels (checks-1).
 
 Cases of the second review
 --------------------------
@@ -166,9 +175,9 @@ Cases of the second review
      - medium
      - Mode ``capture`` (``test_mode`` high, ``scan_en`` low, ``clk`` at
        40 ns) has its own SDC and is timed at every corner.
-     - Timing of mode ``capture`` at the slow and fast corners. Its
-       constraints pass the early sign-off (run ci-1); it is not timed on
-       a layout yet.
+     - Timing of mode ``capture`` at the slow and fast corners. The ECO
+       stage repairs hold in it on both routed layouts, and the sign-off
+       times it at every corner. Passes (runs engine-3 and chip-3).
    * - 16
      - The lane format did not say whether I and Q are launched or captured
        on the named edge, so RTL and bench can agree with each other and

@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at the slow corner
-after detailed placement with ideal clocks (hold before the clock tree, not
-yet repaired); overflow is global-route tracks over adjusted capacity, none
-over the real capacity in any run. Area is standard cells of the level.
-Only the engine has been routed (run engine-2).
+One row per run that decided something. Up to run ci-1, timing is setup at
+the slow corner after detailed placement with ideal clocks (hold before the
+clock tree, not yet repaired). From run engine-2 on, a routed run's timing is
+the sign-off's, the worst over every mode and corner. Overflow is global-route
+tracks over adjusted capacity, none over the real capacity in any run. DRC
+is the router's count after detailed routing and, where it ran, the
+sign-off's KLayout deck. Area is standard cells of the level.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,7 @@ Only the engine has been routed (run engine-2).
      - TNS (ns)
      - Hold (ns)
      - Overflow
+     - DRC
      - Area (um2)
      - Record
    * - engine-1
@@ -27,6 +30,7 @@ Only the engine has been routed (run engine-2).
      - +1.189
      - 0
      - -0.49
+     - not run
      - not run
      - 235,845 (16,348 cells)
      - engine_first_placement
@@ -38,12 +42,14 @@ Only the engine has been routed (run engine-2).
      - 0
      - +0.080 (fast, sign-off)
      - 0 after 5 passes
-     - 16,390 cells; router DRC 0
+     - 0 (router and deck)
+     - 16,390 cells
      - engine_route
    * - power-1
      - 063a5d1
      - both
      - synthesis, gate-level workloads
+     - n/a
      - n/a
      - n/a
      - n/a
@@ -58,6 +64,7 @@ Only the engine has been routed (run engine-2).
      - n/a
      - n/a
      - n/a
+     - n/a
      - chip 24,717 cells, engine 16,390 cells
      - first_synthesis_power
    * - chip-1
@@ -68,6 +75,7 @@ Only the engine has been routed (run engine-2).
      - 0
      - not read
      - 388
+     - not run
      - 534,571 (core 2026.08 um, 56.2%)
      - chip_floorplan
    * - chip-2
@@ -78,6 +86,7 @@ Only the engine has been routed (run engine-2).
      - 0
      - not read
      - 482
+     - not run
      - 525,035 (core 2056.32 um, 55.7%)
      - chip_floorplan
    * - ci-1
@@ -87,6 +96,7 @@ Only the engine has been routed (run engine-2).
      - +1.084
      - 0
      - -0.523
+     - not run
      - not run
      - 16,390 cells
      - below
@@ -98,11 +108,60 @@ Only the engine has been routed (run engine-2).
      - -0.026
      - -0.793
      - not run
+     - not run
      - 24,717 cells
      - below
+   * - engine-3
+     - db6c766
+     - engine
+     - GDS, views, sign-off
+     - +0.654
+     - 0
+     - +0.128 (fast)
+     - 0
+     - 0 (router and deck)
+     - 276,540 (18,305 cells)
+     - layout_signoff
+   * - chip-3
+     - db6c766
+     - aisrx
+     - GDS with seal ring and fill, sign-off
+     - +0.273
+     - 0
+     - +0.131 (fast)
+     - 2,959
+     - router 0, deck 177 (fill spacing)
+     - 644,397 (37,633 cells)
+     - layout_signoff
+   * - checks-1
+     - 313c18a
+     - both
+     - own scripts on the final netlists and layouts
+     - +0.064 (flat)
+     - 0
+     - +0.081 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - layout_signoff
+   * - ci-2
+     - 806f322
+     - both
+     - ``make ci`` on a clean clone, passed
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+     - layout_signoff
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
 the ring's combinational read grant. The early sign-off passed its
 constraint checks at both levels (PARTIAL), both placed netlists were
 proved equal to the RTL, and the floorplan check passed.
+
+``signoff.csv`` holds the figures that the sign-off command wrote in runs
+engine-3 and chip-3 (``make signoff SIGNOFF_FLAGS=--record``). It is
+generated, and is written again by the next such run.
