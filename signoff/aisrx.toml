@@ -61,12 +61,6 @@ name = "capture"
 sdc = ["constraints/aisrx/capture.sdc"]
 
 # CLOCKS
-[[timing.clock]]
-name = "clk"
-modes = ["capture"]
-period_ns = 40.0               # scan capture at the shift clock
-uncertainty_ns = [0.05, 0.26]
-
 # The SPI frame flop is clocked by the falling edge of spi_cs_n, which comes
 # at most once per SCLK period.
 [[timing.clock]]

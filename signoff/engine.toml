@@ -46,13 +46,6 @@ sdc = ["constraints/engine/bist.sdc"]
 name = "capture"
 sdc = ["constraints/engine/capture.sdc"]
 
-# CLOCKS
-[[timing.clock]]
-name = "clk"
-modes = ["capture"]
-period_ns = 40.0               # scan capture at the shift clock
-uncertainty_ns = [0.05, 0.26]
-
 # PORTS
 # The engine's ports meet chip-level logic only, so 40% of the period is given to
 # the chip level on each side and the engine keeps the rest.
