@@ -7,6 +7,7 @@ GATE_ENGINE_NETLIST ?= build/engine/final/engine.v
 GATE_SCAN_CHAINS ?= build/aisrx/final/scan_chains.txt
 GATE_ENGINE_SCAN_CHAINS ?= build/engine/final/scan_chains.txt
 GATE_TIMEOUT ?= 900
+GATE_THREADS ?= 4
 
 GATE_PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATE_CELL_SOURCE := $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
@@ -34,7 +35,7 @@ GATE_MODELS = -DFUNCTIONAL \
   -v $(GATE_CELLS)
 
 # Registers start unknown, and a run that outlasts GATE_TIMEOUT seconds fails.
-GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --timescale 1ns/1ps --threads 4 --build-threads 4 -nospecify
+GATE_SIM = timeout $(GATE_TIMEOUT) poppy sim --timescale 1ns/1ps --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) -nospecify
 
 .PHONY: scan-shift scan-shift-bad bist-gate bist-gate-bad
 
