@@ -171,6 +171,33 @@ floorplan-check-bad: build/aisrx/place/aisrx_dp.def
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > build/floorplan-bad/check.log 2>&1
 	grep "^FAIL  macro orientation .*g_stream.*0.*u_ring.* turns its pins away" build/floorplan-bad/check.log
 
+# PAD LIST
+# doc/pad_list.rst is generated from the final DEF and committed. The check
+# holds the layout's pads to the pad ring script and the specification's pin
+# sides, and the committed list to the layout. The DEF is read as it stands
+# and never remade from here, since a rule on it would route the chip again
+# once the flow folder has been reset by a placement.
+PAD_LIST_DEF ?= build/aisrx/final/aisrx.def
+PAD_LIST = /usr/bin/python3 scripts/pad_list.py --pad-ring flow/aisrx/pad_ring.tcl
+
+.PHONY: pad-list pad-list-check pad-list-check-bad
+pad-list:
+	$(PAD_LIST) --def $(PAD_LIST_DEF) -o doc/pad_list.rst
+
+pad-list-check:
+	$(PAD_LIST) --def $(PAD_LIST_DEF) --committed doc/pad_list.rst
+
+# The 1PPS pad and its bond pad moved from the east side to the west.
+pad-list-check-bad:
+	mkdir -p build/pad-list-bad
+	sed -e '/^    - u_pad_east_pps sg13g2_IOPadIn /s/( [0-9]* \([0-9]*\) ) W ;/( 140000 \1 ) FW ;/' \
+	  -e '/^    - IO_BOND_u_pad_east_pps bondpad_70x70 /s/( [0-9]* \([0-9]*\) ) W ;/( 70000 \1 ) FW ;/' \
+	  $(PAD_LIST_DEF) > build/pad-list-bad/aisrx.def
+	! cmp -s $(PAD_LIST_DEF) build/pad-list-bad/aisrx.def
+	! $(PAD_LIST) --def build/pad-list-bad/aisrx.def --committed doc/pad_list.rst > build/pad-list-bad/check.log
+	cat build/pad-list-bad/check.log
+	grep -q "^FAIL  side pps: pad u_pad_east_pps is on the west side, the specification places it east" build/pad-list-bad/check.log
+
 # BENCH AND MUTANTS
 .PHONY: bench mutants ci
 bench:
@@ -202,19 +229,23 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # SIGN-OFF
 # Both levels are rebuilt from the committed files to GDS, the sign-off
 # command runs on the engine and then on the chip, and the project's own
-# checks run on the final netlists and layouts. Every step runs, and the
-# target fails at the end if any step failed.
+# checks run on the final netlists and layouts. The hand-off views are
+# written before the sign-off runs, whose rebuilt check compares them with
+# the committed ones, and the manifest takes the runs' verdicts after them.
+# Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios
+SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios
 
 .PHONY: signoff xcheck-final
 signoff:
 	$(MAKE) gds-engine
 	$(MAKE) gds-aisrx finish-gds
 	status=0; \
+	$(MAKE) handoff HANDOFF_SIGNOFF= || status=1; \
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine || status=1; \
 	signoff run signoff/aisrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/aisrx || status=1; \
+	$(MAKE) handoff-manifest || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { status=1; echo "SIGNOFF CHECK FAILED: $$check"; }; \
 	done; \
@@ -223,3 +254,90 @@ signoff:
 xcheck-final:
 	$(MAKE) xcheck XCHECK_CHIP_NETLIST=build/aisrx/final/aisrx.v XCHECK_ENGINE_NETLIST=build/engine/final/engine.v \
 	  XCHECK_DIR=build/xcheck-final
+
+# HAND-OFF VIEWS
+# make handoff writes the hand-off set of both levels into build/handoff. It
+# reads the final layouts as they stand and never remakes them, so the
+# layouts are built first (make signoff does both). The SPEF of each corner
+# is the sign-off's own extraction, run on its own whenever a final DEF
+# changes, and each corner's Liberty view is timed with it. The manifest
+# takes the verdicts of the sign-off runs in HANDOFF_SIGNOFF, and fails if a
+# file that a run judged has changed since.
+# make handoff-views copies the small views into views/ to be committed, and
+# the sign-off's rebuilt check compares them with the ones just built.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_EXTRACT ?= build/handoff-extract
+HANDOFF_RUN ?= $(shell git describe --always --dirty)
+HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift bist capture
+HANDOFF_PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+ENGINE_HANDOFF_LEFS := $(HANDOFF_PLATFORM_LEFS)/sg13g2_tech.lef $(HANDOFF_PLATFORM_LEFS)/sg13g2_stdcell.lef \
+  $(SRAM_DIR)/lef/$(ENGINE_SURVIVOR).lef
+AISRX_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+AISRX_HANDOFF_LEFS := $(HANDOFF_PLATFORM_LEFS)/sg13g2_tech.lef $(HANDOFF_PLATFORM_LEFS)/sg13g2_stdcell.lef \
+  $(HANDOFF_PLATFORM_LEFS)/sg13g2_io.lef $(HANDOFF_PLATFORM_LEFS)/bondpad_70x70.lef \
+  $(foreach macro,$(AISRX_SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(HANDOFF_DIR)/lef/engine.lef
+HANDOFF_LAYOUTS := $(foreach level,engine aisrx,build/$(level)/final/$(level).def build/$(level)/final/$(level).gds \
+  build/$(level)/final/$(level).v)
+HANDOFF_SOURCES := $(HANDOFF_DIR)/sources.tsv
+handoff_source = printf '%s\t%s\t%s\n' $(1) $(2) "$(3)" >> $(HANDOFF_SOURCES)
+
+# The stamp reads the DEF itself, so that no rule can remake the layout.
+$(HANDOFF_EXTRACT)/%.sha: FORCE
+	ls build/$*/final/$*.def > /dev/null
+	$(call stamp,build/$*/final/$*.def)
+
+$(HANDOFF_EXTRACT)/%/report.json: $(HANDOFF_EXTRACT)/%.sha
+	signoff run signoff/$*.toml --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_EXTRACT)/$*
+
+.PHONY: handoff handoff-manifest handoff-views
+handoff: $(HANDOFF_EXTRACT)/engine/report.json $(HANDOFF_EXTRACT)/aisrx/report.json
+	ls $(HANDOFF_LAYOUTS) > /dev/null
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc log)
+	for level in engine aisrx; do \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF_DIR)/gds/ || exit 1; \
+	  mv $(HANDOFF_DIR)/gds/$$level.v $(HANDOFF_DIR)/netlist/; \
+	  $(call handoff_source,gds/$$level.gds,build/$$level/final/$$level.gds,cp); \
+	  $(call handoff_source,netlist/$$level.v,build/$$level/final/$$level.v,cp); \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_EXTRACT)/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$${level}_$$corner.spef || exit 1; \
+	    $(call handoff_source,spef/$${level}_$$corner.spef,$(HANDOFF_EXTRACT)/$$level/parasitics/$$corner.spef,cp); \
+	  done; \
+	  for mode in $(HANDOFF_MODES); do \
+	    /usr/bin/python3 scripts/handoff_sdc.py constraints/$$level/$$mode.sdc -o $(HANDOFF_DIR)/sdc/$${level}_$$mode.sdc || exit 1; \
+	    $(call handoff_source,sdc/$${level}_$$mode.sdc,constraints/$$level/$$mode.sdc,scripts/handoff_sdc.py); \
+	  done; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_view,engine,$$corner,$(ENGINE_HANDOFF_LEFS),$(ENGINE_SURVIVOR),,constraints/engine/views.sdc,$(HANDOFF_DIR)); \
+	  $(call handoff_source,lib/engine_$$corner.lib,build/engine/final/engine.def,flow/common/views.tcl with spef/engine_$$corner.spef and constraints/engine/views.sdc); \
+	done
+	$(call handoff_source,lef/engine.lef,build/engine/final/engine.def,flow/common/views.tcl)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_view,aisrx,$$corner,$(AISRX_HANDOFF_LEFS),$(AISRX_SRAMS),$(HANDOFF_DIR)/lib/engine_$$corner.lib,constraints/aisrx/func.sdc,$(HANDOFF_DIR)); \
+	  $(call handoff_source,lib/aisrx_$$corner.lib,build/aisrx/final/aisrx.def,flow/common/views.tcl with spef/aisrx_$$corner.spef and constraints/aisrx/func.sdc); \
+	done
+	$(call handoff_source,lef/aisrx.lef,build/aisrx/final/aisrx.def,flow/common/views.tcl)
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-manifest:
+	/usr/bin/python3 scripts/handoff_manifest.py --sources $(HANDOFF_SOURCES) --run $(HANDOFF_RUN) \
+	  $(if $(HANDOFF_SIGNOFF),--signoff engine $(HANDOFF_SIGNOFF)/engine --signoff aisrx $(HANDOFF_SIGNOFF)/aisrx) \
+	  -o $(HANDOFF_DIR)/manifest.json
+
+# The chip's GDS as a sign-off run that judged another file would give it.
+.PHONY: handoff-manifest-bad
+handoff-manifest-bad:
+	ls $(HANDOFF_SOURCES) > /dev/null
+	mkdir -p build/handoff-bad/aisrx
+	printf '{"verdict": "PASS", "inputs": {"build/aisrx/final/aisrx.gds": "%064d"}}\n' 0 > build/handoff-bad/aisrx/report.json
+	! /usr/bin/python3 scripts/handoff_manifest.py --sources $(HANDOFF_SOURCES) --run bad --root $(HANDOFF_DIR) \
+	  --signoff aisrx build/handoff-bad/aisrx -o build/handoff-bad/manifest.json > build/handoff-bad/manifest.log
+	grep "^FAIL  build/aisrx/final/aisrx.gds has changed since sign-off run aisrx judged it" build/handoff-bad/manifest.log
+
+handoff-views:
+	ls $(HANDOFF_DIR)/manifest.json > /dev/null
+	mkdir -p views
+	cp $(HANDOFF_DIR)/lef/*.lef $(HANDOFF_DIR)/lib/*.lib $(HANDOFF_DIR)/sdc/*.sdc views/

@@ -130,6 +130,36 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches between clock trees, transparent only while the launching clock is low"
 
+# FAULTS
+# Each fault damages a built file in a copy of the project, and one of the
+# project's own checks, which the sign-off does not run, must catch it.
+# The scan shift must find a chain cut inside an engine segment.
+[[fault]]
+name = "scan_segment_cut"
+build = "python3 tests/gate/break_netlist.py scan-link build/engine/final/engine.v build/engine/final/engine.v"
+command = "make scan-shift"
+says = "SCAN FAIL"
+needs = ["build/aisrx/final/aisrx.v", "build/engine/final/engine.v"]
+
+# The message FIFO macro left in BIST mode must lose the records of the BIST
+# run on the final netlist.
+[[fault]]
+name = "fifo_bist_enable_high"
+build = "python3 tests/faults/plant.py bist-enable-high build/aisrx/final/aisrx.v"
+command = "make bist-gate"
+says = "BENCH FAIL"
+needs = ["build/aisrx/final/aisrx.v", "build/engine/final/engine.v"]
+
+# A ring macro turned with its pins away from the core's centre must fail the
+# floorplan check. The placed DEF is taken as it stands, since remaking it
+# would place the chip again.
+[[fault]]
+name = "ring_turned_away"
+build = "python3 tests/faults/plant.py ring-turned build/aisrx/place/aisrx_dp.def"
+command = "make floorplan-check -o build/aisrx/place/aisrx_dp.def"
+says = "turns its pins away"
+needs = ["build/aisrx/place/aisrx_dp.def", "build/aisrx/synth/aisrx.v", "build/engine/synth/engine.v", "build/engine/views/engine.lef"]
+
 # POWER
 # Power and IR come from the busiest 1,000 cycles of the full-load run.
 [power]

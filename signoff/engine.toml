@@ -89,6 +89,15 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the chip level selects the engine's reset in test mode; the port is kept in the engine interface"
 
+# FAULTS
+# The trellis clock gate's enable is tied high in a copy of the routed
+# layout, so the trellis registers run in every state. Equivalence with the
+# synthesized netlist compares each register's clock and must fail.
+[[fault]]
+name = "trellis_clock_gate_open"
+build = "python3 tests/faults/plant.py clock-gate-open build/engine/final/engine.def"
+fails = "equiv:registers"
+
 # POWER
 # Power and IR come from the busiest 1,000 cycles of the full-load run.
 [power]
