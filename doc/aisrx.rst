@@ -472,7 +472,8 @@ Power
    * - full
      - port at its limit, a burst on every stream in every slot, every engine
        decoding
-     - the span in which all engines decode with the port at its limit
+     - the span in which all engines decode while the port, at its limit,
+       carries a burst on every stream
    * - idle
      - air-rate noise on all four antennas, no bursts
      - at least 30,000 cycles after the front end has settled

@@ -231,10 +231,18 @@ CONTROL engine bit        the engine; an unfinished record is removed from the
                           contents and the last completed write
 ========================= =====================================================
 
-A lane's reset ends at most eight ``clk`` cycles after ``rst_n`` rises or after
-the last bit of the write that clears its CONTROL bit, and the lane then takes
-its first sample from the first period with ``laneK_frame`` high that begins at
-or after the third rising edge of ``laneK_clk``.
+A lane's reset is released at most eight ``clk`` cycles after ``rst_n`` rises
+or after the last bit of the write that clears its CONTROL bit. We number the
+lane's periods from that release: period 1 ends at the first rising edge of
+``laneK_clk`` after it, and period n at the n-th. The lane's capture and its
+synchronizers leave reset over the first four edges, so periods 1 to 3 are
+never taken. The first sample is taken from the first period from period 4
+on whose two captures of ``laneK_frame`` are high, and it is antenna 2K's. A
+period with the frame low before it is skipped and is not a frame error.
+Samples are then taken in pairs, as in normal operation. If ``laneK_clk``
+runs across the release, the edge that ends period 1 is known only to within
+the release's eight ``clk`` cycles, so a host that needs the exact first
+sample stops the lane clock until the release is over.
 
 With ``test_mode`` high every asynchronous reset is ``rst_n`` alone: the
 synchronizers are bypassed, and the register bits and ``spi_cs_n`` are masked.
@@ -269,7 +277,7 @@ msg_ready           in    1      the word is taken in this cycle
 msg_last            out   1      the word is the record's last
 cfg_estimate_words  in    8      words read by the estimate pass (228)
 cfg_trellis_words   in    9      words read by the trellis pass (248)
-bist_start          in    1      starts the survivor memory BIST
+bist_start          in    1      starts the survivor memory's March C- test
 bist_done           out   1      BIST finished, held until the next start
 bist_fail           out   1      BIST found a fault, held until the next start
 scan_in             in    2      scan chain inputs

@@ -155,6 +155,29 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not run
      - n/a
      - layout_signoff
+   * - tests-1
+     - 6b2ec93
+     - both
+     - mutant check, the engine's also with its own bench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
+   * - tests-2
+     - 6b2ec93 and the benches of bench_mutants
+     - both
+     - bench, coverage and mutant checks, the engine's also with its own
+       bench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -225,6 +225,7 @@ module aisrx_tb;
   localparam int MAX_POLLS = 8192;
   real        poll_time [0:MAX_POLLS-1];
   logic [2:0] poll_busy [0:MAX_POLLS-1];
+  int         poll_position [0:MAX_POLLS-1][0:1];   // lane periods being played
   int         poll_count = 0;
   logic [2:0] busy_seen = '0;
 
@@ -235,6 +236,8 @@ module aisrx_tb;
     if (poll_count < MAX_POLLS) begin
       poll_time[poll_count] = $realtime;
       poll_busy[poll_count] = value[6:4];
+      poll_position[poll_count][0] = u_lane0.position;
+      poll_position[poll_count][1] = u_lane1.position;
       poll_count++;
     end
   endtask
@@ -503,23 +506,54 @@ module aisrx_tb;
   endtask
 
   // RUN: FULL LOAD
-  // The full-load window is the longest stretch in which every STATUS poll saw all
-  // engines busy while both lanes ran at the port limit. The busiest 1,000 cycles are
-  // the first 1,000 of that stretch: both lanes, all engines and the host's SPI drain
-  // are active together there.
+  // Full load is the port at its limit, a burst on every stream and every engine
+  // busy. Its window is the longest stretch of STATUS polls that saw all engines busy
+  // while both lanes played the case itself, with every stream between the training
+  // sequence and the end flag of one of its bursts. The replayed tail is left out,
+  // because it carries only the starts of slot 0's bursts. The host polls STATUS
+  // back to back while the lanes play and drains the FIFO afterwards, which holds
+  // the case's 24 records, so that no poll waits behind a drain. The busiest 1,000
+  // cycles are the first 1,000 of the stretch.
+
+  // Streams whose burst is on the air at these file periods of the two lanes.
+  function automatic int streams_in_burst(input int position0, input int position1);
+    int count;
+    int position;
+    int period;
+    bit on_air;
+    count = 0;
+    for (int stream = 0; stream < 8; stream++) begin
+      position = (stream < 4) ? position0 : position1;
+      on_air = 1'b0;
+      for (int record = 0; record < u_check.expected_count; record++) begin
+        period = u_check.training_period(record);
+        if (u_check.stream_of(record) == stream && position >= period
+            && position < period + 16 * u_check.burst_bits(record))
+          on_air = 1'b1;
+      end
+      if (position >= lane_periods(stream / 4))
+        on_air = 1'b0;
+      count += on_air;
+    end
+    return count;
+  endfunction
 
   task automatic run_full();
+    localparam int BUSIEST_CYCLES = 1000;
     logic [31:0] cycles;
     int best_first;
     int best_last;
     int first;
+    real gap_ns;
     chip_reset();
     write_reg(IRQ_ENABLE, 32'd1 << MESSAGE);
     load_case("full");
     set_lane_period(lane_period_ns);
     poll_enabled = 1'b1;
+    drain_enabled = 1'b0;
     run_case(lane_periods(0) + TAIL_PERIODS);
     poll_enabled = 1'b0;
+    drain_enabled = 1'b1;
     settle(60000);
     finish_records(0);
     expect_clean_counters();
@@ -537,7 +571,8 @@ module aisrx_tb;
     best_last = -1;
     first = -1;
     for (int index = 0; index < poll_count; index++) begin
-      if (poll_busy[index] == busy_seen && busy_seen != 0) begin
+      if (poll_busy[index] == busy_seen && busy_seen == 3'(2 ** ENGINES - 1)
+          && streams_in_burst(poll_position[index][0], poll_position[index][1]) == 8) begin
         if (first < 0)
           first = index;
         if (best_first < 0 || poll_time[index] - poll_time[first] > poll_time[best_last] - poll_time[best_first]) begin
@@ -548,13 +583,20 @@ module aisrx_tb;
         first = -1;
       end
     end
-    if (best_first < 0 || best_last == best_first) begin
-      fail("no stretch with all engines busy at the port limit");
+    if (best_first < 0 || poll_time[best_last] - poll_time[best_first] < BUSIEST_CYCLES * clk_period_ns) begin
+      fail("no stretch of 1,000 cycles at full load");
     end else begin
+      gap_ns = 0.0;
+      for (int index = best_first + 1; index <= best_last; index++)
+        if (poll_time[index] - poll_time[index - 1] > gap_ns)
+          gap_ns = poll_time[index] - poll_time[index - 1];
+      $display("full load: %0d polls with engines busy %b, at most %0.0f ns apart, lane 0 periods %0d to %0d",
+               best_last - best_first + 1, busy_seen, gap_ns, poll_position[best_first][0],
+               poll_position[best_last][0]);
       $display("FIGURE full_start_ns %0d", longint'(poll_time[best_first]));
       $display("FIGURE full_end_ns %0d", longint'(poll_time[best_last]));
       $display("FIGURE busiest_start_ns %0d", longint'(poll_time[best_first]));
-      $display("FIGURE busiest_end_ns %0d", longint'(poll_time[best_first] + 1000.0 * clk_period_ns));
+      $display("FIGURE busiest_end_ns %0d", longint'(poll_time[best_first] + BUSIEST_CYCLES * clk_period_ns));
     end
   endtask
 
@@ -1089,12 +1131,14 @@ module aisrx_tb;
   // LANE RELEASE
   // The lane clocks stand still while a lane's reset ends and start 16 clk cycles after
   // rst_n rises or the CONTROL write ends, so that their edges count from the release.
-  // The first period a driver plays begins before the first rising edge, and period n
-  // at edge n - 1. Frames are high on the periods of high_period's parity, and two
-  // frame-low periods close the stream so that the last sample is written.
+  // Period n of a driver ends at the n-th rising edge, as the specification numbers
+  // them. Frames are high on the periods of high_period's parity, and two frame-low
+  // periods close the stream so that the last sample is written. The two parities
+  // tell the first taken period from both of its neighbours. +first_taken_period=N
+  // sets a wrong expectation, with which the run must fail.
   localparam int RELEASE_WAIT_CYCLES = 16;
   localparam int RELEASE_PERIODS = 12;
-  localparam int FIRST_TAKEN_EDGE = 3;
+  int first_taken_period = 4;
 
   task automatic play_release(input int lane, input int high_period);
     logic frame_bit;
@@ -1107,11 +1151,10 @@ module aisrx_tb;
     end
   endtask
 
-  // Samples per antenna from the first frame-high period that begins at or after the
-  // stated edge.
+  // Samples per antenna from the first frame-high period at or after the first taken one.
   function automatic int release_samples(input int high_period);
     int first;
-    first = FIRST_TAKEN_EDGE + 1;
+    first = first_taken_period;
     if ((first - high_period) % 2 != 0)
       first++;
     return (RELEASE_PERIODS - first) / 2 + 1;
@@ -1688,6 +1731,7 @@ module aisrx_tb;
       clk_period_ns = period_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("first_taken_period=%d", first_taken_period));
     u_check.verbose = $test$plusargs("verbose");
     lane_period_ns = 6.0 * clk_period_ns;
     air_period_ns = 750.0 * clk_period_ns;

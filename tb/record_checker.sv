@@ -69,6 +69,11 @@ module record_checker;
     return 2 * int'(expected_words[record][1]) + (stream_of(record) / 2) % 2;
   endfunction
 
+  // Bits from the training sequence's first bit to the end flag's last, stuffing left out.
+  function automatic int burst_bits(input int record);
+    return 56 + int'(expected_words[record][0][7:0]);
+  endfunction
+
   task automatic report(input string message);
     error_count++;
     if (error_count <= 20)

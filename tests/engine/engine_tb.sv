@@ -243,23 +243,41 @@ module engine_tb;
   endtask
 
   // BIST
-  task automatic run_bist();
-    @(negedge clk);
+  // A March C- reads or writes each of the 256 words ten times, one access a
+  // cycle, so no run can end sooner. The test runs after reset and again
+  // after the jobs.
+  localparam int MARCH_CYCLES = 10 * 256;
+
+  task automatic run_bist(input int delay);
+    int bist_cycles;
+    repeat (delay) @(negedge clk);
     bist_start = 1'b1;
     @(negedge clk);
     bist_start = 1'b0;
+    bist_cycles = 1;
     @(negedge clk);
-    if (!job_busy) begin
-      $display("ERROR engine not busy while its BIST runs");
+    if (!job_busy || bist_done) begin
+      $display("ERROR survivor memory BIST: busy %0b done %0b after its start", job_busy, bist_done);
       errors++;
     end
-    while (!bist_done && cycles < 20000) begin
+    while (!bist_done && bist_cycles < 20000) begin
       @(negedge clk);
+      bist_cycles++;
     end
     if (!bist_done || bist_fail) begin
       $display("ERROR survivor memory BIST: done %0b fail %0b", bist_done, bist_fail);
       errors++;
     end
+    if (bist_cycles < MARCH_CYCLES) begin
+      $display("ERROR survivor memory BIST done after %0d cycles", bist_cycles);
+      errors++;
+    end
+    @(negedge clk);
+    if (job_busy) begin
+      $display("ERROR engine still busy after its BIST");
+      errors++;
+    end
+    $display("survivor memory BIST: %0d cycles", bist_cycles);
   endtask
 
   // SEQUENCE
@@ -279,11 +297,12 @@ module engine_tb;
       errors++;
     end
     cycles = 0;
-    run_bist();
+    run_bist(1);
     for (int number = 0; number < job_count; number++) begin
       run_job(number);
     end
     repeat (4) @(negedge clk);
+    run_bist(1);
     if (records_seen != record_total) begin
       $display("ERROR %0d records seen, %0d expected", records_seen, record_total);
       errors++;
