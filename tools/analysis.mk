@@ -76,6 +76,9 @@ endef
 flat-timing: $(ANALYSIS_BUILT)
 	$(call flat_sessions,scripts/flat_timing.tcl,$(ANALYSIS_DIR)/flat,FLAT)
 
+# The clock structure is also judged in mode capture, where the lane and SPI
+# registers run on clk.
+clock-skew: ANALYSIS_MODES = func shift bist capture
 clock-skew: $(ANALYSIS_BUILT)
 	$(call flat_sessions,scripts/clock_skew.tcl,$(ANALYSIS_DIR)/skew,SKEW)
 

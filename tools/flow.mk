@@ -21,12 +21,19 @@ define synthesize
 endef
 
 # PLACE AND ROUTE
+# The clock tree hook builds buffer trees (laypnr's -no_inverters), and the
+# flow's own tree step then only keeps them (-keep_tree): without it the
+# step would build every tree again from the clock sources.
+CLOCK_TREE_OPTIONS := -no_inverters
+CLOCK_TREE_STEP := -keep_tree
+
 # $(call orfs,LEVEL,TARGETS..) runs the stock flow with the level's config.
 ORFS_RESULTS = build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 define orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  FLOW_ROOT=$(CURDIR) LEVEL_BUILD=$(CURDIR)/build/$(1) ENGINE_VIEWS=$(CURDIR)/build/engine/views \
+	  CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)" CTS_ARGS="$(CLOCK_TREE_STEP)" \
 	  WORK_HOME=$(CURDIR)/build/$(1)/orfs OPENROAD_EXE=$(ROUTER) NUM_CORES=$(THREADS) \
 	  SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
 	  -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(ORFS_RESULTS)/1_2_yosys.sdc \
