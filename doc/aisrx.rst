@@ -268,10 +268,90 @@ The three clocks are asynchronous. Every crossing has a scheme and a bound:
 
 Each crossing is bounded by a maximum delay of one ``clk`` period.
 
-The clock tree starts with a trunk from the ``clk`` pad to the core's centre,
-then the root gate of each unit. Each engine's clock is gated at the chip
-level, and the engines' insertion delay is taken from their timing views.
-Lane and SPI clocks get short local trees next to their pads.
+Clock structure
+---------------
+
+``clk`` enters at the south pad, opposite the south bank's gap, and a trunk
+of ``sg13g2_buf_16`` stages at most 400 um apart runs from the pad up the gap
+to the core's centre. From the trunk's last net one core tree fans out over
+the core to every root gate and to the registers that run ungated (97 at the
+chip level: the synchronizers and some control registers of the rings, the
+scheduler and the channelizers).
+
+- Root gates stand where the placer puts them, beside the logic they serve:
+  the engine, ``mbist``, ``msg_fifo``, ``regs`` and burst-counter gates of
+  ``clk_rst``, and the units' own gates (the channelizers' work and
+  multiply gates, each stream's detector and ring gates, the scheduler's
+  slot, stage, count and queue gates, the read multiplexers' return gates).
+  The chip level holds 117 gates, the macros' included.
+- Each root gate has a local tree of its own, serving only the registers
+  behind it. A macro's gate in its ``sram_1p`` wrapper drives the macro's
+  ``A_CLK`` and ``A_BIST_CLK`` and has no tree.
+- Each engine's gate drives the engine's clock pin alone. Inside the engine,
+  the trellis, estimate and traceback gates have local trees, and the
+  engine's core tree runs from its clock pin.
+- The lane and SPI clocks have local trees behind their test clock
+  multiplexers, next to their pads.
+
+The trees are built from the leaves up, so that every level is balanced on
+the finished trees below it: first the trees behind the gates, then those
+behind the multiplexers and from the lane and SPI pads, and last the core
+tree from the trunk. The core tree is built with ``test_mode`` high. Each
+lane and SPI register is then a ``clk`` sink behind its multiplexer, so the
+core tree reaches the multiplexers early by the depth of the lane and SPI
+trees, and in modes ``capture`` and ``shift`` those registers are clocked
+with the core registers. In mode ``func`` their own clocks reach them through
+the same local trees.
+
+An engine's timing view gives its own insertion delay as the clock tree path
+from its clock pin (about 1.0 ns at the slow corner). The core tree counts
+that delay at the pin, so the engine's clock pin is reached about 1.0 ns ahead
+of the chip level's registers, and the chip level builds no delay to match
+it. The
+SRAM views give no such delay. Their pins are plain sinks, and an SRAM clocked
+a little early only gains time on its read path, whose clock-to-output of
+6.4 to 6.6 ns binds.
+
+Every tree that the flow builds is a buffer tree (no inverters) with at most
+8 loads a cell, the Liberty fanout limit. Skew is not bounded in the tree
+builder, which may spend it on data paths where that saves hold repair. It
+clocks some SRAMs up to 1 ns early, which their read paths gain. A bound of
+0.2 ns cost more hold buffers than it saved.
+
+The targets hold on the routed layout with extracted parasitics, at the slow
+corner unless stated. ``make clock-skew`` holds all but the last, which is
+read from ``make power-ratios``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+   * - insertion delay of ``clk`` at the latest register
+     - at most 3.2 ns from the pad
+     - at most 1.4 ns from its clock pin
+   * - skew over the level's registers
+     - at most 0.60 ns
+     - at most 0.15 ns
+   * - skew over every ``clk`` register of both levels, in every mode
+     - at most 0.60 ns
+     -
+   * - SRAM clock pins against the chip level's earliest register
+     - from 1.0 ns before it to 0.60 ns after it
+     -
+   * - clock buffers and inverters
+     - at most 1,700
+     - at most 450
+   * - deepest sink, in cells from the level's entry
+     - at most 22
+     - at most 18
+   * - clock tree power at idle (typ, 1.2 V)
+     - at most 1.8 mW
+     - none while gated
+
+The clock tree power is that of the trunk and the tree buffers of the chip
+level in the idle workload, the clock gates and registers left out.
 
 Modes
 -----

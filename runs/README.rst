@@ -178,6 +178,61 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - bench_mutants
+   * - clock-0
+     - 6b2ec93
+     - both
+     - routed GDS, the committed flow rebuilt, as chip-3
+     - as chip-3
+     - as chip-3
+     - as chip-3
+     - 2,959
+     - router 0
+     - 644,397 (37,633 cells)
+     - clock_structure
+   * - clock-1
+     - 6b2ec93 and the clock structure
+     - engine
+     - GDS and views, sign-off slack, electrical and clocks
+     - +0.610
+     - 0
+     - +0.133 (fast)
+     - 1
+     - router 0
+     - 283,023 (18,092 cells)
+     - clock_structure
+   * - clock-1
+     - 6b2ec93 and the clock structure
+     - aisrx
+     - routed GDS, sign-off slack, electrical and clocks, own scripts
+     - +0.718
+     - 0
+     - +0.124 (fast)
+     - 994
+     - router 0
+     - 670,744 (35,389 cells)
+     - clock_structure
+   * - clock-2
+     - as clock-1
+     - both
+     - clock-1 built again in a separate copy, identical files
+     - as clock-1
+     - as clock-1
+     - as clock-1
+     - as clock-1
+     - as clock-1
+     - as clock-1
+     - clock_structure
+   * - clock-3
+     - clock-1 and a tree sizing step
+     - both
+     - routed GDS, clock report only, not kept
+     - not run
+     - not run
+     - not run
+     - not read
+     - router 0
+     - 637,934 (35,825 cells)
+     - clock_structure
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -65,8 +65,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.0
 # Hold into the ring and FIFO memories needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The clock trees are built by the hook, ahead of the flow's own step.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/common/clock_tree.tcl
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 

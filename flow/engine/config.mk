@@ -41,8 +41,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 export SETUP_SLACK_MARGIN = 0.0
 # Hold into the survivor memory needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The clock trees are built by the hook, ahead of the flow's own step.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/common/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
