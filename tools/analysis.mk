@@ -21,7 +21,7 @@ POWER_FINAL_CHIP_SPEF ?= $(ANALYSIS_CHIP_SPEF)
 POWER_FINAL_ENGINE_SPEF ?= $(ANALYSIS_ENGINE_SPEF)
 include tools/power_sim.mk
 
-.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad ir-sum ir-sum-bad power-ratios power-ratios-bad
+.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad ir-sum ir-sum-bad power-ratios power-ratios-bad power-breakdown
 
 # PLACEMENT ESTIMATE
 # Until the chip is routed, ANALYSIS_CHIP_SPEF=$(ANALYSIS_DIR)/estimate/aisrx.spef
@@ -154,6 +154,14 @@ ir-sum-bad:
 power-ratios: $(POWER_FINAL_REPORTS)
 	/usr/bin/python3 scripts/power_estimate.py ratios $(POWER_FINAL_DIR) $(POWER_FINAL_CORNERS) \
 	  > $(POWER_FINAL_DIR)/ratios.txt; status=$$?; cat $(POWER_FINAL_DIR)/ratios.txt; exit $$status
+
+# POWER BY UNIT
+# Standard-cell power of each level by unit and class, and the enable duty of
+# every clock gate, from the reports and activity of the ratios. It is a
+# report and judges nothing, so it has no -bad twin.
+power-breakdown: $(POWER_FINAL_REPORTS)
+	/usr/bin/python3 scripts/power_breakdown.py $(POWER_FINAL_DIR) $(POWER_FINAL_CHIP_NETLIST) $(POWER_FINAL_ENGINE_NETLIST) \
+	  $(POWER_FINAL_CORNERS) --gates > $(POWER_FINAL_DIR)/breakdown.txt; status=$$?; cat $(POWER_FINAL_DIR)/breakdown.txt; exit $$status
 
 # The idle dump loses engine 1's signals, renamed so that no pin matches them.
 POWER_BAD := $(ANALYSIS_DIR)/power-bad
