@@ -103,7 +103,9 @@ stuffing bits inside the trellis window, and at baseband amplitudes from 20
 to 6,400 (a range of 50 dB). The sync detector's one-bit differential
 demodulation sets the offset limit, because 1 kHz adds 37.5 degrees of phase
 per bit to the training sequence's smallest phase step of about 66 degrees. Each pass has its own clock gate, so a decoding engine
-clocks only its active pass.
+clocks only its active pass. Inside the front pass every CORDIC stage is
+clocked only when the stage before it holds a sample, so the second CORDIC
+stays still through the estimate pass.
 
 Rates
 -----
@@ -568,7 +570,9 @@ excluded. The specification's targets are idle at most 15% and partial at
 most 35% of full load. Idle is mostly the clock tree that runs ungated, so a
 clock gate sits at the root of each unit's tree, each engine's clock is gated
 at the chip level, and each macro's clock and ``A_MEN`` are off between
-accesses.
+accesses. Registers that change only a few times a burst (an engine's job
+registers and BIST sequencer, each engine's burst-cycle counter) have gates
+of their own, so a decoding engine does not clock them every cycle.
 
 The static IR drop limit is 2% per rail at 1.25 times full-load power, on the
 busiest 1,000-cycle window of the full-load run. Static drop is linear in

@@ -283,6 +283,7 @@ module aisrx_core
     .clk              (regs_clk),
     .burst_clk        (burst_clk),
     .rst_n            (core_rst_n),
+    .test_enable      (scan_en),
     .clock_request    (regs_request),
     .burst_request    (burst_request),
     .request_valid    (request_valid),

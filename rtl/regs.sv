@@ -5,6 +5,7 @@ module regs #(
   input  logic                clk,               // gated by clock_request
   input  logic                burst_clk,         // gated by burst_request
   input  logic                rst_n,
+  input  logic                test_enable,       // clock gate test enable
   output logic                clock_request,
   output logic                burst_request,
 
@@ -195,21 +196,47 @@ module regs #(
     end
   end
 
-  always_ff @(posedge burst_clk or negedge rst_n) begin
+  // Each engine's counter is clocked only while that engine counts, and the
+  // maximum only as it is replaced, so that one engine's burst does not clock
+  // the other's counter.
+  logic [N-1:0] count_clk;
+  logic         max_clk;
+
+  for (genvar engine = 0; engine < N; engine++) begin : g_burst
+    clock_gate u_gate (
+      .clk         (burst_clk),
+      .enable      (job_taken[engine] | counting[engine] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk[engine])
+    );
+
+    always_ff @(posedge count_clk[engine] or negedge rst_n) begin
+      if (!rst_n) begin
+        counting[engine] <= 1'b0;
+        burst_cycles[engine] <= 16'd0;
+      end else if (job_taken[engine]) begin
+        counting[engine] <= 1'b1;
+        burst_cycles[engine] <= 16'd1;
+      end else if (record_commit[engine] || !job_busy[engine]) begin
+        counting[engine] <= 1'b0;
+      end else if (counting[engine] && burst_cycles[engine] != 16'hffff) begin
+        burst_cycles[engine] <= burst_cycles[engine] + 16'd1;
+      end
+    end
+  end
+
+  clock_gate u_max_gate (
+    .clk         (burst_clk),
+    .enable      ((|new_max) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (max_clk)
+  );
+
+  always_ff @(posedge max_clk or negedge rst_n) begin
     if (!rst_n) begin
-      counting <= '0;
-      burst_cycles <= '0;
       burst_cycles_max <= 16'd0;
     end else begin
       for (int engine = 0; engine < N; engine++) begin
-        if (job_taken[engine]) begin
-          counting[engine] <= 1'b1;
-          burst_cycles[engine] <= 16'd1;
-        end else if (record_commit[engine] || !job_busy[engine]) begin
-          counting[engine] <= 1'b0;
-        end else if (counting[engine] && burst_cycles[engine] != 16'hffff) begin
-          burst_cycles[engine] <= burst_cycles[engine] + 16'd1;
-        end
         if (new_max[engine]) begin
           burst_cycles_max <= burst_cycles[engine];
         end

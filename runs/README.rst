@@ -233,6 +233,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0
      - 637,934 (35,825 cells)
      - clock_structure
+   * - power-3
+     - 6b2ec93
+     - both
+     - power by unit on the final netlists, three RTL changes synthesized
+       then routed at both levels
+     - +0.629 engine, +0.621 chip (sign-off slack check)
+     - 0
+     - +0.133 engine, +0.130 chip
+     - not read
+     - 0 (router)
+     - chip 24,078 cells, engine 16,313 cells (synthesized, after the changes)
+     - power_breakdown
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

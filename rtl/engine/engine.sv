@@ -67,7 +67,19 @@ module engine (
   assign accept = (state == IDLE) & job_valid & ~bist_hold;
   assign steps = 8'(trellis_words - 9'd1);
 
-  always_ff @(posedge clk) begin
+  // The job registers change twice a burst, so they have a gate of their own.
+  logic       job_clk;
+  logic       flag_found;
+  logic [5:0] flag_offset;
+
+  clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (accept | flag_found),
+    .test_enable (scan_en),
+    .gated_clk   (job_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (accept) begin
       stream <= job_stream;
       start_word <= job_start;
@@ -80,10 +92,7 @@ module engine (
   // A sync peak on the pattern shifted by whole bits moves the job's start
   // word and timestamp together, so the stamp follows the start flag's
   // position in bit steps of eight samples.
-  logic       flag_found;
-  logic [5:0] flag_offset;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge job_clk) begin
     if (accept) begin
       timestamp <= job_timestamp;
     end else if (flag_found) begin
@@ -174,11 +183,18 @@ module engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      odd_i <= ring_data[31:16];
-      odd_q <= ring_data[15:0];
-    end
+  logic odd_clk;
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (sample_valid),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_i <= ring_data[31:16];
+    odd_q <= ring_data[15:0];
   end
 
   always_comb begin
@@ -215,6 +231,7 @@ module engine (
   ) u_cordic_first (
     .clk           (front_clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .clear         (front_clear),
     .in_valid      (first_valid),
     .in_i          (first_i),
@@ -234,6 +251,7 @@ module engine (
   ) u_cordic_second (
     .clk           (front_clk),
     .rst_n         (rst_n),
+    .test_enable   (scan_en),
     .clear         (front_clear),
     .in_valid      (sample_valid & (state == TRELLIS)),
     .in_i          (ring_data[31:16]),
@@ -452,20 +470,40 @@ module engine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mem_read_last) begin
-      mem_data <= mem_read_data;
-    end
+  logic mem_data_clk;
+
+  clock_gate u_mem_data_gate (
+    .clk         (clk),
+    .enable      (mem_read_last),
+    .test_enable (scan_en),
+    .gated_clk   (mem_data_clk)
+  );
+
+  always_ff @(posedge mem_data_clk) begin
+    mem_data <= mem_read_data;
   end
+
+  // The BIST runs only between its start and the return of busy, and holds
+  // its results meanwhile. Its gate also opens in reset, as the chip level's
+  // root gates do.
+  logic bist_clk;
+  logic bist_busy;
+
+  clock_gate u_bist_gate (
+    .clk         (clk),
+    .enable      (bist_start | bist_busy | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
 
   march_bist #(
     .ADDR_BITS (8),
     .DATA_BITS (16)
   ) u_bist (
-    .clk             (clk),
+    .clk             (bist_clk),
     .rst_n           (rst_n),
     .start           (bist_start),
-    .busy            (),
+    .busy            (bist_busy),
     .done            (bist_done),
     .fail            (bist_fail),
     .bist_mode       (bist_mode),

@@ -5,6 +5,7 @@ module engine_cordic #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_enable,     // clock gate test enable
   input  logic               clear,           // drops every sample in flight
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
@@ -94,13 +95,50 @@ module engine_cordic #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    nonzero <= {nonzero[4:0], ~(i_small & q_small)};
+  // Each stage is clocked only when the stage before it holds a sample, so
+  // that the pipeline and its adders stay still between samples. A stage
+  // that missed a load holds a stale vector, which its valid bit marks.
+  logic [5:0] load;
+  logic [5:0] stage_clk;
+
+  assign load = {valid[4:0], in_valid};
+
+  for (genvar index = 0; index < 6; index++) begin : g_stage_gate
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[index]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[index])
+    );
+  end
+
+  always_ff @(posedge stage_clk[0]) begin
+    nonzero[0] <= ~(i_small & q_small);
     stage[0] <= folded;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    nonzero[1] <= nonzero[0];
     stage[1] <= rotate(rotate(stage[0], 0), 1);
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    nonzero[2] <= nonzero[1];
     stage[2] <= rotate(rotate(stage[1], 2), 3);
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    nonzero[3] <= nonzero[2];
     stage[3] <= rotate(rotate(stage[2], 4), 5);
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    nonzero[4] <= nonzero[3];
     stage[4] <= rotate_step(rotate_step(stage[3], 6), 7);
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    nonzero[5] <= nonzero[4];
     magnitude <= stage[4].x[FRACTION+16:FRACTION];
     if (STEPS > 8) begin
       angle <= stage[4].y[WIDTH-1] ? stage[4].z - arctangent(8) : stage[4].z + arctangent(8);
