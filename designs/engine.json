@@ -27,50 +27,24 @@
     "sync": false
   },
   "bench": {
-    "top": "aisrx_tb",
+    "top": "engine_tb",
     "files": [
-      "rtl/aisrx_pkg.sv",
-      "rtl/lib/clock_mux.sv",
-      "rtl/lib/reset_sync.sv",
-      "rtl/lib/sync_cell.sv",
-      "rtl/aisrx.sv",
-      "rtl/aisrx_core.sv",
-      "rtl/chan.sv",
-      "rtl/chan_sine_rom.sv",
-      "rtl/clk_rst.sv",
-      "rtl/lane_rx.sv",
-      "rtl/mbist.sv",
-      "rtl/msg_fifo.sv",
-      "rtl/regs.sv",
-      "rtl/regs_counter.sv",
-      "rtl/ring_ctl.sv",
-      "rtl/ring_read_mux.sv",
-      "rtl/rx_front.sv",
-      "rtl/sched.sv",
-      "rtl/spi_slave.sv",
-      "rtl/sync_det.sv",
-      "tb/spi_host.sv",
-      "tb/lane_driver.sv",
-      "tb/record_checker.sv",
-      "tb/aisrx_tb.sv"
+      "tests/engine/engine_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 5,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_core.g_engine[0].u_engine",
     "plusargs": [
       "+test=full",
-      "+test=idle",
-      "+test=partial",
-      "+test=impair",
-      "+test=spi",
-      "+test=bist",
-      "+test=resets",
-      "+test=limits",
-      "+test=review"
+      "+case=engine_clean",
+      "+case=engine_impair",
+      "+case=engine_errors",
+      "+case=engine_threshold",
+      "+case=engine_window",
+      "+case=engine_carryover"
     ]
   },
   "spec": "doc/aisrx.rst",

@@ -579,6 +579,12 @@ busiest 1,000-cycle window of the full-load run. Static drop is linear in
 current, so that is 1.6% at full load, shared out as 1.2% at the chip level
 (from the pads to the engines' pins and the cells) and 0.4% inside an engine.
 
+The engine's own power and drop come from its own testbench. Its full-load
+run decodes bursts drawn as in the chip's full-load case back to back. The
+ring gives one cycle in 96 to its word write, as at the port limit, and the
+message port is granted as by the FIFO. The busiest 1,000 cycles of that run
+hold a whole trellis pass and the end of the estimate pass before it.
+
 Levels
 ------
 

@@ -245,6 +245,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 0 (router)
      - chip 24,078 cells, engine 16,313 cells (synthesized, after the changes)
      - power_breakdown
+   * - tests-3
+     - 7a98831 and the engine bench of bench_mutants
+     - engine
+     - own bench as design bench: bench, coverage, mutants, gate-level bench,
+       power and IR on the layout of engine-3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

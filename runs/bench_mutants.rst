@@ -1,5 +1,5 @@
-Benches: mutants by bench, the lane's first sample and the full-load window
-===========================================================================
+Benches: mutants, the engine's design bench, the lane's first sample and the full-load window
+=============================================================================================
 
 Run tests-1 is the sign-off's mutant check (``signoff run ... --only mutants
 -j 3``) at both levels on commit 6b2ec93. Run tests-2 repeats it with the
@@ -7,15 +7,16 @@ bench changes below, after ``--only lock,design,bench,coverage`` had passed
 at both levels. In each run the engine's check also ran once with a scratch
 configuration under ``build/`` that names the engine's own bench
 (``tests/engine``) as the design's bench, so that the check's note gives that
-bench alone.
+bench alone. Run tests-3 makes that bench the engine's design bench, with a
+full-load run of its own, and keeps the chip-level bench as an extra bench.
 
 Engine mutants by bench
 -----------------------
 
-The engine's design bench in ``designs/engine.json`` is the chip-level bench,
-which tests the engine where it stands. The engine's own bench is an extra
-bench in ``signoff/engine.toml``, and an extra bench does not count at a
-release. The note "60.0% by the design's own bench alone, which is what binds
+Up to run tests-2 the engine's design bench in ``designs/engine.json`` was
+the chip-level bench, which tests the engine where it stands. The engine's
+own bench was an extra bench in ``signoff/engine.toml``, and an extra bench
+does not count at a release. The note "60.0% by the design's own bench alone, which is what binds
 at a release" therefore gives the chip-level bench, not the engine's own::
 
     note: all: 60.0% by the design's own bench alone, which is what binds at a release
@@ -51,8 +52,8 @@ as the design's bench the bench and coverage checks pass too (95.6% of lines,
 the engine's datapath mutants in the estimate, branch, ACS and CORDIC units,
 which only the own bench's bit-exact cases see. The engine therefore passes
 at a release only if its design bench becomes its own bench, but that bench
-would then also give the engine's power and IR activity, which the
-specification takes from the chip's full-load run. The choice is left open.
+would then also give the engine's power and IR activity. Run tests-3 makes
+that change and gives the bench a full-load run for it (below).
 
 The own bench missed the BIST sequencer's ``phase`` mutant (the ``RUN`` arm
 of its case lost), which the chip-level bench caught. Outside ``RUN`` the
@@ -81,6 +82,157 @@ The six survivors of the own bench:
 - ``engine_acs.sv:44``, path metric 10 starts a trellis pass from a value
   of the last pass instead of zero. The paths merge within a few steps, and
   the start flag is searched from symbol 16 on, so no case showed a change.
+
+The engine's own bench as its design bench
+------------------------------------------
+
+In run tests-3 the engine's design bench is ``engine_tb`` with its six cases
+and a new run ``full``, and the chip-level bench with its nine runs is an
+extra bench of the engine. The mutant check now counts the own bench at a
+release::
+
+    note: all: 93.3% by the design's own bench alone, which is what binds at a release
+    note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+.. list-table:: Engine mutants caught by the bench that binds at a release
+   :header-rows: 1
+
+   * - Run
+     - Design bench
+     - alone, all
+     - alone, control
+     - both benches, all
+     - both benches, control
+   * - tests-2
+     - chip-level
+     - 18
+     - 15
+     - 28
+     - 16
+   * - tests-3
+     - engine's own
+     - 28
+     - 16
+     - 28
+     - 16
+
+The six survivors are those listed above. The run ``full`` alone catches 15
+of the 30 and 13 of the 20, found by running each caught mutant's build of
+the check with ``+test=full`` only. Coverage over both benches is 96.0% of
+lines and 92.5% of branches, and 95.6% and 92.3% by the own bench alone. The
+bench check passes all seven runs.
+
+The gate-level check now runs the own bench on the synthesized and final
+netlists and passes all 14 runs in 52 s (run engine-3 ran the chip-level
+bench there in 972 s). Its first try failed every run on the final netlist
+from seed 1 and from all ones::
+
+    fail final/test=full: fails from seed1, ones: BENCH FAIL 1 errors, after: ERROR outputs active after reset
+
+The bench required ``scan_out`` low after reset, but in the routed netlist
+each bit carries the last flop of a chain segment, which no reset sets. The
+check after reset now leaves ``scan_out`` out.
+
+Full-load run
+~~~~~~~~~~~~~
+
+Case ``engine_full`` (``tests/engine/make_vectors.py``) holds 12 bursts of
+168 bits drawn as in the chip's case ``full``: one on each stream in turn, at
+20 to 35 dB Eb/N0 with a noise sigma of 4 and up to 500 Hz off. Twelve is one
+engine's share of that case's 24 bursts. In run ``full`` the engine takes
+its next job at the third clock edge after its busy flag falls, one edge
+sooner than from the scheduler.
+The ring acknowledges every request except in one cycle of 96, which the
+stream's word write takes at the port limit, and returns data three cycles
+after the acknowledge. The record port is granted one cycle after the first
+word is offered and held to the last word, as by the message FIFO. Every
+record is compared word by word with the model's, the timestamp within 16
+samples, and every burst decodes in 1,574 to 1,579 cycles (``FIGURE
+burst_cycles 1579``).
+
+The bench cannot look inside the engine, so it places the window by the ring
+port. RTL bit changes counted in a VCD of the run (a scratch harness, not
+kept) were 1,006 a cycle in the trellis pass, 506 in the estimate pass and
+under 80 in the other states. The busiest 1,000 cycles therefore end with a
+trellis pass. The bench ends the window where the middle job (job 6 of 12)
+takes its last ring word, from 82,247 to 90,927 ns, so that it starts with
+the same job's estimate pass. Its count is 96.6% of the run's highest, which
+falls at the same phase of job 7, and the windows at that phase of all
+twelve jobs lie within 3% of each other.
+
+Power and IR on the layout of run engine-3 (``--only power,ir``, typ
+1.2 V). The last column comes from a scratch copy of the engine's
+configuration with the window fixed to jobs 4 to 7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-3, chip-level bench, engine 0, 644,347 to 653,027 ns
+     - tests-3, own bench, 82,247 to 90,927 ns
+     - own bench, jobs 4 to 7, 54,836 to 109,667 ns
+   * - power
+     - 10.41 mW
+     - 13.12 mW
+     - 9.71 mW
+   * - survivor memory
+     - 1.01 mW
+     - 1.12 mW
+     - 0.72 mW
+   * - standard cells
+     - 9.40 mW
+     - 12.00 mW
+     - 8.98 mW
+   * - estimate unit and both CORDICs
+     - 2.78 mW
+     - 4.63 mW
+     - 3.04 mW
+   * - branch metrics and ACS
+     - 1.37 mW
+     - 1.32 mW
+     - 0.86 mW
+   * - traceback and frame unit
+     - 0.38 mW
+     - 0.01 mW
+     - 0.41 mW
+   * - BIST sequencer, idle
+     - 0.35 mW
+     - 0.35 mW
+     - 0.35 mW
+   * - clock tree and cells outside the units
+     - 4.50 mW
+     - 5.69 mW
+     - 4.32 mW
+   * - toggles per net per cycle, mean
+     - 0.121
+     - 0.164
+     - 0.116
+   * - IR drop VDD
+     - 0.026%
+     - 0.019%
+     - not run
+   * - IR drop VSS
+     - 0.030%
+     - 0.036%
+     - not run
+
+The window of run engine-3 began at the first poll of the chip bench's old
+full-load stretch, at no particular phase of engine 0's burst. It held a
+trellis pass, about half an estimate pass and the traceback and framing of
+the burst before. The new window holds a whole estimate and trellis pass,
+so its power is 26% higher and the VSS drop 0.036% against 0.030%, far
+under the engine's share of 0.4%. Over four whole jobs the own bench's
+engine draws 8.98 mW in its standard cells, where the chip's power flow gave
+engine 0 9.24 mW and engine 1 9.06 mW over the chip's old 5,317-cycle
+full-load window (run checks-1, typ, 1.2 V). The own bench's workload is
+within 3% of an engine at the chip's full load, and the rise in the window
+comes from the choice of its busiest phase.
+
+Not run in tests-3: the engine's whole sign-off, ``make ir-sum`` (which reads
+the engine's sign-off folder) and the chip's checks. The BIST read-issue
+survivors still need a faulty survivor memory. The sign-off takes a macro's
+model from ``[[macro]]`` for every bench at once, so an extra bench cannot
+bring a faulty one, and no bench was written for them.
 
 Chip mutants
 ------------

@@ -9,8 +9,8 @@ gds = "build/engine/final/engine.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
-# The engine is tested where it stands in the chip, so the chip's other
-# memories and its pads are needed by the bench.
+# The chip-level bench also tests the engine where it stands, so it needs the
+# chip's other memories.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -65,12 +65,40 @@ output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The engine's own bench drives its ring and record ports directly, with
-# vectors whose outcomes a bit-exact model of the engine gives.
+# The design's bench is the engine's own, which drives the ring and record
+# ports with vectors whose outcomes a bit-exact model of the engine gives. The
+# chip-level bench adds both engines in place, with the scheduler, rings and
+# message FIFO around them.
 [[extra_bench]]
-top = "engine_tb"
-files = ["tests/engine/engine_tb.sv"]
-plusargs = ["+case=engine_clean", "+case=engine_impair", "+case=engine_errors", "+case=engine_threshold", "+case=engine_window", "+case=engine_carryover"]
+top = "aisrx_tb"
+files = [
+  "rtl/aisrx_pkg.sv",
+  "rtl/lib/clock_mux.sv",
+  "rtl/lib/reset_sync.sv",
+  "rtl/lib/sync_cell.sv",
+  "rtl/aisrx.sv",
+  "rtl/aisrx_core.sv",
+  "rtl/chan.sv",
+  "rtl/chan_sine_rom.sv",
+  "rtl/clk_rst.sv",
+  "rtl/lane_rx.sv",
+  "rtl/mbist.sv",
+  "rtl/msg_fifo.sv",
+  "rtl/regs.sv",
+  "rtl/regs_counter.sv",
+  "rtl/ring_ctl.sv",
+  "rtl/ring_read_mux.sv",
+  "rtl/rx_front.sv",
+  "rtl/sched.sv",
+  "rtl/spi_slave.sv",
+  "rtl/sync_det.sv",
+  "tb/spi_host.sv",
+  "tb/lane_driver.sv",
+  "tb/record_checker.sv",
+  "tb/aisrx_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=full", "+test=idle", "+test=partial", "+test=impair", "+test=spi", "+test=bist", "+test=resets", "+test=limits", "+test=review"]
 
 # SCAN
 # The chain segments are stitched after placement, so scan_out carries the
@@ -99,7 +127,9 @@ build = "python3 tests/faults/plant.py clock-gate-open build/engine/final/engine
 fails = "equiv:registers"
 
 # POWER
-# Power and IR come from the busiest 1,000 cycles of the full-load run.
+# Power and IR come from the busiest 1,000 cycles of the own bench's full-load
+# run, in which the engine decodes bursts back to back as at the chip's full
+# load.
 [power]
 workload = "test=full"
 from_ns = "busiest_start_ns"

@@ -4,6 +4,7 @@ module engine_tb;
 
   localparam int MAX_JOBS = 64;
   localparam int IMAGE_WORDS = 256;
+  localparam int ESTIMATE_WORDS = 228;
   localparam int TRELLIS_WORDS = 248;
   localparam int MAX_RECORD_WORDS = 1024;
   localparam int RING_LATENCY = 3;
@@ -21,7 +22,9 @@ module engine_tb;
   end
 
   // VECTORS
+  string          test_name = "cases";
   string          case_name = "engine_impair";
+  bit             full_load = 1'b0;
   logic [63:0]    images [0:MAX_JOBS*IMAGE_WORDS-1];
   logic [55:0]    jobs [0:MAX_JOBS];   // hold, outcome, stream, base, timestamp
   logic [31:0]    records [0:MAX_RECORD_WORDS-1];
@@ -69,7 +72,7 @@ module engine_tb;
     .msg_valid          (msg_valid),
     .msg_ready          (msg_ready),
     .msg_last           (msg_last),
-    .cfg_estimate_words (8'd228),
+    .cfg_estimate_words (8'(ESTIMATE_WORDS)),
     .cfg_trellis_words  (9'(TRELLIS_WORDS)),
     .bist_start         (bist_start),
     .bist_done          (bist_done),
@@ -82,7 +85,12 @@ module engine_tb;
 
   // RING
   // The ring drops its acknowledge now and then, as when it is written, and
-  // returns data a fixed number of cycles after each acknowledge.
+  // returns data a fixed number of cycles after each acknowledge. At full load
+  // it is written in exactly one cycle of every bit period, as the chip's ring is
+  // at the port limit.
+  localparam int BIT_PERIOD_CYCLES = 96;
+  int          write_phase = 0;
+  logic        ring_free;
   logic [15:0] ring_random = 16'hACE1;
   logic [RING_LATENCY-1:0] ring_pipe_valid = '0;
   logic [8:0]  ring_pipe_addr [0:RING_LATENCY-1];
@@ -97,10 +105,12 @@ module engine_tb;
   logic        hold_word;
 
   assign hold_word = (hold_cycles != 4'd0) & (ring_addr - current_base == 9'(TRELLIS_WORDS - 1));
-  assign ring_ack = ring_req & (hold_word ? (hold_count == hold_cycles) : (ring_random[2:0] != 3'd0));
+  assign ring_free = full_load ? (write_phase != BIT_PERIOD_CYCLES - 1) : (ring_random[2:0] != 3'd0);
+  assign ring_ack = ring_req & (hold_word ? (hold_count == hold_cycles) : ring_free);
 
   always @(posedge clk) begin
     hold_count <= (ring_req & hold_word) ? hold_count + 4'd1 : 4'd0;
+    write_phase <= (write_phase == BIT_PERIOD_CYCLES - 1) ? 0 : write_phase + 1;
   end
 
   function automatic logic [63:0] ring_word(input logic [8:0] address);
@@ -124,17 +134,21 @@ module engine_tb;
   end
 
   // MESSAGE SINK
-  // Ready follows a slow random pattern with long low stretches.
+  // Ready follows a slow random pattern with long low stretches. At full load
+  // the sink grants the record port one cycle after a word is offered and keeps
+  // the grant to the record's last word, as the chip's message FIFO does.
   logic [7:0] ready_count = 8'd0;
   logic       ready_state = 1'b1;
+  logic       granted = 1'b0;
   int         record_word = 0;
   int         record_start = 0;
   int         records_seen = 0;
   int         record_total;
 
-  assign msg_ready = ready_state;
+  assign msg_ready = full_load ? granted : ready_state;
 
   always @(posedge clk) begin
+    granted <= granted ? ~(msg_valid & msg_last) : msg_valid;
     ready_count <= ready_count + 8'd1;
     if (ready_count == 8'd0) begin
       ready_state <= 1'b1;
@@ -180,9 +194,17 @@ module engine_tb;
   bit  saw_crc;
   bit  saw_length;
   bit  saw_last;
+  int  words_taken;
+  real trellis_end_ns [0:MAX_JOBS-1];
 
   always @(posedge clk) begin
     cycles++;
+    if (ring_ack) begin
+      words_taken++;
+      if (words_taken == ESTIMATE_WORDS + TRELLIS_WORDS) begin
+        trellis_end_ns[current_job] = $realtime;
+      end
+    end
     if (job_crc_error) begin
       saw_crc = 1'b1;
     end
@@ -212,6 +234,7 @@ module engine_tb;
     saw_crc = 1'b0;
     saw_length = 1'b0;
     saw_last = 1'b0;
+    words_taken = 0;
     cycles = 0;
     @(negedge clk);
     job_valid = 1'b0;
@@ -281,7 +304,20 @@ module engine_tb;
   endtask
 
   // SEQUENCE
+  // The full-load run decodes its jobs back to back with no BIST between them.
+  // Its busiest 1,000 cycles end as the middle job takes its last ring word.
+  // They then hold that job's whole trellis pass, whose logic toggles about
+  // twice as often per cycle as the estimate pass's, and the rest of its
+  // estimate pass.
+  localparam int BUSIEST_CYCLES = 1000;
+  int busiest_job;
+
   initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name == "full") begin
+      full_load = 1'b1;
+      case_name = "engine_full";
+    end
     void'($value$plusargs("case=%s", case_name));
     $readmemh({"tests/cases/", case_name, "/ring.hex"}, images);
     $readmemh({"tests/cases/", case_name, "/jobs.hex"}, jobs);
@@ -292,22 +328,37 @@ module engine_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
-    if (job_busy || msg_valid || ring_req || scan_out != 2'b00) begin
-      $display("ERROR outputs active after reset");
+    // scan_out is not judged, because in the routed netlist it carries the
+    // last flop of each chain segment, which no reset sets.
+    if (job_busy || msg_valid || ring_req) begin
+      $display("ERROR outputs active after reset: busy %0b record %0b ring %0b", job_busy, msg_valid, ring_req);
       errors++;
     end
     cycles = 0;
-    run_bist(1);
+    if (!full_load) begin
+      run_bist(1);
+    end
     for (int number = 0; number < job_count; number++) begin
       run_job(number);
     end
     repeat (4) @(negedge clk);
-    run_bist(1);
+    if (!full_load) begin
+      run_bist(1);
+    end
     if (records_seen != record_total) begin
       $display("ERROR %0d records seen, %0d expected", records_seen, record_total);
       errors++;
     end
     $display("FIGURE burst_cycles %0d", worst_cycles);
+    if (full_load) begin
+      busiest_job = job_count / 2;
+      if (trellis_end_ns[busiest_job] < BUSIEST_CYCLES * period_ns) begin
+        $display("ERROR job %0d took no last trellis word", busiest_job);
+        errors++;
+      end
+      $display("FIGURE busiest_start_ns %0d", longint'(trellis_end_ns[busiest_job] - BUSIEST_CYCLES * period_ns));
+      $display("FIGURE busiest_end_ns %0d", longint'(trellis_end_ns[busiest_job]));
+    end
     if (worst_cycles > CYCLE_LIMIT) begin
       $display("ERROR a burst took %0d cycles", worst_cycles);
       errors++;

@@ -312,9 +312,24 @@ def carryover(case):
         case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
 
 
+# The chip's full-load case as one engine sees it: 168-bit bursts on every
+# stream at 20 to 35 dB and up to 500 Hz off, 12 of the 24 in three slots.
+FULL_NOISE_SIGMA = 4.0
+
+
+def full(case):
+    for number in range(12):
+        payload = ais.random_payload(case.rng, 168)
+        ebn0 = float(case.rng.uniform(20.0, 35.0))
+        amplitude = ais.amplitude_for(ebn0, FULL_NOISE_SIGMA)
+        words, start, timestamp, burst = case.burst(number % 8, payload, amplitude,
+                                                    float(case.rng.uniform(-500, 500)), ebn0=ebn0)
+        case.add(words, start, timestamp, burst, "ok", payload)
+
+
 MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
           "engine_threshold": (threshold, 14), "engine_window": (window, 15),
-          "engine_carryover": (carryover, 16)}
+          "engine_carryover": (carryover, 16), "engine_full": (full, 17)}
 
 
 def main():
