@@ -87,3 +87,81 @@ bist-gate-bad: $(GATE_NETLISTS) $(BIST_BENCH) $(GATE_CELLS)
 	! $(call BIST_SIM,$(GATE_DIR)/bist-bad/aisrx.v $(GATE_ENGINE_NETLIST)) > $(GATE_DIR)/bist-bad/bist.log 2>&1
 	grep -m 3 "A_BIST_EN changed" $(GATE_DIR)/bist-bad/bist.log
 	grep "^BIST RULE FAIL" $(GATE_DIR)/bist-bad/bist.log
+
+# RANDOM POWER-UP STATE
+# make power-up-rtl | power-up-rtl-bad | power-up-gate [POWER_UP_SEEDS="1 2 3" POWER_UP_JOBS=12]
+POWER_UP_DIR ?= build/power-up
+POWER_UP_SEEDS ?= 1 2 3
+POWER_UP_JOBS ?= 12
+POWER_UP_TIMEOUT ?= 600
+POWER_UP_CHIP_NETLIST ?= build/aisrx/synth/aisrx.v
+POWER_UP_ENGINE_NETLIST ?= build/engine/synth/engine.v
+
+POWER_UP_RUNS := $(shell /usr/bin/python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+POWER_UP_RTL := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+POWER_UP_BENCH := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_UP_MODELS := -DFUNCTIONAL \
+  $(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,512x64 256x32 256x16,$(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  -v $(GATE_PDK)/sg13g2_io/verilog/sg13g2_io.v \
+  -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# The netlists' registers are the kit's sequential tables, which the
+# two-state start garbles, so -initreg draws their start instead.
+POWER_UP_SIM = timeout $(POWER_UP_TIMEOUT) poppy sim --top aisrx_tb --timescale 1ns/1ps --threads 1 --build-threads 1 -nospecify
+power_up_rtl_sim = $(POWER_UP_SIM) --two-state=random:$(2) --two-state-module aisrx $(1) $(POWER_UP_BENCH) $(POWER_UP_MODELS)
+power_up_gate_sim = $(POWER_UP_SIM) -initreg random:$(2) $(1) $(POWER_UP_BENCH) $(POWER_UP_MODELS)
+
+# $(call power_up_logs,KIND) lists one log for each run and seed.
+power_up_logs = $(foreach seed,$(POWER_UP_SEEDS),$(foreach run,$(POWER_UP_RUNS),$(POWER_UP_DIR)/$(1)/$(run).seed$(seed).log))
+
+# A log ends with the simulator's exit status, and every run is kept.
+# $(call power_up_rule,KIND,SIM,FILES)
+define power_up_rule
+$(POWER_UP_DIR)/$(1)/%.log: $(3)
+	mkdir -p $$(@D)
+	$$(call $(2),$(3),$$(subst .seed,,$$(suffix $$*))) +test=$$(basename $$(*F)) > $$@.run 2>&1; echo "exit $$$$?" >> $$@.run
+	mv $$@.run $$@
+endef
+
+POWER_UP_BAD_RTL := $(patsubst rtl/engine/engine.sv,$(POWER_UP_DIR)/bad/engine.sv,$(POWER_UP_RTL))
+POWER_UP_NETLISTS := $(POWER_UP_CHIP_NETLIST) $(POWER_UP_ENGINE_NETLIST)
+
+$(eval $(call power_up_rule,rtl,power_up_rtl_sim,$(POWER_UP_RTL)))
+$(eval $(call power_up_rule,rtl-bad,power_up_rtl_sim,$(POWER_UP_BAD_RTL)))
+$(eval $(call power_up_rule,gate,power_up_gate_sim,$(POWER_UP_NETLISTS)))
+
+POWER_UP_SUMMARY = status=0; \
+  for log in $(1); do \
+    if grep -q "^BENCH PASS" $$log && grep -q "^exit 0$$" $$log; then \
+      echo "PASS $$log"; \
+    else \
+      echo "FAIL $$log: $$(grep -m 1 -E "BENCH ERROR|ERROR|exit" $$log)"; status=1; \
+    fi; \
+  done
+
+.PHONY: power-up-rtl power-up-rtl-bad power-up-gate
+
+power-up-rtl:
+	rm -rf $(POWER_UP_DIR)/rtl
+	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,rtl)
+	@$(call POWER_UP_SUMMARY,$(call power_up_logs,rtl)); exit $$status
+
+power-up-gate: $(POWER_UP_CHIP_NETLIST) $(POWER_UP_ENGINE_NETLIST)
+	rm -rf $(POWER_UP_DIR)/gate
+	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,gate)
+	@$(call POWER_UP_SUMMARY,$(call power_up_logs,gate)); exit $$status
+
+# The check must fail on a copy of the RTL whose engine clock gates stay shut
+# in reset, as before the fix of the power-up state.
+$(POWER_UP_DIR)/bad/engine.sv: rtl/engine/engine.sv
+	mkdir -p $(@D)
+	sed -E '/\.enable /s/ \| ~rst_n\)/)/' $< > $@
+	test "$$(diff $< $@ | grep -c '^>')" -eq 4
+
+power-up-rtl-bad: $(POWER_UP_DIR)/bad/engine.sv
+	rm -rf $(POWER_UP_DIR)/rtl-bad
+	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,rtl-bad)
+	@$(call POWER_UP_SUMMARY,$(call power_up_logs,rtl-bad)) > $(POWER_UP_DIR)/rtl-bad/summary.txt; \
+	  grep "^FAIL" $(POWER_UP_DIR)/rtl-bad/summary.txt; test $$status -ne 0
