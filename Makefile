@@ -211,7 +211,7 @@ mutants:
 	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
 
 # The checks that every landing must pass.
-ci: bench mutants ci-flow early equivalence floorplan-check xcheck xcheck-bad
+ci: bench mutants ci-flow early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed

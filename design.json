@@ -4,6 +4,7 @@
     "rtl/aisrx_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/clock_mux.sv",
+    "rtl/lib/reset_mux.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/lib/sram_1p.sv",
     "rtl/lib/sync_cell.sv",

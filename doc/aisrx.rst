@@ -59,7 +59,7 @@ Data flow
      - March C- over the ring and FIFO macros, starts each engine's own BIST
    * - ``clk_rst``
      - 1
-     - reset synchronizers, test clock multiplexers, root clock gates
+     - reset synchronizers, test clock and reset multiplexers, root clock gates
 
 A stream is one channel of one antenna and is numbered 2 x antenna + channel,
 with channel 0 for AIS 1. Lane 0 carries antennas 0 and 1, lane 1 antennas 2
@@ -391,6 +391,14 @@ the ``rst_n`` pad alone: the synchronizers are bypassed and the register-bit
 and ``spi_cs_n`` terms are masked, also at the chip level in front of each
 engine's ``rst_n``, so the chains are never cleared while they shift. The
 engine's own ``test_mode`` port has no load inside. The interface specification gives the effect of each reset.
+
+Each of these bypasses is a kit multiplexer cell behind the ``reset_mux``
+wrapper, so that case analysis on ``test_mode`` removes the pad's path in the
+functional modes. Every clock gate in front of registers with an
+asynchronous reset also opens while that reset is asserted, and the lane and
+engine resets follow the core reset without waiting for a clock edge. A
+simulation that starts with a reset already low then still begins from
+reset values.
 
 Test
 ----

@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below comes with the case that fails,
 its severity, the fix that the plan took, and the test or run that covers it.
-A second review of the plan added cases 11 to 16. Runs are listed in
-the run table of ``runs/``.
+A second review of the plan added cases 11 to 16, and the first full
+sign-off added cases 17 and 18. Runs are listed in the run table of
+``runs/``.
 
 Findings of the first review
 ----------------------------
@@ -188,3 +189,43 @@ Cases of the second review
        interface specification's waveform shows.
      - Every bench run drives the lanes that way; run ``full`` decodes every
        burst (run ci-1).
+
+Cases of the first full sign-off
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 17
+     - An engine whose ``rst_n`` is low from power-up sees no falling edge,
+       and its trellis and back-end units sit behind gates that stayed shut
+       in reset. In simulation they keep their power-up state, and the
+       engine's first burst ends with a CRC error or a wrong record (gate
+       level, seed 2, runs ``full``, ``partial``, ``review``, ``impair``).
+       A lane or engine reset register can also show a power-up 1 at the
+       first clock edge, where the BIST enable assertion fails (RTL, seed
+       3).
+     - medium
+     - The engine's four clock gates also open while ``rst_n`` is low. The
+       lane and engine resets are also asserted directly by the core reset.
+       Silicon already cleared these registers at the reset's level.
+     - ``make power-up-rtl`` and ``make power-up-gate``: every bench run
+       from seeds 1 to 3 on the RTL and on the synthesized netlists, in CI.
+       ``make power-up-rtl-bad`` fails on the engine with its gates shut in
+       reset (run power-up-1).
+   * - 18
+     - The test-mode reset multiplexers were built from AND-OR logic, so the
+       pad's path through them stayed live in the functional modes and one
+       crossing entry had to name whole units, under which any new path from
+       ``rst_n`` would pass unseen.
+     - low
+     - Each multiplexer is a kit cell behind the ``reset_mux`` wrapper, and
+       case analysis on ``test_mode`` removes the path. The entry is gone.
+     - Crossings on the synthesized chip netlist: 21 of 21 items pass (run
+       power-up-1).

@@ -84,6 +84,9 @@ module clk_rst #(
   // LANE CLOCKS AND RESETS
   // The CONTROL bit is registered before it reaches a reset pin, so the reset
   // never glitches, and test mode replaces every lane reset with the pad.
+  // The core reset also asserts the lane and engine resets directly. A
+  // simulator clears lane_reset_q and engine_reset_q only at an edge of the
+  // core reset, which can be low from power-up.
   logic [1:0] lane_reset_q;
 
   genvar lane;
@@ -104,7 +107,12 @@ module clk_rst #(
         end
       end
 
-      assign lane_core_rst_n[lane] = test_mode ? rst_n : lane_reset_q[lane];
+      reset_mux u_lane_mux (
+        .functional_rst_n (lane_reset_q[lane] & core_rst_n),
+        .test_rst_n       (rst_n),
+        .test_mode        (test_mode),
+        .muxed_rst_n      (lane_core_rst_n[lane])
+      );
 
       reset_sync u_lane_reset (
         .clk        (lane_clk[lane]),
@@ -146,7 +154,12 @@ module clk_rst #(
         end
       end
 
-      assign engine_rst_n[engine] = test_mode ? rst_n : engine_reset_q[engine];
+      reset_mux u_engine_mux (
+        .functional_rst_n (engine_reset_q[engine] & core_rst_n),
+        .test_rst_n       (rst_n),
+        .test_mode        (test_mode),
+        .muxed_rst_n      (engine_rst_n[engine])
+      );
     end
   endgenerate
 
@@ -213,6 +226,11 @@ module clk_rst #(
   end
 
   assign spi_hold_rst_n = rst_n;
-  assign spi_shift_rst_n = test_mode ? rst_n : (frame_armed & cs_active);
+  reset_mux u_spi_shift_mux (
+    .functional_rst_n (frame_armed & cs_active),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .muxed_rst_n      (spi_shift_rst_n)
+  );
 
 endmodule

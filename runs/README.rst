@@ -257,6 +257,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - bench_mutants
+   * - power-up-1
+     - 6b2ec93 and the fix
+     - both
+     - synthesis, RTL and gate-level benches from random power-up state
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - chip 24,548 cells, engine 16,405 cells
+     - power_up_state
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -1,16 +1,19 @@
 # CROSSINGS
 
 # RESETS
+# Every test-mode reset multiplexer is a kit multiplexer cell, so the
+# functional modes' case analysis on test_mode removes the pad's path through
+# it, and rst_n reaches the core only through the core reset synchronizer.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core.u_clk_rst.u_core_reset.*", "u_core.u_clk_rst.g_lane[*].u_lane_reset.*"]
-reason = "rst_n is released into clk and each lane clock through a two-flop reset synchronizer"
+to = ["u_core.u_clk_rst.u_core_reset.*"]
+reason = "rst_n is released into clk through a two-flop reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clk_rst.lane_reset_q"]
-reason = "the registered CONTROL lane bit enters the lane clock through the lane's reset synchronizer"
+from = ["u_core.u_clk_rst.lane_reset_q", "u_core.u_clk_rst.u_core_reset.second_stage"]
+reason = "the registered CONTROL lane bit and the core reset enter the lane clock through the lane's reset synchronizer"
 
 # The frame flop is cleared by the pad. It is clocked only by the falling
 # edge of spi_cs_n, so a frame that starts as rst_n rises is taken or ignored
@@ -31,42 +34,6 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_pop", "u_core.u_spi_slave.request_addr", "u_core.u_spi_slave.request_data"]
 reason = "SPI holding register, not loaded while the shift logic is in reset"
-
-# Synthesis built the test-mode reset multiplexers of the core, lane, engine
-# and SPI shift resets from and-or gates, so the pad reaches these registers'
-# reset pins, clock gate enables and reset-derived data inputs through gates
-# that test_mode low masks without a hazard. In the functional modes they are
-# reset through the synchronizers and the CONTROL flops alone.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = [
-  "u_core.g_engine[*].u_engine.rst_n",
-  "u_core.u_clk_rst.engine_reset_q",
-  "u_core.u_clk_rst.lane_reset_q",
-  "u_core.u_clk_rst.pps_last",
-  "u_core.u_clk_rst.u_pps_sync.*",
-  "u_core.u_clk_rst.g_engine[*].u_gate.*",
-  "u_core.u_clk_rst.u_burst_gate.*",
-  "u_core.u_clk_rst.u_fifo_gate.*",
-  "u_core.u_clk_rst.u_mbist_gate.*",
-  "u_core.u_clk_rst.u_regs_gate.*",
-  "u_core.u_mbist.*",
-  "u_core.u_msg_fifo.*",
-  "u_core.u_regs.*",
-  "u_core.u_rx_front.*",
-  "u_core.u_spi_slave.toggle_last",
-  "u_core.u_spi_slave.u_request_sync.*",
-  "u_core.u_spi_slave.stage",
-  "u_core.u_spi_slave.bit_count",
-  "u_core.u_spi_slave.reading",
-  "u_core.u_spi_slave.address",
-  "u_core.u_spi_slave.rx_shift",
-  "u_core.u_spi_slave.tx_shift",
-  "u_core.u_spi_slave.tx_active",
-  "u_core.u_spi_slave.spi_miso",
-]
-reason = "test-mode reset multiplexer: the pad's term is masked while test_mode is low"
 
 # SPI FRAME
 # spi_cs_n high holds the shift logic in reset. The reset is released at the

@@ -74,6 +74,7 @@ top = "aisrx_tb"
 files = [
   "rtl/aisrx_pkg.sv",
   "rtl/lib/clock_mux.sv",
+  "rtl/lib/reset_mux.sv",
   "rtl/lib/reset_sync.sv",
   "rtl/lib/sync_cell.sv",
   "rtl/aisrx.sv",

@@ -101,6 +101,9 @@ module engine (
   end
 
   // CLOCK GATES
+  // Each gate also opens while rst_n is low, so that the units behind it are
+  // cleared at a clock edge. A simulator applies an asynchronous reset only at
+  // its falling edge, and rst_n can be low from power-up.
   logic front_clk;
   logic estimate_clk;
   logic trellis_clk;
@@ -108,28 +111,28 @@ module engine (
 
   clock_gate u_front_gate (
     .clk         (clk),
-    .enable      ((state == ESTIMATE) | (state == TRELLIS)),
+    .enable      ((state == ESTIMATE) | (state == TRELLIS) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (state == ESTIMATE),
+    .enable      ((state == ESTIMATE) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
 
   clock_gate u_trellis_gate (
     .clk         (clk),
-    .enable      ((state == SETUP) | (state == TRELLIS) | (state == SEARCH)),
+    .enable      ((state == SETUP) | (state == TRELLIS) | (state == SEARCH) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (trellis_clk)
   );
 
   clock_gate u_back_gate (
     .clk         (clk),
-    .enable      ((state == TRACE) | (state == FRAME)),
+    .enable      ((state == TRACE) | (state == FRAME) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (back_clk)
   );

@@ -21,6 +21,11 @@ module reset_sync (
   end
 
   // In test mode the reset pad drives the tree directly, so that shifting never clears a chain.
-  assign rst_out_n = test_mode ? test_rst_n : second_stage;
+  reset_mux u_mux (
+    .functional_rst_n (second_stage),
+    .test_rst_n       (test_rst_n),
+    .test_mode        (test_mode),
+    .muxed_rst_n      (rst_out_n)
+  );
 
 endmodule
