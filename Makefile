@@ -215,12 +215,12 @@ ci: bench mutants ci-flow early equivalence floorplan-check xcheck xcheck-bad po
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
-# databases and committed.
+# databases and committed, with the chip's placement density beside its layout.
 .PHONY: pictures
 pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 	mkdir -p doc/layout
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=build/aisrx/final/aisrx.def \
-	  PICTURE=doc/layout/aisrx_route.png PICTURE_RESOLUTION=3.5 \
+	  PICTURE=doc/layout/aisrx_route.png PICTURE_DENSITY=doc/layout/aisrx_density.png PICTURE_RESOLUTION=3.5 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/aisrx/picture.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/final/engine.def \
 	  PICTURE=doc/layout/engine_route.png PICTURE_RESOLUTION=1.0 \

@@ -268,6 +268,61 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not run
      - chip 24,548 cells, engine 16,405 cells
      - power_up_state
+   * - exc-1
+     - 6b2ec93, constraints changed
+     - aisrx
+     - sign-off timing checks on the chip-3 layout
+     - +0.495
+     - 0
+     - +0.126 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - exceptions
+   * - engine-4
+     - 6b2ec93, macro placement changed
+     - engine
+     - GDS, views, sign-off timing and routing checks
+     - +0.778
+     - 0
+     - +0.131 (fast)
+     - 0
+     - router 0
+     - 18,530 cells
+     - engine_layout
+   * - engine-5
+     - 6b2ec93, macro placement and clock tree cells changed
+     - engine
+     - GDS, views, sign-off timing, clock and routing checks
+     - +1.200
+     - 0
+     - +0.127 (fast)
+     - 0
+     - router 0
+     - 18,306 cells
+     - engine_layout
+   * - chip-4
+     - 6b2ec93, constraints and engine changed
+     - aisrx
+     - final DEF and merged GDS, sign-off timing and routing checks, flat timing
+     - +0.845 (flat +0.434)
+     - 0
+     - +0.127 (fast)
+     - 1,277
+     - router 0, deck not run
+     - 34,595 cells without fill and pads (chip-3 35,234)
+     - exceptions
+   * - chip-5
+     - 6b2ec93, as chip-4, constraints read again after the scan swap
+     - aisrx
+     - final DEF and merged GDS, sign-off timing and routing checks, flat timing, early sign-off
+     - +0.591 (flat +0.394)
+     - 0
+     - +0.122 (fast)
+     - 1,637
+     - router 0, deck not run
+     - 36,291 cells without fill and pads
+     - exceptions
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -64,6 +64,7 @@ if {!$test_mode} {
     # given half a period so that every input stays constrained.
     set_input_delay -clock clk -max [expr {0.5 * $period}] [get_ports scan_in*]
     set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
     # The flow leaves scan_en free so that its buffer tree is built and the
     # shift paths get hold repair. Scan enable and scan data change only in
     # the test modes, where clk runs at 40 ns, so their setup is left to the
@@ -71,44 +72,90 @@ if {!$test_mode} {
     if {$scan_en eq "free"} {
         set_input_delay -clock clk -max 0.0 [get_ports scan_en]
         set_input_delay -clock clk -min 0.0 [get_ports scan_en]
-        set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
         if {[llength $scan_flops] > 0} {
             set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD || name == SCE"]
         }
     }
 
     # LANE CROSSINGS
-    # The lane FIFOs pass Gray pointers through synchronizers and read their
-    # entries only behind them; each path is bounded by one clk period.
-    foreach lane {lane0_clk lane1_clk} {
-        set_max_delay -ignore_clock_latency $period -from [get_clocks $lane] -to [get_clocks clk]
-        set_false_path -hold -from [get_clocks $lane] -to [get_clocks clk]
-        set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks $lane]
-        set_false_path -hold -from [get_clocks clk] -to [get_clocks $lane]
+    # Each lane FIFO passes its Gray pointers and its frame, overflow and
+    # ready flags through synchronizers, and an entry is read only behind the
+    # synchronized write pointer. The lane's CONTROL reset bit enters through
+    # the lane's reset synchronizer. Each path is bounded by one clk period.
+    foreach lane {0 1} {
+        set fifo "u_core.u_rx_front.g_lane?${lane}?.u_lane"
+        set writes [get_cells "$fifo.write_gray* $fifo.g_entry* $fifo.frame_toggle* $fifo.overflow_toggle*"]
+        set_max_delay -ignore_clock_latency $period -from $writes -to [get_clocks clk]
+        set_false_path -hold -from $writes -to [get_clocks clk]
+        set reads [get_cells "$fifo.read_gray* $fifo.core_ready* u_core.u_clk_rst.lane_reset_q?${lane}?*"]
+        set_max_delay -ignore_clock_latency $period -from $reads -to [get_clocks lane${lane}_clk]
+        set_false_path -hold -from $reads -to [get_clocks lane${lane}_clk]
     }
 
     # SPI CROSSINGS
     # The request toggle and the holding register cross to clk, and the read
-    # word crosses back while the dummy byte is shifted; each path is bounded
+    # word crosses back while the dummy byte is shifted. Each path is bounded
     # by one clk period.
-    set_max_delay -ignore_clock_latency $period -from [get_clocks spi_sclk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk]
-    set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks spi_sclk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks spi_sclk]
+    set holding [get_cells u_core.u_spi_slave.request_*]
+    set_max_delay -ignore_clock_latency $period -from $holding -to [get_clocks clk]
+    set_false_path -hold -from $holding -to [get_clocks clk]
+    set read_word [get_cells u_core.u_regs.response_data*]
+    set_max_delay -ignore_clock_latency $period -from $read_word -to [get_clocks spi_sclk]
+    set_false_path -hold -from $read_word -to [get_clocks spi_sclk]
     # The frame flop releases the shift logic's reset at least half an SCLK
     # period before the first rising edge.
-    set_max_delay -ignore_clock_latency 25.0 -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
-    set_false_path -hold -from [get_clocks spi_frame] -to [get_clocks spi_sclk]
+    set shift_resets [get_pins -of_objects [get_cells u_core.u_spi_slave.*] -filter "name =~ RESET*"]
+    set_max_delay -ignore_clock_latency 25.0 -from [get_clocks spi_frame] -to $shift_resets
+    set_false_path -hold -from [get_clocks spi_frame] -to $shift_resets
 
     # ASYNCHRONOUS PINS
-    # rst_n and pps pass through synchronizers (rst_n also clears the SPI
-    # holding register and frame flop directly), and irq is read by the host
-    # at any time; each is bounded by one clk period.
+    # rst_n and pps pass through synchronizers, rst_n also clears the SPI
+    # holding register and the frame flop directly, and irq is read by the
+    # host at any time. Each is bounded by one clk period.
     set_input_delay -clock clk 0.0 [get_ports {rst_n pps}]
-    set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n pps}]
-    set_false_path -hold -from [get_ports {rst_n pps}]
+    set reset_ends [get_pins -of_objects [get_cells "u_core.u_clk_rst.u_core_reset.* u_core.u_clk_rst.frame_armed* u_core.u_spi_slave.request_*"] -filter "name =~ RESET*"]
+    set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to $reset_ends
+    set_false_path -hold -from [get_ports rst_n] -to $reset_ends
+    set pps_ends [get_pins u_core.u_clk_rst.u_pps_sync.first_stage*/D]
+    set_max_delay -ignore_clock_latency $period -from [get_ports pps] -to $pps_ends
+    set_false_path -hold -from [get_ports pps] -to $pps_ends
     set_max_delay -ignore_clock_latency $period -to [get_ports irq]
     set_false_path -hold -to [get_ports irq]
+
+    # RESET TREES
+    # Behind the synchronizers the timer still follows rst_n into reset pins,
+    # clock gate enables and reset-derived data inputs. It passes through the
+    # synchronizers' asynchronous clear, which only asserts the reset, and
+    # through the test-mode reset multiplexers, which synthesis merges into
+    # and-or gates where it cannot see that test_mode low masks the pad. These
+    # paths keep the bound of the asynchronous pins.
+    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == GATE"]
+    set engine_resets [get_pins -of_objects [get_cells u_core.g_engine*] -filter "name == rst_n"]
+    set tree_ends {}
+    foreach pin [concat [all_registers -async_pins] [all_registers -data_pins] $gate_enables $engine_resets] {
+        if {$pin ni $reset_ends} {
+            lappend tree_ends $pin
+        }
+    }
+    set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to $tree_ends
+    set_false_path -hold -from [get_ports rst_n] -to $tree_ends
+
+    # SCAN HOPS
+    # A chain passes to another clock domain where a segment ends. With
+    # scan_en low no flop selects its scan input, so a hop between two clocks
+    # keeps only the crossings' bound.
+    set hop_ends {}
+    foreach flop $scan_flops {
+        set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
+        foreach clock [get_property $clock_pin clocks] {
+            dict lappend hop_ends [get_property $clock name] [get_pins -of_objects $flop -filter "name == SCD"]
+        }
+    }
+    dict for {clock ends} $hop_ends {
+        set others [get_clocks [lsearch -all -inline -not {clk lane0_clk lane1_clk spi_sclk spi_frame} $clock]]
+        set_max_delay -ignore_clock_latency $period -from $others -to $ends
+        set_false_path -hold -from $others -to $ends
+    }
 } else {
     # TESTER PINS
     # The tester drives and strobes every pin against clk at 25 MHz. The scan

@@ -60,3 +60,9 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 utl::report "Scan swap: $swapped flops replaced by their scan twins"
+
+# CONSTRAINTS AGAIN
+# The exceptions that name flops by cell or pin went with the old instances,
+# and the floorplan's constraints are written after this step. They are read
+# again, so that placement keeps the crossing and reset bounds.
+source $::env(FLOW_SDC)

@@ -16,3 +16,13 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
     utl::report "[$inst getName] at [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}], MX"
 }
+
+# STALE BLOCKAGES
+# Macro placement leaves a soft blockage beside the memory where it first put
+# it, and the blockage does not follow the memory here. It is removed, or the
+# north-west corner stays empty.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getInstance] ne "NULL"} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
