@@ -1,0 +1,113 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tree_options [list -sink_clustering_size 8 {*}$::env(CLOCK_TREE_OPTIONS)]
+
+proc core_clock_net {port} {
+  # A clock that enters through a pad starts at the pad's core-side output.
+  set net [[ord::get_db_block] findNet $port]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          return [$pin getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Inverters on clock nets are copied out to their loads before any tree is
+# built, so that no tree has to be built through them later.
+repair_clock_inverters
+
+# TRUNK
+# At the chip level the trunk runs from the clk pad straight up the south
+# bank's gap to the core's centre in stages of at most 400 um, and the core
+# tree starts from its last net.
+set root [core_clock_net clk]
+if {[info exists ::env(CLOCK_TRUNK_CELL)]} {
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found pad_x pad_y
+    }
+  }
+  set core [$block getCoreArea]
+  set pad_x [expr {$pad_x / double($dbu)}]
+  set start_y [expr {[$core yMin] / double($dbu) + 10.0}]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  set length [expr {abs($centre_x - $pad_x) + $centre_y - $start_y}]
+  set stages [expr {int(ceil($length / 400.0))}]
+  for {set stage 0} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / $stages}]
+    set location [list [expr {$pad_x + ($centre_x - $pad_x) * $share}] [expr {$start_y + ($centre_y - $start_y) * $share}]]
+    set buffer [insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_TRUNK_CELL) -location $location \
+      -buffer_name clkbuf_trunk_$stage -net_name clknet_trunk_$stage]
+    set root [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  }
+  utl::report "Clock trunk: [expr {$stages + 1}] stages of $::env(CLOCK_TRUNK_CELL) from the clk pad to the core's centre"
+}
+
+# LOCAL TREES
+# Trees are built from the leaves up, so that each level is balanced on the
+# finished trees below it: first behind every clock gate, then behind the
+# test clock multiplexers and from the lane and SPI pads.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend gated [$output getName]
+    }
+  }
+}
+clock_tree_synthesis -clk_nets $gated {*}$tree_options
+
+# A test clock multiplexer takes a functional clock from its pad, at most
+# through an inverter, on its A0 input.
+set muxed {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    set source [core_clock_net [get_full_name $port]]
+    if {[$source getName] eq [[core_clock_net clk] getName]} {
+      continue
+    }
+    lappend muxed [$source getName]
+    set nets [list $source]
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A0"} {
+          lappend muxed [[[$inst findITerm X] getNet] getName]
+        }
+      }
+    }
+  }
+}
+set muxed [lsort -unique $muxed]
+if {[llength $muxed] > 0} {
+  clock_tree_synthesis -clk_nets $muxed {*}$tree_options
+}
+
+# CORE TREE
+# With test_mode at 1 the lane and SPI registers are clk sinks behind their
+# multiplexers, so the core tree balances them with the core registers as
+# scan capture and shift see them. Hardened blocks count with the insertion
+# delay of their timing views, so their clock pins are reached that much
+# earlier. The flow's constraints are read again after the tree.
+set test_mode [get_ports -quiet test_mode]
+if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
+  set_case_analysis 1 $test_mode
+}
+clock_tree_synthesis -clk_nets [list [$root getName]] {*}$tree_options
+if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
+  set_case_analysis 0 $test_mode
+}
+utl::report "Clock trees: [llength $gated] behind gates, [llength $muxed] from pads and multiplexers, core tree from [$root getName]"
