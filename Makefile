@@ -53,7 +53,7 @@ place-engine: build/engine/place/engine_dp.def build/engine/engine_place.png
 
 # ENGINE ROUTE AND GDS
 # The chip level reads the routed engine's views, its GDS and its stitch
-# report, all from build/engine/views.
+# report, all from build/engine/views. The engine's GDS holds its own fill.
 ENGINE_ROUTED := $(call ORFS_RESULTS,engine)/5_route.odb
 ENGINE_FINAL := build/engine/final
 ENGINE_FINAL_VIEWS := $(foreach corner,slow typ fast,$(ENGINE_FINAL)/views/engine_$(corner).lib) $(ENGINE_FINAL)/views/engine.lef
@@ -61,8 +61,9 @@ ENGINE_FINAL_VIEWS := $(foreach corner,slow typ fast,$(ENGINE_FINAL)/views/engin
 $(ENGINE_ROUTED): build/engine/place/engine_dp.def
 	$(call orfs_route,engine)
 
-$(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine.gds &: $(ENGINE_ROUTED)
+$(ENGINE_FINAL)/engine.def $(ENGINE_FINAL)/engine_merged.gds &: $(ENGINE_ROUTED)
 	$(call orfs_final,engine,$(ENGINE_FINAL),capture shift func)
+	mv $(ENGINE_FINAL)/engine.gds $(ENGINE_FINAL)/engine_merged.gds
 	cp build/engine/place/scan_chains.txt $(ENGINE_FINAL)/
 
 $(ENGINE_FINAL_VIEWS) &: $(ENGINE_FINAL)/engine.def constraints/engine/views.sdc
@@ -235,7 +236,7 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios
+SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios antenna-check
 
 .PHONY: signoff xcheck-final
 signoff:

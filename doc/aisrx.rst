@@ -550,6 +550,107 @@ six VSS core pads feed it, spread over the four sides. Each engine has its
 own Metal5 and TopMetal1 grid with pins on TopMetal1, joined from TopMetal2.
 Signals route on Metal1 to Metal5.
 
+Seal ring and fill
+------------------
+
+The databases hold neither seal ring nor fill. Both are added to the merged
+GDS of each level, in its top cell, as the last step before sign-off.
+
+- Each engine is filled at its own level, on Metal1 to TopMetal1, the layers
+  that it uses and that its abstract blocks. The chip's fill keeps out of the
+  engines' outlines on those layers. TopMetal2 above the engines carries the
+  chip's grid and gets the chip's fill.
+- We fill the engine at its own level rather than show by extraction that
+  chip-level fill between the engine's wires leaves its timing intact. The
+  engine's GDS then holds everything inside its outline, and the engine's
+  own DRC judges it. Fill is left floating and is extracted at neither level,
+  so the engine's timing views leave out the engine's fill as the chip's
+  parasitics leave out the chip's.
+- Front-end fill stays outside every cell with devices. An engine, whose rows
+  are full of cells, gets none at either level.
+- Metal fill is made of squares of 1.0 to 2.6 um on Metal1 to Metal5, and of
+  5 um squares or 5 x 10 um bars on the top metals. Each 200 um tile takes the
+  sparsest pattern that brings its layer to the target density.
+- Each free area gets a grid of its own, which fits more squares between the
+  routes. Where a square of one grid comes closer to a square of another than
+  the kit's filler space, one of the two is dropped.
+
+.. list-table:: Fill spacing
+   :header-rows: 1
+
+   * - Space
+     - Metal1 to Metal5
+     - TopMetal1, TopMetal2
+   * - fill to fill, the kit's filler space
+     - 0.42 um
+     - 3.0 um
+   * - fill to drawn metal (kit: 0.42 and 3.0 um)
+     - 0.5 um
+     - 3.1 um
+   * - fill to the seal ring, or to a block's outline
+     - 2.0 um
+     - 4.0 um
+   * - chip fill to an engine's outline (none on TopMetal2)
+     - 0.5 um
+     - 3.1 um
+
+The density of drawn metal and fill, after fill, on the chip-3 layout with
+both levels filled as above (run fill-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Chip
+     - Chip, 800 um windows
+     - Engine
+   * - Metal1
+     - 40.2%
+     - 34.7 to 44.1%
+     - 36.6%
+   * - Metal2
+     - 39.8%
+     - 27.2 to 47.2%
+     - 27.7%
+   * - Metal3
+     - 43.0%
+     - 26.7 to 49.4%
+     - 27.6%
+   * - Metal4
+     - 44.4%
+     - 32.6 to 49.3%
+     - 37.1%
+   * - Metal5
+     - 47.4%
+     - 39.0 to 51.3%
+     - 43.0%
+   * - TopMetal1
+     - 44.0%
+     - 
+     - 47.0%
+   * - TopMetal2
+     - 44.1%
+     - 
+     - 
+
+The kit's limits are 35 to 60% over the die on Metal1 to Metal5, 25 to 70% on
+the top metals, and 25 to 75% in any 800 um window on Metal1 to Metal5. They
+apply to the chip. The lowest windows on Metal2 and Metal3 hold most of an
+engine, whose dense routing leaves little room for fill.
+
+Antennas
+--------
+
+The router repairs antenna ratios from the cells' abstracts after global
+routing. The I/O pads' abstracts carry no antenna data, so the ten nets into
+the output pads (``spi_miso``, ``irq`` and the eight ``scan_out``) are judged
+on the GDS instead, with the kit's antenna deck on both levels. We run the
+deck with one change: a diffusion protects a gate only from the layer that
+joins them, rather than whenever the finished net holds one. Each pad brings
+3.66 um2 of gate and about 4.5 um2 of diffusion on its ``c2p`` pin, and the
+worst of the ten nets has a ratio of 100 over all layers, against the kit's
+200 for a net with no diode (run antenna-1).
+
 Power
 -----
 

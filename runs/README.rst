@@ -159,6 +159,10 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 6b2ec93
      - both
      - mutant check, the engine's also with its own bench alone
+   * - fill-1
+     - 6b2ec93 with the fill change
+     - both
+     - chip-3 and engine-3 GDS filled again, fill rules and density
      - n/a
      - n/a
      - n/a
@@ -323,6 +327,20 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0, deck not run
      - 36,291 cells without fill and pads
      - exceptions
+     - fill rules 0 (was 170), whole deck not run
+     - n/a
+     - fill_antennas
+   * - antenna-1
+     - 6b2ec93 with the fill change
+     - both
+     - the kit's antenna deck on the chip-3 and engine-3 GDS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - antenna markers 0 (kit's deck and the stricter one)
+     - n/a
+     - fill_antennas
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -29,15 +29,16 @@ ACTIV_TO_SEAL = 4.9  # Seal.b
 # pitch, where a later pass takes the room that the one before leaves. Every tile gets the
 # sparsest pattern that brings its layer to the target density, and none if the layer's own
 # shapes reach it. Each free polygon gets a grid of its own, which fits far more fill between
-# routes than one grid for the die. Tiles then lose half the fill space at their edges, so
-# that fill on both sides of an edge keeps its distance.
+# routes than one grid for the die. Squares of two neighbouring grids can then come closer
+# than the kit's space between fill squares, so one of each such pair is dropped. Tiles lose
+# half the fill space at their edges, so that fill on both sides of an edge keeps its distance.
 TILE = 200.0
 #
 # Front-end fill can only go outside the cells, where there is little room, so it takes one
 # dense pattern everywhere: an Activ square under a GatPoly square that encloses it by
-# 0.18 um (GFil.j). The spaces come from AFil.c, AFil.d, AFil.i and GFil.d to GFil.f.
+# 0.18 um (GFil.j). The spaces come from AFil.c, AFil.d, AFil.i and GFil.c to GFil.f.
 FRONT_END = {
-    "name": "activ", "space": 1.6, "seal": 5.0, "target": None,
+    "name": "activ", "space": 1.6, "apart": 0.8, "seal": 5.0, "target": None,
     "boxes": {(1, FILL): (0.18, 0.18, 3.58, 3.58), (5, FILL): (0.0, 0.0, 3.76, 3.76)},
     "pitch": (4.6, 4.6),
 }
@@ -64,7 +65,8 @@ METALS = [
 ]
 for metal in METALS:
     top_metal = metal["layer"] > 100
-    metal.update({"space": 3.1 if top_metal else 0.5, "seal": 4.0 if top_metal else 2.0, "trans": 4.9 if top_metal else 1.0,
+    metal.update({"space": 3.1 if top_metal else 0.5, "apart": 3.0 if top_metal else 0.42,
+                  "seal": 4.0 if top_metal else 2.0, "trans": 4.9 if top_metal else 1.0,
                   "patterns": TOP_METAL_PATTERNS if top_metal else METAL_PATTERNS})
 
 
@@ -104,11 +106,14 @@ class Filler(pya.TileOutputReceiver):
     predicts is tried, then denser ones. The fill goes into holder, in a layout of its own,
     since the tiles' inputs are still being read from the design's layout while tiles come in."""
 
-    def __init__(self, holder, die, patterns, target, blocked):
+    def __init__(self, holder, die, patterns, target, blocked, apart):
         self.holder, self.die, self.patterns, self.target, self.blocked = holder, die, patterns, target, blocked
+        self.apart = apart
         self.trial = holder.layout().create_cell("trial")
+        cell = patterns[0][0][0]
+        self.outline = max(holder.layout().layer_indexes(), key=lambda index: cell.bbox(index).area())
         self.nominal = [sum(cell.bbox().area() / (pitch[0] * pitch[1]) for cell, pitch in pattern[:1]) for pattern in patterns]
-        self.used, self.placed = 0, 0
+        self.used, self.placed, self.dropped = 0, 0, 0
 
     def attempt(self, pattern, free):
         self.trial.clear_insts()
@@ -121,6 +126,29 @@ class Filler(pya.TileOutputReceiver):
             region = parts + polygons
         placed = [instance.cell_inst.dup() for instance in self.trial.each_inst()]
         return placed, sum(one.size() * self.holder.layout().cell(one.cell_index).bbox().area() for one in placed)
+
+    def keep_apart(self, instances):
+        """Drops every square that a square of another grid comes too close to, and returns
+        the instances left and the squares dropped."""
+        self.trial.clear_insts()
+        for instance in instances:
+            self.trial.insert(instance)
+        squares = pya.Region(self.trial.begin_shapes_rec(self.outline))
+        squares.merged_semantics = False
+        close = squares.space_check(self.apart)
+        if close.is_empty():
+            return instances, pya.Region()
+        dropped = squares.interacting(close.second_edges())
+        corners = {polygon.bbox().p1 for polygon in dropped.each()}
+        layout, kept = self.holder.layout(), []
+        for instance in instances:
+            if not dropped.interacting(pya.Region(instance.bbox(layout))).is_empty():
+                box = layout.cell(instance.cell_index).bbox(self.outline)
+                kept += [pya.CellInstArray(instance.cell_index, trans) for trans in instance.each_trans()
+                         if box.transformed(trans).p1 not in corners]
+            else:
+                kept.append(instance)
+        return kept, dropped
 
     def put(self, ix, iy, tile, result, dbu_, clip):
         free, used = result
@@ -138,6 +166,9 @@ class Filler(pya.TileOutputReceiver):
                     if used + area_placed >= self.target * area:
                         chosen, placed = instances, area_placed
                         break
+        chosen, dropped = self.keep_apart(chosen)
+        placed -= dropped.area()
+        self.dropped += dropped.count()
         for instance in chosen:
             self.holder.insert(instance)
         self.trial.clear_insts()
@@ -167,12 +198,12 @@ def fill(layout, holder, die, inner, obstacles, drawn, blocked, patterns, spec, 
         processor.input(f"o{at}", source)
         processor.var(f"s{at}", space)
         terms.append(f"o{at}.sized(s{at})" if space else f"o{at}")
-    filler = Filler(holder, die, patterns, spec["target"], blocked)
+    filler = Filler(holder, die, patterns, spec["target"], blocked, dbu(spec["apart"]))
     processor.output("free", filler)
     processor.var("half", dbu(spec["space"]) // 2)
     processor.queue(f"_output(free, [(inner & _tile.sized(-half)) - ({' + '.join(terms)}), (drawn & _tile).area], false)")
     processor.execute(f"fill {spec['name']}")
-    return filler.used / die.area(), filler.placed / die.area()
+    return filler.used / die.area(), filler.placed / die.area(), filler.dropped
 
 
 def fill_cell(layout, name, boxes):
@@ -188,6 +219,12 @@ missing = [name for name in ("gds_in", "gds_out") if name not in given]
 if missing:
     fail(f"give {' and '.join(missing)} with -rd NAME=VALUE")
 gds_in, gds_out, threads = given["gds_in"], given["gds_out"], int(given.get("threads", 4))
+seal_ring = given.get("seal_ring", "1") != "0"
+block_names = given.get("blocks", "").split()
+metal_names = given.get("metals", " ".join(metal["name"] for metal in METALS)).split()
+unknown = set(metal_names) - {metal["name"] for metal in METALS}
+if unknown:
+    fail(f"no metal named {', '.join(sorted(unknown))}")
 started = time.time()
 layout = pya.Layout()
 layout.read(gds_in)
@@ -205,6 +242,18 @@ if not top.bbox().inside(die):
 # KIT CELLS
 cells = {instance.cell_index for instance in top.each_inst()}
 blocked_cells = [index for index in cells if any(fnmatch.fnmatch(layout.cell(index).name, pattern) for pattern in BLOCKED_CELLS)]
+
+# HARDENED BLOCKS
+# A block brings its own fill, and the chip's fill keeps out of its outline on every layer
+# that the block uses.
+fill_layers = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == FILL]
+for name in block_names:
+    index = layout.cell_by_name(name) if layout.has_cell(name) else None
+    if index is None or index not in cells:
+        fail(f"no block {name} is placed in {top.name}")
+    if all(layout.cell(index).bbox(layer).empty() for layer in fill_layers):
+        fail(f"block {name} has no fill of its own: fill it at its level first")
+    blocked_cells.append(index)
 device_layers = [index for index in layout.layer_indexes() if layout.get_info(index).layer in DEVICE_LAYERS]
 is_device = {index: any(not layout.cell(index).bbox(layer).empty() for layer in device_layers) for index in cells}
 blocked, devices = pya.Region(), pya.Region()
@@ -218,40 +267,43 @@ devices.merge()
 bond_pads = [index for index in blocked_cells if not layout.cell(index).bbox(layout.layer(BOND_PAD, 0)).empty()]
 
 # SEAL RING
-library = pya.Library.library_by_name("SG13_dev")
-if library is None:
-    fail("the kit's PCell library SG13_dev is not loaded: run klayout -n sg13g2 with KLAYOUT_PATH and PDK set")
-declaration = library.layout().pcell_declaration("sealring")
-defaults = declaration.params_as_hash(declaration.get_parameters())
-edge_box = float(defaults["edgeBox"].default.rstrip("u"))
-variant = layout.add_pcell_variant(library, declaration.id(), {
-    "l": f"{die.width() / UM - 2 * edge_box}u", "w": f"{die.height() / UM - 2 * edge_box}u"})
-seal = layout.cell(layout.convert_cell_to_static(variant))
-seal.name = f"{top.name}_sealring"
-top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans(die.left, die.bottom)))
+# A block has none, and its fill keeps the same distances from its outline.
+inner = pya.Region(die)
+if seal_ring:
+    library = pya.Library.library_by_name("SG13_dev")
+    if library is None:
+        fail("the kit's PCell library SG13_dev is not loaded: run klayout -n sg13g2 with KLAYOUT_PATH and PDK set")
+    declaration = library.layout().pcell_declaration("sealring")
+    defaults = declaration.params_as_hash(declaration.get_parameters())
+    edge_box = float(defaults["edgeBox"].default.rstrip("u"))
+    variant = layout.add_pcell_variant(library, declaration.id(), {
+        "l": f"{die.width() / UM - 2 * edge_box}u", "w": f"{die.height() / UM - 2 * edge_box}u"})
+    seal = layout.cell(layout.convert_cell_to_static(variant))
+    seal.name = f"{top.name}_sealring"
+    top.insert(pya.CellInstArray(seal.cell_index(), pya.Trans(die.left, die.bottom)))
 
-drawn = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == 0 and layout.get_info(index).layer != TEXT]
-ring = region_of(seal, drawn).merged()
-inner = pya.Region(min(ring.holes().each(), key=lambda hole: hole.area()))
-straight = depth_into_die(inner, die)
-chamfer = (min(point.x for point in inner[0].each_point_hull() if point.y == inner.bbox().bottom) - die.left) / UM
-print(f"seal ring: inner edge {straight:.2f} um from the die edge, chamfered over {chamfer:.2f} um at the corners")
+    drawn = [index for index in layout.layer_indexes() if layout.get_info(index).datatype == 0 and layout.get_info(index).layer != TEXT]
+    ring = region_of(seal, drawn).merged()
+    inner = pya.Region(min(ring.holes().each(), key=lambda hole: hole.area()))
+    straight = depth_into_die(inner, die)
+    chamfer = (min(point.x for point in inner[0].each_point_hull() if point.y == inner.bbox().bottom) - die.left) / UM
+    print(f"seal ring: inner edge {straight:.2f} um from the die edge, chamfered over {chamfer:.2f} um at the corners")
 
-openings = pya.Region()
-for instance in top.each_inst():
-    if instance.cell_index in bond_pads:
-        openings += region_of(instance.cell, [layout.layer(PASSIV, 0)]).transformed(instance.cplx_trans)
-if not blocked.is_empty():
-    print(f"seal ring: I/O cells and bond pads from {depth_into_die(blocked, die):.2f} um"
-          + (f", pad openings from {depth_into_die(openings, die):.2f} um" if not openings.is_empty() else ""))
-overlap = blocked & ring.sized(dbu(ACTIV_TO_SEAL))
-if not overlap.is_empty():
-    fail(f"the seal ring with its {ACTIV_TO_SEAL} um of spacing reaches {straight + ACTIV_TO_SEAL:.2f} um into the die, "
-         f"and overlaps I/O cells or bond pads, which start at {depth_into_die(blocked, die):.2f} um, "
-         f"at {overlap.bbox().to_dtype(layout.dbu)}")
-near = openings & region_of(seal, [layout.layer(EDGE_SEAL, 0)]).sized(dbu(PAD_TO_SEAL))
-if not near.is_empty():
-    fail(f"pad openings lie within {PAD_TO_SEAL} um of the seal ring at {near.bbox().to_dtype(layout.dbu)}")
+    openings = pya.Region()
+    for instance in top.each_inst():
+        if instance.cell_index in bond_pads:
+            openings += region_of(instance.cell, [layout.layer(PASSIV, 0)]).transformed(instance.cplx_trans)
+    if not blocked.is_empty():
+        print(f"seal ring: I/O cells and bond pads from {depth_into_die(blocked, die):.2f} um"
+              + (f", pad openings from {depth_into_die(openings, die):.2f} um" if not openings.is_empty() else ""))
+    overlap = blocked & ring.sized(dbu(ACTIV_TO_SEAL))
+    if not overlap.is_empty():
+        fail(f"the seal ring with its {ACTIV_TO_SEAL} um of spacing reaches {straight + ACTIV_TO_SEAL:.2f} um into the die, "
+             f"and overlaps I/O cells or bond pads, which start at {depth_into_die(blocked, die):.2f} um, "
+             f"at {overlap.bbox().to_dtype(layout.dbu)}")
+    near = openings & region_of(seal, [layout.layer(EDGE_SEAL, 0)]).sized(dbu(PAD_TO_SEAL))
+    if not near.is_empty():
+        fail(f"pad openings lie within {PAD_TO_SEAL} um of the seal ring at {near.bbox().to_dtype(layout.dbu)}")
 
 # FRONT-END FILL
 # The seal ring lies in the top cell now, but inner already keeps the fill away from it.
@@ -263,13 +315,14 @@ nofill = [index for number in (1, 5) for index in indexes_of(layout, number, NO_
 obstacles = [(devices + blocked, space), (region_of(top, device_layers, depth=0), space), (region_of(top, nofill), 0)]
 cell = fill_cell(fills, f"{top.name}_fill_{FRONT_END['name']}", FRONT_END["boxes"])
 pitch = tuple(dbu(value) for value in FRONT_END["pitch"])
-fill(layout, holder, die, inner.sized(-dbu(FRONT_END["seal"])), obstacles, pya.Region(), [], [[(cell, pitch)]], FRONT_END, threads)
-print(f"fill {FRONT_END['name']}: placed at {time.time() - started:.0f} s")
+_, _, dropped = fill(layout, holder, die, inner.sized(-dbu(FRONT_END["seal"])), obstacles, pya.Region(), [], [[(cell, pitch)]],
+                     FRONT_END, threads)
+print(f"fill {FRONT_END['name']}: placed, {dropped} squares dropped, at {time.time() - started:.0f} s")
 
 # METAL FILL
 deep = pya.DeepShapeStore()
 deep.threads = threads
-for metal in METALS:
+for metal in (metal for metal in METALS if metal["name"] in metal_names):
     space, own = dbu(metal["space"]), indexes_of(layout, metal["layer"])
     shapes = pya.RecursiveShapeIterator(layout, top, own)
     shapes.unselect_cells(blocked_cells)
@@ -284,7 +337,8 @@ for metal in METALS:
     density = {}
     for index in blocked_cells:
         cell = layout.cell(index)
-        area = sum(pya.Region(cell.begin_shapes_rec(layer), deep).area() for layer in indexes_of(layout, metal["layer"], 0))
+        layers = indexes_of(layout, metal["layer"], 0) + indexes_of(layout, metal["layer"], FILL)
+        area = sum(pya.Region(cell.begin_shapes_rec(layer), deep).area() for layer in layers)
         density[index] = area / cell.bbox().area()
     shares = [(instance.bbox(), density[instance.cell_index]) for instance in top.each_inst() if instance.cell_index in density]
 
@@ -296,9 +350,10 @@ for metal in METALS:
                 cells[size] = fill_cell(fills, f"{top.name}_fill_{metal['name']}_{len(cells)}", {(metal["layer"], FILL): (0, 0, *size)})
             passes.append((cells[size], tuple(dbu(value) for value in pitch)))
         patterns.append(passes)
-    before, added = fill(layout, holder, die, inner.sized(-dbu(metal["seal"])), obstacles, drawn_shapes, shares, patterns, metal, threads)
+    before, added, dropped = fill(layout, holder, die, inner.sized(-dbu(metal["seal"])), obstacles, drawn_shapes, shares,
+                                  patterns, metal, threads)
     print(f"fill {metal['name']}: {100 * before:.1f}% of the die before fill, {100 * (before + added):.1f}% after "
-          f"(target {100 * metal['target']:.0f}%), at {time.time() - started:.0f} s")
+          f"(target {100 * metal['target']:.0f}%), {dropped} squares dropped, at {time.time() - started:.0f} s")
 
 # SUMMARY
 top.copy_tree(holder)
