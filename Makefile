@@ -342,3 +342,34 @@ handoff-views:
 	ls $(HANDOFF_DIR)/manifest.json > /dev/null
 	mkdir -p views
 	cp $(HANDOFF_DIR)/lef/*.lef $(HANDOFF_DIR)/lib/*.lib $(HANDOFF_DIR)/sdc/*.sdc views/
+
+# POWER REPORTS
+# runs/power_full.rst, power_idle.rst and power_partial.rst, with the drop map
+# beside them, are written from the outputs of power-ratios, power-breakdown
+# and ir-sum and from both sign-off runs, all read as they stand. Run those
+# first, then make power-reports RUN=name.
+POWER_REPORTS_DIR ?= runs
+# Changes under runs/ alone, such as earlier records, do not mark the commit dirty.
+POWER_REPORTS_COMMIT ?= $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo -dirty)
+POWER_REPORTS_IR_SUM ?= $(ANALYSIS_DIR)/ir/sum.json
+# $(call power_reports,RUN,CHIP_RUN,OUT_DIR)
+power_reports = /usr/bin/python3 scripts/power_reports.py --run $(1) --commit $(POWER_REPORTS_COMMIT) \
+  --power $(POWER_FINAL_DIR) --engine $(IR_ENGINE_RUN) --chip $(2) --ir-sum $(POWER_REPORTS_IR_SUM) --out $(3)
+
+.PHONY: power-reports power-reports-bad
+power-reports:
+	@test -n "$(RUN)" || { echo "make power-reports needs RUN=name, the run that the records give"; exit 1; }
+	$(call power_reports,$(RUN),$(IR_CHIP_RUN),$(POWER_REPORTS_DIR))
+
+# The chip's sign-off folder without its report.json must stop every record.
+POWER_REPORTS_BAD := build/power-reports-bad
+
+power-reports-bad:
+	ls $(IR_CHIP_RUN)/report.json $(IR_CHIP_RUN)/ir > /dev/null
+	rm -rf $(POWER_REPORTS_BAD)
+	mkdir -p $(POWER_REPORTS_BAD)/chip
+	ln -s $(abspath $(IR_CHIP_RUN))/ir $(POWER_REPORTS_BAD)/chip/ir
+	! $(call power_reports,bad,$(POWER_REPORTS_BAD)/chip,$(POWER_REPORTS_BAD)/out) > $(POWER_REPORTS_BAD)/reports.log
+	cat $(POWER_REPORTS_BAD)/reports.log
+	grep "^POWER REPORTS FAIL: $(POWER_REPORTS_BAD)/chip/report.json is missing" $(POWER_REPORTS_BAD)/reports.log
+	test ! -e $(POWER_REPORTS_BAD)/out

@@ -75,7 +75,9 @@ draws from the chip's grid.
      - 0.16% (1.56 mV)
      - chip-3, checks-1
 
-Power by workload is given in the power reports of each workload.
+Power by workload is given in the power records ``runs/power_full.rst``,
+``runs/power_idle.rst`` and ``runs/power_partial.rst``, which ``make
+power-reports`` writes from the final layouts' power runs and sign-off.
 
 Clocks
 ------

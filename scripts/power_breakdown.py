@@ -284,6 +284,43 @@ def breakdown(run_dir, chip, engine):
     return table, other
 
 
+def place_of(name, chip, engine):
+    """Level, unit and master of a leaf instance named as the timer names it."""
+    inside = ENGINE_PREFIX.match(name)
+    if inside:
+        local = inside.group(3)
+        return f"engine{inside.group(2)}", engine.unit.get(local, "unnamed logic"), engine.cells[local][0]
+    return "aisrx", chip.unit.get(name, "unnamed logic"), chip.cells[name][0]
+
+
+def unit_coverage(run_dir, chip, engine):
+    """Driven nets of each unit, and how many have activity and parasitics.
+
+    Nets are counted at their driver and tie cells are left out, as in the
+    level totals of power_estimate.read_run."""
+    counts = defaultdict(lambda: {"drivers": 0, "activity": 0, "parasitics": 0})
+    with open(run_dir / "pins.tsv") as pins:
+        for line in pins:
+            name, master, _, origin, direction = line.rstrip("\n").split("\t")
+            if direction != "output" or not is_standard_cell(master) or master.startswith("sg13g2_tie"):
+                continue
+            level, unit, _ = place_of(name, chip, engine)
+            row = counts[f"{level}|{unit}"]
+            row["drivers"] += 1
+            row["activity"] += origin == "vcd"
+            row["parasitics"] += 1
+    if not (run_dir / "parasitics.rpt").is_file():
+        sys.exit(f"{run_dir} has no parasitics report")
+    for line in (run_dir / "parasitics.rpt").read_text().splitlines():
+        if not line.startswith(" "):
+            continue
+        instance = line.strip().replace("\\", "").rpartition("/")[0]
+        level, unit, master = place_of(instance, chip, engine)
+        if is_standard_cell(master) and not master.startswith("sg13g2_tie"):
+            counts[f"{level}|{unit}"]["parasitics"] -= 1
+    return {key: dict(value) for key, value in counts.items()}
+
+
 def engine_units():
     # Named engine registers outside the submodules are the engine's own
     # sequence, job and ring request logic.
@@ -414,7 +451,7 @@ def main():
     engine_instances = sorted({f"u_core.g_engine[{index}].u_engine"
                                for index in range(8)
                                if f"u_core.g_engine[{index}].u_engine" in chip.cells})
-    results = {"units": {}, "coverage": {}, "windows": {},
+    results = {"units": {}, "coverage": {}, "unit_coverage": {}, "windows": {},
                "ungated": {"aisrx": chip.ungated_registers(), "engine": engine.ungated_registers()}}
     for corner in corners:
         for window in WINDOWS:
@@ -430,6 +467,12 @@ def main():
             results["windows"][key] = {"start_ns": values[f"{window}_start_ns"], "end_ns": values[f"{window}_end_ns"]}
             results["coverage"][key] = {level: counts["activity"] / counts["drivers"]
                                         for level, counts in run["nets"].items()}
+            coverage = unit_coverage(run_dir, chip, engine)
+            for level, counts in run["nets"].items():
+                found = sum(row["drivers"] for joined, row in coverage.items() if joined.startswith(f"{level}|"))
+                if found != counts["drivers"]:
+                    sys.exit(f"{run_dir}: {level} has {found} driven nets by unit, {counts['drivers']} in all")
+            results["unit_coverage"][key] = coverage
             results["units"][key] = {
                 "table": {f"{level}|{unit}": dict(values) for (level, unit), values in table.items()},
                 "other": dict(other),
