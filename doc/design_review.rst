@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below comes with the case that fails,
 its severity, the fix that the plan took, and the test or run that covers it.
-A second review of the plan added cases 11 to 16, and the first full
-sign-off added cases 17 and 18. Runs are listed in the run table of
-``runs/``.
+A second review of the plan added cases 11 to 16, the first full sign-off
+cases 17 and 18, and the closure pass cases 19 to 27. Runs are listed in the
+run table of ``runs/``.
 
 Findings of the first review
 ----------------------------
@@ -229,3 +229,103 @@ Cases of the first full sign-off
        case analysis on ``test_mode`` removes the path. The entry is gone.
      - Crossings on the synthesized chip netlist: 21 of 21 items pass (run
        power-up-1).
+
+Cases of the closure pass
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 19
+     - The chip's tree came from the tree builder's stock settings. It
+       balanced 117 gates and both engines from the pad in one pass, with
+       up to 44 cells and 3.3 to 3.8 ns to the registers, most of it in
+       chains ahead of the gates that run at idle. In ``capture`` the lane
+       and SPI registers, on trees of 0.8 to 1.0 ns, met the core's, and
+       the ECO stage added 1,637 hold buffers. Two builds differed by a
+       factor of two in clock buffers.
+     - high
+     - A designed structure (the specification's Clock structure section):
+       a trunk from the pad to the core's centre, trees behind each gate,
+       then behind the test-mode multiplexers, then the core tree built
+       with ``test_mode`` high, with the engines' insertion delay taken
+       from their views.
+     - ``make clock-skew`` against the stated targets in all four modes;
+       two builds from the same files identical (runs clock-1 and
+       clock-2); capture hold buffers 964 (clock-1).
+   * - 20
+     - The partial-load window keeps the chip level's root tree and the
+       decoding engine's ungated registers running, so partial load stays
+       over 40% of full load at two engines.
+     - high
+     - Engine registers taken off the ungated clock (CORDIC stages, job,
+       odd-sample, memory data and BIST registers) and burst counters
+       clocked per engine (run power-3). Open: the chip level's partial
+       power still sets a floor over 35%.
+     - ``make power-ratios`` on the final netlists, and the breakdown by
+       unit and class (``make power-breakdown``, run power-3).
+   * - 21
+     - The full-load window replayed the first 64 bits of slot 0 and ended
+       with the lanes idle, so full load was not the most the chip can
+       draw.
+     - medium
+     - The window lies where every status poll sees both engines busy and
+       every stream inside a burst of the case.
+     - Bench run ``full`` checks the window's rule at every poll (run
+       tests-2).
+   * - 22
+     - Fill squares of neighbouring fill grids stood 0.285 um apart where
+       the kit asks 0.42 um, and chip-level fill lay inside the engines'
+       outlines, unseen by the engines' views (177 DRC markers).
+     - medium
+     - One square of each close pair is dropped, each engine is filled at
+       its own level, and the chip's fill keeps out of the engines.
+     - ``make fill-check``: no fill-rule marker, density met (run fill-1);
+       the engine's DRC with its fill passes.
+   * - 23
+     - The output pads' abstracts carry no antenna data, so the sign-off's
+       antenna check cannot judge the ten nets into them.
+     - low
+     - The kit's antenna deck, with each diffusion counted only from the
+       layer that joins it, runs on both levels' GDS (``make
+       antenna-check``). Worst output pad net ratio 100 against 200.
+     - Run antenna-1: no marker on either level; its bad twin fails on a
+       long wire joined only on Metal3.
+   * - 24
+     - At a release the engine's mutant bars bind on its design bench, which
+       was the chip bench: 18 of 30 and 15 of 20 against 26 and 14.
+     - medium
+     - The engine's own bench is its design bench, with a sustained
+       full-load run for power, and the chip bench stays as an extra bench.
+     - Mutants: 28 of 30 and 16 of 20 by the engine's bench alone (run
+       tests-3).
+   * - 25
+     - The crossing and asynchronous-pin exceptions named whole clocks and
+       ports, so 13,188 endpoints were excepted, among them scan hops
+       between domains that no reason covered.
+     - medium
+     - Each exception names, by query, only the registers its reason
+       covers, and the reset trees and scan hops have their own.
+     - Sign-off slack unchanged in every mode and corner, 12,660 excepted
+       endpoints (run exc-1).
+   * - 26
+     - A soft blockage left by macro placement where the survivor memory
+       first stood kept the engine's north-west corner empty.
+     - low
+     - The blockage is removed once the memory is moved.
+     - Engine setup +1.200 ns with the corner used (run engine-5).
+   * - 27
+     - The specification did not say which lane period is the first taken
+       after a lane's reset, so two mutants survived.
+     - low
+     - Periods count from the reset's release, and the first sample comes
+       from the first period from period 4 on whose frame captures are
+       high.
+     - Bench run ``resets``; a wrong expectation (period 3 or 5) fails
+       (run tests-2).
