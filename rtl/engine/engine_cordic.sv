@@ -79,7 +79,11 @@ module engine_cordic #(
   end
 
   // PIPELINE
-  vector_t stage [0:4];
+  vector_t stage0;
+  vector_t stage1;
+  vector_t stage2;
+  vector_t stage3;
+  vector_t stage4;
   logic [11:0] angle;
   logic [16:0] magnitude;
   logic [5:0] valid;
@@ -114,36 +118,36 @@ module engine_cordic #(
 
   always_ff @(posedge stage_clk[0]) begin
     nonzero[0] <= ~(i_small & q_small);
-    stage[0] <= folded;
+    stage0 <= folded;
   end
 
   always_ff @(posedge stage_clk[1]) begin
     nonzero[1] <= nonzero[0];
-    stage[1] <= rotate(rotate(stage[0], 0), 1);
+    stage1 <= rotate(rotate(stage0, 0), 1);
   end
 
   always_ff @(posedge stage_clk[2]) begin
     nonzero[2] <= nonzero[1];
-    stage[2] <= rotate(rotate(stage[1], 2), 3);
+    stage2 <= rotate(rotate(stage1, 2), 3);
   end
 
   always_ff @(posedge stage_clk[3]) begin
     nonzero[3] <= nonzero[2];
-    stage[3] <= rotate(rotate(stage[2], 4), 5);
+    stage3 <= rotate(rotate(stage2, 4), 5);
   end
 
   always_ff @(posedge stage_clk[4]) begin
     nonzero[4] <= nonzero[3];
-    stage[4] <= rotate_step(rotate_step(stage[3], 6), 7);
+    stage4 <= rotate_step(rotate_step(stage3, 6), 7);
   end
 
   always_ff @(posedge stage_clk[5]) begin
     nonzero[5] <= nonzero[4];
-    magnitude <= stage[4].x[FRACTION+16:FRACTION];
+    magnitude <= stage4.x[FRACTION+16:FRACTION];
     if (STEPS > 8) begin
-      angle <= stage[4].y[WIDTH-1] ? stage[4].z - arctangent(8) : stage[4].z + arctangent(8);
+      angle <= stage4.y[WIDTH-1] ? stage4.z - arctangent(8) : stage4.z + arctangent(8);
     end else begin
-      angle <= stage[4].z;
+      angle <= stage4.z;
     end
   end
 
