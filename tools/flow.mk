@@ -23,8 +23,10 @@ endef
 # PLACE AND ROUTE
 # The clock tree hook builds buffer trees (laypnr's -no_inverters), and the
 # flow's own tree step then only keeps them (-keep_tree): without it the
-# step would build every tree again from the clock sources.
-CLOCK_TREE_OPTIONS := -no_inverters
+# step would build every tree again from the clock sources. The trees aim at
+# 0.2 ns of slew at the slow corner (-max_slew) in place of laypnr's 84 ps
+# from the libraries, which gives at most 0.12 ns at typical (limit 0.15 ns).
+CLOCK_TREE_OPTIONS := -no_inverters -max_slew 0.2
 CLOCK_TREE_STEP := -keep_tree
 
 # $(call orfs,LEVEL,TARGETS..) runs the stock flow with the level's config.
@@ -142,7 +144,10 @@ endef
 # ECO
 # $(call orfs_eco,LEVEL,MODES) runs flow/common/eco.tcl on the final database
 # once for each mode, the functional one with setup repair, and the final
-# stage after each.
+# stage after each. Hold repair pads only the ends that miss the margin
+# (laypnr's -hold_missed_only), since by default it also pads ends that meet
+# it narrowly, hundreds of scan paths in mode capture.
+ECO_HOLD_OPTIONS := -hold_missed_only
 define orfs_eco
 	for mode in $(2); do \
 	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -151,6 +156,7 @@ define orfs_eco
 	    WORK_HOME=$(CURDIR)/build/$(1)/orfs OPENROAD_EXE=$(ROUTER) NUM_CORES=$(ROUTE_THREADS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$mode \
 	    ECO_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc ECO_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	    run > /dev/null; \
 	  grep -q "ECO $$mode: routed database written" build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base/7_eco_$$mode.log || exit 1; \
 	  $(call orfs,$(1),finish NUM_CORES=$(ROUTE_THREADS)) || exit 1; \
