@@ -320,6 +320,17 @@ builder, which may spend it on data paths where that saves hold repair. It
 clocks some SRAMs up to 1 ns early, which their read paths gain. A bound of
 0.2 ns cost more hold buffers than it saved.
 
+The cells are sized from their loads, level by level:
+
+- Each leaf cluster is driven by an ``sg13g2_buf_4``.
+- The levels above take the smallest buffer that meets the slew aim of
+  0.2 ns at the slow corner, which gives at most 0.15 ns at typical.
+- ``sg13g2_buf_16`` drives the trunk and the upper levels of the core tree
+  and of the largest local trees.
+- A finished tree is held while the trees above it are built, so the core
+  tree balances on the local trees as they stand and never enlarges their
+  cells.
+
 The targets hold on the routed layout with extracted parasitics, at the slow
 corner unless stated. ``make clock-skew`` holds all but the last, which is
 read from ``make power-ratios``:

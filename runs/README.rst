@@ -341,6 +341,50 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - antenna markers 0 (kit's deck and the stricter one)
      - n/a
      - fill_antennas
+   * - clock-4
+     - clock-1, tree cells held and sized from their loads
+     - both
+     - GDS and views, engine sign-off slack, electrical and clocks
+     - +0.867 (engine)
+     - 0
+     - +0.104 (engine, fast)
+     - 3,325 (chip), 1 (engine)
+     - router 0
+     - chip 641,356, engine 275,322
+     - clock_structure
+   * - clock-5
+     - clock-4, smaller hold margin in the test modes, missed ends only
+     - both
+     - GDS and views, sign-off slack, electrical and clocks
+     - +0.202 (chip), +0.858 (engine)
+     - 0
+     - -0.047 (chip, fast), +0.089 (engine, fast)
+     - 2,519 (chip), 1 (engine)
+     - router 0
+     - chip 630,299, engine 274,731
+     - clock_structure
+   * - clock-6
+     - clock-4, missed hold ends only
+     - engine
+     - GDS and views, sign-off slack, electrical and clocks
+     - +0.858
+     - 0
+     - +0.089 (fast)
+     - 1
+     - router 0
+     - 274,731 (18,024 cells)
+     - clock_structure
+   * - clock-6
+     - clock-4, missed hold ends only
+     - aisrx
+     - routed GDS, sign-off slack, electrical and clocks, own scripts
+     - +0.202
+     - 0
+     - +0.035 (fast)
+     - 2,519
+     - router 0
+     - 630,780 (34,472 cells)
+     - clock_structure
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set tree_options [list -sink_clustering_size 8 {*}$::env(CLOCK_TREE_OPTIONS)]
+set tree_options [list -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 {*}$::env(CLOCK_TREE_OPTIONS)]
 
 proc core_clock_net {port} {
   # A clock that enters through a pad starts at the pad's core-side output.
@@ -16,6 +16,28 @@ proc core_clock_net {port} {
     }
   }
   return $net
+}
+
+proc tree_buffers {nets} {
+  # Buffers reached from the given nets through buffers alone.
+  set block [ord::get_db_block]
+  set buffers {}
+  set stack {}
+  foreach name $nets {
+    lappend stack [$block findNet $name]
+  }
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend buffers [get_cells [$inst getName]]
+        lappend stack [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $buffers
 }
 
 # Inverters on clock nets are copied out to their loads before any tree is
@@ -53,7 +75,9 @@ if {[info exists ::env(CLOCK_TRUNK_CELL)]} {
 # LOCAL TREES
 # Trees are built from the leaves up, so that each level is balanced on the
 # finished trees below it: first behind every clock gate, then behind the
-# test clock multiplexers and from the lane and SPI pads.
+# test clock multiplexers and from the lane and SPI pads. A finished tree is
+# held with set_dont_touch while the trees above it are built, because the
+# tree builder otherwise resizes every cell below to the 16x buffer.
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
@@ -64,6 +88,8 @@ foreach inst [$block getInsts] {
   }
 }
 clock_tree_synthesis -clk_nets $gated {*}$tree_options
+set finished [tree_buffers $gated]
+set_dont_touch $finished
 
 # A test clock multiplexer takes a functional clock from its pad, at most
 # through an inverter, on its A0 input.
@@ -94,6 +120,9 @@ foreach clock [all_clocks] {
 set muxed [lsort -unique $muxed]
 if {[llength $muxed] > 0} {
   clock_tree_synthesis -clk_nets $muxed {*}$tree_options
+  set muxed_buffers [tree_buffers $muxed]
+  set_dont_touch $muxed_buffers
+  lappend finished {*}$muxed_buffers
 }
 
 # CORE TREE
@@ -110,4 +139,5 @@ clock_tree_synthesis -clk_nets [list [$root getName]] {*}$tree_options
 if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
   set_case_analysis 0 $test_mode
 }
+unset_dont_touch $finished
 utl::report "Clock trees: [llength $gated] behind gates, [llength $muxed] from pads and multiplexers, core tree from [$root getName]"

@@ -45,7 +45,8 @@ global_route -start_incremental
 if {$::env(ECO_SETUP)} {
     repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
 # Unchanged cells stay where the router left them.
 set changed {}
