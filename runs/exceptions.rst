@@ -188,6 +188,13 @@ the reset multiplexers stand behind a wrapper cell, the pad's term ends at a
 constant and the 2,800 reset pins should leave the reset-tree exception,
 whose comment must then be cut back to what remains.
 
+With the reset multiplexers behind their wrapper, the chip's sign-off of run
+int-1 found that the reset-tree exception matched no path in any mode
+(``exceptions``: "2 of 23 exceptions match no path in any mode", the
+``set_max_delay`` and ``set_false_path`` of that block). Case analysis on
+``test_mode`` now ends the pad's path at the multiplexers, and the timer does
+not follow ``rst_n`` through the synchronizers' clear. The block was removed.
+
 Proofs of the exceptions
 ------------------------
 

@@ -122,24 +122,6 @@ if {!$test_mode} {
     set_max_delay -ignore_clock_latency $period -to [get_ports irq]
     set_false_path -hold -to [get_ports irq]
 
-    # RESET TREES
-    # Behind the synchronizers the timer still follows rst_n into reset pins,
-    # clock gate enables and reset-derived data inputs. It passes through the
-    # synchronizers' asynchronous clear, which only asserts the reset, and
-    # through the test-mode reset multiplexers, which synthesis merges into
-    # and-or gates where it cannot see that test_mode low masks the pad. These
-    # paths keep the bound of the asynchronous pins.
-    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_slgcp*"] -filter "name == GATE"]
-    set engine_resets [get_pins -of_objects [get_cells u_core.g_engine*] -filter "name == rst_n"]
-    set tree_ends {}
-    foreach pin [concat [all_registers -async_pins] [all_registers -data_pins] $gate_enables $engine_resets] {
-        if {$pin ni $reset_ends} {
-            lappend tree_ends $pin
-        }
-    }
-    set_max_delay -ignore_clock_latency $period -from [get_ports rst_n] -to $tree_ends
-    set_false_path -hold -from [get_ports rst_n] -to $tree_ends
-
     # SCAN HOPS
     # A chain passes to another clock domain where a segment ends. With
     # scan_en low no flop selects its scan input, so a hop between two clocks
