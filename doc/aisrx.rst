@@ -276,19 +276,37 @@ Clock structure
 ``clk`` enters at the south pad, opposite the south bank's gap, and a trunk
 of ``sg13g2_buf_16`` stages at most 400 um apart runs from the pad up the gap
 to the core's centre. From the trunk's last net one core tree fans out over
-the core to every root gate and to the registers that run ungated (97 at the
-chip level: the synchronizers and some control registers of the rings, the
-scheduler and the channelizers).
+the core to the root gates and to the 36 registers that run ungated.
 
-- Root gates stand where the placer puts them, beside the logic they serve:
-  the engine, ``mbist``, ``msg_fifo``, ``regs`` and burst-counter gates of
-  ``clk_rst``, and the units' own gates (the channelizers' work and
-  multiply gates, each stream's detector and ring gates, the scheduler's
-  slot, stage, count and queue gates, the read multiplexers' return gates).
-  The chip level holds 117 gates, the macros' included.
-- Each root gate has a local tree of its own, serving only the registers
-  behind it. A macro's gate in its ``sram_1p`` wrapper drives the macro's
-  ``A_CLK`` and ``A_BIST_CLK`` and has no tree.
+- The root gates are the receive and dispatch gates, the two engine gates,
+  the ``mbist``, ``msg_fifo``, ``regs`` and burst-counter gates, all in
+  ``clk_rst``, and the scheduler's scan gate. They stand where the placer
+  puts them.
+- The receive gate clocks the core side of the lanes, the channelizers, the
+  sync detectors, the rings' write side, and the scheduler's sample counters,
+  hit staging and ``pps`` latch. The dispatch gate clocks the rings' read
+  side and macros, the read multiplexers and the scheduler's queue, engine
+  state and job registers.
+- Each root gate's enable is the OR of the enables of the gates behind it and
+  of the cycles in which a register directly behind it can change, so every
+  unit gate sees exactly the edges it saw on ``clk``. Registers that change
+  only at a rare event (an engine's state, the queue flags, the upper bits
+  of a burst counter) have a gate enabled only in the cycles in which they
+  change. Each ring's read side has a gate of its own ahead of its macro
+  and data gates, so a read clocks only the ring it reads.
+- The scheduler's scan index turns on every cycle in which the queue holds
+  or stages an entry. It has its own gate on ``clk``, so that the dispatch
+  gate can close while the queue only waits for its rings to fill.
+- The ungated registers are the synchronizers (24 on the lanes' core side,
+  2 each for ``rst_n``, ``pps`` and the SPI request), which must sample every
+  cycle, and six control flops beside them (``pps_last``, the SPI request's
+  last toggle and the four registered lane and engine reset bits), which the
+  core tree reaches in any case.
+- Each gate has a local tree of its own, serving only the gates and
+  registers behind it. A macro's gate in its ``sram_1p`` wrapper drives the
+  macro's ``A_CLK`` and ``A_BIST_CLK`` and has no tree. The chip level holds
+  135 gates: 9 at the root, 94 one level down, 16 two levels down (the
+  rings' macro and data gates) and the 16 lane entry gates on the lane clocks.
 - Each engine's gate drives the engine's clock pin alone. Inside the engine,
   the trellis, estimate and traceback gates have local trees, and the
   engine's core tree runs from its clock pin.
@@ -687,12 +705,13 @@ Power
 Standard-cell power of a workload is the chip level's own cells plus each
 engine's cells, each from a run of that workload, with SRAMs and pads
 excluded. The specification's targets are idle at most 15% and partial at
-most 35% of full load. Idle is mostly the clock tree that runs ungated, so a
-clock gate sits at the root of each unit's tree, each engine's clock is gated
-at the chip level, and each macro's clock and ``A_MEN`` are off between
-accesses. Registers that change only a few times a burst (an engine's job
-registers and BIST sequencer, each engine's burst-cycle counter) have gates
-of their own, so a decoding engine does not clock them every cycle.
+most 35% of full load. Idle is mostly the clock tree that runs ungated, so the
+receive path and the dispatch side each have a root gate ahead of their
+units' gates, each engine's clock is gated at the chip level, and each
+macro's clock and ``A_MEN`` are off between accesses. Registers that change
+only a few times a burst (an engine's job registers and BIST sequencer, each
+engine's burst-cycle counter) have gates of their own, so a decoding engine
+does not clock them every cycle.
 
 The static IR drop limit is 2% per rail at 1.25 times full-load power, on the
 busiest 1,000-cycle window of the full-load run. Static drop is linear in

@@ -28,7 +28,6 @@ module aisrx_core
 
   // CLOCKS AND RESETS
   logic             core_rst_n;
-  logic             pps_sync;
   logic             pps_rise;
   logic [1:0]       lane_clk;
   logic [1:0]       lane_clk_rst_n;
@@ -39,6 +38,8 @@ module aisrx_core
   logic             fifo_clk;
   logic             regs_clk;
   logic             burst_clk;
+  logic             receive_clk;
+  logic             dispatch_clk;
   logic             spi_clk;
   logic             spi_hold_rst_n;
   logic             spi_shift_rst_n;
@@ -49,6 +50,8 @@ module aisrx_core
   logic             fifo_request;
   logic             regs_request;
   logic             burst_request;
+  logic             receive_request;
+  logic             dispatch_request;
 
   // ENGINE PORTS
   logic [N-1:0]        job_valid;
@@ -92,8 +95,9 @@ module aisrx_core
     .fifo_request       (fifo_request),
     .regs_request       (regs_request),
     .burst_request      (burst_request),
+    .receive_request    (receive_request),
+    .dispatch_request   (dispatch_request),
     .core_rst_n         (core_rst_n),
-    .pps_sync           (pps_sync),
     .pps_rise           (pps_rise),
     .lane_clk           (lane_clk),
     .lane_clk_rst_n     (lane_clk_rst_n),
@@ -104,6 +108,8 @@ module aisrx_core
     .fifo_clk           (fifo_clk),
     .regs_clk           (regs_clk),
     .burst_clk          (burst_clk),
+    .receive_clk        (receive_clk),
+    .dispatch_clk       (dispatch_clk),
     .spi_clk            (spi_clk),
     .spi_hold_rst_n     (spi_hold_rst_n),
     .spi_shift_rst_n    (spi_shift_rst_n)
@@ -128,14 +134,18 @@ module aisrx_core
 
   rx_front u_rx_front (
     .clk                (clk),
+    .receive_clk        (receive_clk),
+    .dispatch_clk       (dispatch_clk),
     .rst_n              (core_rst_n),
     .test_enable        (scan_en),
+    .receive_request    (receive_request),
+    .dispatch_request   (dispatch_request),
     .lane_clk           (lane_clk),
     .lane_clk_rst_n     (lane_clk_rst_n),
     .lane_core_rst_n    (lane_core_rst_n),
     .lane_frame         ({lane1_frame, lane0_frame}),
     .lane_d             ({lane1_d, lane0_d}),
-    .pps_sync           (pps_sync),
+    .pps_rise           (pps_rise),
     .sync_threshold     (sync_threshold),
     .cfg_estimate_words (8'(ESTIMATE_WORDS)),
     .cfg_trellis_words  (9'(TRELLIS_WORDS)),

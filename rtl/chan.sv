@@ -9,7 +9,8 @@ module chan (
   input  logic [11:0]      sample_q,
   output logic             bb_valid,
   output logic [1:0][15:0] bb_i,
-  output logic [1:0][15:0] bb_q
+  output logic [1:0][15:0] bb_q,
+  output logic             clock_request
 );
 
   // STEP TOKENS
@@ -248,5 +249,8 @@ module chan (
   assign bb_i[1] = {current[1][22], current[1][22:8]};
   assign bb_q[0] = {current[2][22], current[2][22:8]};
   assign bb_q[1] = {current[3][22], current[3][22:8]};
+
+  // ROOT CLOCK GATE REQUEST
+  assign clock_request = work_enable | bb_valid | ~live | ~rst_n;
 
 endmodule

@@ -25,10 +25,11 @@ module clk_rst #(
   input  logic         fifo_request,
   input  logic         regs_request,
   input  logic         burst_request,
+  input  logic         receive_request,
+  input  logic         dispatch_request,
 
   // CORE
   output logic         core_rst_n,
-  output logic         pps_sync,
   output logic         pps_rise,
 
   // LANES
@@ -45,6 +46,8 @@ module clk_rst #(
   output logic         fifo_clk,
   output logic         regs_clk,
   output logic         burst_clk,
+  output logic         receive_clk,
+  output logic         dispatch_clk,
 
   // SPI
   output logic         spi_clk,
@@ -62,6 +65,7 @@ module clk_rst #(
   );
 
   // PPS
+  logic pps_sync;
   logic pps_last;
 
   sync_cell u_pps_sync (
@@ -192,6 +196,24 @@ module clk_rst #(
     .enable      (burst_request | in_reset),
     .test_enable (scan_en),
     .gated_clk   (burst_clk)
+  );
+
+  // RECEIVE AND DISPATCH ROOT GATES
+  // Each stops the tree from the core tree to the unit gates of its group. The
+  // enable is the OR of every request behind it, so no unit gate sees fewer
+  // edges than on clk itself.
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (receive_request | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (dispatch_request | in_reset),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
   );
 
   // SPI CLOCK AND RESETS

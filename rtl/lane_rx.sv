@@ -2,9 +2,11 @@
 module lane_rx (
   input  logic        lane_clk,
   input  logic        lane_rst_n,        // lane clock domain
-  input  logic        clk,
+  input  logic        clk,               // synchronizers
+  input  logic        receive_clk,       // clk behind the receive path's root gate
   input  logic        rst_n,             // clk domain, the lane's core reset
   input  logic        test_enable,
+  output logic        clock_request,
 
   input  logic        lane_frame,
   input  logic [11:0] lane_d,
@@ -74,7 +76,7 @@ module lane_rx (
   logic core_ready;
   logic writer_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
@@ -201,7 +203,7 @@ module lane_rx (
   assign read_binary_next = read_binary + 4'd1;
 
   clock_gate u_read_gate (
-    .clk         (clk),
+    .clk         (receive_clk),
     .enable      (load | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (read_clk)
@@ -219,7 +221,7 @@ module lane_rx (
 
   // OUTPUT STAGE
   // The entry is read only after the synchronized write pointer has passed it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
     end else begin
@@ -253,7 +255,7 @@ module lane_rx (
     .sync_out (frame_sync)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       overflow_seen <= 1'b0;
       frame_seen <= 1'b0;
@@ -265,5 +267,10 @@ module lane_rx (
 
   assign ev_overflow = overflow_sync ^ overflow_seen;
   assign ev_frame_error = frame_sync ^ frame_seen;
+
+  // ROOT CLOCK GATE REQUEST
+  // Every register on receive_clk changes only in a cycle named here. The
+  // synchronizers stay on clk, because they must sample every cycle.
+  assign clock_request = load | out_valid | ~core_ready | ev_overflow | ev_frame_error | ~rst_n;
 
 endmodule

@@ -198,8 +198,10 @@ module regs #(
 
   // Each engine's counter is clocked only while that engine counts, and the
   // maximum only as it is replaced, so that one engine's burst does not clock
-  // the other's counter.
+  // the other's counter. The upper twelve bits of a counter are clocked only
+  // when its low four bits carry or the counter is loaded.
   logic [N-1:0] count_clk;
+  logic [N-1:0] upper_clk;
   logic         max_clk;
 
   for (genvar engine = 0; engine < N; engine++) begin : g_burst
@@ -213,14 +215,31 @@ module regs #(
     always_ff @(posedge count_clk[engine] or negedge rst_n) begin
       if (!rst_n) begin
         counting[engine] <= 1'b0;
-        burst_cycles[engine] <= 16'd0;
+        burst_cycles[engine][3:0] <= 4'd0;
       end else if (job_taken[engine]) begin
         counting[engine] <= 1'b1;
-        burst_cycles[engine] <= 16'd1;
+        burst_cycles[engine][3:0] <= 4'd1;
       end else if (record_commit[engine] || !job_busy[engine]) begin
         counting[engine] <= 1'b0;
       end else if (counting[engine] && burst_cycles[engine] != 16'hffff) begin
-        burst_cycles[engine] <= burst_cycles[engine] + 16'd1;
+        burst_cycles[engine][3:0] <= burst_cycles[engine][3:0] + 4'd1;
+      end
+    end
+
+    clock_gate u_upper_gate (
+      .clk         (burst_clk),
+      .enable      (job_taken[engine] | (counting[engine] & (&burst_cycles[engine][3:0])) | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (upper_clk[engine])
+    );
+
+    always_ff @(posedge upper_clk[engine] or negedge rst_n) begin
+      if (!rst_n) begin
+        burst_cycles[engine][15:4] <= 12'd0;
+      end else if (job_taken[engine]) begin
+        burst_cycles[engine][15:4] <= 12'd0;
+      end else if (counting[engine] && !record_commit[engine] && job_busy[engine] && burst_cycles[engine] != 16'hffff) begin
+        burst_cycles[engine][15:4] <= burst_cycles[engine][15:4] + 12'd1;
       end
     end
   end

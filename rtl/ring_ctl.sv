@@ -1,9 +1,12 @@
 // Stream ring: packs baseband samples into words and serves one engine read port.
 module ring_ctl (
-  input  logic        clk,
+  input  logic        write_clk,         // clk behind the receive path's root gate
+  input  logic        read_clk,          // clk behind the dispatch root gate
   input  logic        rst_n,             // core reset, read side
   input  logic        lane_rst_n,        // the lane's core reset, write side
   input  logic        test_enable,
+  output logic        write_request,     // root clock gate requests
+  output logic        read_request,
 
   // BASEBAND IN
   input  logic        bb_valid,
@@ -36,14 +39,14 @@ module ring_ctl (
   logic        write_now;
 
   clock_gate u_sample_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (bb_valid | ~lane_rst_n),
     .test_enable (test_enable),
     .gated_clk   (sample_clk)
   );
 
   clock_gate u_first_gate (
-    .clk         (clk),
+    .clk         (write_clk),
     .enable      (bb_valid & ~write_half),
     .test_enable (test_enable),
     .gated_clk   (first_clk)
@@ -65,6 +68,18 @@ module ring_ctl (
 
   assign write_now = bb_valid & write_half;
 
+  // READ SIDE GATE
+  // The read side of a ring is clocked only around its own accesses, so that a
+  // read of one ring does not clock the other seven.
+  logic port_clk;
+
+  clock_gate u_port_gate (
+    .clk         (read_clk),
+    .enable      (read_request),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
   // ACCESS
   // A word write wins over an engine read, which is held off by read_ack.
   logic        read_now;
@@ -79,7 +94,7 @@ module ring_ctl (
     .WORDS (512),
     .BITS  (64)
   ) u_ring (
-    .clk             (clk),
+    .clk             (port_clk),
     .test_enable     (test_enable),
     .enable          (access),
     .write           (write_now),
@@ -100,7 +115,7 @@ module ring_ctl (
   logic bist_read_pending;
   logic data_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       bist_read_pending <= 1'b0;
@@ -113,7 +128,7 @@ module ring_ctl (
   end
 
   clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (port_clk),
     .enable      (read_pending | bist_read_pending),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
@@ -124,5 +139,11 @@ module ring_ctl (
   end
 
   assign ring_read_data = read_data;
+
+  // ROOT CLOCK GATE REQUESTS
+  // The macro is written through the read side's clock, so a word write also
+  // opens the dispatch gate.
+  assign write_request = bb_valid | ~lane_rst_n;
+  assign read_request = write_now | read_req | read_pending | read_valid | bist_enable | bist_read_pending | ~rst_n;
 
 endmodule

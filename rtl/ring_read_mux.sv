@@ -5,6 +5,7 @@ module ring_read_mux #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_enable,
+  output logic                      clock_request,
 
   // ENGINE SIDE
   input  logic [ENGINES-1:0]        engine_reading,   // the engine holds a job
@@ -83,5 +84,8 @@ module ring_read_mux #(
       end
     end
   end
+
+  // ROOT CLOCK GATE REQUEST
+  assign clock_request = (|stream_valid) | (|ring_valid) | ~rst_n;
 
 endmodule

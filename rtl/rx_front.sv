@@ -3,8 +3,12 @@ module rx_front
   import aisrx_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          receive_clk,     // root gated clocks
+  input  logic                          dispatch_clk,
   input  logic                          rst_n,
   input  logic                          test_enable,
+  output logic                          receive_request,
+  output logic                          dispatch_request,
 
   // SAMPLE LANES
   input  logic [1:0]                    lane_clk,
@@ -14,7 +18,7 @@ module rx_front
   input  logic [1:0][11:0]              lane_d,
 
   // SETTINGS
-  input  logic                          pps_sync,
+  input  logic                          pps_rise,
   input  logic [5:0]                    sync_threshold,
   input  logic [7:0]                    cfg_estimate_words,
   input  logic [8:0]                    cfg_trellis_words,
@@ -57,14 +61,17 @@ module rx_front
   logic [3:0]       sample_ready;
   logic [1:0][11:0] lane_i;
   logic [1:0][11:0] lane_q;
+  logic [1:0]       lane_request;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     lane_rx u_lane (
       .lane_clk       (lane_clk[l]),
       .lane_rst_n     (lane_clk_rst_n[l]),
       .clk            (clk),
+      .receive_clk    (receive_clk),
       .rst_n          (lane_core_rst_n[l]),
       .test_enable    (test_enable),
+      .clock_request  (lane_request[l]),
       .lane_frame     (lane_frame[l]),
       .lane_d         (lane_d[l]),
       .sample_valid   (sample_valid[2 * l +: 2]),
@@ -80,19 +87,21 @@ module rx_front
   logic [3:0]            bb_valid;
   logic [3:0][1:0][15:0] bb_i;
   logic [3:0][1:0][15:0] bb_q;
+  logic [3:0]            chan_request;
 
   for (genvar a = 0; a < 4; a++) begin : g_chan
     chan u_chan (
-      .clk          (clk),
-      .rst_n        (lane_core_rst_n[a / 2]),
-      .test_enable  (test_enable),
-      .sample_valid (sample_valid[a]),
-      .sample_ready (sample_ready[a]),
-      .sample_i     (lane_i[a / 2]),
-      .sample_q     (lane_q[a / 2]),
-      .bb_valid     (bb_valid[a]),
-      .bb_i         (bb_i[a]),
-      .bb_q         (bb_q[a])
+      .clk           (receive_clk),
+      .rst_n         (lane_core_rst_n[a / 2]),
+      .test_enable   (test_enable),
+      .sample_valid  (sample_valid[a]),
+      .sample_ready  (sample_ready[a]),
+      .sample_i      (lane_i[a / 2]),
+      .sample_q      (lane_q[a / 2]),
+      .bb_valid      (bb_valid[a]),
+      .bb_i          (bb_i[a]),
+      .bb_q          (bb_q[a]),
+      .clock_request (chan_request[a])
     );
   end
 
@@ -105,25 +114,32 @@ module rx_front
   logic [7:0]       stream_ack;
   logic [7:0][63:0] stream_data;
   logic [7:0]       stream_valid;
+  logic [7:0]       sync_request;
+  logic [7:0]       write_request;
+  logic [7:0]       read_request;
 
   for (genvar s = 0; s < 8; s++) begin : g_stream
     sync_det u_sync (
-      .clk         (clk),
-      .rst_n       (lane_core_rst_n[s / 4]),
-      .test_enable (test_enable),
-      .bb_valid    (bb_valid[s / 2]),
-      .bb_i        (bb_i[s / 2][s % 2]),
-      .bb_q        (bb_q[s / 2][s % 2]),
-      .threshold   (sync_threshold),
-      .hit         (ev_hit[s]),
-      .hit_age     (hit_age[s])
+      .clk           (receive_clk),
+      .rst_n         (lane_core_rst_n[s / 4]),
+      .test_enable   (test_enable),
+      .bb_valid      (bb_valid[s / 2]),
+      .bb_i          (bb_i[s / 2][s % 2]),
+      .bb_q          (bb_q[s / 2][s % 2]),
+      .threshold     (sync_threshold),
+      .hit           (ev_hit[s]),
+      .hit_age       (hit_age[s]),
+      .clock_request (sync_request[s])
     );
 
     ring_ctl u_ring (
-      .clk             (clk),
+      .write_clk       (receive_clk),
+      .read_clk        (dispatch_clk),
       .rst_n           (rst_n),
       .lane_rst_n      (lane_core_rst_n[s / 4]),
       .test_enable     (test_enable),
+      .write_request   (write_request[s]),
+      .read_request    (read_request[s]),
       .bb_valid        (bb_valid[s / 2]),
       .bb_i            (bb_i[s / 2][s % 2]),
       .bb_q            (bb_q[s / 2][s % 2]),
@@ -146,13 +162,15 @@ module rx_front
 
   // BANK READ MULTIPLEXERS
   logic [N_ENGINES-1:0] engine_reading;
+  logic                 mux_request;
 
   ring_read_mux #(
     .ENGINES (N_ENGINES)
   ) u_read_mux (
-    .clk            (clk),
+    .clk            (dispatch_clk),
     .rst_n          (rst_n),
     .test_enable    (test_enable),
+    .clock_request  (mux_request),
     .engine_reading (engine_reading),
     .engine_stream  (job_stream),
     .ring_req       (ring_req),
@@ -168,15 +186,22 @@ module rx_front
   );
 
   // SCHEDULER
+  logic sched_receive_request;
+  logic sched_dispatch_request;
+
   sched #(
     .ENGINES (N_ENGINES)
   ) u_sched (
     .clk               (clk),
+    .receive_clk       (receive_clk),
+    .dispatch_clk      (dispatch_clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
     .lane_rst_n        (lane_core_rst_n),
+    .receive_request   (sched_receive_request),
+    .dispatch_request  (sched_dispatch_request),
     .sample_taken      (sample_valid & sample_ready),
-    .pps_sync          (pps_sync),
+    .pps_rise          (pps_rise),
     .hit               (ev_hit),
     .hit_age           (hit_age),
     .write_pointer     (write_pointer),
@@ -193,5 +218,9 @@ module rx_front
     .ev_ring_overrun   (ev_ring_overrun),
     .pps_count         (pps_count)
   );
+
+  // ROOT CLOCK GATE REQUESTS
+  assign receive_request = (|lane_request) | (|chan_request) | (|sync_request) | (|write_request) | sched_receive_request;
+  assign dispatch_request = (|read_request) | mux_request | sched_dispatch_request;
 
 endmodule

@@ -3,13 +3,17 @@ module sched #(
   parameter int ENGINES = 2
 ) (
   input  logic                      clk,
+  input  logic                      receive_clk,       // clk behind the receive path's root gate
+  input  logic                      dispatch_clk,      // clk behind the dispatch root gate
   input  logic                      rst_n,
   input  logic                      test_enable,
   input  logic [1:0]                lane_rst_n,        // the lanes' core resets
+  output logic                      receive_request,   // root clock gate requests
+  output logic                      dispatch_request,
 
   // SAMPLES AND HITS
   input  logic [3:0]                sample_taken,      // one per antenna
-  input  logic                      pps_sync,
+  input  logic                      pps_rise,
   input  logic [7:0]                hit,
   input  logic [7:0][5:0]           hit_age,
   input  logic [7:0][8:0]           write_pointer,
@@ -57,7 +61,7 @@ module sched #(
     logic [31:0] count;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (receive_clk),
       .enable      (sample_taken[a] | ~lane_rst_n[a / 2]),
       .test_enable (test_enable),
       .gated_clk   (count_clk)
@@ -75,23 +79,11 @@ module sched #(
   end
 
   // PPS LATCH
-  logic pps_seen;
-  logic pps_edge;
   logic pps_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pps_seen <= 1'b0;
-    end else begin
-      pps_seen <= pps_sync;
-    end
-  end
-
-  assign pps_edge = pps_sync & ~pps_seen;
-
   clock_gate u_pps_gate (
-    .clk         (clk),
-    .enable      (pps_edge | ~rst_n),
+    .clk         (receive_clk),
+    .enable      (pps_rise | ~rst_n),
     .test_enable (test_enable),
     .gated_clk   (pps_clk)
   );
@@ -117,7 +109,7 @@ module sched #(
     logic       waiting;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (receive_clk),
       .enable      (hit[s]),
       .test_enable (test_enable),
       .gated_clk   (age_clk)
@@ -127,7 +119,7 @@ module sched #(
       age <= hit_age[s];
     end
 
-    always_ff @(posedge clk or negedge lane_rst_n[s / 4]) begin
+    always_ff @(posedge receive_clk or negedge lane_rst_n[s / 4]) begin
       if (!lane_rst_n[s / 4]) begin
         waiting <= 1'b0;
       end else begin
@@ -174,16 +166,7 @@ module sched #(
   logic                    queue_full;
   logic                    scan_ready;
   logic                    scan_overrun;
-
-  // The queue's own flags are clocked only while it holds or stages an entry.
-  logic queue_clk;
-
-  clock_gate u_queue_gate (
-    .clk         (clk),
-    .enable      ((|pending) | (|slot_valid) | ~rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (queue_clk)
-  );
+  logic                    queue_clk;
 
   assign queue_full = &slot_valid;
   assign free_slot = ~slot_valid & (slot_valid + 16'd1);
@@ -196,7 +179,7 @@ module sched #(
     logic [9:0] base;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (dispatch_clk),
       .enable      (insert_slot[i]),
       .test_enable (test_enable),
       .gated_clk   (slot_clk)
@@ -230,14 +213,24 @@ module sched #(
 
   // RING SCAN
   // One slot per cycle is held against its ring's write pointer. A word takes at least 88 cycles,
-  // so a full round of 16 slots never misses a threshold by more than one word.
+  // so a full round of 16 slots never misses a threshold by more than one word. The index turns
+  // while the queue holds or stages an entry. It has its own gate on clk, so that the dispatch
+  // gate can close between the cycles in which a flag changes.
   logic [3:0] scan_index;
   logic [2:0] scan_stream;
   logic [8:0] scan_start;
   logic [8:0] scan_pointer;
   logic [8:0] scan_distance;
+  logic       scan_clk;
 
-  always_ff @(posedge queue_clk or negedge rst_n) begin
+  clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      ((|pending) | (|slot_valid) | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_index <= 4'd0;
     end else begin
@@ -255,23 +248,47 @@ module sched #(
 
   // ENGINE STATE
   // An engine holds its stream from dispatch until its busy flag has risen and fallen again.
+  // The state is clocked only in a cycle in which it changes, so that a decoding engine does
+  // not keep the dispatch gate open.
   logic [ENGINES-1:0] engine_started;
   logic [ENGINES-1:0] engine_free;
   logic [ENGINES-1:0] dispatch_engine;
+  logic [ENGINES-1:0] reading_next;
+  logic [ENGINES-1:0] started_next;
+  logic [ENGINES-1:0] state_change;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_state
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic state_clk;
+
+    always_comb begin
+      if (!engine_available[e] || (engine_started[e] && !job_busy[e])) begin
+        reading_next[e] = 1'b0;
+        started_next[e] = 1'b0;
+      end else if (dispatch_engine[e]) begin
+        reading_next[e] = 1'b1;
+        started_next[e] = 1'b0;
+      end else begin
+        reading_next[e] = engine_reading[e];
+        started_next[e] = engine_started[e] | (engine_reading[e] & job_busy[e]);
+      end
+    end
+
+    assign state_change[e] = (reading_next[e] ^ engine_reading[e]) | (started_next[e] ^ engine_started[e]);
+
+    clock_gate u_state_gate (
+      .clk         (dispatch_clk),
+      .enable      (state_change[e] | ~rst_n),
+      .test_enable (test_enable),
+      .gated_clk   (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
       if (!rst_n) begin
         engine_reading[e] <= 1'b0;
         engine_started[e] <= 1'b0;
-      end else if (!engine_available[e] || (engine_started[e] && !job_busy[e])) begin
-        engine_reading[e] <= 1'b0;
-        engine_started[e] <= 1'b0;
-      end else if (dispatch_engine[e]) begin
-        engine_reading[e] <= 1'b1;
-        engine_started[e] <= 1'b0;
       end else begin
-        engine_started[e] <= engine_started[e] | (engine_reading[e] & job_busy[e]);
+        engine_reading[e] <= reading_next[e];
+        engine_started[e] <= started_next[e];
       end
     end
   end
@@ -324,6 +341,24 @@ module sched #(
     end
   end
 
+  // QUEUE GATE
+  // The queue's flags are clocked only in a cycle in which one of them changes: an insert, a
+  // dispatch, a drop, or a scanned slot whose ready flag turns.
+  logic [SLOTS-1:0] valid_change;
+  logic             ready_change;
+  logic             queue_request;
+
+  assign valid_change = insert_slot | (slot_valid & ~(slot_alive & ~dispatch_slot & ~overrun_slot));
+  assign ready_change = (|(insert_slot & slot_ready)) | (slot_valid[scan_index] & (scan_ready ^ slot_ready[scan_index]));
+  assign queue_request = (|valid_change) | ready_change | dispatch;
+
+  clock_gate u_queue_gate (
+    .clk         (dispatch_clk),
+    .enable      (queue_request | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (queue_clk)
+  );
+
   // JOB REGISTERS
   // Stream and base are loaded at dispatch. The time stamp and job_valid follow a cycle later.
   logic [ENGINES-1:0]       launch;
@@ -342,7 +377,7 @@ module sched #(
     logic [31:0] stamp;
 
     clock_gate u_job_gate (
-      .clk         (clk),
+      .clk         (dispatch_clk),
       .enable      (dispatch_engine[e]),
       .test_enable (test_enable),
       .gated_clk   (job_clk)
@@ -354,7 +389,7 @@ module sched #(
     end
 
     clock_gate u_stamp_gate (
-      .clk         (clk),
+      .clk         (dispatch_clk),
       .enable      (launch[e]),
       .test_enable (test_enable),
       .gated_clk   (stamp_clk)
@@ -369,7 +404,7 @@ module sched #(
     assign job_start[e] = base[9:1];
     assign job_timestamp[e] = stamp;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge dispatch_clk or negedge rst_n) begin
       if (!rst_n) begin
         launch[e] <= 1'b0;
         job_valid[e] <= 1'b0;
@@ -395,7 +430,7 @@ module sched #(
   assign launch_stamp = sample_count[launch_stream[2:1]] - {20'd0, launch_distance, 2'b00} + STAMP_ADJUST;
 
   // EVENTS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dispatch_clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_queue_drop <= 1'b0;
       ev_ring_overrun <= 1'b0;
@@ -404,5 +439,11 @@ module sched #(
       ev_ring_overrun <= |overrun_slot;
     end
   end
+
+  // ROOT CLOCK GATE REQUESTS
+  // Each names every cycle in which a register behind that root gate can change.
+  assign receive_request = (|sample_taken) | (|hit) | (|pending) | pps_rise | ~(&lane_rst_n) | ~rst_n;
+  assign dispatch_request = queue_request | ((|pending) & queue_full) | (|launch) | (|job_valid) | (|state_change)
+                          | ev_queue_drop | ev_ring_overrun | ~rst_n;
 
 endmodule

@@ -8,7 +8,8 @@ module sync_det (
   input  logic [15:0] bb_q,
   input  logic [5:0]  threshold,
   output logic        hit,
-  output logic [5:0]  hit_age
+  output logic [5:0]  hit_age,
+  output logic        clock_request
 );
 
   // Training sequence and start flag, first bit received in bit 31.
@@ -199,5 +200,8 @@ module sync_det (
   end
 
   assign hit_age = WINDOW;
+
+  // ROOT CLOCK GATE REQUEST
+  assign clock_request = work_enable | ~rst_n;
 
 endmodule

@@ -385,6 +385,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0
      - 630,780 (34,472 cells)
      - clock_structure
+   * - power-4
+     - 9ad3512 and root gating
+     - aisrx
+     - three RTL changes synthesized, then routed GDS of the chip level with
+       the flow's own tree step against run power-3's engine, power on the
+       final netlists
+     - +0.200 (sign-off slack check)
+     - 0
+     - +0.139
+     - not read
+     - 0 (router)
+     - 656,167 (37,861 cells)
+     - power_breakdown
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -10,6 +10,12 @@ with the new engine (typ). The chip level's own partial power and its
 ungated root clock tree set a floor above 35% (see "Ratio arithmetic"), so
 the item stays a miss.
 
+Run power-4 then put root gates ahead of the receive path and the dispatch
+side and took the scheduler's queue and the rings' read side off the clock
+between changes (attempts 4 to 6). With the corrected full-load window, a new
+chip layout meets both ratios at typ and slow (4.0% and 31.3% at typ, see
+"Gating near the root").
+
 Inputs
 ------
 
@@ -783,21 +789,397 @@ power in the baseline and 2.42 mW in the new layout (typ). Meeting 35%
 therefore needs the root tree stopped for most of the partial window,
 together with most of the scheduler's remaining clocking.
 
+Gating near the root (run power-4)
+----------------------------------
+
+Run power-4 stops the chip level's clock tree ahead of whole groups of
+units, so that the tree from the trunk to the units' own gates runs only
+while the group has work. Every change keeps the cycle behaviour at the
+ports, and together they take the partial ratio of the routed layout from
+37.7% to 31.3% and the idle ratio from 10.6% to 4.0% (typ).
+
+The testbench's full-load window now carries a burst on every stream, so
+full load is measured again for every row below, and the baseline layout of
+this record (the last one above, "both levels with attempts 1 to 3") was
+simulated again with it. The idle and partial windows are those of run
+power-3.
+
+.. list-table:: Windows of run power-4
+   :header-rows: 1
+
+   * - Workload
+     - Window (ns)
+     - Cycles
+   * - full (``+test=full``)
+     - 225,971 to 271,124
+     - 5,202
+   * - idle (``+test=idle``)
+     - 22,431 to 282,831
+     - 30,000
+   * - partial (``+test=partial``)
+     - 267,120 to 353,654
+     - 9,969
+
+4. **Receive and dispatch root gates** (``clk_rst.sv``, ``rx_front.sv``,
+   ``lane_rx.sv``, ``chan.sv``, ``sync_det.sv``, ``ring_ctl.sv``,
+   ``ring_read_mux.sv``, ``sched.sv``). Two gates in ``clk_rst`` now stand
+   between the core tree and the units' gates. The receive gate clocks the
+   lanes' core side, the channelizers, the sync detectors, the rings' write
+   side and the scheduler's counters, hit staging and ``pps`` latch. The
+   dispatch gate clocks the rings' read side and macros, the read
+   multiplexers and the scheduler's queue and job registers. Each unit
+   gives a request that is the OR of its gates' enables and of the cycles in
+   which a register directly behind the root gate can change, so no unit
+   gate loses an edge. Of the 97 registers on the ungated clock, 60 moved
+   behind the two gates (the rings' read flags, the lanes' output and event
+   flags, the channelizers' ``live`` and ``bb_valid``, the scheduler's hit
+   staging, engine state, launch and event flags, the read multiplexers'
+   valid flags). The scheduler's ``pps_seen`` duplicated ``pps_last`` of
+   ``clk_rst`` and was removed, and ``pps_rise`` takes its place. The scheduler's engine state is clocked only
+   in the cycles in which it changes, because a decoding engine would
+   otherwise hold the dispatch gate open.
+5. **Queue flags and the scan** (``sched.sv``). The queue's gate was open
+   on 84% of the partial window, whenever an entry waited. Its flags are now
+   clocked only in a cycle in which one of them changes (an insert, a
+   dispatch, a drop, or a scanned slot whose ready flag turns). The scan
+   index still turns on every cycle with an entry, on a gate of its own at
+   the root, so the scan reaches every slot on exactly the cycle it did
+   before. The dispatch gate's share of the partial window fell from 91% to
+   43%, which is the engine's ring reads and their return.
+6. **Read side of each ring and the burst counters' upper bits**
+   (``ring_ctl.sv``, ``regs.sv``). Each ring's macro gate, data gate and
+   read flags now sit behind a gate of that ring, open only around its own
+   accesses, so a read clocks one ring in place of eight. The upper twelve
+   bits of each burst-cycle counter are clocked only when the low four
+   carry or the counter is loaded. In the partial window the register file
+   fell from 0.348 to 0.251 mW and the rings from 0.285 to 0.231 mW
+   (synthesized, typ).
+
+The ungated clock now reaches 36 registers and 9 gates, against 97 and 100.
+The 36 are the synchronizers (24 on the lanes' core side, 2 each for
+``rst_n``, ``pps`` and the SPI request), which must sample every cycle, and
+six flops beside them (``pps_last``, the SPI request's last toggle and the
+four registered lane and engine reset bits). The core tree reaches those
+synchronizers anyway, so a gate for the six would cost about what it saves.
+
+The chip bench was run with port probes on the RTL before and after each
+attempt, in all nine of its tests (``full``, ``idle``, ``partial``,
+``impair``, ``spi``, ``bist``, ``resets``, ``limits``, ``review``). The
+engines' job ports (valid, stream, start, time stamp), their ring and
+message ports, the hit pulses, ``irq``, ``spi_miso`` and the four ``pps``
+counts were recorded on every ``clk`` edge, and the records of all three
+attempts equal the baseline's in every test. No stamp, record or dispatch
+moves.
+
+Synthesized netlists
+~~~~~~~~~~~~~~~~~~~~
+
+As in run power-3, each attempt was synthesized at the chip level (the
+engine netlist is that of attempts 1 and 2), the three workloads were
+simulated on it, and the timer read the activity with the same placed wire
+loads and a clock-pin slew of 0.15 ns. There is no clock tree, so these
+rows show only the clock pins and gates, not the tree that attempt 4
+stops. Activity is annotated on 100% of driven nets in every run.
+
+.. list-table:: Synthesized netlists, standard-cell power (mW) and ratios, run power-4
+   :header-rows: 1
+
+   * - Netlists
+     - Chip cells
+     - Full typ
+     - Idle typ
+     - Partial typ
+     - Idle / full typ
+     - Partial / full typ
+     - Idle / full slow
+     - Partial / full slow
+   * - baseline (commit 9ad3512)
+     - 24,162
+     - 26.264
+     - 0.886
+     - 8.357
+     - 3.4%
+     - 31.8%
+     - 3.6%
+     - 32.0%
+   * - attempt 4
+     - 24,034
+     - 26.480
+     - 0.374
+     - 8.193
+     - 1.4%
+     - 30.9%
+     - 1.6%
+     - 31.2%
+   * - attempts 4 and 5
+     - 24,089
+     - 26.007
+     - 0.376
+     - 7.762
+     - 1.4%
+     - 29.8%
+     - 1.7%
+     - 30.1%
+   * - attempts 4 to 6
+     - 24,671
+     - 25.818
+     - 0.376
+     - 7.603
+     - 1.5%
+     - 29.5%
+     - 1.7%
+     - 29.7%
+
+The chip level's own partial power fell from 2.120 to 1.958, 1.525 and
+1.368 mW (typ), and its idle power from 0.880 to 0.368 mW. At full load the
+chip level draws 14.27 mW in the corrected window against 9.10 mW in the old
+one, which alone lowers the baseline's partial ratio from 37.4% to 31.8%.
+
+Layout
+~~~~~~
+
+The chip level with attempts 4 to 6 was taken through the flow again
+(``make gds-aisrx`` with 3 threads, about 5 minutes) against the engine
+layout of run power-3, whose RTL is unchanged. The tree hook that the
+flow's settings name (``flow/common/clock_tree.tcl``) is not in the
+repository at this commit, so the flow could not build the committed clock
+structure. Both builds below used the flow's own tree step with the
+settings of run power-3 (``CTS_CLUSTER_SIZE = 8``, ``CTS_BUF_DISTANCE =
+100``, no hook), given on the command line, which is how the baseline
+layout was built. The router reported no violation in either.
+
+The first build, with the committed ``SETUP_SLACK_MARGIN = 0``, missed
+setup at the sign-off check on one path in modes ``func`` and ``bist`` at
+the slow corner:
+
+.. code-block:: text
+
+   setup/func/slow_1p08V_125C -0.14897 ns (at least 0),
+   u_core.g_engine[0].u_engine/ring_addr[3] to
+   u_core.u_rx_front.g_stream[0].u_ring.u_ring.g_512x64.u_macro/A_ADDR[3];
+   1 of 12540 endpoints miss
+
+The engine's address leaves its pin 3.51 ns after its clock and crosses the
+die to ring 0 through ``sg13g2_inv_1`` and ``sg13g2_buf_1`` stages that
+drive up to 200 fF with 0.6 to 1.0 ns slews. The flow's own timer saw +0.18
+ns on it, so the ECO left it alone. The logic of that path is unchanged, and
+the macro's clock now arrives 0.45 ns later than the engine's (three gates
+deep), which helps it. The second build, with ``SETUP_SLACK_MARGIN = 0.15``
+on the command line, passed ``signoff run --only slack,electrical`` with
+setup slack +0.200 ns and hold slack +0.139 ns. Its figures stand for run
+power-4.
+
+.. list-table:: Routed layouts, standard-cell power (mW), SPEF on both levels, run power-4
+   :header-rows: 1
+
+   * - Layouts
+     - Full typ
+     - Idle typ
+     - Partial typ
+     - Idle / full typ
+     - Partial / full typ
+     - Full slow
+     - Idle slow
+     - Partial slow
+     - Idle / full slow
+     - Partial / full slow
+   * - baseline (run power-3's layouts)
+     - 29.265
+     - 3.088
+     - 11.025
+     - 10.6%
+     - 37.7%
+     - 23.767
+     - 2.482
+     - 8.890
+     - 10.4%
+     - 37.4%
+   * - attempts 4 to 6, first build (setup missed)
+     - 29.166
+     - 1.262
+     - 9.186
+     - 4.3%
+     - 31.5%
+     - 23.700
+     - 1.054
+     - 7.451
+     - 4.4%
+     - 31.4%
+   * - attempts 4 to 6, second build
+     - 29.164
+     - 1.177
+     - 9.133
+     - 4.0%
+     - 31.3%
+     - 23.698
+     - 0.987
+     - 7.410
+     - 4.2%
+     - 31.3%
+
+All rows are the windows above, typ at 1.20 V and slow at 1.08 V. Activity
+is annotated on 99.84%, 99.11% and 99.39% of the chip level's driven nets
+(rows in order), on 99.92% of each engine's, and parasitics on 100%. ``make
+power-ratios`` prints POWER RATIOS PASS for both new builds and FAIL
+(partial) for the baseline. By level at typ, the second build's chip level
+draws 16.71 mW at full load (16.81 before), 1.17 mW at idle (3.08) and 2.68
+mW in the partial window (4.57), and the decoding engine 6.45 mW.
+
+.. list-table:: Chip level by unit (mW), standard cells, baseline and second build
+   :header-rows: 1
+
+   * - Unit
+     - Idle typ, before
+     - Idle typ, after
+     - Partial typ, before
+     - Partial typ, after
+   * - clock root tree
+     - 2.345
+     - 0.809
+     - 2.420
+     - 0.860
+   * - sched
+     - 0.154
+     - 0.080
+     - 0.465
+     - 0.453
+   * - ring_ctl
+     - 0.180
+     - 0.008
+     - 0.448
+     - 0.303
+   * - ring_read_mux
+     - 0.014
+     - 0.000
+     - 0.279
+     - 0.282
+   * - spi_slave, regs
+     - 0.016
+     - 0.016
+     - 0.293
+     - 0.224
+   * - engine clock branches
+     - 0.000
+     - 0.000
+     - 0.144
+     - 0.137
+   * - lane_rx
+     - 0.150
+     - 0.109
+     - 0.152
+     - 0.109
+   * - chan
+     - 0.131
+     - 0.079
+     - 0.142
+     - 0.099
+   * - clk_rst
+     - 0.056
+     - 0.060
+     - 0.063
+     - 0.080
+   * - msg_fifo
+     - 0.000
+     - 0.000
+     - 0.079
+     - 0.077
+   * - other
+     - 0.035
+     - 0.009
+     - 0.084
+     - 0.055
+   * - chip level
+     - 3.081
+     - 1.170
+     - 4.569
+     - 2.679
+
+The breakdown script gives a gate's tree to the unit with the most clock
+pins directly behind it, which is the scheduler for both new root gates, so
+the "sched" row holds the receive and dispatch trees. Read by tree root in
+the second build at typ:
+
+- The core tree from the pad has 105 cells and draws 0.81 mW in every
+  window. It reaches the 9 root gates, the 36 ungated registers and the
+  test clock inputs of the lane and SPI clock multiplexers.
+- The receive tree has 186 cells and draws 0.074 mW at idle, 0.073 mW in
+  the partial window and 1.73 mW at full load. Its gate is open on 4.3% of
+  the idle and 4.2% of the partial cycles.
+- The dispatch tree has 69 cells and draws 0.215 mW in the partial window
+  and nothing at idle. Its gate is open on 43% of the partial cycles and
+  47% of the full-load cycles. The queue gate is open on 0.1% of the
+  partial cycles (84% before) and the scan gate on 84%.
+- Engine 0's branch draws 0.137 mW in the partial window.
+
+The second build has 2,181 clock tree cells (481 buffers, 1,700 inverters)
+against 2,091 (556, 1,535) in the baseline layout.
+
+Checks of run power-4
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff run signoff/aisrx.toml --only lock,design,bench`` passed (15 of
+  15 bench items) after each attempt and at the end, and so did the
+  engine's (12 of 12).
+- ``--only crossings`` on the new layout passed 20 of 20 items. Against the
+  baseline layout, the crossings list differs only in the enables of the new
+  gates, which the pad's reset reaches through the test-mode reset
+  multiplexer like every other root gate's, and in the removed
+  ``pps_seen``. The two root gates were added to that entry of the
+  crossings file. Without them the check fails with two unlisted
+  crossings in modes ``func`` and ``bist``. The second build passed the same
+  20 items.
+- The equivalence checker proved the placed netlists of both builds equal
+  to the changed RTL (``make equivalence-aisrx``, EQUIVALENT).
+- The unit benches of the scheduler, the ring, the lane and the receive
+  path now clock the unit through gates enabled by its own requests, so a
+  request that misses a cycle shows there, and the chip bench's
+  receive-path stub has the new ports. ``sched_tb``, ``ring_ctl_tb``,
+  ``frontend_tb``, the chip bench with
+  the receive-path stub (``aisrx_chip_tb``) and ``rx_front_case_tb`` on
+  seven cases gave the same output as on the baseline RTL and benches.
+  ``lane_rx_tb`` (400 errors), ``rx_front_tb`` (no job) and
+  ``rx_front_case_tb`` on case ``lengths`` (1 error) fail, and failed in
+  the same way on the baseline. No make target runs these benches.
+- ``signoff run signoff/aisrx.toml --only gatesim`` ran the nine bench
+  tests on the synthesized and the second build's final netlists from four
+  power-up states each, and all 18 items passed. The check then failed only
+  because the pending row of the chip's gate-level runs had nothing left
+  under it.
+- ``make scan-shift`` passed on the second build's final netlists (8
+  chains, 4,892 cycles at 40 ns, no mismatch), and so did ``make bist-gate``
+  (11 macros through BIST, 268 ``A_BIST_EN`` changes).
+- ``signoff run signoff/engine.toml --only slack,electrical`` passed on the
+  engine layout (setup +0.629 ns, hold +0.133 ns), and the chip level's
+  second build passed as above.
+
 What was not done or not checked
 --------------------------------
 
-- The new layouts were not signed off beyond the checks named above. The
-  sign-off's register check, coverage, mutants, DRC, LVS, IR drop and flat
+- Run power-3's new layouts were not signed off beyond the checks named
+  above. The sign-off's register check, coverage, mutants, DRC, LVS, IR drop and flat
   timing across the two levels were not run on them.
-- A receive-path gate at the root, enabled by the OR of the gates below it
-  and of the needs of the 97 ungated registers, would stop most of the root
-  tree at idle and for much of the partial window. It touches clk_rst,
-  rx_front, ring_ctl and sched, and was not attempted.
-- The scheduler's queue scan could run only for one round of 16 cycles after
-  a ring word is written. That moves dispatch by up to 15 cycles, which
-  needs a proof that no stamp or record changes, and was not attempted.
-- The full-load stimulus was not changed, so the full-load figures and the
-  ratios may move when the window carries whole bursts.
+- Run power-3 left the receive-path root gate, the queue scan and the
+  full-load stimulus alone. Run power-4 made the first two (attempts 4 and
+  5), keeping the scan's timing, and measured with the corrected stimulus.
+- Run power-4's layout was built with the flow's own tree step, not with the
+  committed clock structure, whose tree hook is missing from the
+  repository. The power figures, the tree counts and the check of the
+  specification's clock targets (``make clock-skew``) must be taken again
+  on a layout with that structure, which must also show a tree built behind
+  each new gate.
+- Run power-4's layout was checked for slack, electrical rules, crossings,
+  equivalence, gate-level bench, scan shift and BIST only. Coverage,
+  mutants, DRC, LVS, IR drop, flat timing and the clock targets were not run
+  on it.
+- The second build's setup margin (0.15 ns) was given on the command line.
+  The flow's settings still hold 0, under which the first build missed
+  setup by 0.149 ns on the engine's ring address.
+- The chip level's core tree still draws 0.81 mW in every window. Besides
+  the root gates it reaches the lanes' synchronizers and the test clock
+  inputs of the lane and SPI clock multiplexers, which stand at the west,
+  north and east pads. A gate on the test clock, enabled by ``test_mode``,
+  would stop the branches to the multiplexers in mode ``func``. It was not
+  tried.
 - Every workload was simulated without cell delays, so no glitch power is
   counted, which can only lower each figure ("The Power Analysis Flow, from
   Activity Capture to Silicon Correlation", section 2.4).

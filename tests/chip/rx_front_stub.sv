@@ -3,14 +3,18 @@ module rx_front
   import aisrx_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          receive_clk,
+  input  logic                          dispatch_clk,
   input  logic                          rst_n,
   input  logic                          test_enable,
+  output logic                          receive_request,
+  output logic                          dispatch_request,
   input  logic [1:0]                    lane_clk,
   input  logic [1:0]                    lane_clk_rst_n,
   input  logic [1:0]                    lane_core_rst_n,
   input  logic [1:0]                    lane_frame,
   input  logic [1:0][11:0]              lane_d,
-  input  logic                          pps_sync,
+  input  logic                          pps_rise,
   input  logic [5:0]                    sync_threshold,
   input  logic [7:0]                    cfg_estimate_words,
   input  logic [8:0]                    cfg_trellis_words,
@@ -40,6 +44,9 @@ module rx_front
   output logic [7:0][63:0]              ring_read_data
 );
 
+  // The stub's rings run on clk, so the root gates are never asked for.
+  assign receive_request = 1'b0;
+  assign dispatch_request = 1'b0;
   assign job_valid = chip_stub_pkg::job_valid;
   assign job_stream = chip_stub_pkg::job_stream;
   assign job_start = chip_stub_pkg::job_start;

@@ -31,10 +31,24 @@ module lane_rx_tb;
   logic        ev_overflow;
   logic        ev_frame_error;
 
+  // ROOT GATE
+  // The core side is clocked through a gate enabled by the lane's own request, as at the chip level.
+  logic receive_clk;
+  logic clock_request;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (clock_request),
+    .test_enable (1'b0),
+    .gated_clk   (receive_clk)
+  );
+
   lane_rx dut (
     .lane_clk       (lane_clk),
     .lane_rst_n     (lane_rst_n),
     .clk            (clk),
+    .receive_clk    (receive_clk),
+    .clock_request  (clock_request),
     .rst_n          (rst_n),
     .test_enable    (1'b0),
     .lane_frame     (lane_frame),

@@ -26,8 +26,33 @@ module ring_ctl_tb;
   logic [63:0] bist_write_data = '0;
   logic [63:0] ring_read_data;
 
+  // ROOT GATES
+  // The write and read sides are clocked through gates enabled by the ring's own requests, as at
+  // the chip level.
+  logic write_clk;
+  logic read_clk;
+  logic write_request;
+  logic read_request;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_request),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_request),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
   ring_ctl dut (
-    .clk             (clk),
+    .write_clk       (write_clk),
+    .read_clk        (read_clk),
+    .write_request   (write_request),
+    .read_request    (read_request),
     .rst_n           (rst_n),
     .lane_rst_n      (lane_rst_n),
     .test_enable     (1'b0),

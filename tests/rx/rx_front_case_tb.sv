@@ -39,16 +39,41 @@ module rx_front_case_tb;
   logic [3:0][31:0]              pps_count;
   logic [7:0][63:0]              ring_read_data;
 
+  // ROOT GATES
+  // The receive and dispatch clocks are gated by the receive path's own requests, as at the chip level.
+  logic receive_clk;
+  logic dispatch_clk;
+  logic receive_request;
+  logic dispatch_request;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (receive_request),
+    .test_enable (1'b0),
+    .gated_clk   (receive_clk)
+  );
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (dispatch_request),
+    .test_enable (1'b0),
+    .gated_clk   (dispatch_clk)
+  );
+
   rx_front dut (
     .clk                (clk),
+    .receive_clk        (receive_clk),
+    .dispatch_clk       (dispatch_clk),
     .rst_n              (rst_n),
     .test_enable        (1'b0),
+    .receive_request    (receive_request),
+    .dispatch_request   (dispatch_request),
     .lane_clk           (lane_clk),
     .lane_clk_rst_n     (lane_clk_rst_n),
     .lane_core_rst_n    (lane_core_rst_n),
     .lane_frame         (lane_frame),
     .lane_d             (lane_d),
-    .pps_sync           (1'b0),
+    .pps_rise           (1'b0),
     .sync_threshold     (6'd28),
     .cfg_estimate_words (8'(ESTIMATE_WORDS)),
     .cfg_trellis_words  (9'(TRELLIS_WORDS)),

@@ -45,16 +45,51 @@ module rx_front_tb;
   logic [3:0][31:0]              pps_count;
   logic [7:0][63:0]              ring_read_data;
 
+  // ROOT GATES
+  // The receive and dispatch clocks are gated by the receive path's own requests, as at the chip level.
+  logic receive_clk;
+  logic dispatch_clk;
+  logic receive_request;
+  logic dispatch_request;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (receive_request),
+    .test_enable (1'b0),
+    .gated_clk   (receive_clk)
+  );
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (dispatch_request),
+    .test_enable (1'b0),
+    .gated_clk   (dispatch_clk)
+  );
+
+  // PPS EDGE
+  logic pps_last = 1'b0;
+  logic pps_rise;
+
+  always_ff @(posedge clk) begin
+    pps_last <= pps_sync;
+  end
+
+  assign pps_rise = pps_sync & ~pps_last;
+
   rx_front dut (
     .clk                (clk),
+    .receive_clk        (receive_clk),
+    .dispatch_clk       (dispatch_clk),
     .rst_n              (rst_n),
     .test_enable        (1'b0),
+    .receive_request    (receive_request),
+    .dispatch_request   (dispatch_request),
     .lane_clk           (lane_clk),
     .lane_clk_rst_n     (lane_clk_rst_n),
     .lane_core_rst_n    (lane_core_rst_n),
     .lane_frame         (lane_frame),
     .lane_d             (lane_d),
-    .pps_sync           (pps_sync),
+    .pps_rise           (pps_rise),
     .sync_threshold     (THRESHOLD),
     .cfg_estimate_words (8'(ESTIMATE_WORDS)),
     .cfg_trellis_words  (9'(TRELLIS_WORDS)),

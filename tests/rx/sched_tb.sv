@@ -28,15 +28,50 @@ module sched_tb;
   logic                     ev_ring_overrun;
   logic [3:0][31:0]         pps_count;
 
+  // ROOT GATES
+  // The receive and dispatch clocks are gated by the scheduler's own requests, as at the chip level.
+  logic receive_clk;
+  logic dispatch_clk;
+  logic receive_request;
+  logic dispatch_request;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (receive_request),
+    .test_enable (1'b0),
+    .gated_clk   (receive_clk)
+  );
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (dispatch_request),
+    .test_enable (1'b0),
+    .gated_clk   (dispatch_clk)
+  );
+
+  // PPS EDGE
+  logic pps_last = 1'b0;
+  logic pps_rise;
+
+  always_ff @(posedge clk) begin
+    pps_last <= pps_sync;
+  end
+
+  assign pps_rise = pps_sync & ~pps_last;
+
   sched #(
     .ENGINES (ENGINES)
   ) dut (
     .clk               (clk),
+    .receive_clk       (receive_clk),
+    .dispatch_clk      (dispatch_clk),
     .rst_n             (rst_n),
     .test_enable       (1'b0),
     .lane_rst_n        (lane_rst_n),
+    .receive_request   (receive_request),
+    .dispatch_request  (dispatch_request),
     .sample_taken      (sample_taken),
-    .pps_sync          (pps_sync),
+    .pps_rise          (pps_rise),
     .hit               (hit),
     .hit_age           (hit_age),
     .write_pointer     (write_pointer),

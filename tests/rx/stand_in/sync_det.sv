@@ -8,7 +8,8 @@ module sync_det (
   input  logic [15:0] bb_q,
   input  logic [5:0]  threshold,
   output logic        hit,
-  output logic [5:0]  hit_age
+  output logic [5:0]  hit_age,
+  output logic        clock_request
 );
 
   // The hit age is taken from Q, so that the testbench sets it.
@@ -21,5 +22,8 @@ module sync_det (
       hit_age <= bb_q[9:4];
     end
   end
+
+  // The hit and its age change only after a strobe.
+  assign clock_request = bb_valid | hit | ~rst_n;
 
 endmodule
