@@ -308,15 +308,22 @@ the core to the root gates and to the 36 registers that run ungated.
   135 gates: 9 at the root, 94 one level down, 16 two levels down (the
   rings' macro and data gates) and the 16 lane entry gates on the lane clocks.
 - Each engine's gate drives the engine's clock pin alone. Inside the engine,
-  the trellis, estimate and traceback gates have local trees, and the
-  engine's core tree runs from its clock pin.
+  every gate has a local tree (the job, front, estimate, trellis, back, odd,
+  memory data, BIST and survivor memory gates, and the six stage gates of
+  each CORDIC behind the front gate), and the engine's core tree runs from
+  its clock pin.
 - The lane and SPI clocks have local trees behind their test clock
   multiplexers, next to their pads.
 
 The trees are built from the leaves up, so that every level is balanced on
 the finished trees below it: first the trees behind the gates, then those
 behind the multiplexers and from the lane and SPI pads, and last the core
-tree from the trunk. The core tree is built with ``test_mode`` high. Each
+tree from the trunk. Where a gate stands behind another, the inner trees are
+built first, because the tree builder counts the delay behind a gate only
+for trees that stand before it is called. This holds for the CORDIC stage
+gates behind the engine's front gate, the register file's burst gates behind
+the burst gate of ``clk_rst``, and the message FIFO's memory gate behind the
+FIFO gate. The core tree is built with ``test_mode`` high. Each
 lane and SPI register is then a ``clk`` sink behind its multiplexer, so the
 core tree reaches the multiplexers early by the depth of the lane and SPI
 trees, and in modes ``capture`` and ``shift`` those registers are clocked

@@ -398,6 +398,28 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 0 (router)
      - 656,167 (37,861 cells)
      - power_breakdown
+   * - clock-7
+     - 98b5eab, gated trees built inner gates first
+     - engine
+     - GDS and views, sign-off slack, electrical and clocks, clock skew
+     - +0.710
+     - 0
+     - +0.103 (fast)
+     - 2
+     - router 0
+     - 276,219 (18,185 cells)
+     - clock_structure
+   * - clock-7
+     - 98b5eab, gated trees built inner gates first
+     - aisrx
+     - routed GDS, sign-off slack, electrical and clocks, clock skew (failed)
+     - +0.568
+     - 0
+     - +0.057 (fast)
+     - 2,500
+     - router 0
+     - 632,513 (34,605 cells)
+     - clock_structure
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -413,3 +413,157 @@ scan shift simulations and the equivalence check on the clock-6 layout.
 Moving root gates towards the trunk, which had cut the ungated tree's load
 from 6.7 to 5.2 pF at the cost of 3.2 ns of setup on the enable paths, was
 not tried again.
+
+Third round: gates behind gates
+-------------------------------
+
+Run clock-7 built both levels from the synthesized netlists of commit
+98b5eab, whose engine has most of its registers behind new clock gates
+(``make gds-engine gds-aisrx``, four threads). The build of that commit
+(run int-2) missed the engine's skew target at the slow corner in every mode
+of ``make clock-skew``::
+
+    g_engine[0] skew 0.755 over 0.15
+
+Cause
+~~~~~
+
+The engine now holds 21 gates, and the twelve CORDIC stage gates stand behind
+its front gate. The hook built all gated trees in one call of the tree
+builder, which counts the delay behind a gate only for trees that stand before
+the call. The front gate's tree therefore balanced the CORDIC ``valid``
+registers with the clock pins of the stage gates, not with the registers
+behind them, and left them a whole stage tree (about 0.55 ns) early. The core
+tree did count the finished trees, and left the root-level registers within
+0.2 ns of the gated ones at the tree step. We rebuilt the tree step on run
+int-2's placed engine (placement estimates, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Earliest register
+     - Latest register
+     - Skew
+   * - one call for every gated tree (run int-2)
+     - 0.767 ns (``u_cordic_first.valid[2]``)
+     - 1.532 ns (``u_cordic_first.stage3[16]``)
+     - 0.764 ns
+   * - inner gates first
+     - 1.413 ns
+     - 1.544 ns
+     - 0.131 ns
+   * - inner gates first, core tree bounded to 0.08 ns (not kept)
+     - 1.437 ns
+     - 1.526 ns
+     - 0.089 ns
+
+Fix
+~~~
+
+``flow/common/clock_tree.tcl`` builds the gated trees in rounds, by query at
+both levels. A gate's tree is built once the trees of every gate behind it
+(through buffers) are finished and held, so the engine's trees come in two
+rounds: the stage gates and the gates without gates behind them, then the
+front gate. The chip level also takes two rounds, for the burst gate of
+``clk_rst`` (behind it the register file's three burst gates) and the FIFO
+gate (behind it the message FIFO's memory gate). The bound on the core tree
+was not kept, because the rounds alone met the target.
+
+Results
+~~~~~~~
+
+The engine met every target. The flat view of run int-2's chip with run
+clock-7's engine gave the same engine figures as run clock-7's own chip
+(within 0.007 ns):
+
+.. list-table:: Engine, slow corner, flat view of both levels (``make clock-skew``)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - int-2
+     - clock-7
+   * - skew, ``g_engine[0]`` / ``g_engine[1]``
+     - 0.15 ns
+     - 0.755 ns
+     - 0.120 / 0.119 ns
+   * - insertion delay from the clock pin
+     - 1.4 ns
+     - 1.35 ns
+     - 1.393 / 1.398 ns
+   * - clock buffers
+     - 450
+     -
+     - 348
+   * - deepest register, cells from the clock pin
+     - 18
+     -
+     - 7
+   * - hold buffers after the tree
+     -
+     - 116
+     - 41
+   * - ECO cells, ``capture`` / ``shift`` / ``func``
+     -
+     -
+     - 4 / 0 / 0
+   * - sign-off setup / hold slack
+     - 0
+     -
+     - +0.710 / +0.103 ns
+
+The engine's sign-off passed slack, electrical and clocks (``signoff run
+signoff/engine.toml --only slack,electrical,clocks``). Its insertion delay
+is 0.007 ns inside the target, because the front gate's registers now wait
+for the stage trees.
+
+The chip level missed two targets in run clock-7 at the slow corner:
+
+.. list-table:: Chip level, slow corner (``make clock-skew``)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - int-2
+     - clock-7
+   * - insertion delay, chip registers
+     - 3.2 ns
+     - 3.027 ns
+     - 3.491 ns (missed)
+   * - skew, chip registers (``func`` / ``shift`` and ``capture``)
+     - 0.60 ns
+     - 0.395 ns (``func``)
+     - 0.482 / 0.616 ns (missed in ``shift`` and ``capture``)
+   * - skew, every ``clk`` register of both levels
+     - 0.60 ns
+     -
+     - 0.601 / 0.616 ns (missed)
+   * - clock buffers and inverters
+     - 1,700
+     - 1,389
+     - 1,391
+   * - deepest register, cells from the pad
+     - 22
+     - 16
+     - 20
+   * - hold buffers after the tree / ECO in ``capture``
+     -
+     -
+     - 810 / 55
+
+The latest chip registers (``g_stream[3].u_ring.write_pointer``, 3.49 ns) sit
+behind their ring's sample gate, which the core tree reaches at 3.26 ns
+through a chain of six 16x buffers. The rounds are not the cause. On run
+clock-7's placed chip, the tree step rebuilt with the single call of run
+int-2 gave the same core tree as the rounds (0.97 to 2.85 ns at the tree
+step, against 0.96 to 2.40 ns in run int-2's own build), with chip registers
+at 3.17 to 3.63 ns against 3.20 to 3.60 ns. The chip was placed again in run
+clock-7 against the new engine views, so its placement, rather than the hook,
+moved the core tree. That was not settled.
+
+The chip's sign-off passed slack, electrical and clocks in every mode and
+corner (setup +0.568 ns, hold +0.057 ns at the fast corner), so the chip's
+clock targets are the miss. The whole sign-off, DRC, LVS, the power runs, the
+gate-level simulations and the equivalence check were not run on the clock-7
+layouts.

@@ -72,24 +72,81 @@ if {[info exists ::env(CLOCK_TRUNK_CELL)]} {
   utl::report "Clock trunk: [expr {$stages + 1}] stages of $::env(CLOCK_TRUNK_CELL) from the clk pad to the core's centre"
 }
 
+proc gates_behind {gate} {
+  # Clock gates reached from a gate's output through buffers alone.
+  set found {}
+  set stack [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $stack] > 0} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend stack [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_slgcp* $master]} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
 # LOCAL TREES
 # Trees are built from the leaves up, so that each level is balanced on the
 # finished trees below it: first behind every clock gate, then behind the
 # test clock multiplexers and from the lane and SPI pads. A finished tree is
 # held with set_dont_touch while the trees above it are built, because the
 # tree builder otherwise resizes every cell below to the 16x buffer.
-set gated {}
+set gates {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
-    set output [[$inst findITerm GCLK] getNet]
-    if {$output ne "NULL"} {
-      lappend gated [$output getName]
-    }
+  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
   }
 }
-clock_tree_synthesis -clk_nets $gated {*}$tree_options
-set finished [tree_buffers $gated]
-set_dont_touch $finished
+
+# Gates behind gates (the stage gates behind an engine's front gate) are
+# built in rounds, innermost first. The tree builder counts the delay behind
+# a gate only for trees that stand before its call, so in a single call a
+# gate's tree would balance its own registers with the clock pins of the
+# gates below it, ahead of their registers by the whole tree below.
+set gated {}
+set finished {}
+set built {}
+set rounds 0
+set waiting $gates
+while {[llength $waiting] > 0} {
+  set round {}
+  set later {}
+  foreach gate $waiting {
+    set ready 1
+    foreach name [gates_behind $gate] {
+      if {$name ni $built} {
+        set ready 0
+      }
+    }
+    if {$ready} {
+      lappend round $gate
+    } else {
+      lappend later $gate
+    }
+  }
+  if {[llength $round] == 0} {
+    utl::error FLW 1 "Clock gates [lmap gate $waiting {$gate getName}] reach each other."
+  }
+  set nets [lmap gate $round {[[$gate findITerm GCLK] getNet] getName}]
+  clock_tree_synthesis -clk_nets $nets {*}$tree_options
+  set buffers [tree_buffers $nets]
+  set_dont_touch $buffers
+  lappend finished {*}$buffers
+  lappend gated {*}$nets
+  lappend built {*}[lmap gate $round {$gate getName}]
+  incr rounds
+  set waiting $later
+}
 
 # A test clock multiplexer takes a functional clock from its pad, at most
 # through an inverter, on its A0 input.
@@ -140,4 +197,4 @@ if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
   set_case_analysis 0 $test_mode
 }
 unset_dont_touch $finished
-utl::report "Clock trees: [llength $gated] behind gates, [llength $muxed] from pads and multiplexers, core tree from [$root getName]"
+utl::report "Clock trees: [llength $gated] behind gates in $rounds rounds, [llength $muxed] from pads and multiplexers, core tree from [$root getName]"
