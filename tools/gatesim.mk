@@ -153,11 +153,11 @@ power-up-gate: $(POWER_UP_CHIP_NETLIST) $(POWER_UP_ENGINE_NETLIST)
 	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,gate)
 	@$(call POWER_UP_SUMMARY,$(call power_up_logs,gate)); exit $$status
 
-# The check must fail on a copy of the RTL whose engine clock gates stay shut
+# The check must fail on a copy of the RTL whose four engine state gates stay shut
 # in reset, as before the fix of the power-up state.
 $(POWER_UP_DIR)/bad/engine.sv: rtl/engine/engine.sv
 	mkdir -p $(@D)
-	sed -E '/\.enable /s/ \| ~rst_n\)/)/' $< > $@
+	sed -E '/\.enable .*state == /s/ \| ~rst_n\)/)/' $< > $@
 	test "$$(diff $< $@ | grep -c '^>')" -eq 4
 
 power-up-rtl-bad: $(POWER_UP_DIR)/bad/engine.sv
