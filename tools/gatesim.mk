@@ -29,7 +29,7 @@ $(GATE_CELLS): $(GATE_CELL_SOURCE)
 
 GATE_MODELS = -DFUNCTIONAL \
   $(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach macro,512x64 256x32 256x16,$(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  tb/sram_models.sv \
   -v $(GATE_PDK)/sg13g2_io/verilog/sg13g2_io.v \
   -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(GATE_CELLS)
@@ -102,7 +102,7 @@ POWER_UP_RTL := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.lo
 POWER_UP_BENCH := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 POWER_UP_MODELS := -DFUNCTIONAL \
   $(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach macro,512x64 256x32 256x16,$(GATE_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  tb/sram_models.sv \
   -v $(GATE_PDK)/sg13g2_io/verilog/sg13g2_io.v \
   -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(GATE_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v

@@ -14,7 +14,7 @@ POWER_CLOCK_SLEW ?= 0.15
 POWER_PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_MODELS := -DFUNCTIONAL \
   $(POWER_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  $(foreach macro,512x64 256x32 256x16,$(POWER_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(macro)_c2_bm_bist.v) \
+  tb/sram_models.sv \
   -v $(POWER_PDK)/sg13g2_io/verilog/sg13g2_io.v \
   -v $(POWER_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(POWER_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
