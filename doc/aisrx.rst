@@ -529,26 +529,31 @@ tree).
 
    * - Item
      - Plan
-     - Measured (runs chip-3 and engine-3)
+     - Measured (run int-4)
    * - standard cells, chip level
-     - 16,000
-     - 25,085 after synthesis (536,859 um2, flops counted as scan flops),
-       37,633 in the final layout
+     - 24,500 after synthesis
+     - 24,459 after synthesis (530,897 um2, flops counted as scan flops)
    * - standard cells, per engine
-     - 7,000
-     - 16,408 after synthesis (261,758 um2), 18,305 in the final layout
+     - 16,400 after synthesis
+     - 16,352 after synthesis (261,243 um2)
    * - standard cells, all levels at two engines
-     - 30,000, about 0.7 mm2
-     - 57,901, 1.06 mm2, after synthesis
+     - about 57,000 after synthesis
+     - 57,163, 1.05 mm2
    * - SRAM macros at two engines
      - 1.307 mm2
      - 1.307 mm2
    * - core at 56% utilization
-     - about 3.6 mm2, 1.9 mm square
-     - 4.23 mm2, 2056.32 um square (56.0%)
+     - 4.23 mm2, 2056.32 um square
+     - 4.23 mm2, 2056.32 um square (55.8%)
    * - die with the pad ring
-     - about 2.5 mm square
      - 2782.08 um square
+     - 2782.08 um square
+
+The first plan counted 16,000 cells at the chip level and 7,000 per engine,
+about 30,000 in all, as the requirements estimated. The first synthesis of
+the whole design gave about 58,000 at two engines, with no function added
+or cut, so the plan now takes the measured size. The final layouts' cell
+counts, with the tree, the repairs and the ties, stand in the run records.
 
 The core side is derived from the measured areas, sqrt(area / 0.56), and
 rounded up to a multiple of 30.24 um, which is a whole number of rows
