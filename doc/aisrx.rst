@@ -211,6 +211,9 @@ Every macro sits behind the ``sram_1p`` wrapper with one clock gate, whose
 output drives both ``A_CLK`` and ``A_BIST_CLK`` because the Liberty times
 ``A_DOUT`` from ``A_CLK`` alone. The gate is enabled by a functional or a
 BIST access, so ``A_MEN`` and ``A_BIST_MEN`` are low between accesses.
+A rising edge of ``A_CLK`` therefore comes only with ``A_MEN`` or
+``A_BIST_MEN`` high, in every mode but scan shift, where ``scan_en`` opens
+the gate. The testbench's SRAM models count every other edge as an error.
 ``A_DLY`` is tied high. The BIST sequencer keeps both enables low for a cycle
 before and after each change of ``A_BIST_EN``. Macro area is 1.307 mm2 at two
 engines.

@@ -159,6 +159,13 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 6b2ec93
      - both
      - mutant check, the engine's also with its own bench alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
    * - fill-1
      - 6b2ec93 with the fill change
      - both
@@ -167,9 +174,9 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - n/a
+     - fill rules 0 (was 170), whole deck not run
      - n/a
-     - n/a
-     - bench_mutants
+     - fill_antennas
    * - tests-2
      - 6b2ec93 and the benches of bench_mutants
      - both
@@ -327,9 +334,6 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0, deck not run
      - 36,291 cells without fill and pads
      - exceptions
-     - fill rules 0 (was 170), whole deck not run
-     - n/a
-     - fill_antennas
    * - antenna-1
      - 6b2ec93 with the fill change
      - both
@@ -398,6 +402,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 0 (router)
      - 656,167 (37,861 cells)
      - power_breakdown
+   * - tests-4
+     - 284ff1f and the macro models of bench_mutants
+     - both
+     - bench, coverage, mutant and gate-level bench checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
    * - clock-7
      - 98b5eab, gated trees built inner gates first
      - engine

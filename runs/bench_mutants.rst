@@ -9,6 +9,8 @@ configuration under ``build/`` that names the engine's own bench
 (``tests/engine``) as the design's bench, so that the check's note gives that
 bench alone. Run tests-3 makes that bench the engine's design bench, with a
 full-load run of its own, and keeps the chip-level bench as an extra bench.
+Run tests-4 adds a check of the macros' clock rule to both benches, on
+commit 284ff1f with the root clock gates.
 
 Engine mutants by bench
 -----------------------
@@ -318,3 +320,105 @@ because a drain frame of 64 words kept the polls up to 34 us apart.
 
 The busiest 1,000 cycles are now 225,971 to 234,651 ns. The power ratios of
 run checks-1 were taken over the old window and have not been run again.
+
+The macros' clock rule
+----------------------
+
+Run tests-4 is the mutant check at both levels on commit 284ff1f, first as
+committed and then with the change below, after ``--only
+lock,design,bench,coverage`` had passed at both levels with it. The chip's
+check caught 24 of 30 on the commit, as in run int-1 on the commit before
+the root gates, with one survivor that a check of the specification can see.
+
+In that survivor (``sram_1p.sv:31``) the gate of engine 1's survivor memory
+stays open, because ``enable`` is stuck at 1 in ``enable | bist_enable``.
+The macro then sees ``A_CLK`` in every cycle in which engine 1 is clocked,
+but ``A_MEN`` is still low between accesses, so the memory and every output
+keep their values. The specification requires the macros' clocks to be off
+between accesses, so we now check that at the macro pins:
+
+- ``tb/sram_models.sv`` holds a model of each of the three macros. Each is
+  the kit's behavioural core with a count of every rising edge of ``A_CLK``
+  at which neither ``A_MEN`` nor ``A_BIST_MEN`` is high.
+- Both sign-off configurations name it as the ``[[macro]]`` model of every
+  macro, and the gate-level and power make includes use it in place of the
+  kit's wrappers, so the rule is also checked on the netlists.
+- The chip bench judges the count while it judges the outputs, from the end
+  of the first reset on, except for the scan flush of run ``resets``, where
+  ``scan_en`` opens every gate. The engine's own bench judges it from the
+  end of its reset. A run with any edge without an access fails.
+
+The Memories section of the specification now states the rule and its
+exception in scan shift. The sign-off's bench may not reach inside the
+design, and the macro pins, which drive the models, are the only internal
+points that a bench can watch in this way.
+
+In the chip bench every run judges edges (80 in ``idle``, 15,816 in
+``spi``, 144,185 in ``bist``), and none is without an access. The mutant now
+fails run ``spi``::
+
+    BENCH ERROR at 968727 ns: 1615 SRAM clock edges without an access, the first in aisrx_tb.dut.u_core.g_engine[1].u_engine.u_survivor.g_256x16.u_macro.u_model at 5273.10 ns (A_MEN 0, A_BIST_MEN 0)
+
+.. list-table:: Mutants caught on commit 284ff1f
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - as committed
+     - with the macro models (tests-4)
+   * - chip, all
+     - 26 of 30
+     - 24 (80.0%)
+     - 25 (83.3%)
+   * - chip, control
+     - 14 of 20
+     - 18
+     - 18
+   * - engine, all
+     - 26 of 30
+     - 28
+     - 28
+   * - engine, control
+     - 14 of 20
+     - 16
+     - 16
+
+The engine's draw holds no mutant of a macro's gate, and its verdicts did not
+change. Coverage with the new models is 97.6% of lines and 95.6% of branches
+at the chip level, and 96.0% and 92.5% at the engine level (95.6% and 91.9%
+by the engine's own bench alone).
+
+The chip's check still fails by one mutant. Its other survivors change no
+output at the pins, nor any macro pin, in any case of the bench:
+
+- ``clock_gate.sv:9``, the test enable of stage 0's gate in engine 1's second
+  CORDIC inverted. That stage then loads in every cycle, but stage 1 loads
+  only at the edge after a sample has entered, so it always takes that
+  sample. Only the rule that a stage is clocked behind a sample is broken,
+  inside the engine, where no bench may look.
+- ``mbist.sv:142``, engine 0 counted as seen idle from the BIST start. As
+  in runs tests-1 and tests-2, the engine drops ``bist_done`` at the start
+  edge, and the start itself blocks the finish in that cycle.
+- ``chan.sv:134`` and ``chan_sine_rom.sv:8``, antenna 2's mixer product bit
+  and sine table bit, and ``engine_unit_vector.sv:88``, an estimate unit
+  vector bit. Each moves numbers by a few LSBs, which every case decodes
+  through. The reference model is not bit-exact, so the bench compares
+  records only and cannot see them.
+
+The control survivors are those of runs tests-1 and tests-2
+(``sync_det.sv:32`` and ``engine_frame.sv:184``). The engine's survivors
+are ``march_bist.sv:180`` (two draws), ``engine.sv:570``,
+``engine_frame.sv:113`` and ``engine_acs.sv:44``, as in run tests-3, and a
+new draw, ``engine_cordic.sv:139``, where the front CORDIC marks a sample
+within one LSB of zero as nonzero. The estimate keeps such a sample only
+among the first 36 samples of a pass, where no case has one.
+
+The sign-off's gate-level bench passed with the new models at both levels,
+on synthesized and final netlists whose recorded input hashes match commit
+284ff1f (chip 18 of 18 items in 744 s, engine 14 of 14 in 31 s). Every chip
+run judged the same edge counts as on the RTL, from each start, and none
+without an access.
+
+Not run in tests-4: the make targets that run the bench with the new models
+outside the sign-off (``make bist-gate``, ``make power-up-rtl``,
+``make power-up-gate`` and the power workloads).

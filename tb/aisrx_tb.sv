@@ -160,6 +160,12 @@ module aisrx_tb;
     end
   end
 
+  // MACRO ACCESS RULE
+  // The SRAM models count every clock edge at a macro without an access, over
+  // the span in which the outputs are judged, which leaves out scan shift.
+  always @(watching)
+    sram_pin_rules::judged = watching;
+
   real last_irq_rise_ns = 0.0;
 
   always @(posedge irq)
@@ -1779,6 +1785,11 @@ module aisrx_tb;
   task automatic end_run();
     if (u_spi.miso_errors != 0)
       fail($sformatf("spi_miso high %0d times outside read data", u_spi.miso_errors));
+    if (sram_pin_rules::violations != 0)
+      fail($sformatf("%0d SRAM clock edges without an access, the first in %s",
+                     sram_pin_rules::violations, sram_pin_rules::first_violation));
+    $display("SRAM clock edges judged: %0d with an access, %0d without", sram_pin_rules::edges,
+             sram_pin_rules::violations);
     $display("run %s ended at %0.0f ns with %0d errors", test_name, $realtime, errors);
     if (errors == 0) begin
       $display("BENCH PASS");

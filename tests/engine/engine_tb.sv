@@ -335,6 +335,7 @@ module engine_tb;
       errors++;
     end
     cycles = 0;
+    sram_pin_rules::judged = 1'b1;
     if (!full_load) begin
       run_bist(1);
     end
@@ -361,6 +362,11 @@ module engine_tb;
     end
     if (worst_cycles > CYCLE_LIMIT) begin
       $display("ERROR a burst took %0d cycles", worst_cycles);
+      errors++;
+    end
+    if (sram_pin_rules::violations != 0) begin
+      $display("ERROR %0d survivor memory clock edges without an access, the first in %s",
+               sram_pin_rules::violations, sram_pin_rules::first_violation);
       errors++;
     end
     if (errors == 0) begin

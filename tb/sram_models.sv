@@ -1,0 +1,149 @@
+// ACCESS RULE STATE
+// The bench sets judged while it judges the chip's outputs. Every model adds
+// the clock edges that it sees without an access.
+package sram_pin_rules;
+
+  bit    judged = 1'b0;
+  int    edges = 0;            // judged edges with an access
+  int    violations = 0;       // judged edges without one
+  string first_violation = "";
+
+endpackage
+
+// The kit's behavioural macro, with the rule that the clock gate opens only
+// for a functional or a BIST access, so A_CLK rises only while A_MEN or
+// A_BIST_MEN is high.
+module sram_macro_model #(
+  parameter int ADDR_BITS = 9,
+  parameter int BITS      = 64
+) (
+  input  logic                 A_CLK,
+  input  logic                 A_MEN,
+  input  logic                 A_WEN,
+  input  logic                 A_REN,
+  input  logic [ADDR_BITS-1:0] A_ADDR,
+  input  logic [BITS-1:0]      A_DIN,
+  input  logic                 A_DLY,
+  output logic [BITS-1:0]      A_DOUT,
+  input  logic [BITS-1:0]      A_BM,
+  input  logic                 A_BIST_CLK,
+  input  logic                 A_BIST_EN,
+  input  logic                 A_BIST_MEN,
+  input  logic                 A_BIST_WEN,
+  input  logic                 A_BIST_REN,
+  input  logic [ADDR_BITS-1:0] A_BIST_ADDR,
+  input  logic [BITS-1:0]      A_BIST_DIN,
+  input  logic [BITS-1:0]      A_BIST_BM
+);
+
+  SRAM_1P_behavioral_bm_bist #(
+    .P_DATA_WIDTH (BITS),
+    .P_ADDR_WIDTH (ADDR_BITS)
+  ) u_core (
+    .A_CLK       (A_CLK),
+    .A_MEN       (A_MEN),
+    .A_WEN       (A_WEN),
+    .A_REN       (A_REN),
+    .A_ADDR      (A_ADDR),
+    .A_DLY       (A_DLY),
+    .A_DIN       (A_DIN),
+    .A_DOUT      (A_DOUT),
+    .A_BM        (A_BM),
+    .A_BIST_CLK  (A_BIST_CLK),
+    .A_BIST_EN   (A_BIST_EN),
+    .A_BIST_MEN  (A_BIST_MEN),
+    .A_BIST_WEN  (A_BIST_WEN),
+    .A_BIST_REN  (A_BIST_REN),
+    .A_BIST_ADDR (A_BIST_ADDR),
+    .A_BIST_DIN  (A_BIST_DIN),
+    .A_BIST_BM   (A_BIST_BM)
+  );
+
+  // ACCESS RULE
+  // The enables are read at the clock edge, as the macro reads them.
+  always @(posedge A_CLK) begin
+    if (sram_pin_rules::judged) begin
+      if (A_MEN === 1'b1 || A_BIST_MEN === 1'b1) begin
+        sram_pin_rules::edges++;
+      end else begin
+        if (sram_pin_rules::violations == 0)
+          sram_pin_rules::first_violation = $sformatf("%m at %0.2f ns (A_MEN %b, A_BIST_MEN %b)",
+                                                      $realtime, A_MEN, A_BIST_MEN);
+        sram_pin_rules::violations++;
+      end
+    end
+  end
+
+endmodule
+
+module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [8:0]  A_ADDR,
+  input  logic [63:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [63:0] A_DOUT,
+  input  logic [63:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [8:0]  A_BIST_ADDR,
+  input  logic [63:0] A_BIST_DIN,
+  input  logic [63:0] A_BIST_BM
+);
+
+  sram_macro_model #(.ADDR_BITS(9), .BITS(64)) u_model (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM
+);
+
+  sram_macro_model #(.ADDR_BITS(8), .BITS(32)) u_model (.*);
+
+endmodule
+
+module RM_IHPSG13_1P_256x16_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [15:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [15:0] A_DOUT,
+  input  logic [15:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [15:0] A_BIST_DIN,
+  input  logic [15:0] A_BIST_BM
+);
+
+  sram_macro_model #(.ADDR_BITS(8), .BITS(16)) u_model (.*);
+
+endmodule
