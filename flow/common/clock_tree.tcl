@@ -95,6 +95,43 @@ proc gates_behind {gate} {
   return $found
 }
 
+proc split_fanout {name limit} {
+  # The tree builder hangs clock gates with finished trees straight on the
+  # net that it builds, beside its own first buffer, so eight such gates give
+  # the driver nine loads. The gates move behind a buffer of their own.
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  set loads {}
+  set gate_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gate_pins $iterm
+      }
+    }
+  }
+  if {[llength $loads] <= $limit || [llength $gate_pins] < 2} {
+    return {}
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $gate_pins {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $gate_pins]
+  set location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  set pins [lmap iterm $gate_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  regsub -all {[^A-Za-z0-9_]} $name _ suffix
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location \
+    -buffer_name clkbuf_gates_$suffix -net_name clknet_gates_$suffix]
+  utl::report "Clock net $name: $count gates moved behind [get_full_name $buffer]"
+  return [list $buffer]
+}
+
 # LOCAL TREES
 # Trees are built from the leaves up, so that each level is balanced on the
 # finished trees below it: first behind every clock gate, then behind the
@@ -177,6 +214,9 @@ foreach clock [all_clocks] {
 set muxed [lsort -unique $muxed]
 if {[llength $muxed] > 0} {
   clock_tree_synthesis -clk_nets $muxed {*}$tree_options
+  foreach net $muxed {
+    split_fanout $net 8
+  }
   set muxed_buffers [tree_buffers $muxed]
   set_dont_touch $muxed_buffers
   lappend finished {*}$muxed_buffers
