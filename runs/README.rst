@@ -435,6 +435,83 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0
      - 632,513 (34,605 cells)
      - clock_structure
+   * - int-1
+     - 2b7ed57
+     - engine
+     - GDS with its own fill, whole sign-off
+     - +0.750
+     - 0
+     - +0.112 (fast)
+     - not read
+     - router 0, deck 0
+     - 289,320
+     - closure_pass
+   * - int-1
+     - 2b7ed57
+     - aisrx
+     - GDS with seal ring and fill, sign-off without DRC, DRC alone
+     - +0.040
+     - 0
+     - +0.107 (fast)
+     - not read
+     - router 0, deck see closure_pass
+     - 662,290
+     - closure_pass
+   * - int-2
+     - 98b5eab
+     - both
+     - GDS, engine sign-off, flat timing, clock skew
+     - +0.907 (engine), +0.445 (flat)
+     - 0
+     - +0.089 (engine, fast)
+     - not read
+     - engine deck 0
+     - engine 276,740
+     - closure_pass
+   * - int-3
+     - 284ff1f
+     - both
+     - GDS, clock skew only
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - closure_pass
+   * - int-4
+     - 9bbddce
+     - engine
+     - GDS with its own fill, whole sign-off, SIGNOFF PASS
+     - +0.710
+     - 0
+     - +0.103 (fast)
+     - 3
+     - router 0, deck 0
+     - 276,220
+     - closure_pass
+   * - int-4
+     - 9bbddce
+     - aisrx
+     - GDS with seal ring and fill, sign-off without DRC, own scripts
+     - +0.225
+     - 0
+     - +0.059 (fast)
+     - 1,738
+     - router 0, deck not run
+     - 646,941 (35,627 cells)
+     - closure_pass
+   * - int-5
+     - 86bacef
+     - aisrx
+     - routed GDS, sign-off slack, electrical and clocks
+     - +0.189
+     - 0
+     - +0.057 (fast)
+     - not read
+     - router 0
+     - not read
+     - closure_pass
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

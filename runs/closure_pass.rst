@@ -1,0 +1,186 @@
+Closure pass: integration builds int-1 to int-4
+===============================================
+
+The closure work (clock structure, fill, reset, gating, exceptions, the
+engine's blockage) was merged step by step and laid out four times, each
+build from scratch in a checkout of its commit (``make gds-engine gds-aisrx
+finish-gds``). Each build's failures fixed the next. Run int-4 is the layout
+of record for this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What it added
+     - What failed, and the fix that followed
+   * - int-1
+     - 2b7ed57
+     - reset fix, power-3 gates, exceptions, engine blockage, clock-1
+       structure, new fill
+     - Engine ``rtl``: the CORDIC stage array, written from six gated
+       clocks, read as a memory that the RTL reader cannot map (56445ac).
+       Chip ``exceptions``: the reset-tree exception matched no path once
+       the reset multiplexers stood behind their wrapper (4e0b084). Chip
+       ``mutants`` 24 of 30. Setup +0.040 ns, hold +0.107 ns, gatesim 18 of
+       18.
+   * - int-2
+     - 98b5eab
+     - clock-6 tree sizes and hold padding
+     - Engine passes all but ``record``; ``make clock-skew`` finds engine
+       skew 0.755 ns against 0.15: nested gates (run clock-7, 9bbddce).
+   * - int-3
+     - 284ff1f
+     - root gates of power-4
+     - ``make clock-skew``: chip insertion 4.29 ns and skew 1.73 ns, the
+       same nesting at the new root gates (9bbddce).
+   * - int-4
+     - 9bbddce
+     - gated trees built inside out
+     - See below.
+
+Run int-4
+---------
+
+The engine gives SIGNOFF PASS (30 checks, run by hand as ``make signoff``
+runs it, with ``--record``): setup +0.710 ns, hold +0.103 ns, power
+10.02 mW, IR and DRC pass. The chip's sign-off ran every check but DRC,
+whose whole deck takes about two and a half hours::
+
+    SIGNOFF FAIL aisrx (not signed off): 27 passed; failed: mutants, electrical;
+    open: antenna; not applicable: frozen, rebuilt, record; not run: drc
+
+- Slack 84 of 84 in every mode and corner: setup +0.225 ns, hold +0.059 ns.
+  Excepted endpoints fell from 13,188 (run chip-3) to 1,056, with 21
+  exceptions.
+- LVS 26 of 26, IR 0.27% on VDD and 0.16% on VSS at full load (limit 1.2%),
+  power 36.88 mW over the busiest 1,000 cycles, gatesim 18 of 18, crossings
+  19 of 19, levels, faults 3 of 3.
+- ``electrical``: at every mode and corner, lane 0's test clock multiplexer
+  drove nine loads against the fanout limit of 8: its eight FIFO entry
+  gates, which the tree builder hung straight on the net, and the tree's
+  first buffer. The clock tree hook now moves such gates behind a buffer of
+  their own (86bacef); run int-5, the same commit with that change, passes
+  electrical (37 of 37) and slack (84 of 84, setup +0.189 ns, hold
+  +0.057 ns).
+- ``mutants``: 24 of 30 on this commit; the testbench's macro clock monitor
+  of run tests-4 catches one more (25 of 30, bar 26).
+
+The checkout of this run moved to commit 6cb4bd0, whose changes are the
+testbench's SRAM models and monitors, while the chip's run was in its last
+checks (gatesim, mutants, faults), so those three may have read either
+bench. Both benches pass the gate-level runs (run tests-4).
+
+``make ir-sum`` on the two runs, at 1.25 times the busiest window's power:
+VDD 0.334% at the chip level's worst point and 0.302% at engine 0 with its
+own drop added, VSS 0.206% and 0.146% (limit 2% per rail). IR SUM PASS.
+
+.. list-table:: Own scripts on run int-4
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``make floorplan-check``
+     - PASS, 55.8% (chip cells 530,897 um2, engines 2 x 261,243 um2, SRAMs
+       1,306,562 um2, core 4,228,452 um2)
+   * - ``make pad-list-check``
+     - PASS, 73 pads, 6 VDD, 6 VSS, 3 IOVDD, 4 IOVSS
+   * - ``make scan-shift``
+     - PASS, 8 chains shifted 4,892 cycles at 40 ns
+   * - ``make bist-gate``
+     - PASS, 11 macros through BIST, 268 ``A_BIST_EN`` changes
+   * - ``make xcheck-final``
+     - PASS, ``spi_miso``, ``irq`` and ``scan_out`` known for 200 cycles
+       after reset
+   * - ``make flat-timing``
+     - PASS, setup +0.308 ns, hold +0.055 ns (func, slow and fast)
+   * - ``make clock-skew``
+     - FAIL at slow in every mode on one target: chip insertion 3.255 ns
+       against 3.2 ns. Chip skew 0.594 ns (0.60), 1,564 clock cells
+       (1,700), depth 21 (22), engine skew 0.122 ns (0.15), engine
+       insertion 1.39 ns (1.4), SRAM pins 0.552 ns early and 0.315 ns late
+   * - ``make power-ratios``
+     - PASS, idle 3.4% and partial 31.9% of full load at typ 1.20 V
+       (28.20 mW full), 3.6% and 31.8% at slow 1.08 V, activity on 99.31%
+       of driven nets
+
+.. list-table:: Standard-cell power of run int-4, typ 1.20 V, SPEF on both levels (mW)
+   :header-rows: 1
+
+   * - Workload, window (ns)
+     - Chip level
+     - Engine 0
+     - Engine 1
+     - Total
+     - Of full load
+   * - full, 225,971 to 271,124
+     - 15.912
+     - 6.111
+     - 6.177
+     - 28.199
+     - 100%
+   * - idle, 22,431 to 282,831
+     - 0.957
+     - 0.003
+     - 0.003
+     - 0.964
+     - 3.4%
+   * - partial, 267,120 to 353,654
+     - 2.623
+     - 6.359
+     - 0.003
+     - 8.985
+     - 31.9%
+
+The chip level's clock tree draws 0.688 mW at idle (typ), against the
+specification's target of 1.8 mW, and 4.659 mW at full load.
+
+The chip's insertion delay rose from 3.03 ns (run int-2) to 3.26 ns with the
+root gates of run power-4, which put a gate and its tree between the core
+tree and the units' gates of the receive and dispatch paths. The target of
+3.2 ns was stated for the structure without them. It stays as stated, and
+the miss is listed.
+
+Size by kind
+------------
+
+Cells of the chip level's final layout of run int-4, by the name or cell
+that the flow gives them (fill, taps, pads and macros left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - netlist cells from synthesis, after resizing and buffer removal
+     - 23,384
+   * - setup and design repair buffers
+     - 6,624
+   * - hold buffers
+     - 2,104
+   * - tie cells, mostly for the reset pins of flops without reset
+     - 1,919
+   * - clock tree
+     - 1,536
+   * - antenna diodes
+     - 48
+   * - scan lockup latches and output drivers
+     - 12
+   * - total
+     - 35,627
+
+Synthesis gave 24,459 cells with pads and macros (24,374 standard cells),
+so the layout adds about 11,250. The capture-mode hold padding that made
+most of the growth in run chip-3 is gone (ECO hold buffers of run clock-6:
+99 in capture, 1 in shift). Repair buffers on the long nets of a 2 mm core
+are now the largest share.
+
+Not run
+-------
+
+- The chip's whole DRC on int-4 (about two and a half hours). The fill rules
+  alone and the antenna deck ran on int-4 (``make fill-check``, ``make
+  antenna-check``), and the whole DRC ran on int-1, whose fill is made by
+  the same script.
+- ``make ir-sum`` needs both levels' sign-off IR runs, and ``make
+  power-reports`` needs those and the breakdown.
