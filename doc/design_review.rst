@@ -5,7 +5,7 @@ The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below comes with the case that fails,
 its severity, the fix that the plan took, and the test or run that covers it.
 A second review of the plan added cases 11 to 16, the first full sign-off
-cases 17 and 18, and the closure pass cases 19 to 27. Runs are listed in the
+cases 17 and 18, and the closure pass cases 19 to 29. Runs are listed in the
 run table of ``runs/``.
 
 Findings of the first review
@@ -265,11 +265,13 @@ Cases of the closure pass
        over 40% of full load at two engines.
      - high
      - Engine registers taken off the ungated clock (CORDIC stages, job,
-       odd-sample, memory data and BIST registers) and burst counters
-       clocked per engine (run power-3). Open: the chip level's partial
-       power still sets a floor over 35%.
-     - ``make power-ratios`` on the final netlists, and the breakdown by
-       unit and class (``make power-breakdown``, run power-3).
+       odd-sample, memory data and BIST registers), burst counters clocked
+       per engine (run power-3), root gates ahead of the receive path and
+       the dispatch side, and the queue flags and ring read ports clocked
+       only on change (run power-4).
+     - ``make power-ratios`` on the final netlists: idle 3.4% and partial
+       31.9% at typ, 3.6% and 31.8% at slow (run int-4). The breakdown by
+       unit and class is ``make power-breakdown`` (runs power-3, power-4).
    * - 21
      - The full-load window replayed the first 64 bits of slot 0 and ended
        with the lanes idle, so full load was not the most the chip can
@@ -329,3 +331,23 @@ Cases of the closure pass
        high.
      - Bench run ``resets``; a wrong expectation (period 3 or 5) fails
        (run tests-2).
+   * - 28
+     - Built in one call, a gate's tree balanced its registers against the
+       clock pins of the gates behind it, which left them a whole inner
+       tree early: engine skew 0.755 ns (run int-2), chip insertion 4.29 ns
+       and skew 1.73 ns once the root gates came (run int-3). The tree
+       builder then hung eight FIFO entry gates straight on lane 0's test
+       clock multiplexer, nine loads against the fanout limit of 8 (run
+       int-4).
+     - medium
+     - The gated trees are built in rounds, innermost first, and gates on a
+       multiplexer's net go behind a buffer of their own.
+     - ``make clock-skew``: engine skew 0.122 ns, chip 0.594 ns (run int-4);
+       the sign-off's electrical check passes (run int-5).
+   * - 29
+     - The CORDIC's stage array, once written from six gated clocks, read as
+       a memory with several write clocks, which the sign-off's RTL reader
+       cannot map, so the RTL equivalence could not run.
+     - low
+     - The stages are five separate vectors.
+     - The sign-off's ``rtl`` check passes at both levels (run int-4).
