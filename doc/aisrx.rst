@@ -229,14 +229,14 @@ N whose partial ratio is at most 30%, and of those take the one whose cell
 count over all levels comes nearest 30,000. The choice and its figures are
 recorded in the run records.
 
-The rule falls short on the layout. The chip level's own cells draw 5.4 mW
-in the partial window against 3.8 mW at idle, for the ring reads, the
-dispatch and the SPI drain that one decoding engine needs, and the rule
-counts only the idle part. With two engines the measured partial ratio is
-45.3% (run checks-1, typ, 1.2 V). Because the chip level's partial power is
-already 42.8% of its full-load power, no engine of any size brings two
-engines under 35%. Three engines would give about 35%, at twelve SRAM
-macros and a larger core, so the count stays open with that miss.
+The rule fell short on the first layouts. The chip level's own cells drew
+5.4 mW in the partial window against 3.8 mW at idle, for the ring reads, the
+dispatch and the SPI drain that one decoding engine needs, and its ungated
+root tree ran in every window, so the measured partial ratio was 45.3% (run
+checks-1, typ, 1.2 V). Gating near the root (root gates for the receive path
+and the dispatch side, runs power-3 and power-4) brought it to 31.9% at typ
+and 31.8% at slow, with idle at 3.4% and 3.6% (run int-4), so the count
+stays at two engines.
 
 Clocks
 ------
