@@ -337,21 +337,20 @@ changed since fails the manifest.
   command's SDC helper, which gives the port delays from the mean clock
   arrival at the engine's registers.
 - ``make handoff-views`` copies the LEF, Liberty and SDC views into
-  ``views/``. The sign-off's ``rebuilt`` check compares the committed views
-  with the ones just built, Liberty figures within 1%.
+  ``views/``, to be committed, and the sign-off's ``rebuilt`` check then
+  compares the committed views with the ones just built.
 
-The views in ``views/`` were written from the chip-3 layouts. They must be
-written again from the release layout before the release.
+No views are committed yet. They will be written from the release layout,
+with the ``[[rebuilt]]`` entries that name them.
 
 Open items
 ----------
 
-- The chip is not signed off (run chip-3). DRC finds 177 markers between
-  metal fill squares, and the bench on the synthesized chip netlist loses a
-  record from one random power-up state. The final netlist passes.
-- Standard-cell power at partial load is 45.3% of full load against 35%
-  (run checks-1). With two engines it cannot fall below 42.8%.
-- The output pads' LEF has no antenna values, so nets into them are not
-  checked for antennas by the sign-off.
-- Chip-level metal fill also lies inside the engines' outlines. The engine's
-  Liberty views do not include its load.
+- The chip is not signed off (run int-4): its whole DRC deck has not run on
+  that layout, and 25 of its 30 drawn mutants are caught against 26. The
+  fanout miss at one test clock multiplexer is mended in run int-5.
+- The chip's clock insertion delay is 3.26 ns at slow against the
+  specification's 3.2 ns (run int-4).
+- The output pads' LEF has no antenna values, so the sign-off does not
+  check the nets into them for antennas; ``make antenna-check`` runs the
+  kit's deck on the GDS in its place.
