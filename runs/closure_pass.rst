@@ -175,6 +175,17 @@ most of the growth in run chip-3 is gone (ECO hold buffers of run clock-6:
 99 in capture, 1 in shift). Repair buffers on the long nets of a 2 mm core
 are now the largest share.
 
+Power records
+-------------
+
+``make power-reports RUN=int-4`` wrote ``runs/power_full.rst``,
+``runs/power_idle.rst``, ``runs/power_partial.rst`` and the drop map
+``runs/power_full_ir.png`` from the int-4 layouts, the final-netlist power
+runs, the breakdown, both sign-off runs and the summed IR. They name commit
+6cb4bd0-dirty: the checkout had moved on to the testbench's SRAM models and
+monitors, with the int-4 layouts of 9bbddce in place, when the power runs
+were made again for the breakdown. Their ratios equal those above.
+
 Not run
 -------
 
@@ -182,5 +193,3 @@ Not run
   alone and the antenna deck ran on int-4 (``make fill-check``, ``make
   antenna-check``), and the whole DRC ran on int-1, whose fill is made by
   the same script.
-- ``make ir-sum`` needs both levels' sign-off IR runs, and ``make
-  power-reports`` needs those and the breakdown.

@@ -497,7 +497,7 @@ def notes_section(workload, engine, chip, apart):
     if workload == "full":
         for level, run in (("engine", engine), ("chip level", chip)):
             for note in run["ir"].get("notes", []):
-                items.append(f"The {level}'s IR analysis is {note}.")
+                items.append(f"IR analysis of the {level}, as the sign-off notes it: {note}.")
         corners = chip["corner"] if chip["corner"] == engine["corner"] else \
             f"{chip['corner']} at the chip level, {engine['corner']} in the engine"
         items.append(f"The IR drop is analysed at the sign-off's power corner alone ({corners}).")
