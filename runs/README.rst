@@ -504,7 +504,8 @@ sign-off's KLayout deck. Area is standard cells of the level.
    * - int-5
      - 86bacef
      - aisrx
-     - routed GDS, sign-off slack, electrical and clocks
+     - routed, sign-off without DRC (LVS not run, no GDS), engine SIGNOFF
+       PASS
      - +0.189
      - 0
      - +0.057 (fast)

@@ -65,6 +65,13 @@ whose whole deck takes about two and a half hours::
   +0.057 ns).
 - ``mutants``: 24 of 30 on this commit; the testbench's macro clock monitor
   of run tests-4 catches one more (25 of 30, bar 26).
+- ``antenna`` reads OPEN only because the pending row of that time covered
+  the whole check. It found two nets over the ratio at the engines' input
+  pins: ``net4561`` on Metal4 at engine 0's ``bist_start`` (293.29 against
+  200) and ``g_job[1].stamp[4]`` on Metal4 at engine 1's
+  ``job_timestamp[4]`` (216.25). Run int-5 has the second alone (233.30).
+  The pending row now names these nets, and the output pads' blind spot has
+  a row of its own that does not cover the check.
 
 The checkout of this run moved to commit 6cb4bd0, whose changes are the
 testbench's SRAM models and monitors, while the chip's run was in its last
@@ -99,6 +106,13 @@ own drop added, VSS 0.206% and 0.146% (limit 2% per rail). IR SUM PASS.
        against 3.2 ns. Chip skew 0.594 ns (0.60), 1,564 clock cells
        (1,700), depth 21 (22), engine skew 0.122 ns (0.15), engine
        insertion 1.39 ns (1.4), SRAM pins 0.552 ns early and 0.315 ns late
+   * - ``make fill-check``
+     - PASS, no fill-rule marker; density per layer within the kit's range
+       on the chip (Metal2 39.2%, lowest 800 um window 27.6%)
+   * - ``make antenna-check``
+     - PASS, no marker on either level's GDS with the stricter deck
+   * - ``make ir-sum``
+     - PASS, VDD 0.334% and VSS 0.206% at 1.25 times full load
    * - ``make power-ratios``
      - PASS, idle 3.4% and partial 31.9% of full load at typ 1.20 V
        (28.20 mW full), 3.6% and 31.8% at slow 1.08 V, activity on 99.31%
@@ -186,10 +200,28 @@ runs, the breakdown, both sign-off runs and the summed IR. They name commit
 monitors, with the int-4 layouts of 9bbddce in place, when the power runs
 were made again for the breakdown. Their ratios equal those above.
 
+Run int-5
+---------
+
+Run int-5 is commit 86bacef, laid out in another checkout with the same
+synthesized netlists. The engine gives SIGNOFF PASS again (30 checks). The
+chip's run without DRC::
+
+    SIGNOFF FAIL aisrx (not signed off): 27 passed; failed: lvs; open: mutants,
+    antenna; not applicable: frozen, rebuilt, record; not run: drc
+
+Slack passes 84 of 84 (setup +0.189 ns, hold +0.057 ns) and electrical 37
+of 37, so the fanout miss of int-4 is gone. Mutants are 25 of 30 with the
+testbench of run tests-4, ``antenna`` finds the one net named above, and
+LVS could not run, because ``make finish-gds`` had not been run on that
+layout (no ``aisrx.gds``).
+
 Not run
 -------
 
 - The chip's whole DRC on int-4 (about two and a half hours). The fill rules
   alone and the antenna deck ran on int-4 (``make fill-check``, ``make
-  antenna-check``), and the whole DRC ran on int-1, whose fill is made by
-  the same script.
+  antenna-check``). The whole deck was started on int-1, whose fill is made
+  by the same script, and its main, front-end, well and density rules had
+  finished, but its extra rules, which hold the fill spacing, had not ended
+  after about three hours when this pass stopped, and were stopped.
