@@ -32,6 +32,13 @@ lef = "build/engine/views/engine.lef"
 gds = "build/engine/final/engine.gds"
 lib = { slow = "build/engine/views/engine_slow.lib", typical = "build/engine/views/engine_typ.lib", fast = "build/engine/views/engine_fast.lib" }
 
+# DECKS
+# The kit's extra rules run on one core and had not finished after three hours
+# on this die. A release run leaves them out above 10,000 cells, and so does
+# every run here; the main rules, density and fill rules run in full.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/aisrx/synth/aisrx.v"
 def = "build/aisrx/final/aisrx.def"
