@@ -686,7 +686,13 @@ Antennas
 --------
 
 The router repairs antenna ratios from the cells' abstracts after global
-routing. The I/O pads' abstracts carry no antenna data, so the ten nets into
+routing. It left nets over the ratio at the engines' input pins, where the
+net's driver joins only on Metal5 and the segment below hangs on the engine's
+gates (two nets, 216 and 293 against 200, run int-4). Before global routing,
+an ``sg13g2_antennanp`` diode is therefore placed beside each of the 135
+connected input pins of each engine and legalized (270 diodes). The nets that
+the engines drive need none, as the stricter deck below finds no marker on
+them. The I/O pads' abstracts carry no antenna data, so the ten nets into
 the output pads (``spi_miso``, ``irq`` and the eight ``scan_out``) are judged
 on the GDS instead, with the kit's antenna deck on both levels. We run the
 deck with one change: a diffusion protects a gate only from the layer that
