@@ -68,6 +68,7 @@
       "tb/spi_host.sv",
       "tb/lane_driver.sv",
       "tb/record_checker.sv",
+      "tb/ring_reference.sv",
       "tb/aisrx_tb.sv"
     ],
     "inc": [],

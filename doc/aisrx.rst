@@ -138,6 +138,30 @@ which covers the nominal lane clock (52.08 ns is 64 ppm fast of 12 core
 cycles) and crystal offsets with a wide margin. The lane FIFO drops the
 newest sample on overflow.
 
+Channelizer arithmetic
+----------------------
+
+The channelizer is exact to the bit, so the testbench compares every ring
+word with a reference of its own. Samples are numbered per antenna from 0,
+the first sample taken after the lane's reset.
+
+- The oscillator's phase is 125/384 of a turn (25 kHz at 76.8 kS/s) times
+  the sample number. Its sine and cosine come from a quarter-wave table of
+  round(1023 sin(2 pi r / 384)) for r = 0 to 96, with the sign of the
+  quadrant.
+- Each product of a 12-bit sample and a signed table value is divided by
+  256 and floored. AIS 1 is the sample times exp(+j phase), AIS 2 the
+  sample times exp(-j phase), so I0 = Ic - Qs, Q0 = Qc + Is, I1 = Ic + Qs
+  and Q1 = Qc - Is, where Qs is the floored product of Q and the sine.
+- Each of the four mixed streams x is filtered and decimated by 4. Output m
+  is sum(h[k] x[4m + 3 - k]) for k = 0 to 7, with the taps h = 7, 24, 48,
+  66, 66, 48, 24, 7 and x = 0 before sample 0, divided by 256 and floored.
+  The sums stay within 22 bits, so nothing saturates, and each output is a
+  16-bit two's complement value.
+- Ring word w of a stream, at address w mod 512 from the lane's reset,
+  holds the stream's outputs 2w and 2w + 1 in the order of the interface
+  specification's ring word.
+
 Burst budget
 ------------
 

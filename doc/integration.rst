@@ -347,8 +347,9 @@ Open items
 ----------
 
 - The chip is not signed off (run int-4): its whole DRC deck has not run on
-  that layout, and 25 of its 30 drawn mutants are caught against 26. The
-  fanout miss at one test clock multiplexer is mended in run int-5.
+  that layout, and 25 of its 30 drawn mutants were caught against 26 (27
+  with the testbench of run tests-5). The fanout miss at one test clock
+  multiplexer is mended in run int-5.
 - The chip's clock insertion delay is 3.26 ns at slow against the
   specification's 3.2 ns (run int-4).
 - The output pads' LEF has no antenna values, so the sign-off does not

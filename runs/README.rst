@@ -513,6 +513,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0
      - not read
      - closure_pass
+   * - tests-5
+     - 0ea1f9a and the ring reference of bench_mutants
+     - both
+     - bench, coverage and mutant checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

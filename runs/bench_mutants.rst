@@ -10,7 +10,8 @@ configuration under ``build/`` that names the engine's own bench
 bench alone. Run tests-3 makes that bench the engine's design bench, with a
 full-load run of its own, and keeps the chip-level bench as an extra bench.
 Run tests-4 adds a check of the macros' clock rule to both benches, on
-commit 284ff1f with the root clock gates.
+commit 284ff1f with the root clock gates. Run tests-5 adds a reference of
+the receive path's ring words to the chip bench, on commit 0ea1f9a.
 
 Engine mutants by bench
 -----------------------
@@ -422,3 +423,115 @@ without an access.
 Not run in tests-4: the make targets that run the bench with the new models
 outside the sign-off (``make bist-gate``, ``make power-up-rtl``,
 ``make power-up-gate`` and the power workloads).
+
+Ring words
+----------
+
+Run tests-5 is the mutant check at both levels on commit 0ea1f9a with the
+bench change below, after ``--only lock,design,bench,coverage`` had passed
+at both levels with it. Before it, the chip's check of run int-5 caught 25
+of 30 on the same draw. Two of its survivors were datapath bits of antenna
+2's channelizer:
+
+- ``chan.sv:134``, bit 5 of the multiplier's partial product stuck at 1
+- ``chan_sine_rom.sv:8``, bit 4 of the oscillator's table stuck at 0
+
+Both move the baseband samples by a few LSBs, which every case decodes
+through, so no record changed. The samples are written into the stream's
+ring, though, and the ring macro's write port is a pin that the bench's SRAM
+models see. The Channelizer arithmetic section of the specification now
+defines the channelizer exactly (oscillator table, floored products, taps,
+rounding and word order), as the RTL already implemented it.
+
+- ``tb/ring_reference.sv`` holds a model of the lane's sample taking and of
+  the four channelizers. The bench feeds it from the lane pins, with the
+  frame and I seen at the falling edge and the frame and Q at the rising
+  edge, as the chip captures them. It yields the expected word and address
+  of every ring write.
+- The 512x64 model in ``tb/sram_models.sv`` logs every functional write
+  (``A_MEN`` and ``A_WEN`` high, ``A_BIST_EN`` low) while the chip bench
+  asks for it. The stream is read from the ``g_stream[N]`` block in the
+  model's own instance path, which the synthesized, final and mutated
+  netlists keep in their escaped names.
+- The bench compares each write in order with the reference. It starts the
+  comparison after each chip reset and after each lane release on a quiet
+  lane. A reset in mid-traffic, a CONTROL lane reset, ``test_mode`` and the
+  overflowing lane of run ``limits`` stop it for that lane, because the
+  reference cannot place the first sample after them. At the end of a run a
+  followed stream may hold at most one word unwritten (the lane holds its
+  last period until the next edge), and a run that compared no word fails.
+
+Every run compares words, from 80 in ``idle`` to 30,290 in ``limits``. The
+resets run leaves 2,906 words unchecked after its resets in mid-traffic,
+and the overflowing lane of ``limits`` 102. The nine runs took 21.8 s
+together in the bench check (20.0 s in run int-5). Both mutants now fail
+run ``idle`` in the first ring words of antenna 2's streams::
+
+    BENCH ERROR at 3737 ns: stream 4 ring word ffff0008fffa000c at 0, expected 00000006fff80005 at 0
+    BENCH ERROR at 4570 ns: stream 5 ring word 0000fff8000afff9 at 1, expected 0000fff8000afffa at 1
+
+The first line is the product bit, the second the table bit. The draw is
+unchanged, and the mutant check's table differs from run int-5 only in
+these two verdicts.
+
+.. list-table:: Mutants caught on commit 0ea1f9a
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - run int-5
+     - with the ring reference (tests-5)
+   * - chip, all
+     - 26 of 30
+     - 25
+     - 27
+   * - chip, control
+     - 14 of 20
+     - 18
+     - 18
+   * - engine, all
+     - 26 of 30
+     - 28
+     - 28
+   * - engine, control
+     - 14 of 20
+     - 16
+     - 16
+
+The engine's check gives the same draw and verdicts as in run int-5, and
+the engine's own bench alone still meets both bars (93.3% and 80.0%).
+Coverage stays at 97.6% of lines and 95.6% of branches at the chip level,
+and at 96.0% and 92.5% at the engine level.
+
+The chip's three survivors change no output at the pins, nor any macro pin,
+in any case of the bench:
+
+- ``clock_gate.sv:9``, the test enable of stage 0's gate in engine 1's
+  second CORDIC inverted. The stage loads in every cycle, but the next stage
+  loads only behind a sample, so it always takes that sample. Only the
+  stage's clocking changes, inside the engine.
+- ``mbist.sv:142``, engine 0 counted as seen idle from the BIST start. The
+  start itself blocks the finish in the cycle after it, and the engine drops
+  ``bist_done`` at that edge, so the flag is never used while it differs.
+  An engine held in reset finishes through its hold, and its ``bist_done``
+  is low.
+- ``engine_unit_vector.sv:88``, bit 2 of an index into engine 0's unit
+  vector table stuck at 0. It moves the estimate's unit vectors by an LSB
+  at some angles, which every case decodes through. The engine's read
+  addresses do not depend on the estimate, and the record holds no estimate.
+
+The control survivors are those of run tests-4 (``sync_det.sv:32`` and
+``engine_frame.sv:184``).
+
+The stream lookup reads the escaped instance names of the mutated netlist
+in the mutant check. In the project's simulator, with the models of the
+gate-level make include, run ``idle`` passes on RTL, and runs ``idle``,
+``full``, ``spi`` and ``resets`` pass on the final netlists of run int-4.
+They compare as many words as on RTL. Run ``resets`` leaves 2,405 words
+unchecked against 2,906, because its scan flush writes the rings
+differently.
+
+Not run in tests-5: the gate-level bench check (``--only gatesim``) and the
+make targets that run the chip bench outside the sign-off (``make
+bist-gate``, ``make power-up-rtl``, ``make power-up-gate`` and the power
+workloads).

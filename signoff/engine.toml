@@ -99,6 +99,7 @@ files = [
   "tb/spi_host.sv",
   "tb/lane_driver.sv",
   "tb/record_checker.sv",
+  "tb/ring_reference.sv",
   "tb/aisrx_tb.sv"
 ]
 timescale = "1ns/1ps"

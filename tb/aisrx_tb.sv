@@ -94,6 +94,8 @@ module aisrx_tb;
 
   record_checker u_check ();
 
+  ring_reference u_ring_ref ();
+
   aisrx dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -171,6 +173,38 @@ module aisrx_tb;
   always @(posedge irq)
     last_irq_rise_ns = $realtime;
 
+  // RING WORDS
+  // Every ring word that the chip writes is compared with a reference of the
+  // lanes and channelizers, fed from the lane pins as the chip captures them.
+  // A reset that the reference cannot place in the sample stream, and scan,
+  // stop the comparison until the bench restarts it on a quiet lane.
+  logic        lane_frame_fall [0:1];
+  logic [11:0] lane_i_fall [0:1];
+
+  always @(negedge lane0_clk) begin
+    lane_frame_fall[0] = lane0_frame;
+    lane_i_fall[0] = lane0_d;
+  end
+
+  always @(negedge lane1_clk) begin
+    lane_frame_fall[1] = lane1_frame;
+    lane_i_fall[1] = lane1_d;
+  end
+
+  always @(posedge lane0_clk)
+    u_ring_ref.lane_period(0, lane_frame_fall[0], lane_i_fall[0], lane0_frame, lane0_d);
+
+  always @(posedge lane1_clk)
+    u_ring_ref.lane_period(1, lane_frame_fall[1], lane_i_fall[1], lane1_frame, lane1_d);
+
+  always @(posedge clk)
+    u_ring_ref.check_writes();
+
+  always @(negedge rst_n or posedge test_mode) begin
+    u_ring_ref.drop(0);
+    u_ring_ref.drop(1);
+  end
+
   // REGISTER ACCESS
 
   task automatic read_reg(input logic [6:0] address, output logic [31:0] value);
@@ -178,6 +212,9 @@ module aisrx_tb;
   endtask
 
   task automatic write_reg(input logic [6:0] address, input logic [31:0] value);
+    for (int lane = 0; lane < 2; lane++)
+      if (address == CONTROL && value[lane])
+        u_ring_ref.drop(lane);
     u_spi.write_reg(address, value);
   endtask
 
@@ -372,6 +409,8 @@ module aisrx_tb;
     u_check.clear();
     lane_base[0] = 0;
     lane_base[1] = 0;
+    u_ring_ref.restart(0);
+    u_ring_ref.restart(1);
   endtask
 
   // CASES AND LANES
@@ -1065,6 +1104,8 @@ module aisrx_tb;
       u_lane0.idle_periods(4);
       u_lane1.idle_periods(4);
     join
+    u_ring_ref.restart(0);
+    u_ring_ref.restart(1);
     count = first_training(0, 0) + 2 * u_check.due_max_samples + 64;
     count += count % 2;
     run_case(count);
@@ -1090,6 +1131,8 @@ module aisrx_tb;
       u_lane0.idle_periods(4);
       u_lane1.idle_periods(4);
     join
+    u_ring_ref.restart(0);
+    u_ring_ref.restart(1);
     u_check.clear();
     write_reg(IRQ_ENABLE, 32'd1 << MESSAGE);
     count = first_training(0, 0) + 2 * u_check.due_max_samples + 64;
@@ -1628,6 +1671,10 @@ module aisrx_tb;
     chip_reset();
     load_case("full");
     write_reg(IRQ_ENABLE, 32'd1 << LANE0_OVERFLOW);
+
+    // The ring reference does not model the samples that an overflow drops.
+    u_ring_ref.drop(0);
+
     u_lane0.period_ns = lane_period_ns / 3.0;
     u_lane1.period_ns = lane_period_ns;
     fork
@@ -1711,6 +1758,7 @@ module aisrx_tb;
             host_write(CONTROL, 0);
             $display("lane 0 reset at period %0d, %0.0f ns", cut_at, $realtime);
             u_lane0.idle_periods(4);
+            u_ring_ref.restart(0);
             u_lane0.play(cut_at, count - cut_at);
           end
           begin
@@ -1743,6 +1791,7 @@ module aisrx_tb;
     air_period_ns = 750.0 * clk_period_ns;
     u_lane0.period_ns = lane_period_ns;
     u_lane1.period_ns = lane_period_ns;
+    sram_pin_rules::ring_log = 1'b1;
 
     // The first reset falls just after the start, ahead of the first clock edge,
     // and every clock runs during it, because from a random start a flop is
@@ -1783,6 +1832,8 @@ module aisrx_tb;
   end
 
   task automatic end_run();
+    u_ring_ref.finish();
+    errors += u_ring_ref.error_count;
     if (u_spi.miso_errors != 0)
       fail($sformatf("spi_miso high %0d times outside read data", u_spi.miso_errors));
     if (sram_pin_rules::violations != 0)

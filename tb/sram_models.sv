@@ -8,6 +8,21 @@ package sram_pin_rules;
   int    violations = 0;       // judged edges without one
   string first_violation = "";
 
+  // RING WRITES
+  // Every functional write of a stream ring, in order, while a bench keeps
+  // the log for its reference of the receive path. A ring whose stream is
+  // not known is booked as stream -1.
+  bit ring_log = 1'b0;
+
+  typedef struct {
+    int          stream;
+    logic [8:0]  address;
+    logic [63:0] data;
+    string       where;
+  } ring_write_t;
+
+  ring_write_t ring_writes [$];
+
 endpackage
 
 // The kit's behavioural macro, with the rule that the clock gate opens only
@@ -15,7 +30,8 @@ endpackage
 // A_BIST_MEN is high.
 module sram_macro_model #(
   parameter int ADDR_BITS = 9,
-  parameter int BITS      = 64
+  parameter int BITS      = 64,
+  parameter bit RING      = 1'b0
 ) (
   input  logic                 A_CLK,
   input  logic                 A_MEN,
@@ -74,6 +90,41 @@ module sram_macro_model #(
     end
   end
 
+  // RING WRITES
+  // A ring's stream is read from its generate block (g_stream[N]) in the
+  // model's own path, which the netlists keep as part of the instance name.
+  int    ring_stream = -1;
+  string path;
+
+  function automatic int stream_in_path(input string name);
+    string key;
+    int    value;
+    key = "g_stream[";
+    for (int start = 0; start + key.len() < name.len(); start++) begin
+      if (name.substr(start, start + key.len() - 1) == key) begin
+        value = 0;
+        for (int index = start + key.len(); index < name.len(); index++) begin
+          if (name.getc(index) == "]")
+            return value;
+          if (name.getc(index) < "0" || name.getc(index) > "9")
+            return -1;
+          value = 10 * value + (name.getc(index) - "0");
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    path = $sformatf("%m");
+    ring_stream = stream_in_path(path);
+  end
+
+  always @(posedge A_CLK) begin
+    if (RING && sram_pin_rules::ring_log && A_BIST_EN !== 1'b1 && A_MEN === 1'b1 && A_WEN === 1'b1)
+      sram_pin_rules::ring_writes.push_back('{ring_stream, 9'(A_ADDR), 64'(A_DIN), path});
+  end
+
 endmodule
 
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
@@ -96,7 +147,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic [63:0] A_BIST_BM
 );
 
-  sram_macro_model #(.ADDR_BITS(9), .BITS(64)) u_model (.*);
+  sram_macro_model #(.ADDR_BITS(9), .BITS(64), .RING(1'b1)) u_model (.*);
 
 endmodule
 
