@@ -524,6 +524,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - bench_mutants
+   * - clock-8
+     - 0ea1f9a, engine gates off the core tree
+     - aisrx
+     - routed GDS, sign-off slack, electrical and clocks, clock skew
+     - +0.231
+     - 0
+     - +0.014 (fast)
+     - 2,164
+     - not read
+     - 650,892 (35,871 cells)
+     - clock_structure
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -567,3 +567,211 @@ corner (setup +0.568 ns, hold +0.057 ns at the fast corner), so the chip's
 clock targets are the miss. The whole sign-off, DRC, LVS, the power runs, the
 gate-level simulations and the equivalence check were not run on the clock-7
 layouts.
+
+Fourth round: hardened blocks off the core tree
+-----------------------------------------------
+
+Run int-4 met every clock target but one. ``make clock-skew`` at the slow
+corner, every mode::
+
+    SKEW func slow_1p08V_125C target chip         insertion    3.255  target 3.2  MISSED
+
+Run int-5 (the fanout fix of the test clock multiplexers) reached 3.369 ns.
+Run clock-8 is the chip level of commit 0ea1f9a with the change below,
+placed and routed from run int-4's synthesized netlist and engine views
+(``make gds-aisrx``, four threads), so that only the chip's layout was
+built again.
+
+Cause
+~~~~~
+
+We traced the latest registers of run int-4 through the flat view at the
+slow corner. Their clocks pass the pad (0.14 ns), the four trunk stages
+(0.68 ns at the trunk's end) and a core tree of one to nine levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Gate reached
+     - Registers
+     - Behind the gate
+   * - scheduler's scan gate (4 registers, no tree)
+     - 2.962 ns
+     - 3.255 ns
+     - 0.294 ns
+   * - receive gate, sync work gate, its tree
+     - 1.143 ns
+     - 2.852 to 3.237 ns
+     - 2.094 ns
+   * - ungated registers (``pps`` synchronizer)
+     -
+     - 2.842 to 3.211 ns
+     -
+   * - dispatch gate, ring port and data gates
+     - 0.898 ns
+     - 2.816 to 3.037 ns
+     - 2.139 ns
+   * - engine 0, from its clock pin (1.59 ns)
+     -
+     - 2.851 to 2.973 ns
+     - 1.384 ns
+
+The deep branches behind the receive and dispatch gates are reached within
+two stages of the trunk's end. The ungated registers, which need no delay,
+are padded by nine levels to 3.21 ns, so the core tree balances every branch
+on a target near 3.2 ns. The tree builder's log of the engine gates' trees
+shows where that target comes from::
+
+    [INFO CTS-0010]  Clock net "_00719_" has 3 sinks.
+    [INFO CTS-0102]  Path depth 3 - 16
+    [INFO CTS-0901]  Latency 606.1 - 2314.9 ps, skew 1708.8 ps, ...
+
+An engine gate drives the engine's clock pin and two scan lockup latches.
+The builder counts the pin with about 1.7 ns of insertion delay from the
+engine's timing view, where the engine's registers sit 1.26 to 1.39 ns
+behind it, and pads the latches to match (path depth 16, against 3 to the
+pin, and 20 buffers in the tree). The core
+tree (``Latency 822.3 - 2606.1 ps`` from the trunk's end) then balanced
+every chip register on that branch, about 0.3 ns after the engines' own
+registers. The scan gate, whose four registers get no tree, comes out a
+gate delay later still.
+
+On run int-4's placed chip, the tree step rebuilt with the engine gates
+taken off the core tree gave chip registers at 2.79 to 3.04 ns against 2.92
+to 3.32 ns (placement estimates, 10 s a trial). The other trials moved the
+latest register by 0.15 ns at most, or made it later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial at the tree step
+     - Latest chip register
+   * - committed hook (as run int-5)
+     - 3.322 ns
+   * - receive and dispatch gates off the core tree, engine gates on it
+     - 3.220 ns
+   * - 16x buffer at the core tree's root
+     - 3.204 ns
+   * - one buffer behind each gate that the builder leaves without a tree
+     - 3.174 ns
+   * - slew aim 0.15 ns in place of 0.2 ns
+     - 3.184 ns
+   * - receive and dispatch gates moved to the trunk's end
+     - 3.225 ns
+   * - ring data gates, or every gate, moved to the middle of its loads
+     - 3.480 / 3.924 ns
+   * - engine gates off the core tree (kept)
+     - 3.039 ns
+
+Fix
+~~~
+
+``flow/common/clock_tree.tcl`` finds the root gates whose trees reach a
+hardened block that is not a memory (the two engine gates) and leaves them on
+the trunk's last net. Every other load of that net moves behind a new
+``sg13g2_buf_16`` at the trunk's end, and the core tree is built from its
+output. The engines' branches are then not balanced by the core tree. Their
+registers land at 2.78 to 2.95 ns, inside the chip level's own spread.
+
+Results
+~~~~~~~
+
+Run int-5 is the committed flow on the same netlists (86bacef, with the
+fanout fix); run clock-8 adds the change. Figures at the slow corner from
+``make clock-skew`` unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - int-4
+     - int-5
+     - clock-8
+   * - insertion delay, chip registers
+     - 3.2 ns
+     - 3.255 ns (missed)
+     - 3.369 ns (missed)
+     - 3.055 ns
+   * - skew, chip registers (``func`` / ``shift`` and ``capture``)
+     - 0.60 ns
+     - 0.594 / 0.594 ns
+     - 0.592 / 0.592 ns
+     - 0.386 / 0.532 ns
+   * - skew, every ``clk`` register of both levels
+     - 0.60 ns
+     - 0.594 ns
+     - 0.592 ns
+     - 0.386 / 0.532 ns
+   * - SRAM clock pins, early / late (``func``)
+     - 1.0 / 0.60 ns
+     - 0.552 / 0.315 ns
+     - 0.635 / 0.357 ns
+     - 0.545 / 0.296 ns
+   * - clock buffers and inverters (``func``)
+     - 1,700
+     - 1,564
+     - 1,557
+     - 1,566
+   * - deepest sink, cells from the pad
+     - 22
+     - 21
+     - 21
+     - 21
+   * - engine insertion / skew
+     - 1.4 / 0.15 ns
+     - 1.390 / 0.122 ns
+     - 1.390 / 0.122 ns
+     - 1.391 / 0.122 ns
+   * - hold buffers: tree step / global route / ECO ``capture``, ``shift``, ``func``
+     -
+     - 1,402 / 648 / 40, 2, 0
+     - 1,399 / 988 / 131, 0, 0
+     - 1,541 / 1,388 / 143, 0, 0
+   * - hold buffers in the final layout
+     -
+     - 2,092
+     - 2,518
+     - 3,072
+   * - standard cells (fill and decap left out)
+     -
+     - 641,378 um2, 35,189
+     -
+     - 650,892 um2, 35,871
+   * - sign-off setup / hold slack
+     - 0
+     - +0.225 / +0.059 ns
+     - +0.189 / +0.057 ns
+     - +0.231 / +0.014 ns
+
+The hold padding grew. After the tree, with placement estimates, fewer ends
+miss the flow's hold margin than in run int-5 (2,259 against 2,711 ends under
+0.1 ns, flow constraints). The growth comes at global routing, where the
+worst ends are scan inputs of ungated and scan-gate registers
+(``u_sched.scan_index[3]/SCD``, -0.418 ns against -0.307 ns in run int-5).
+We did not trace these ends further. These registers are no longer padded
+to the engines' branch, and a likely cause is that their longer, less
+buffered clock wires come out later with global-route parasitics than with
+the estimates that the tree was built on. Two variants built in full did not
+cure it. With the receive and dispatch gates also on the trunk's end,
+insertion fell to 2.875 ns and the hold buffers to 2,499, but the engines'
+registers came last (3.048 ns) and the skew over every register missed
+(0.605 ns in ``func``, 0.740 ns in ``capture``). With one buffer behind each
+gate that the builder leaves without a tree, insertion was 3.047 ns, skew
+0.400 / 0.483 ns, and 3,261 hold buffers.
+
+Sign-off (``signoff run signoff/aisrx.toml --only slack,electrical,clocks``)
+passed slack 84 of 84, electrical 37 of 37 and clocks 38 of 38. The worst
+setup end is still the dispatch gate's enable, now from engine 0. The worst
+hold end is in modes ``capture`` and ``shift`` at the fast corner::
+
+    u_core.u_spi_slave.request_toggle -> u_core.u_spi_slave.u_request_sync.first_stage
+    0.0137   slack (MET)
+
+Run int-5's worst hold slack was +0.057 ns.
+
+What was not run on run clock-8: the whole sign-off, DRC, LVS, IR drop, the
+power runs (the ungated tree now holds one more 16x buffer and two long nets
+from the trunk's end to the engine gates), the gate-level and scan shift
+simulations and the equivalence check.
