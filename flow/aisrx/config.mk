@@ -74,7 +74,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 # ROUTING AND FILL
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/engine_diodes.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CHIP_FLOW_DIR)/engine_pins.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/common/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/tools/hooks/final_report.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
