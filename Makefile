@@ -236,7 +236,7 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios antenna-check pin-grid-check
+SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios antenna-check
 
 .PHONY: signoff xcheck-final
 signoff:

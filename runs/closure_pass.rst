@@ -216,6 +216,57 @@ testbench of run tests-4, ``antenna`` finds the one net named above, and
 LVS could not run, because ``make finish-gds`` had not been run on that
 layout (no ``aisrx.gds``).
 
+Runs int-6 and int-7
+--------------------
+
+Run int-6 is commit b52f7d7, both levels built again in the main checkout.
+It adds an ``sg13g2_antennanp`` diode beside each connected input pin of
+each engine before global routing (270 diodes). A first try also put one
+beside every gate that an engine output drives, 3,367 in all, and a second
+took the SRAMs' inputs too; both were dropped before routing, since the
+nets that the engines drive showed no marker in the stricter deck and the
+SRAMs' abstracts carry their own antenna areas. The chip's sign-off (all but
+mutants, which were stopped once the testbench of run tests-5 was ready)::
+
+    PASS  antenna      1 of 2 items passed
+            fail pending/*: nothing fails under the pending row aisrx:antenna: remove the row
+    PASS  slack        84 of 84 items passed
+    PASS  electrical   37 of 37 items passed
+    PASS  gatesim      18 of 18 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/metal1_pin_Offgrid: 512 of '3.1 metal1_pin_Offgrid ...'
+            note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell
+    ERROR lvs          26 of 27 items passed
+            error inside/engine: nothing shows that this macro is clean
+
+The 512 grid markers are the Metal1 pin shapes of the kit's 256x16 SRAM
+inside each engine, 256 an engine at the macro's pin row, which the kit's
+own layout draws off the 5 nm grid. They were counted because that build
+folder held no sign-off run of the same engine GDS, so the chip's run
+checked inside the engine. With the engine's own run beside it, as ``make
+signoff`` leaves it, the chip's run takes the engine as a black box that
+passed on its own, where the SRAM is the kit's black box. The DRC run on the
+int-4 GDS in that way (``--only drc``, 21 minutes with the extra rules left
+out) passed every rule; its only failure was the pending row
+``aisrx:drc``, under which nothing failed, and which is removed. LVS needs
+the same engine run, and failed here for want of it.
+
+Run int-7 is commit 92f2072, with the clock structure of run clock-8 (the
+engine gates on the trunk's end, the core tree from a buffer of its own).
+Its first build, without buffers at the engine outputs, missed setup at one
+end in modes func and bist::
+
+    fail setup/func/slow_1p08V_125C: -0.31963 ns (at least 0), u_core.g_engine[1].u_engine/job_busy
+         to u_core.u_clk_rst.u_dispatch_gate.u_cell/GATE; 1 of 12529 endpoints miss
+
+The engine's ``job_busy`` drove 188 fF of wire, so the view gave 3.49 ns from
+clk to the pin, and an ``a22oi_1`` on the way drove another 149 fF. The
+flow's own timing read -0.105 ns on that end after global routing and
+-0.066 ns before the ECO, and neither repair mended it. A buffer beside each
+engine output (102 in all) now drives the chip's loads, and the sign-off's
+slack (84 of 84), electrical (37 of 37) and antenna checks pass.
+
 Not run
 -------
 

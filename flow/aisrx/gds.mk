@@ -104,24 +104,3 @@ antenna-check-bad: $(ANTENNA_DECK)
 	  cat $(ANTENNA_DIR)/bad/markers$$driven.txt; \
 	  test $$status -ne 0 && grep -q "^Ant.b_Metal2: " $(ANTENNA_DIR)/bad/markers$$driven.txt || exit 1; \
 	done
-
-# PIN GRID
-# Every pin shape of both levels on the 5 nm grid, outside the kit's macros,
-# in place of the sign-off's grid rule for the SRAM nested in each engine.
-PIN_GRID_PYTHON ?= $(or $(PYTHON_EXE),python3)
-PIN_GRID = $(PIN_GRID_PYTHON) scripts/pin_grid.py
-PIN_GRID_DIR ?= build/pin-grid
-
-.PHONY: pin-grid-check pin-grid-check-bad
-pin-grid-check: $(ENGINE_FILL_OUT) $(FINISH_GDS_OUT)
-	$(PIN_GRID) $^
-
-# A Metal1 pin shape 1 nm off the grid in the engine's top cell.
-pin-grid-check-bad: $(ENGINE_FILL_OUT)
-	mkdir -p $(PIN_GRID_DIR)
-	$(PIN_GRID_PYTHON) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  layout.top_cell().shapes(layout.layer(8, 2)).insert(db.Box(10001, 10001, 10481, 10481)); layout.write(sys.argv[2])" \
-	  $< $(PIN_GRID_DIR)/engine_offgrid.gds
-	! $(PIN_GRID) $(PIN_GRID_DIR)/engine_offgrid.gds > $(PIN_GRID_DIR)/bad.log
-	cat $(PIN_GRID_DIR)/bad.log
-	grep -q "^FAIL  engine: Metal1 pin shape (10.001,10.001;10.481,10.481) is off the 5 nm grid" $(PIN_GRID_DIR)/bad.log
