@@ -340,8 +340,10 @@ changed since fails the manifest.
   ``views/``, to be committed, and the sign-off's ``rebuilt`` check then
   compares the committed views with the ones just built.
 
-No views are committed yet. They will be written from the release layout,
-with the ``[[rebuilt]]`` entries that name them.
+The committed views in ``views/`` were written by ``make handoff`` from the
+layout of run int-7, the release layout. The ``[[rebuilt]]`` entries of the
+chip's sign-off configuration hold them to the ones that each ``make
+signoff`` writes again.
 
 Open items
 ----------

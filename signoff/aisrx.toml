@@ -44,6 +44,21 @@ synth = "build/aisrx/synth/aisrx.v"
 def = "build/aisrx/final/aisrx.def"
 gds = "build/aisrx/final/aisrx.gds"
 
+# HAND-OFF VIEWS
+# The small views of both levels are committed; make handoff writes them again
+# from the final layouts before each sign-off run.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/lef/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/lib/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/handoff/sdc/*.sdc"
+
 # PLATFORM
 # The layout holds the platform's I/O cells and bond pads, whose views are
 # added to the platform's technology and cell views.
