@@ -302,10 +302,8 @@ Clock structure
 
 ``clk`` enters at the south pad, opposite the south bank's gap, and a trunk
 of ``sg13g2_buf_16`` stages at most 400 um apart runs from the pad up the gap
-to the core's centre. The trunk's last buffer drives the two engine gates
-and one more ``sg13g2_buf_16`` beside it, from which the core tree fans out
-over the core to the other root gates and to the 36 registers that run
-ungated.
+to the core's centre. From the trunk's last net one core tree fans out over
+the core to the root gates and to the 36 registers that run ungated.
 
 - The root gates are the receive and dispatch gates, the two engine gates,
   the ``mbist``, ``msg_fifo``, ``regs`` and burst-counter gates, all in
@@ -359,17 +357,14 @@ trees, and in modes ``capture`` and ``shift`` those registers are clocked
 with the core registers. In mode ``func`` their own clocks reach them through
 the same local trees.
 
-An engine's registers sit 1.26 to 1.39 ns behind its clock pin at the slow
-corner. The tree builder counts the pin with about 1.7 ns, taken from the
-engine's timing view, and pads the scan lockup latches beside the pin to
-match. With the engine gates on the core tree, it balanced every chip
-register on that figure and put them about 0.3 ns after the engines'
-registers. The engine gates therefore take the clock straight from the
-trunk's end, outside the core tree. Their pins are reached about 1.5 ns
-after the pad, and the engines' registers then fall within the chip level's
-own spread. The SRAM views give no clock tree path. Their pins are plain
-sinks, and an SRAM clocked a little early only gains time on its read path,
-whose clock-to-output of 6.4 to 6.6 ns binds.
+An engine's timing view gives its own insertion delay as the clock tree path
+from its clock pin (about 1.0 ns at the slow corner). The core tree counts
+that delay at the pin, so the engine's clock pin is reached about 1.0 ns ahead
+of the chip level's registers, and the chip level builds no delay to match
+it. The
+SRAM views give no such delay. Their pins are plain sinks, and an SRAM clocked
+a little early only gains time on its read path, whose clock-to-output of
+6.4 to 6.6 ns binds.
 
 Every tree that the flow builds is a buffer tree (no inverters) with at most
 8 loads a cell, the Liberty fanout limit. Skew is not bounded in the tree

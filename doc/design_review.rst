@@ -254,9 +254,8 @@ Cases of the closure pass
      - A designed structure (the specification's Clock structure section):
        a trunk from the pad to the core's centre, trees behind each gate,
        then behind the test-mode multiplexers, then the core tree built
-       with ``test_mode`` high. The engine gates take the clock from the
-       trunk's end, outside the core tree, which otherwise balanced every
-       register on the builder's 1.7 ns for the engines (run clock-8).
+       with ``test_mode`` high, with the engines' insertion delay taken
+       from their views.
      - ``make clock-skew`` against the stated targets in all four modes;
        two builds from the same files identical (runs clock-1 and
        clock-2); capture hold buffers 964 (clock-1).

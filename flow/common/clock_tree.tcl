@@ -222,61 +222,12 @@ if {[llength $muxed] > 0} {
   lappend finished {*}$muxed_buffers
 }
 
-proc reaches_block {gate} {
-  # Whether a gate's tree, through buffers alone, clocks a hardened block.
-  set stack [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $stack] > 0} {
-    set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend stack [[$inst findITerm X] getNet]
-      } elseif {[$master isBlock] && ![get_property [get_cells [$inst getName]] is_memory]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# HARDENED BLOCKS
-# The gates in front of the hardened blocks take the clock straight from the
-# trunk's end, and the core tree starts from a buffer of its own beside it.
-# The tree builder counts an engine's clock pin with 1.7 ns where its
-# registers sit 1.26 to 1.39 ns behind it, and with these gates on the core
-# tree it delayed every other register to match.
-set block_gates {}
-set core_loads {}
-foreach iterm [$root getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[string match sg13g2_slgcp* [[$inst getMaster] getName]] && [reaches_block $inst]} {
-    lappend block_gates [$inst getName]
-    continue
-  }
-  lappend core_loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-}
-if {[llength $block_gates] > 0} {
-  lassign [[$root getFirstOutput] getAvgXY] found trunk_x trunk_y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $core_loads \
-    -location [list [expr {$trunk_x / double($dbu)}] [expr {$trunk_y / double($dbu)}]] \
-    -buffer_name clkbuf_core -net_name clknet_core]
-  set root [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
-  utl::report "Clock gates [join $block_gates {, }] on the trunk's end, core tree from [get_full_name $buffer]"
-}
-
 # CORE TREE
 # With test_mode at 1 the lane and SPI registers are clk sinks behind their
 # multiplexers, so the core tree balances them with the core registers as
-# scan capture and shift see them. The flow's constraints are read again
-# after the tree.
+# scan capture and shift see them. Hardened blocks count with the insertion
+# delay of their timing views, so their clock pins are reached that much
+# earlier. The flow's constraints are read again after the tree.
 set test_mode [get_ports -quiet test_mode]
 if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
   set_case_analysis 1 $test_mode
