@@ -775,3 +775,31 @@ What was not run on run clock-8: the whole sign-off, DRC, LVS, IR drop, the
 power runs (the ungated tree now holds one more 16x buffer and two long nets
 from the trunk's end to the engine gates), the gate-level and scan shift
 simulations and the equivalence check.
+
+The change was integrated as commit ab48705 and built with the engine pins'
+diodes and output buffers as run int-7. There ``make clock-skew`` met every
+target (insertion 3.056 ns, skew 0.397 ns in ``func`` and 0.528 ns in
+``capture``) and the sign-off's slack passed 84 of 84, but the flat timing
+of both levels missed setup at the slow corner in modes ``func`` and
+``bist``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Worst setup (ns)
+     - Ends
+   * - the router's, as ``make flat-timing`` reads them
+     - -0.394
+     - five, in the ``queue_drops`` and ``ring_overruns`` counters
+   * - the sign-off's extraction
+     - -0.319
+     - engine 0's ``state[0]`` to its ``request_count[8]`` through the ring
+       handshake, the two counters and the dispatch gate's enable
+
+The counters' ends now sat 0.4 ns earlier than their sources behind the
+dispatch gate, and the ring handshake, which the sign-off times through the
+engine's view with +0.113 ns, reads 0.43 ns worse flat. With the engine
+gates on the core tree, as before, every register is balanced on the
+engines' branch. The change was taken back in commit 859281d, and the
+insertion target stays open.

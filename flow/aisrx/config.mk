@@ -63,6 +63,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 
 # REPAIR AND CLOCK TREE
 export SETUP_SLACK_MARGIN = 0.0
+# The sign-off reads the slow corner with 1.12 times the extracted wire
+# capacitance. A delay cell driving 165 fF towards scan_in[7]'s first flop
+# read +0.010 ns in the ECO and -0.043 ns at sign-off, so the last setup
+# repair keeps a margin.
+export ECO_SETUP_MARGIN = 0.15
 # Hold into the ring and FIFO memories needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 # The clock trees are built by the hook, ahead of the flow's own step.

@@ -43,7 +43,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$::env(ECO_SETUP)} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    } else {
+        repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+    }
 }
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
