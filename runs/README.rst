@@ -535,6 +535,53 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not read
      - 650,892 (35,871 cells)
      - clock_structure
+   * - int-6
+     - b52f7d7
+     - aisrx
+     - GDS with 270 antenna diodes at the engines' inputs; sign-off without
+       mutants (LVS and DRC without the engine's own run beside them)
+     - met (slack 84 of 84)
+     - 0
+     - met
+     - not read
+     - router 0; deck: grid markers inside the engines' SRAM only
+     - not read
+     - closure_pass
+   * - int-7
+     - 92f2072
+     - aisrx
+     - GDS with the clock of run clock-8 and buffers at the engines'
+       outputs; sign-off slack, electrical, antenna; own scripts
+     - met (slack 84 of 84); flat -0.394
+     - flat -1.564
+     - met
+     - not read
+     - not run
+     - not read
+     - closure_pass, clock_structure
+   * - int-8
+     - 859281d
+     - aisrx
+     - GDS, clock structure of int-6; sign-off slack, flat timing, clock skew
+     - -0.043 (scan_in[7]); flat -0.019
+     - -0.043
+     - met
+     - not read
+     - not run
+     - not read
+     - closure_pass
+   * - int-9
+     - 8020a01
+     - aisrx
+     - GDS, ECO setup margin 0.15 ns; sign-off slack, electrical, antenna,
+       flat timing, clock skew
+     - met (slack 84 of 84); flat +0.112
+     - 0
+     - met; flat +0.046
+     - not read
+     - not run
+     - not read
+     - closure_pass
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -267,6 +267,44 @@ flow's own timing read -0.105 ns on that end after global routing and
 engine output (102 in all) now drives the chip's loads, and the sign-off's
 slack (84 of 84), electrical (37 of 37) and antenna checks pass.
 
+Runs int-8 and int-9
+--------------------
+
+Run int-8 is commit 859281d, the clock structure of int-6 with the engine
+pins' diodes and output buffers. The flat timing then met every end but
+one, and the sign-off's slack missed the same end in modes ``func`` and
+``bist``::
+
+    fail setup/func/slow_1p08V_125C: -0.042658 ns (at least 0), scan_in[7] to
+         u_core.u_rx_front.u_read_mux.ring_valid[1]$_DFF_PN0_/SCD; 1 of 12529 endpoints miss
+
+Hold repair for the test modes, where ``scan_in`` may change at the clock
+edge, put seven delay cells on that input, and the first of them drove 165
+fF. The ECO read +0.010 ns there with nominal wire capacitance, the
+sign-off -0.043 ns with 1.12 times that. The chip's last setup repair now
+keeps 0.15 ns of margin (``ECO_SETUP_MARGIN``), and resized that cell.
+
+Run int-9 is commit 8020a01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - int-8
+     - int-9
+   * - sign-off slack
+     - 82 of 84 (-0.043 ns)
+     - 84 of 84
+   * - sign-off electrical, antenna
+     - pass
+     - pass
+   * - ``make flat-timing``, worst setup / hold
+     - -0.019 / +0.046 ns
+     - +0.112 / +0.046 ns
+   * - ``make clock-skew``, chip insertion at slow
+     - 3.370 ns
+     - 3.370 ns (target 3.2)
+
 Not run
 -------
 
