@@ -341,7 +341,7 @@ changed since fails the manifest.
   compares the committed views with the ones just built.
 
 The committed views in ``views/`` were written by ``make handoff`` from the
-layout of run int-7, the release layout. The ``[[rebuilt]]`` entries of the
+layout of run int-9, the release layout. The ``[[rebuilt]]`` entries of the
 chip's sign-off configuration hold them to the ones that each ``make
 signoff`` writes again.
 
