@@ -8,19 +8,19 @@ aisrx,bench_idle_end_ns,282831
 aisrx,bench_idle_start_ns,22431
 aisrx,bench_partial_end_ns,353654
 aisrx,bench_partial_start_ns,267120
-aisrx,cell_area_um2,646941
+aisrx,cell_area_um2,649809
 aisrx,core_area_um2,4.22845e+06
 aisrx,die_area_um2,7.73997e+06
 aisrx,excepted_endpoints,1056
 aisrx,exceptions,21
-aisrx,hold_slack_ns,0.058773
+aisrx,hold_slack_ns,0.019693
 aisrx,max_delays_ns,33.68
 aisrx,period_ns,8.68
-aisrx,power_mw,36.8778
-aisrx,setup_slack_ns,0.225234
+aisrx,power_mw,36.968
+aisrx,setup_slack_ns,0.175852
 aisrx,synth_cells,24429
 aisrx,timed_endpoints,55776
-aisrx,wire_length_um,3.42973e+06
+aisrx,wire_length_um,3.42197e+06
 engine,bench_burst_cycles,1579
 engine,bench_busiest_end_ns,90927
 engine,bench_busiest_start_ns,82247
