@@ -470,7 +470,7 @@ Every flop is a scan flop (``sg13g2_sdfrbpq``). The flow swaps the flops for
 their scan twins after the floorplan and stitches them by location after global
 placement, at both levels. Each engine carries two segments of 952 and 953
 flops behind its declared scan ports, and the chip level fills eight chains of
-1,158 flops:
+1,158 flops (1,159 in chain 0 of the release layout):
 
 - Chains 0 and 1 start in engine 0, chains 2 and 3 in engine 1, and each
   continues through 205 or 206 chip-level flops. Chains 4 to 7 hold chip-level
@@ -556,16 +556,16 @@ tree).
 
    * - Item
      - Plan
-     - Measured (run int-4)
+     - Measured (run rel-1)
    * - standard cells, chip level
      - 24,500 after synthesis
-     - 24,459 after synthesis (530,897 um2, flops counted as scan flops)
+     - 24,429 after synthesis (530,897 um2, flops counted as scan flops)
    * - standard cells, per engine
      - 16,400 after synthesis
-     - 16,352 after synthesis (261,243 um2)
+     - 16,351 after synthesis (261,243 um2)
    * - standard cells, all levels at two engines
      - about 57,000 after synthesis
-     - 57,163, 1.05 mm2
+     - 57,131, 1.05 mm2
    * - SRAM macros at two engines
      - 1.307 mm2
      - 1.307 mm2

@@ -7,9 +7,8 @@ for the tester, and for chip integration of the hand-off views. Port and
 register details are in the AISRX interface specification, and every pad's
 place, cell and supply is in the pad list.
 
-Figures marked *chip-3* come from runs engine-3, chip-3 and checks-1 on the
-last complete layout. They will be measured again on the release layout and
-may move.
+Figures marked *rel-1* come from run rel-1, the sign-off of release 1.0 on
+a clean clone of commit 09b47f3.
 
 Pins and pads
 -------------
@@ -65,15 +64,15 @@ draws from the chip's grid.
      - Sum at 1.25 times full load
      - Run
    * - VDD
-     - 0.241%
-     - 0.026%
-     - 0.33% (3.15 mV at full load, at engine 0)
-     - chip-3, checks-1
+     - 0.274% (3.29 mV)
+     - 0.017%
+     - 0.34%, at the chip level's clock tree
+     - rel-1
    * - VSS
-     - 0.111%
-     - 0.030%
-     - 0.16% (1.56 mV)
-     - chip-3, checks-1
+     - 0.178% (2.13 mV)
+     - 0.021%
+     - 0.22%
+     - rel-1
 
 Power by workload is given in the power records ``runs/power_full.rst``,
 ``runs/power_idle.rst`` and ``runs/power_partial.rst``, which ``make
@@ -108,7 +107,7 @@ assumed.
 The chip counts samples, not cycles, so the accuracy of ``clk`` only affects
 the lane rate margin, which is 8% at the port limit.
 
-The pins are timed against these budgets at the pad (*chip-3*: met in every
+The pins are timed against these budgets at the pad (*rel-1*: met in every
 mode at every corner):
 
 .. list-table::
@@ -254,18 +253,19 @@ A scan test runs as follows:
 
 1. Apply ``rst_n`` high, ``test_mode`` high and ``scan_en`` high, with
    ``clk`` at 40 ns.
-2. Shift 1,158 cycles to load every chain from ``scan_in[7:0]``. Chains 4, 5
-   and 6 start with falling-edge flops and fill in one cycle fewer, so their
-   first bit is applied one cycle later.
+2. Shift 1,159 cycles to load every chain from ``scan_in[7:0]``. Chain 0 holds
+   1,159 flops and the others 1,158, and chains 4, 5 and 6 start with
+   falling-edge flops and fill in one cycle fewer, so the first bit of a
+   shorter chain is applied that many cycles later.
 3. Set ``scan_en`` low and the functional inputs, and give one or more
    capture pulses of ``clk``.
-4. Set ``scan_en`` high and shift 1,158 cycles again, strobing
+4. Set ``scan_en`` high and shift 1,159 cycles again, strobing
    ``scan_out[7:0]``, while the next pattern is loaded.
 
-The eight chains of 1,158 flops each (chains 0 to 3 run through an engine
-first) were flushed on the final netlist in 4,888 cycles at 40 ns with no
+The eight chains (chains 0 to 3 run through an engine first) were flushed
+on the final netlist in 4,892 cycles at 40 ns with no
 mismatch, and BIST over SPI passed through all 11 macros with ``A_BIST_EN``
-changed only while the macro enables were low (*chip-3*, run checks-1, ``make
+changed only while the macro enables were low (*rel-1*, ``make
 scan-shift`` and ``make bist-gate``). ``scan_out`` is held low while
 ``test_mode`` is low.
 
@@ -348,12 +348,10 @@ signoff`` writes again.
 Open items
 ----------
 
-- The chip is not signed off (run int-4): its whole DRC deck has not run on
-  that layout, and 25 of its 30 drawn mutants were caught against 26 (27
-  with the testbench of run tests-5). The fanout miss at one test clock
-  multiplexer is mended in run int-5.
-- The chip's clock insertion delay is 3.26 ns at slow against the
-  specification's 3.2 ns (run int-4).
+- The chip's clock insertion delay is 3.37 ns at slow against the
+  specification's 3.2 ns (*rel-1*). Timing closes with it at every corner.
 - The output pads' LEF has no antenna values, so the sign-off does not
   check the nets into them for antennas; ``make antenna-check`` runs the
   kit's deck on the GDS in its place.
+- The chip's DRC leaves out the kit's extra rules, as a release run does
+  above 10,000 cells.

@@ -582,6 +582,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not run
      - not read
      - closure_pass
+   * - rel-1
+     - 09b47f3
+     - both
+     - clean clone: ``make signoff`` (SIGNOFF PASS at both levels, own
+       scripts but clock skew), hand-off set, ``--release`` (SIGNOFF PASS
+       at both levels)
+     - +0.176 (chip), +0.710 (engine), +0.112 (flat)
+     - 0
+     - +0.020 (chip), +0.103 (engine), +0.046 (flat)
+     - not read
+     - router 0, deck 0 at both levels
+     - 649,809 (36,069 cells); engine 276,219
+     - release (doc)
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

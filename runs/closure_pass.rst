@@ -308,9 +308,13 @@ Run int-9 is commit 8020a01:
 Not run
 -------
 
-- The chip's whole DRC on int-4 (about two and a half hours). The fill rules
-  alone and the antenna deck ran on int-4 (``make fill-check``, ``make
-  antenna-check``). The whole deck was started on int-1, whose fill is made
-  by the same script, and its main, front-end, well and density rules had
-  finished, but its extra rules, which hold the fill spacing, had not ended
-  after about three hours when this pass stopped, and were stopped.
+- The kit's extra DRC rules on the chip. The whole deck was started on
+  int-1, and its main, front-end, well and density rules had finished, but
+  its extra rules, which hold the fill spacing, had not ended after about
+  three hours and were stopped. From run int-6 on the chip's configuration
+  leaves them out, as a release run does above 10,000 cells; the fill rules
+  and density run on every layout (``make fill-check`` and the sign-off's
+  density rules).
+- The whole sign-off on int-7, int-8 and int-9, which ran only slack,
+  electrical, antenna and the own timing scripts. Run rel-1 is the whole
+  sign-off of the int-9 layout, rebuilt from a clean clone (``doc/release.rst``).
