@@ -1,0 +1,15 @@
+# UNIT BENCHES ON RTL
+# The clock gates and SRAM wrappers reach the kit's cell and macro models, as
+# in the chip bench. A run that outlasts UNIT_TIMEOUT seconds fails.
+UNIT_TIMEOUT ?= 300
+UNIT_PDK := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+UNIT_MODELS := -DFUNCTIONAL \
+  $(UNIT_PDK)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  tb/sram_models.sv \
+  -v $(UNIT_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(UNIT_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call unit_sim,TOP,FILES,PLUSARGS,LOG) exits with the simulator's status,
+# which is 1 on any $error or failed assertion.
+unit_sim = timeout $(UNIT_TIMEOUT) poppy sim --top $(1) --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  $(2) $(UNIT_MODELS) $(3) > $(4) 2>&1
