@@ -1,6 +1,7 @@
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/gatesim.mk
+include tools/unit.mk
 include tools/analysis.mk
 include flow/aisrx/gds.mk
 
@@ -199,6 +200,93 @@ pad-list-check-bad:
 	cat build/pad-list-bad/check.log
 	grep -q "^FAIL  side pps: pad u_pad_east_pps is on the west side, the specification places it east" build/pad-list-bad/check.log
 
+# RECEIVE-PATH UNIT BENCHES
+# Each run passes on exit status 0 and the bench's own pass line. The case
+# bench takes every case of the index with the real channelizers and sync
+# detectors, and the other benches of the path have stand-ins for them.
+RX_UNIT_DIR := build/unit/rx
+RX_LIB := rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sync_cell.sv rtl/lib/sram_1p.sv
+RX_LANE_FILES := $(RX_LIB) rtl/lane_rx.sv tests/rx/lane_rx_tb.sv
+RX_RING_FILES := $(RX_LIB) rtl/ring_ctl.sv tests/rx/ring_ctl_tb.sv
+RX_SCHED_FILES := $(RX_LIB) rtl/sched.sv tests/rx/sched_tb.sv
+RX_PATH := rtl/lane_rx.sv rtl/ring_ctl.sv rtl/ring_read_mux.sv rtl/sched.sv rtl/rx_front.sv
+RX_FRONT_FILES := $(RX_LIB) $(RX_PATH) tests/rx/stand_in/chan.sv tests/rx/stand_in/sync_det.sv tests/rx/rx_front_tb.sv
+RX_CASE_FILES := $(RX_LIB) $(RX_PATH) rtl/chan.sv rtl/chan_sine_rom.sv rtl/sync_det.sv tests/rx/rx_front_case_tb.sv
+RX_CASES := $(shell awk '!/^#/ { print $$1 }' tests/cases/index.txt)
+
+# $(call rx_unit,NAME,TOP,FILES,PLUSARGS)
+define rx_unit
+	mkdir -p $(RX_UNIT_DIR)
+	$(call unit_sim,$(2),$(3),$(4),$(RX_UNIT_DIR)/$(1).log) || { tail -20 $(RX_UNIT_DIR)/$(1).log; exit 1; }
+	grep -H "^BENCH PASS" $(RX_UNIT_DIR)/$(1).log
+endef
+
+.PHONY: rx-units rx-lane rx-ring rx-sched rx-front rx-cases rx-units-bad rx-lane-bad rx-front-bad rx-cases-bad
+rx-units: rx-lane rx-ring rx-sched rx-front rx-cases
+
+rx-lane:
+	$(call rx_unit,lane_rx,lane_rx_tb,$(RX_LANE_FILES),)
+
+rx-ring:
+	$(call rx_unit,ring_ctl,ring_ctl_tb,$(RX_RING_FILES),)
+
+rx-sched:
+	$(call rx_unit,sched,sched_tb,$(RX_SCHED_FILES),)
+
+rx-front:
+	$(call rx_unit,rx_front,rx_front_tb,$(RX_FRONT_FILES),)
+
+RX_CASE_RUNS := $(RX_CASES:%=rx-case-%)
+.PHONY: $(RX_CASE_RUNS)
+
+rx-cases: $(RX_CASE_RUNS)
+	test -n "$(RX_CASES)"
+
+$(RX_CASE_RUNS): rx-case-%:
+	$(call rx_unit,case_$*,rx_front_case_tb,$(RX_CASE_FILES),+case=tests/cases/$*)
+
+# MUTANTS OF THE UNITS
+# $(call rx_mutant,NAME,FILE,SED) writes FILE with one change into the run's
+# folder and fails if the change did not apply.
+define rx_mutant
+	mkdir -p $(RX_UNIT_DIR)/$(1)
+	sed $(3) $(2) > $(RX_UNIT_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(RX_UNIT_DIR)/$(1)/$(notdir $(2))
+endef
+
+# $(call rx_unit_bad,NAME,TOP,FILES,FILE,PLUSARGS,LINE) runs the bench with the
+# mutant in place of FILE, which must fail with LINE in the log.
+define rx_unit_bad
+	! $(call unit_sim,$(2),$(filter-out $(4),$(3)) $(RX_UNIT_DIR)/$(1)/$(notdir $(4)),$(5),$(RX_UNIT_DIR)/$(1)/run.log)
+	grep -m 3 "$(6)" $(RX_UNIT_DIR)/$(1)/run.log
+	grep "^BENCH FAIL" $(RX_UNIT_DIR)/$(1)/run.log
+endef
+
+rx-units-bad: rx-lane-bad rx-front-bad rx-cases-bad
+
+# The lane keeps its core side ready through a reset, so it takes samples
+# while the core side is in reset.
+RX_LANE_MUTANT := "s/core_ready <= 1'b0;/core_ready <= 1'b1;/"
+
+rx-lane-bad:
+	$(call rx_mutant,lane-bad,rtl/lane_rx.sv,$(RX_LANE_MUTANT))
+	$(call rx_unit_bad,lane-bad,lane_rx_tb,$(RX_LANE_FILES),rtl/lane_rx.sv,,sample [0-9]* was sent while the core side was in reset)
+
+# The rings of AIS 2 are written with the I of AIS 1.
+RX_FRONT_MUTANT := 's/^\(      \.bb_i            (bb_i\[s \/ 2\]\)\[s % 2\]/\1[0]/'
+
+rx-front-bad:
+	$(call rx_mutant,front-bad,rtl/rx_front.sv,$(RX_FRONT_MUTANT))
+	$(call rx_unit_bad,front-bad,rx_front_tb,$(RX_FRONT_FILES),rtl/rx_front.sv,,stream [1357] word [0-9]*: .*expected)
+
+# The sync detectors run 4 below the threshold, so case lengths gives two hits
+# more than it has bursts.
+RX_CASE_MUTANT := "s/(sync_threshold),/(sync_threshold - 6'd4),/"
+
+rx-cases-bad:
+	$(call rx_mutant,cases-bad,rtl/rx_front.sv,$(RX_CASE_MUTANT))
+	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
+
 # BENCH AND MUTANTS
 .PHONY: bench mutants ci
 bench:
@@ -212,7 +300,7 @@ mutants:
 	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
 
 # The checks that every landing must pass.
-ci: bench mutants ci-flow early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci: bench mutants rx-units rx-units-bad ci-flow early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed

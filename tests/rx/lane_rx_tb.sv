@@ -271,7 +271,9 @@ module lane_rx_tb;
     allow_skip = '{1'b1, 1'b1};
     repeat (20) @(posedge clk);
     @(posedge clk);
-    rst_n = 1'b1;
+    // Each core-side release comes after the edge, as from the chip's reset
+    // synchronizer, because the read pointer's gate is open during reset.
+    rst_n <= 1'b1;
     repeat (7) @(posedge lane_clk);
     @(negedge lane_clk);
     lane_rst_n = 1'b1;
@@ -290,7 +292,7 @@ module lane_rx_tb;
     lane_rst_n = 1'b1;
     repeat (40) @(posedge clk);
     @(posedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     repeat (100) @(posedge lane_clk);
     settle();
     check("reset, lane side first", overflows == 0 && frame_errors == 0 && received > 150 && skipped < 8);
@@ -303,7 +305,7 @@ module lane_rx_tb;
     lane_rst_n = 1'b0;
     repeat (20) @(posedge clk);
     @(posedge clk);
-    rst_n = 1'b1;
+    rst_n <= 1'b1;
     repeat (50) @(posedge clk);
     lane_running = 1'b1;
     repeat (2) @(posedge lane_clk);

@@ -148,6 +148,40 @@ module rx_front_case_tb;
     $fclose(file);
   endtask
 
+  // A burst whose payload is over 168 bits gives a hit and a length error but
+  // no record, so the hits are counted against the index's bursts.
+  int unsigned bursts;
+
+  task automatic read_bursts();
+    automatic int    file = $fopen({case_dir, "/../index.txt"}, "r");
+    automatic int    slash = -1;
+    automatic string name;
+    automatic string line;
+    automatic string word;
+    automatic int    samples;
+    automatic int    count;
+    automatic bit    found = 1'b0;
+    if (file == 0) begin
+      $fatal(1, "cannot open the index beside %s", case_dir);
+    end
+    for (int c = 0; c < case_dir.len(); c++) begin
+      if (case_dir[c] == "/") begin
+        slash = c;
+      end
+    end
+    name = case_dir.substr(slash + 1, case_dir.len() - 1);
+    while (!found && $fgets(line, file)) begin
+      if ($sscanf(line, "%s %d %d", word, samples, count) == 3 && word == name) begin
+        bursts = count;
+        found = 1'b1;
+      end
+    end
+    $fclose(file);
+    if (!found) begin
+      $fatal(1, "case %s is not in the index", name);
+    end
+  endtask
+
   // TUNER MODELS
   bit          sending = 1'b0;
   int unsigned sent[2] = '{0, 0};
@@ -220,6 +254,7 @@ module rx_front_case_tb;
     read_lane(0);
     read_lane(1);
     read_records();
+    read_bursts();
     #1;
     rst_n = 1'b0;
     lane_clk_rst_n = 2'b00;
@@ -256,11 +291,11 @@ module rx_front_case_tb;
                  job_stamp_seen[best], int'(job_stamp_seen[best] - record_stamp[r]));
       end
     end
-    $display("records %0d, hits %0d, jobs %0d", record_stream.size(), hits, job_stream_seen.size());
+    $display("bursts %0d, records %0d, hits %0d, jobs %0d", bursts, record_stream.size(), hits, job_stream_seen.size());
 
-    // Every burst of a case is recorded, and each must give exactly one hit
-    if (hits != record_stream.size()) begin
-      $error("%0d hits for %0d bursts", hits, record_stream.size());
+    // Every burst must give exactly one hit
+    if (hits != bursts) begin
+      $error("%0d hits for %0d bursts", hits, bursts);
       errors++;
     end
     if (errors == 0) begin

@@ -9,7 +9,8 @@ module chan (
   input  logic [11:0]      sample_q,
   output logic             bb_valid,
   output logic [1:0][15:0] bb_i,
-  output logic [1:0][15:0] bb_q
+  output logic [1:0][15:0] bb_q,
+  output logic             clock_request
 );
 
   logic [3:0] busy;
@@ -39,5 +40,8 @@ module chan (
       end
     end
   end
+
+  // Registers change only while busy, on a new sample and after a strobe.
+  assign clock_request = (busy != 4'd0) | sample_valid | bb_valid | ~rst_n;
 
 endmodule
