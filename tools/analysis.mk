@@ -123,6 +123,7 @@ clock-skew-bad: $(ANALYSIS_BUILT)
 	! $(call flat_session,scripts/clock_skew.tcl,func,slow_1p08V_125C,$(SKEW_BAD),$(SKEW_BAD)/aisrx.v) \
 	  > $(SKEW_BAD)/session.log 2>&1
 	grep "^SKEW func slow_1p08V_125C FAIL .*no clocked register in u_core.g_engine\[1\]" $(SKEW_BAD)/session.log
+	grep "^SKEW func slow_1p08V_125C FAIL .*[0-9][0-9]* register clock pins that no clock reaches" $(SKEW_BAD)/session.log
 
 # SUMMED IR DROP
 ir-sum:

@@ -141,6 +141,22 @@ define flow_checks
 	grep "flow checks" build/$(1)/checks.log
 endef
 
+# The engine's placed database with one scan flop's clock pin taken off its
+# net must fail the flow checks, naming that flop's pin as unclocked.
+FLOW_CHECKS_BAD := build/ci-flow-bad
+
+.PHONY: ci-flow-bad
+ci-flow-bad: place-engine
+	rm -rf $(FLOW_CHECKS_BAD)
+	mkdir -p $(FLOW_CHECKS_BAD)
+	CHECK_ODB=$(call ORFS_RESULTS,engine)/3_5_place_dp.odb BAD_ODB=$(FLOW_CHECKS_BAD)/engine.odb \
+	  BAD_REGISTER=$(FLOW_CHECKS_BAD)/register.txt $(ROUTER) -no_init -exit scripts/unclocked_bad.tcl \
+	  > $(FLOW_CHECKS_BAD)/unclocked.log 2>&1 || { tail -20 $(FLOW_CHECKS_BAD)/unclocked.log; exit 1; }
+	! CHECK_LIBS="$(ENGINE_LIBS)" CHECK_ODB=$(FLOW_CHECKS_BAD)/engine.odb CHECK_SDC=constraints/engine/flow.sdc \
+	  $(ROUTER) -no_init -exit flow/common/checks.tcl > $(FLOW_CHECKS_BAD)/checks.log 2>&1
+	grep -F "unclocked register pin $$(cat $(FLOW_CHECKS_BAD)/register.txt)/CLK" $(FLOW_CHECKS_BAD)/checks.log
+	grep "^flow checks: [1-9]" $(FLOW_CHECKS_BAD)/checks.log
+
 # ECO
 # $(call orfs_eco,LEVEL,MODES) runs flow/common/eco.tcl on the final database
 # once for each mode, the functional one with setup repair, and the final
