@@ -59,6 +59,16 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(CHIP_FLOW_DIR)/lane_regions.tcl
 export CAPTURE_STRIP = 60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/post_global_place.tcl
+
+# SPARE CELLS
+include $(FLOW_ROOT)/flow/common/spares.mk
+export SPARE_REACH = 250
+export SPARE_MIN_GAIN = 10
+export SPARE_BIN = 20
+export SPARE_STEP = 40
+export SPARE_KEEPOUT = $(MACRO_HALO)
+export SPARE_ANCHORS = regs u_core.u_regs.* spi u_core.u_spi_slave.*
+export SPARE_REGIONS = lane0 lane0_clk lane1 lane1_clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 
 # REPAIR AND CLOCK TREE

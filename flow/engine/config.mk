@@ -35,6 +35,16 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/post_global_place.tcl
+
+# SPARE CELLS
+include $(FLOW_ROOT)/flow/common/spares.mk
+export SPARE_REACH = 130
+export SPARE_MIN_GAIN = 10
+export SPARE_BIN = 10
+export SPARE_STEP = 20
+export SPARE_KEEPOUT = 10
+export SPARE_ANCHORS =
+export SPARE_REGIONS =
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
 
 # REPAIR AND CLOCK TREE
