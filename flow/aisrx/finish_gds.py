@@ -114,6 +114,7 @@ class Filler(pya.TileOutputReceiver):
         self.outline = max(holder.layout().layer_indexes(), key=lambda index: cell.bbox(index).area())
         self.nominal = [sum(cell.bbox().area() / (pitch[0] * pitch[1]) for cell, pitch in pattern[:1]) for pattern in patterns]
         self.used, self.placed, self.dropped = 0, 0, 0
+        self.tiles = {}
 
     def attempt(self, pattern, free):
         self.trial.clear_insts()
@@ -169,12 +170,16 @@ class Filler(pya.TileOutputReceiver):
         chosen, dropped = self.keep_apart(chosen)
         placed -= dropped.area()
         self.dropped += dropped.count()
-        for instance in chosen:
-            self.holder.insert(instance)
+        self.tiles[(ix, iy)] = chosen
         self.trial.clear_insts()
         self.placed += placed
 
+    # Tiles finish in any order on several threads. Their fill goes in by tile
+    # index, so that the written file does not depend on the thread count.
     def finish(self, success):
+        for tile in sorted(self.tiles):
+            for instance in self.tiles[tile]:
+                self.holder.insert(instance)
         self.holder.layout().delete_cell(self.trial.cell_index())
 
 
@@ -370,5 +375,6 @@ for cell in layout.each_cell():
 # WRITE
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(gds_out, options)
 print(f"wrote {gds_out} in {time.time() - started:.0f} s")
