@@ -28,7 +28,7 @@ ENGINE_LIBS := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(ENGINE_SURVIVOR)_slow_1p08V_125C.lib
 ENGINE_LEFS := $(CELL_LIB_DIR)/lef/sg13g2_tech.lef $(CELL_LIB_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(ENGINE_SURVIVOR).lef
-ENGINE_FLOW := flow/engine/config.mk $(wildcard flow/engine/*.tcl flow/common/*.tcl)
+ENGINE_FLOW := flow/engine/config.mk $(wildcard flow/engine/*.tcl flow/common/*.tcl flow/common/*.mk)
 ENGINE_VIEWS := $(foreach corner,slow typ fast,build/engine/views/engine_$(corner).lib) build/engine/views/engine.lef
 
 build/engine/synth/inputs.sha: FORCE
@@ -88,7 +88,7 @@ AISRX_LIBS := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 AISRX_LEFS := $(CELL_LIB_DIR)/lef/sg13g2_tech.lef $(CELL_LIB_DIR)/lef/sg13g2_stdcell.lef \
   $(IO_DIR)/lef/sg13g2_io.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-AISRX_FLOW := $(wildcard flow/aisrx/*.mk flow/aisrx/*.tcl flow/common/*.tcl)
+AISRX_FLOW := $(wildcard flow/aisrx/*.mk flow/aisrx/*.tcl flow/common/*.tcl flow/common/*.mk)
 
 build/aisrx/synth/inputs.sha: FORCE
 	$(call stamp,$(AISRX_RTL) $(AISRX_SDC) tools/synth.tcl)
@@ -287,6 +287,57 @@ rx-cases-bad:
 	$(call rx_mutant,cases-bad,rtl/rx_front.sv,$(RX_CASE_MUTANT))
 	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
 
+# SPARE CELLS
+# Every group of the placement plan must be in the final layout with its
+# whole mix, clear of the macros' keep-out and of placement blockages, its
+# inputs tied low by its own tie cells and its outputs open. The group
+# counts are those that the placing stage gives on the current layout; a
+# change of the floorplan or the netlist must set them again. The keep-out is
+# read from each level's flow settings.
+include flow/common/spares.mk
+SPARE_GROUPS_ENGINE ?= 19
+SPARE_GROUPS_AISRX ?= 28
+SPARE_CHECK_DIR := build/spares
+spare_keepout = $$(printf 'spare-keepout:\n\t@echo $$(SPARE_KEEPOUT)\n' | \
+  $(MAKE) -s --no-print-directory -f flow/$(1)/config.mk -f - FLOW_ROOT=$(CURDIR) spare-keepout)
+# $(call spare_check,LEVEL,DEF,LEFS,GROUPS,REPORT)
+spare_check = /usr/bin/python3 scripts/spare_check.py --level $(1) --def $(2) --lef $(3) \
+  --plan build/$(1)/place/spare_groups.tsv --chains build/$(1)/final/scan_chains.txt \
+  --cells "$(SPARE_CELLS)" --region-cells "$(SPARE_REGION_CELLS)" --tie-cell $(SPARE_TIE_CELL) \
+  --keepout "$(call spare_keepout,$(1))" --groups "$(4)" --report $(5)
+
+.PHONY: spare-check spare-check-bad
+spare-check:
+	mkdir -p $(SPARE_CHECK_DIR)
+	status=0; \
+	$(call spare_check,engine,$(ENGINE_FINAL)/engine.def,$(ENGINE_LEFS),$(SPARE_GROUPS_ENGINE),$(SPARE_CHECK_DIR)/engine.rst) || status=1; \
+	$(call spare_check,aisrx,$(AISRX_FINAL)/aisrx.def,$(CHECK_LEFS),$(SPARE_GROUPS_AISRX),$(SPARE_CHECK_DIR)/aisrx.rst) || status=1; \
+	exit $$status
+
+# Three copies of the final chip layout, each broken in one way: the first
+# group of the plan removed, its first NAND's input A taken off the tie net,
+# and its inverter moved 5 um to the left of the first SRAM macro.
+SPARE_BAD := build/spares-bad
+
+spare-check-bad:
+	rm -rf $(SPARE_BAD)
+	mkdir -p $(SPARE_BAD)
+	group=$$(awk -F'\t' 'NR == 2 {print $$1}' build/aisrx/place/spare_groups.tsv); test -n "$$group"; \
+	macro=$$(awk '$$3 ~ /^RM_IHPSG13_/ {print $$7, $$8; exit}' $(AISRX_FINAL)/aisrx.def); test -n "$$macro"; \
+	set -- $$macro; \
+	sed "/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_$${group}_/d}" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/group.def; \
+	sed "s/ ( spare_$${group}_nand0 A )//" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/input.def; \
+	sed "s/^\(    - spare_$${group}_inv0 [^ ]* + PLACED ( \)[0-9]* [0-9]*/\1$$(($$1 - 5000)) $$2/" \
+	  $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/keepout.def; \
+	for bad in group input keepout; do \
+	  ! cmp -s $(AISRX_FINAL)/aisrx.def $(SPARE_BAD)/$$bad.def || exit 1; \
+	  ! $(call spare_check,aisrx,$(SPARE_BAD)/$$bad.def,$(CHECK_LEFS),$(SPARE_GROUPS_AISRX),$(SPARE_BAD)/$$bad.rst) \
+	    > $(SPARE_BAD)/$$bad.log || exit 1; \
+	done; \
+	grep "^FAIL  groups  *group $$group of the plan is missing from the layout" $(SPARE_BAD)/group.log && \
+	grep "^FAIL  inputs tied  *input spare_$${group}_nand0/A floats" $(SPARE_BAD)/input.log && \
+	grep "^FAIL  keep-out  *spare_$${group}_inv0 lies inside the keep-out of macro" $(SPARE_BAD)/keepout.log
+
 # BENCH AND MUTANTS
 .PHONY: bench mutants ci
 bench:
@@ -300,7 +351,7 @@ mutants:
 	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
 
 # The checks that every landing must pass.
-ci: bench mutants rx-units rx-units-bad ci-flow early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci: bench mutants rx-units rx-units-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
@@ -308,10 +359,10 @@ ci: bench mutants rx-units rx-units-bad ci-flow early equivalence floorplan-chec
 .PHONY: pictures
 pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 	mkdir -p doc/layout
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=build/aisrx/final/aisrx.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=build/aisrx/final/aisrx.def PICTURE_SPARES=1 \
 	  PICTURE=doc/layout/aisrx_route.png PICTURE_DENSITY=doc/layout/aisrx_density.png PICTURE_RESOLUTION=3.5 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/aisrx/picture.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/final/engine.def \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(ENGINE_LEFS)" PICTURE_DEF=build/engine/final/engine.def PICTURE_SPARES=1 \
 	  PICTURE=doc/layout/engine_route.png PICTURE_RESOLUTION=1.0 \
 	  openroad -no_init -exit flow/common/picture.tcl > build/engine/picture.log 2>&1
 
@@ -324,7 +375,7 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check pad-list-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios antenna-check
+SIGNOFF_CHECKS := floorplan-check pad-list-check spare-check scan-shift bist-gate xcheck-final flat-timing clock-skew ir-sum power-ratios antenna-check
 
 .PHONY: signoff xcheck-final
 signoff:

@@ -14,10 +14,18 @@ foreach engine $engines {
   lappend engine_names [get_full_name $engine]
 }
 set unclocked {}
+set spare_pins 0
 set groups [dict create]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set name [get_full_name $pin]
   set clocks [get_property $pin clocks]
+
+  # A spare flop's clock pin is tied low until an ECO uses it, so it is no
+  # sink of any tree.
+  if {[llength $clocks] == 0 && [regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+    incr spare_pins
+    continue
+  }
   if {[llength $clocks] == 0} {
     lappend unclocked $name
     continue
@@ -99,6 +107,7 @@ report_clock_skew -digits 3 >> $out/clock_skew.rpt
 set listing [open $out/unclocked.txt w]
 puts $listing [join $unclocked \n]
 close $listing
+puts "SKEW $mode $corner spare flop clock pins tied low: $spare_pins"
 
 # TREE
 # The clock network is walked from each clock's source through buffers,

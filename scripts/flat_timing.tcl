@@ -75,6 +75,12 @@ while {[gets $report line] >= 0} {
   if {[llength $pin] == 1 && [string match {sg13g2_IOPad*} [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
+
+  # A spare cell's output is left open until an ECO uses it, so it has no
+  # net to extract.
+  if {[llength $pin] == 1 && [regexp {(^|/)spare_[^/]*/[^/]+$} $name] && [llength [get_nets -quiet -of_objects $pin]] == 0} {
+    continue
+  }
   lappend unannotated $name
 }
 close $report

@@ -11,9 +11,45 @@ set failures 0
 # CONSTRAINTS
 # Inputs without a delay are not counted here: the asynchronous pins carry a
 # maximum delay instead.
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks]} {
     incr failures
 }
+
+# UNCLOCKED REGISTERS
+# A spare flop (spare_*) has its clock pin tied low and drives nothing until
+# an ECO connects it, so no path through it needs a clock. Its pins are not
+# counted. Any other unclocked register fails.
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked_report [sta::redirect_string_end]
+set announced 0
+set listed 0
+set spare_pins 0
+foreach line [split [string trimright $unclocked_report] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    if {[regexp {There (?:is|are) (\d+) unclocked register/latch pins?\.$} $line -> announced]} {
+        continue
+    }
+    if {![regexp {^\s+(\S+)$} $line -> pin]} {
+        utl::report "unclocked registers: cannot read \"$line\""
+        incr failures
+        continue
+    }
+    incr listed
+    if {[string match spare_* $pin]} {
+        incr spare_pins
+    } else {
+        utl::report "unclocked register pin $pin"
+        incr failures
+    }
+}
+if {$listed != $announced} {
+    utl::report "unclocked registers: $announced announced, $listed listed"
+    incr failures
+}
+utl::report "unclocked registers: [expr {$listed - $spare_pins}] counted, $spare_pins spare pins not counted"
 
 # PLACEMENT
 if {[catch {check_placement -verbose} message]} {

@@ -26,6 +26,16 @@ gui::show {
     foreach layer {Metal5 TopMetal1 TopMetal2} {
         gui::set_display_controls "Layers/$layer" color "#80808030"
     }
+
+    # SPARE CELLS
+    # Highlights are drawn above the cells and wires, and group 3 is magenta.
+    if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+        set spares [select -type Inst -name spare_* -highlight 3]
+        if {$spares == 0} {
+            error "PICTURE_SPARES is set but no instance is named spare_*"
+        }
+        puts "spare cells highlighted: $spares"
+    }
     save_image -resolution $resolution $::env(PICTURE)
 
     # PLACEMENT DENSITY
