@@ -435,10 +435,12 @@ $(HANDOFF_EXTRACT)/%/report.json: $(HANDOFF_EXTRACT)/%.sha
 handoff: $(HANDOFF_EXTRACT)/engine/report.json $(HANDOFF_EXTRACT)/aisrx/report.json
 	ls $(HANDOFF_LAYOUTS) > /dev/null
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds lef lib netlist spef sdc log)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,def gds lef lib netlist spef sdc log)
 	for level in engine aisrx; do \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v $(HANDOFF_DIR)/gds/ || exit 1; \
+	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.def $(HANDOFF_DIR)/gds/ || exit 1; \
 	  mv $(HANDOFF_DIR)/gds/$$level.v $(HANDOFF_DIR)/netlist/; \
+	  mv $(HANDOFF_DIR)/gds/$$level.def $(HANDOFF_DIR)/def/; \
+	  $(call handoff_source,def/$$level.def,build/$$level/final/$$level.def,cp); \
 	  $(call handoff_source,gds/$$level.gds,build/$$level/final/$$level.gds,cp); \
 	  $(call handoff_source,netlist/$$level.v,build/$$level/final/$$level.v,cp); \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -481,6 +483,72 @@ handoff-views:
 	ls $(HANDOFF_DIR)/manifest.json > /dev/null
 	mkdir -p views
 	cp $(HANDOFF_DIR)/lef/*.lef $(HANDOFF_DIR)/lib/*.lib $(HANDOFF_DIR)/sdc/*.sdc views/
+
+# RELEASE CHECK
+# make release-check RELEASE=name clones this repository at the layout commit
+# of releases/name.json into build/, builds both levels there with the clone's
+# own build folder, and holds the final DEF and GDS of each level to the
+# record. A clone that is already at that commit is built again only where
+# make finds it out of date. RELEASE_BUILD_FLAGS goes to the clone's make.
+# make release-record RELEASE=name writes the record from the hand-off
+# manifest.
+RELEASE_RECORD = releases/$(RELEASE).json
+RELEASE_DIR = build/release-$(RELEASE)
+RELEASE_CLONE = $(RELEASE_DIR)/checkout
+RELEASE_BUILD_FLAGS ?=
+RELEASE_LAYOUTS = $(foreach level,engine aisrx,$(RELEASE_CLONE)/build/$(level)/final/$(level).def \
+  $(RELEASE_CLONE)/build/$(level)/final/$(level).gds)
+# The clone runs as whoever calls make, whatever owns this checkout, and its
+# make takes no flags from this one.
+release_git = git -c safe.directory='*' -C $(RELEASE_CLONE)
+release_make = env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(RELEASE_CLONE) $(RELEASE_BUILD_FLAGS)
+
+.PHONY: release-check release-check-bad release-record release-name
+release-name:
+	@test -n "$(RELEASE)" || { echo "give RELEASE=name, with its record in releases/"; exit 1; }
+
+release-check: release-name
+	ls $(RELEASE_RECORD) > /dev/null
+	mkdir -p $(RELEASE_DIR)
+	commit=$$(/usr/bin/python3 scripts/release.py commit $(RELEASE_RECORD)) || exit 1; \
+	test -d $(RELEASE_CLONE)/.git || git -c safe.directory='*' -c init.defaultBranch=main clone --quiet --no-local --no-checkout $(CURDIR) $(RELEASE_CLONE) || exit 1; \
+	$(release_git) checkout --quiet --detach $$commit || exit 1; \
+	test -z "$$($(release_git) status --porcelain)" || { echo "RELEASE CHECK FAIL: $(RELEASE_CLONE) has local changes"; exit 1; }; \
+	echo "release $(RELEASE): layout of commit $$commit in $(RELEASE_CLONE), log in $(RELEASE_DIR)/build.log"
+	$(release_make) gds-engine > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
+	$(release_make) gds-aisrx finish-gds >> $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
+	/usr/bin/python3 scripts/release.py check $(RELEASE_RECORD) --root $(RELEASE_CLONE) > $(RELEASE_DIR)/check.log; \
+	  status=$$?; cat $(RELEASE_DIR)/check.log; exit $$status
+
+# One standard cell of the rebuilt engine moved by one site, in its DEF and in
+# its GDS, must fail. The files are held to a record of the rebuilt layout
+# itself, in which the chip's files are unchanged and must still pass, so
+# that the failure comes from the move alone whatever the release's record
+# holds. The layout is not built again.
+RELEASE_BAD = $(RELEASE_DIR)/bad
+
+release-check-bad: release-name
+	ls $(RELEASE_LAYOUTS) > /dev/null
+	rm -rf $(RELEASE_BAD)
+	mkdir -p $(RELEASE_BAD)/build/engine/final $(RELEASE_BAD)/build/aisrx/final
+	/usr/bin/python3 scripts/release.py record --layout $(RELEASE_CLONE) --release rebuilt-$(RELEASE) \
+	  --commit $$($(release_git) rev-parse HEAD) -o $(RELEASE_BAD)/rebuilt.json
+	ln -s $(abspath $(RELEASE_CLONE))/build/aisrx/final/aisrx.def $(abspath $(RELEASE_CLONE))/build/aisrx/final/aisrx.gds \
+	  $(RELEASE_BAD)/build/aisrx/final/
+	klayout -b -r scripts/move_cell.py \
+	  -rd def_in=$(RELEASE_CLONE)/build/engine/final/engine.def -rd def_out=$(RELEASE_BAD)/build/engine/final/engine.def \
+	  -rd gds_in=$(RELEASE_CLONE)/build/engine/final/engine.gds -rd gds_out=$(RELEASE_BAD)/build/engine/final/engine.gds
+	! /usr/bin/python3 scripts/release.py check $(RELEASE_BAD)/rebuilt.json --root $(RELEASE_BAD) > $(RELEASE_BAD)/check.log
+	cat $(RELEASE_BAD)/check.log
+	grep "^FAIL  def/engine.def: SHA-256 [0-9a-f]* differs from the release's" $(RELEASE_BAD)/check.log
+	grep -E "^FAIL  gds/engine.gds: (content )?SHA-256 [0-9a-f]* (without the BGNLIB and BGNSTR dates )?differs from the release's" \
+	  $(RELEASE_BAD)/check.log
+	grep "^PASS  gds/aisrx.gds: " $(RELEASE_BAD)/check.log
+	grep "^RELEASE CHECK FAIL rebuilt-$(RELEASE): 2 of 4 " $(RELEASE_BAD)/check.log
+
+release-record: release-name
+	ls $(HANDOFF_DIR)/manifest.json > /dev/null
+	/usr/bin/python3 scripts/release.py record --manifest $(HANDOFF_DIR)/manifest.json --release $(RELEASE) -o $(RELEASE_RECORD)
 
 # POWER REPORTS
 # runs/power_full.rst, power_idle.rst and power_partial.rst, with the drop map

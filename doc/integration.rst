@@ -286,6 +286,13 @@ clean. It reads the layouts as they stand, so ``make signoff`` (or the
 layout targets) runs first. A file that a sign-off run judged and that has
 changed since fails the manifest.
 
+The DEF and GDS are written without time stamps, so a rebuild of the same
+commit gives the same bytes. Each SPEF carries the time of its extraction
+in its ``*DATE`` line, so the manifest also gives its SHA-256 without that
+line (``content_sha256``) and names the field left out (``leaves_out``). A
+GDS that was written with time stamps gets the same treatment, with every
+BGNLIB and BGNSTR date set to zero.
+
 .. list-table::
    :header-rows: 1
 
@@ -297,6 +304,11 @@ changed since fails the manifest.
    * - GDS
      - with seal ring and fill
      - without metal fill, which the chip's covers
+     - none
+     - no
+   * - DEF
+     - ``aisrx.def``, the final routed layout
+     - ``engine.def``
      - none
      - no
    * - LEF abstract

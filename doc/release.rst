@@ -216,3 +216,28 @@ The released design builds from its own checkout with the installed tools:
 ``make signoff`` rebuilds both levels, the hand-off set and the sign-off
 runs (about two and a half hours on 4 to 6 threads, most of it the kit's
 antenna deck on the chip's GDS), and ``make handoff`` writes the set again.
+
+Rebuilding a release
+--------------------
+
+A metal-only ECO starts from the release's layout as make rebuilds it,
+since routed databases and GDS are not committed. ``make release-check
+RELEASE=name`` clones the repository at the layout commit of
+``releases/name.json`` into ``build/release-name/checkout``, builds both
+levels there (``make gds-engine``, then ``make gds-aisrx finish-gds``) and
+prints one PASS or FAIL line for the final DEF and GDS of each level. A file
+passes on its SHA-256, or on its SHA-256 without the time stamp that the
+record names. A file that the record cannot hold the rebuild to fails.
+``make release-record RELEASE=name`` writes the record from the hand-off
+manifest in ``build/handoff``, so a release is recorded right after its
+``make signoff``.
+
+Release 1.0 cannot pass this check. Its manifest has no DEF, and its GDS
+carry the time of writing and list their fill in the order in which the
+fill tiles finished, which changes from run to run. Its record gives the
+SHA-256 of the manifest above and, for each SPEF, the SHA-256 without the
+``*DATE`` line from a rebuild that matched the release's file byte for byte
+once that line was set back. The rebuild (run rebuild-1.0) gave the
+release's netlists, SDC, Liberty and LEF views unchanged, its SPEF unchanged
+but for the date, and GDS of the same sizes. Fill is now written in tile
+order and without time stamps, so later releases can be rebuilt exactly.

@@ -595,6 +595,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - router 0, deck 0 at both levels
      - 649,809 (36,069 cells); engine 276,219
      - release (doc)
+   * - rebuild-1.0
+     - 229df16
+     - both
+     - clean clone: GDS of both levels and the hand-off set, no sign-off;
+       netlists, SDC, Liberty and LEF as released, SPEF but for the date,
+       GDS not matched
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - release_rebuild
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

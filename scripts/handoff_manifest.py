@@ -6,6 +6,8 @@ import os
 import subprocess
 import sys
 
+import time_stamps
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -13,6 +15,18 @@ def sha256(path):
         for block in iter(lambda: data.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+# A file that carries the time of writing also gets a SHA-256 without it, so
+# that a rebuild can be compared with the file handed off.
+def time_stamp_of(view, path):
+    if view.endswith(".spef"):
+        return time_stamps.SPEF_LEAVES_OUT
+    if view.endswith(".gds"):
+        dates = time_stamps.gds_dates(open(path, "rb").read())
+        if dates != [(0,) * 12]:
+            return time_stamps.GDS_LEAVES_OUT
+    return None
 
 
 def git(*args):
@@ -63,6 +77,10 @@ def main():
         path = os.path.join(root, view)
         entry = {"file": view, "size": os.path.getsize(path), "sha256": sha256(path),
                  "command": f"make handoff: {command}", "source": source, "source_sha256": sha256(source)}
+        leaves_out = time_stamp_of(view, path)
+        if leaves_out:
+            entry["leaves_out"] = leaves_out
+            entry["content_sha256"] = time_stamps.content_sha256(path, leaves_out)
         if command == "cp" and entry["sha256"] != entry["source_sha256"]:
             failures.append(f"{view} is not a copy of {source}")
         if source in inputs:
@@ -80,6 +98,8 @@ def main():
     print(f"hand-off {args.run}: commit {manifest['commit']}, {state}")
     for entry in manifest["files"]:
         print(f"{entry['sha256']}  {entry['size']:>11}  {entry['file']}")
+        if "content_sha256" in entry:
+            print(f"{entry['content_sha256']}  {'':>11}  {entry['file']} without the {entry['leaves_out']}")
     for failure in failures:
         print(f"FAIL  {failure}")
     return 1 if failures else 0
