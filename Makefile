@@ -28,7 +28,7 @@ ENGINE_LIBS := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(ENGINE_SURVIVOR)_slow_1p08V_125C.lib
 ENGINE_LEFS := $(CELL_LIB_DIR)/lef/sg13g2_tech.lef $(CELL_LIB_DIR)/lef/sg13g2_stdcell.lef \
   $(SRAM_DIR)/lef/$(ENGINE_SURVIVOR).lef
-ENGINE_FLOW := flow/engine/config.mk $(wildcard flow/engine/*.tcl flow/common/*.tcl flow/common/*.mk)
+ENGINE_FLOW := flow/engine/config.mk $(wildcard flow/engine/*.tcl flow/common/*.tcl flow/common/*.mk tools/hooks/*.tcl)
 ENGINE_VIEWS := $(foreach corner,slow typ fast,build/engine/views/engine_$(corner).lib) build/engine/views/engine.lef
 
 build/engine/synth/inputs.sha: FORCE
@@ -88,7 +88,7 @@ AISRX_LIBS := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 AISRX_LEFS := $(CELL_LIB_DIR)/lef/sg13g2_tech.lef $(CELL_LIB_DIR)/lef/sg13g2_stdcell.lef \
   $(IO_DIR)/lef/sg13g2_io.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-AISRX_FLOW := $(wildcard flow/aisrx/*.mk flow/aisrx/*.tcl flow/common/*.tcl flow/common/*.mk)
+AISRX_FLOW := $(wildcard flow/aisrx/*.mk flow/aisrx/*.tcl flow/common/*.tcl flow/common/*.mk tools/hooks/*.tcl)
 
 build/aisrx/synth/inputs.sha: FORCE
 	$(call stamp,$(AISRX_RTL) $(AISRX_SDC) tools/synth.tcl)

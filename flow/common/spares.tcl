@@ -58,13 +58,14 @@ proc spare_free {x y} {
   return 1
 }
 
-# The free spot nearest (x, y), searched on rings of 10 um out to 200 um.
-proc spare_spot {x y} {
+# The free spot nearest (x, y), searched on rings of 10 um out to 200 um or
+# to the given number of rings.
+proc spare_spot {x y {rings 20}} {
   set step [ord::microns_to_dbu 10]
   if {[spare_free $x $y]} {
     return [list $x $y]
   }
-  for {set ring 1} {$ring <= 20} {incr ring} {
+  for {set ring 1} {$ring <= $rings} {incr ring} {
     set best {}
     set best_distance 0
     for {set i -$ring} {$i <= $ring} {incr i} {
@@ -202,13 +203,20 @@ foreach {name port} $::env(SPARE_REGIONS) {
   lappend sites [list $name $x $y $region_name]
 }
 
-# Greedy cover of the bins that the anchored groups leave.
+# Greedy cover of the bins that the anchored groups leave. A grid point that
+# is not free moves to the nearest free spot within half a step, so that the
+# channels between macros, narrower than the step, get candidates too.
 set candidates {}
+set rings [expr {$step / [ord::microns_to_dbu 10] / 2}]
+array unset seen
 for {set x [expr {[$spare_core xMin] + $step / 2}]} {$x < [$spare_core xMax]} {incr x $step} {
   for {set y [expr {[$spare_core yMin] + $step / 2}]} {$y < [$spare_core yMax]} {incr y $step} {
-    if {[spare_free $x $y]} {
-      lappend candidates [list $x $y [spare_cover $x $y]]
+    set spot [spare_spot $x $y $rings]
+    if {$spot eq "" || [info exists seen([join $spot ,])]} {
+      continue
     }
+    set seen([join $spot ,]) 1
+    lappend candidates [list {*}$spot [spare_cover {*}$spot]]
   }
 }
 foreach site $sites {

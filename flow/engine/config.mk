@@ -62,6 +62,7 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/common/post_global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/tools/hooks/final_report.tcl
 
 # VIEWS
 # One view a corner, each in a session of its own, from the placed block and
