@@ -269,9 +269,10 @@ Cases of the closure pass
        per engine (run power-3), root gates ahead of the receive path and
        the dispatch side, and the queue flags and ring read ports clocked
        only on change (run power-4).
-     - ``make power-ratios`` on the final netlists: idle 3.4% and partial
-       31.9% at typ, 3.6% and 31.8% at slow (run int-4). The breakdown by
-       unit and class is ``make power-breakdown`` (runs power-3, power-4).
+     - ``make power-ratios`` on the final netlists of release 1.0: idle
+       3.4% and partial 31.8% of 28.26 mW at typ, 3.6% and 31.8% at slow
+       (run rel-1). The breakdown by unit and class is ``make
+       power-breakdown`` (runs power-3, power-4).
    * - 21
      - The full-load window replayed the first 64 bits of slot 0 and ended
        with the lanes idle, so full load was not the most the chip can
@@ -342,12 +343,14 @@ Cases of the closure pass
      - medium
      - The gated trees are built in rounds, innermost first, and gates on a
        multiplexer's net go behind a buffer of their own.
-     - ``make clock-skew``: engine skew 0.122 ns, chip 0.594 ns (run int-4);
-       the sign-off's electrical check passes (run int-5).
+     - ``make clock-skew``: chip skew 0.551 ns against 0.60 ns (run rel-1).
+       The engine's skew is not recorded for run rel-1. The sign-off's
+       electrical check passes (runs int-5 and rel-1).
    * - 29
      - The CORDIC's stage array, once written from six gated clocks, read as
        a memory with several write clocks, which the sign-off's RTL reader
        cannot map, so the RTL equivalence could not run.
      - low
      - The stages are five separate vectors.
-     - The sign-off's ``rtl`` check passes at both levels (run int-4).
+     - The sign-off's ``rtl`` check passes at both levels, in the whole
+       sign-off and in the release run (run rel-1).

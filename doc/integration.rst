@@ -303,7 +303,8 @@ BGNLIB and BGNSTR date set to zero.
      - Committed
    * - GDS
      - with seal ring and fill
-     - without metal fill, which the chip's covers
+     - with its own fill on Metal1 to TopMetal1; TopMetal2 above it is
+       filled at the chip level
      - none
      - no
    * - DEF

@@ -1,10 +1,10 @@
 Release 1.0
 ===========
 
-Release 1.0 of AISRX is the layout of commit 09b47f3, tagged ``v1.0``
-with the records that its runs wrote. Both levels were rebuilt from that
-commit on a clean clone, signed off there and handed over from there (run
-rel-1). Later commits up to the tag change records and documents only.
+Release 1.0 of AISRX is commit 229df16, and its layout is built from commit
+09b47f3. Both levels were rebuilt from 09b47f3 on a clean clone, signed off
+there and handed over from there (run rel-1). The commits between the two
+change records and documents only.
 
 Runs
 ----

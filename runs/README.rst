@@ -598,16 +598,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
    * - rebuild-1.0
      - 229df16
      - both
-     - clean clone: GDS of both levels and the hand-off set, no sign-off;
-       netlists, SDC, Liberty and LEF as released, SPEF but for the date,
-       GDS not matched
-     - not run
-     - not run
-     - not run
+     - clean clone: GDS of both levels and the hand-off set; netlists, SDC,
+       Liberty and LEF as released, SPEF but for the date, GDS not matched;
+       the chip's sign-off slack check alone, and its worst hold path timed
+       in the ECO's view
+     - +0.176 (chip)
+     - 0
+     - +0.020 (fast); +0.113 in the ECO's view
      - not read
      - not run
      - not read
-     - release_rebuild
+     - release_rebuild, hold_margin
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

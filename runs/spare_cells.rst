@@ -1,0 +1,102 @@
+Spare cells: tie-offs, cover and the first full build
+=====================================================
+
+The spare groups are placed by ``flow/common/spares.tcl`` after global
+placement. The mix and its reasons are in the specification's section on
+spare cells. This record covers the runs that settled the tie-offs and the
+placement rule.
+
+Run spare-1: one group at each level
+------------------------------------
+
+A clean clone of commit 229df16 with the placing stage added as working
+changes, set to place a single group at each level, was taken through
+placement and to GDS (``make gds-engine place-aisrx-dp``, ``make ci-flow``,
+``make early``, ``make gds-aisrx``, ``make clock-skew``, then ``make
+flat-timing`` and ``make equivalence``). Every input of the group was tied
+low, the registers' clock and reset pins included. What each check said:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - What followed
+   * - flow checks on the placed databases (``check_setup -no_clock``)
+     - failed at both levels: ``There are 2 unclocked register/latch pins``,
+       ``spare_g0_flop0/CLK`` and ``spare_g0_scanflop0/CLK``
+     - the check leaves out ``spare_*`` pins by name, since no path through
+       an unused register needs a clock; ``make ci-flow-bad`` shows it still
+       fails on a real scan flop whose clock pin is taken off
+   * - ``signoff run --early`` on both placed DEFs
+     - SIGNOFF PARTIAL with no failure (constrained, sdc, exceptions)
+     - none
+   * - ``make clock-skew``
+     - ``6 register clock pins that no clock reaches`` and ``45 nets
+       without parasitics``, the spares' open outputs
+     - both left out by name, the outputs only where the pin has no net;
+       ``make clock-skew-bad`` still fails on an engine whose clock pin is
+       tied low, and now also greps its unclocked-register failure
+   * - the sign-off's structure, equiv, crossings, electrical and rtl checks
+       on the engine
+     - all pass
+     - none
+   * - ``make flat-timing``, ``make equivalence``
+     - pass
+     - none
+
+The clock gate's pins are not reported by either check, and no check
+objected to a register held in reset. The tie-offs stayed as they were.
+
+Run spare-2: the first cover
+----------------------------
+
+Commit cb04357 placed groups by a greedy cover of the placed logic in bins:
+19 groups in the engine (reach 130 um) and 28 at the chip level (reach
+250 um, with four anchored groups), each stopping once no free spot reached
+ten more bins. ``make spare-check`` passed at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+   * - groups
+     - 28
+     - 19
+   * - spare area, share of the standard-cell area
+     - 9,217 um2, 1.40%
+     - 6,240 um2, 2.26%
+   * - largest distance from a logic cell to a group
+     - 467.3 um (``clkbuf_0__00814_``)
+     - 124.0 um
+   * - 99th percentile
+     - 353.8 um
+     - 112.7 um
+
+Of the 1,718 chip-level cells more than 250 um from a group, 178 stood under
+the soft blockages, and nearly all of the rest in the north ring bank. The
+candidate spots lay on a 40 um grid, and the channels between the bank's
+macros, 60 um wide, leave a band of free spots only 25 um tall once the
+keep-out and the group's height are taken off, which the grid missed. Every
+grid point that is not free now moves to the nearest free spot within half
+a step (commit 7afe388).
+
+The same build timed flat gave setup +0.309 ns and hold +0.075 ns (``make
+flat-timing``), against +0.112 and +0.046 ns for release 1.0. ``make
+clock-skew`` failed on more than the chip's insertion delay (3.295 ns
+against 3.2):
+
+::
+
+    SKEW func slow_1p08V_125C FAIL (chip insertion 3.295 over 3.2,
+      g_engine[0] insertion 1.420 over 1.4, g_engine[0] skew 0.155 over 0.15,
+      g_engine[1] insertion 1.402 over 1.4, g_engine[1] skew 0.155 over 0.15,
+      all clk registers skew 0.643 over 0.60)
+
+Release 1.0 met the engine's targets by 0.007 ns of insertion and 0.03 ns of
+skew, and the spread over every register by 0.004 ns. With the spares the
+engine's registers stand a little further apart, and engine 1's clock pin
+is reached 0.25 ns before engine 0's (its registers at 2.652 to 2.807 ns,
+engine 0's at 2.899 to 3.053 ns), which sets the spread over all registers.
