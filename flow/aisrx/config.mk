@@ -67,6 +67,7 @@ export SPARE_MIN_GAIN = 10
 export SPARE_BIN = 20
 export SPARE_STEP = 40
 export SPARE_KEEPOUT = $(MACRO_HALO)
+export SPARE_MARGIN = 8
 export SPARE_ANCHORS = regs u_core.u_regs.* spi u_core.u_spi_slave.*
 export SPARE_REGIONS = lane0 lane0_clk lane1 lane1_clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl

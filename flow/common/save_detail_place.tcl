@@ -1,3 +1,12 @@
+# SPARE CELLS
+# Once legalized, the spares stay where they are, so that no later
+# legalization moves them into a keep-out or under a blockage.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # DETAILED PLACEMENT DEF
 file mkdir $::env(LEVEL_BUILD)/place
 write_def $::env(LEVEL_BUILD)/place/$::env(DESIGN_NAME)_dp.def

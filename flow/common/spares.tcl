@@ -9,10 +9,12 @@
 # The flow sources hooks inside a procedure, so the values that the procedures
 # below share are global.
 global spare_obstacles spare_core spare_group_width spare_group_height spare_occupied spare_uncovered spare_bin spare_reach
+global spare_margin
 set block [ord::get_db_block]
 set db [ord::get_db]
 set spare_core [$block getCoreArea]
 set keepout [ord::microns_to_dbu $::env(SPARE_KEEPOUT)]
+set spare_margin [ord::microns_to_dbu $::env(SPARE_MARGIN)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_group_width [ord::microns_to_dbu 40]
@@ -40,8 +42,10 @@ foreach blockage [$block getBlockages] {
   lappend spare_obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# The legalizer moves a group's cells by up to a few microns, so the box
+# keeps SPARE_MARGIN from every obstacle.
 proc spare_free {x y} {
-  global spare_obstacles spare_core spare_group_width spare_group_height
+  global spare_obstacles spare_core spare_group_width spare_group_height spare_margin
   set x0 [expr {$x - $spare_group_width / 2}]
   set y0 [expr {$y - $spare_group_height / 2}]
   set x1 [expr {$x0 + $spare_group_width}]
@@ -49,6 +53,10 @@ proc spare_free {x y} {
   if {$x0 < [$spare_core xMin] || $y0 < [$spare_core yMin] || $x1 > [$spare_core xMax] || $y1 > [$spare_core yMax]} {
     return 0
   }
+  set x0 [expr {$x0 - $spare_margin}]
+  set y0 [expr {$y0 - $spare_margin}]
+  set x1 [expr {$x1 + $spare_margin}]
+  set y1 [expr {$y1 + $spare_margin}]
   foreach box $spare_obstacles {
     lassign $box bx0 by0 bx1 by1
     if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
@@ -58,10 +66,10 @@ proc spare_free {x y} {
   return 1
 }
 
-# The free spot nearest (x, y), searched on rings of 10 um out to 200 um or
+# The free spot nearest (x, y), searched on rings of 4 um out to 200 um or
 # to the given number of rings.
-proc spare_spot {x y {rings 20}} {
-  set step [ord::microns_to_dbu 10]
+proc spare_spot {x y {rings 50}} {
+  set step [ord::microns_to_dbu 4]
   if {[spare_free $x $y]} {
     return [list $x $y]
   }
@@ -207,7 +215,7 @@ foreach {name port} $::env(SPARE_REGIONS) {
 # is not free moves to the nearest free spot within half a step, so that the
 # channels between macros, narrower than the step, get candidates too.
 set candidates {}
-set rings [expr {$step / [ord::microns_to_dbu 10] / 2}]
+set rings [expr {$step / [ord::microns_to_dbu 4] / 2}]
 array unset seen
 for {set x [expr {[$spare_core xMin] + $step / 2}]} {$x < [$spare_core xMax]} {incr x $step} {
   for {set y [expr {[$spare_core yMin] + $step / 2}]} {$y < [$spare_core yMax]} {incr y $step} {

@@ -43,6 +43,7 @@ export SPARE_MIN_GAIN = 10
 export SPARE_BIN = 10
 export SPARE_STEP = 20
 export SPARE_KEEPOUT = 10
+export SPARE_MARGIN = 8
 export SPARE_ANCHORS =
 export SPARE_REGIONS =
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/common/save_detail_place.tcl
