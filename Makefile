@@ -296,7 +296,7 @@ rx-cases-bad:
 # read from each level's flow settings.
 include flow/common/spares.mk
 SPARE_GROUPS_ENGINE ?= 19
-SPARE_GROUPS_AISRX ?= 29
+SPARE_GROUPS_AISRX ?= 31
 SPARE_CHECK_DIR := build/spares
 spare_keepout = $$(printf 'spare-keepout:\n\t@echo $$(SPARE_KEEPOUT)\n' | \
   $(MAKE) -s --no-print-directory -f flow/$(1)/config.mk -f - FLOW_ROOT=$(CURDIR) spare-keepout)

@@ -84,6 +84,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # The clock trees are built by the hook, ahead of the flow's own step.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/common/clock_tree.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TREE_MAX_SKEW = 0.45
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 

@@ -2,6 +2,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_options [list -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 {*}$::env(CLOCK_TREE_OPTIONS)]
 
+# The tree builder's own skew bound is a tenth of the period unless given, far
+# looser than the specification's skew targets, and without one its results
+# moved by up to 0.1 ns from one placement to the next. Each level gives the
+# bound that its target leaves room for.
+if {[info exists ::env(CLOCK_TREE_MAX_SKEW)]} {
+  lappend tree_options -max_skew $::env(CLOCK_TREE_MAX_SKEW)
+}
+
 proc core_clock_net {port} {
   # A clock that enters through a pad starts at the pad's core-side output.
   set net [[ord::get_db_block] findNet $port]

@@ -55,6 +55,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # The clock trees are built by the hook, ahead of the flow's own step.
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/common/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_MAX_SKEW = 0.10
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
 
