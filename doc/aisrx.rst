@@ -367,10 +367,13 @@ a little early only gains time on its read path, whose clock-to-output of
 6.4 to 6.6 ns binds.
 
 Every tree that the flow builds is a buffer tree (no inverters) with at most
-8 loads a cell, the Liberty fanout limit. Skew is not bounded in the tree
-builder, which may spend it on data paths where that saves hold repair. It
-clocks some SRAMs up to 1 ns early, which their read paths gain. A bound of
-0.2 ns cost more hold buffers than it saved.
+8 loads a cell, the Liberty fanout limit. The tree builder's skew is bounded
+below each level's target: 0.10 ns in the engine and 0.45 ns at the chip
+level. Its own bound, a tenth of the period, let the skew of the same design
+move by up to 0.1 ns from one placement to the next, and release 1.0 met the
+engine and spread targets only on the router's lighter extraction (run
+rebuild-1.0 in the record of the clock structure). The SRAMs may still be
+clocked early, which their read paths gain.
 
 The cells are sized from their loads, level by level:
 
@@ -724,6 +727,142 @@ joins them, rather than whenever the finished net holds one. Each pad brings
 3.66 um2 of gate and about 4.5 um2 of diffusion on its ``c2p`` pin, and the
 worst of the ten nets has a ratio of 100 over all layers, against the kit's
 200 for a net with no diode (run antenna-1).
+
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a late functional fix can
+be made in the metal layers alone. The engine has groups of its own, since
+both engine instances come from one engine layout and a fix inside it is one
+engine ECO. Every group holds the same 17 cells and five tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Why
+   * - register
+     - ``sg13g2_dfrbpq_1``
+     - 1
+     - every register here has an asynchronous reset
+   * - scan register
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a new register that must join a chain, or a second register bit
+   * - clock buffer
+     - ``sg13g2_buf_4``
+     - 1
+     - the tree's leaf cell, since the leaves already drive their full
+       fanout of 8 and a new register needs a leaf of its own
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 1
+     - the design's own clock gate, with its test enable, for a gated branch
+   * - antenna diode
+     - ``sg13g2_antennanp``
+     - 2
+     - rerouted long nets can break the antenna rules, which only a diode can
+       repair in metal
+   * - delay cell
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - hold repair on a new path
+   * - logic
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xnor2_1`` (2 each),
+       ``sg13g2_inv_1``, ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``
+     - 9
+     - enables, read-back, set and clear terms and compares
+   * - tie
+     - ``sg13g2_tielo``
+     - 5
+     - every input is tied low, at most eight to a tie cell, as the Liberty
+       fanout limit of 8 applies to tie cells too
+
+A group takes 328.4 um2. The groups in the lanes' capture regions add an
+``sg13g2_inv_4``, which inverts the lane clock for a register that must
+capture on the falling edge, as the lanes' own falling-edge registers are
+built.
+
+One group can build a register bit with its write enable, read-back and
+interrupt: the multiplexer holds the bit in the register, the AND-OR gate
+puts it on the read-back path, the scan register holds the pending
+interrupt with its set and clear terms from the NAND and NOR gates, and the
+inverter and a NOR gate mask it into the interrupt line. Four neighbouring
+groups can build a 6-bit compare with a registered result: six of their
+eight XNOR gates, a reduction from their NAND and NOR gates, and one
+register.
+
+Every input is tied low. A register is thus held in reset with its clock
+tied low, and a clock gate stays shut. Every output is left open. The cells
+are inserted after the scan chains are stitched, so none is in a chain, and
+repair never picks an existing cell, so none is in a hold or setup repair.
+Every spare but the registers carries dont_touch, as do the tie nets, so
+that repair, the clock tree step and filling leave them. The registers do
+not, since dont_touch on a register stops the tree builder. Every spare
+instance is named ``spare_<group>_<role><n>``, and the tie nets
+``spare_<group>_lo<n>``.
+
+The groups are placed after global placement, where the logic stands:
+
+- A group stands at the centre of ``regs`` (the register file and the
+  interrupt logic), a second at the centre of ``spi_slave``, and one in
+  each lane's capture region, the west strip nearest ``lane0_clk`` and the
+  north strip of lane 1. Those two join the region's placement group.
+- Further groups cover the placed logic, counted in bins of 20 um at the
+  chip level and 10 um in the engine. A group goes to the free spot, on a
+  grid of 40 um (engine 20 um), that reaches the most bins not yet within
+  250 um of a group (engine 130 um), while a spot still reaches ten of them.
+- A spot is free where a box of 40 x 15 um around it keeps 8 um from every
+  macro's 10 um keep-out and from every placement blockage, soft ones
+  included. A grid point that is not free moves to the nearest free spot
+  within half a step, so that the channels between the ring macros get
+  candidates too.
+- The detailed placer legalizes the cells, which may move them by a few
+  microns (hence the 8 um), and they are then fixed in place.
+
+The same cover with every bin reached would take about 65 groups at the
+chip level for 200 um, 3.3% of its cell area, and about 21 in the engine for
+120 um (2.5%). We keep to about 2% of each level's area instead: the cover
+spends the groups where the logic is, and stops before the last scattered
+bins and the logic that only a spot under a blockage could reach, such as
+the repeaters in the soft-blocked channel between the engines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run rel-2)
+     - Chip level
+     - Engine
+   * - groups
+     - 31
+     - 19
+   * - spare cells and their area
+     - 684 cells, 10,202 um2
+     - 418 cells, 6,240 um2
+   * - share of the level's standard-cell area
+     - 1.56% of 653,141 um2
+     - 2.25% of 277,161 um2
+   * - largest distance from a logic cell to a group's centre
+     - 426.7 um, a repeater in the channel between the engines
+     - 122.1 um
+   * - 99th percentile of that distance
+     - 217.9 um
+     - 113.2 um
+
+Distances are straight lines. ``make spare-check`` gives these figures and
+lists every group with its place and cells. The floorplan check's
+utilization does not count the spares, since it is taken on the netlist that
+the floorplan receives and the spares come in after global placement.
+
+The tie-offs were settled on a trial layout with one group at each level.
+The placed-database check (``check_setup -no_clock``) listed the two
+registers' clock pins as unclocked, the early sign-off run passed at both
+levels, and ``make clock-skew`` listed the same clock pins as reached by no
+clock and the open outputs as nets without parasitics. Those checks now
+leave out ``spare_*`` pins by name for those two reasons only, and each
+still fails on a real register without a clock.
 
 Power
 -----

@@ -803,3 +803,67 @@ engine's view with +0.113 ns, reads 0.43 ns worse flat. With the engine
 gates on the core tree, as before, every register is balanced on the
 engines' branch. The change was taken back in commit 859281d, and the
 insertion target stays open.
+
+Release 1.1: cut resistance and a skew bound
+--------------------------------------------
+
+Two changes of release 1.1 move the clock figures. The final extraction now
+takes the kit's cut resistances (20 ohm per cut on Via1 to Via4), a tenth of
+which the platform's RC script had given, and ``make clock-skew`` reads that
+extraction. The spare groups also changed every placement, and the tree
+builder's results moved with it by up to 0.1 ns, since its own skew bound is
+a tenth of the period (0.868 ns). The trees are now built with a bound
+from the specification's targets: 0.10 ns in the engine against its 0.15 ns,
+and 0.45 ns at the chip level against 0.60 ns (``CLOCK_TREE_MAX_SKEW``).
+
+Release 1.0's layout was timed again with both levels extracted with the
+kit's cut resistances (run rebuild-1.0, ``make clock-skew`` in mode ``func``
+at slow), so that its figures compare with those of release 1.1:
+
+.. list-table:: ``make clock-skew``, mode ``func``, slow corner (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - rel-1, as released
+     - rebuild-1.0, kit's cut resistance
+     - spare-3, no bound
+     - rel-2, bound
+   * - chip insertion
+     - 3.2
+     - 3.370
+     - 3.553
+     - 3.801
+     - 3.689
+   * - chip skew
+     - 0.60
+     - 0.551
+     - 0.577
+     - 0.620
+     - 0.438
+   * - engine insertion, ``g_engine[0]`` / ``[1]``
+     - 1.4
+     - 1.390
+     - 1.398 / 1.408
+     - 1.504 / 1.477
+     - 1.497 / 1.473
+   * - engine skew
+     - 0.15
+     - met
+     - 0.108 / 0.106
+     - 0.181 / 0.185
+     - 0.103 / 0.105
+   * - every clk register
+     - 0.60
+     - 0.596
+     - 0.698
+     - 0.668
+     - 0.530
+
+Release 1.0 met its engine and spread targets on the lighter extraction
+only. With the bound every skew target is met, and the insertion delays
+carry the cost: the engine's tree balances its early registers onto its
+latest, 1.497 ns against 1.4, and the chip's tree, which counts each
+engine's insertion, ends at 3.689 ns against 3.2. Run spare-3 is commit
+2d45b0d, built on a clean clone and stopped after its layout; run rel-2 is
+the release build of commit 36b0dfb.
