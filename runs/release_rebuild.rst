@@ -188,3 +188,32 @@ Not run: the sign-off on any of these rebuilds (the figures of rel-1
 stand), ``make handoff`` with the DEF added (the manifest script was run on
 its own on the layout files), and the DRC of a GDS written by the fixed
 script, whose geometry KLayout found equal to that of the rebuild-1.0 GDS.
+
+Release 1.1 (runs rel-2 and rebuild-1.1)
+----------------------------------------
+
+Release 1.1's layout is commit 36b0dfb, built on a clean clone by ``make
+signoff`` (run rel-2), whose hand-off set holds each level's DEF. Its
+record, ``releases/1.1.json``, was written by ``make release-record`` from
+that manifest. ``make release-check RELEASE=1.1`` then cloned this repository
+at 36b0dfb, built both levels there from synthesis to GDS (12 minutes) and
+matched every file byte for byte (run rebuild-1.1)::
+
+    PASS  def/engine.def: SHA-256 7332943b803680387152d765ae753efadbfc95aee05603008c37476d8f123e31
+    PASS  gds/engine.gds: SHA-256 e0a8c38968fbf88a5e2f2af35b1f7829e54ebd8a391e04a3b110b874e8e7a86d
+    PASS  def/aisrx.def: SHA-256 ed626a50337c99fb4f471f1836bf21eaedf1309bb188c82945943518d4ac46d3
+    PASS  gds/aisrx.gds: SHA-256 15a8a3a9502f2d55ce50a35532addec2c4b5130b76261c5fd96c996636020b56
+    RELEASE CHECK PASS 1.1: 4 of 4 layout files match the rebuild of commit 36b0dfb3d4cf4f310976dceea339ea2a99140361 in build/release-1.1/checkout
+
+The same four files came out of a third build of the same inputs in the
+working checkout. No field of the 1.1 DEF or GDS differs between builds, so
+the record holds them to their plain SHA-256. The SPEF keep their
+``*DATE`` line, and the record gives each one's SHA-256 without it.
+
+``make release-check-bad RELEASE=1.1`` moved one cell of the rebuilt engine
+by one site, in its DEF and its GDS, and failed on both engine files while
+both chip files passed::
+
+    FAIL  def/engine.def: SHA-256 e7c08c89376ae1f46fba94e59e5a79cba9907a3e6c3beb7f5ea77f5e5fbb9e98 differs from the release's 7332943b803680387152d765ae753efadbfc95aee05603008c37476d8f123e31
+    FAIL  gds/engine.gds: SHA-256 9c0d270a21fc4ce56059460d5519c7a3f41e73757360b2b810b2f1ac37b73b86 differs from the release's e0a8c38968fbf88a5e2f2af35b1f7829e54ebd8a391e04a3b110b874e8e7a86d
+    RELEASE CHECK FAIL rebuilt-1.1: 2 of 4 layout files match the rebuild of commit 36b0dfb3d4cf4f310976dceea339ea2a99140361 in build/release-1.1/bad
