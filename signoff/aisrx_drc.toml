@@ -4,7 +4,7 @@
 include = ["signoff/aisrx.limits.toml"]
 name = "aisrx"
 design = "design.json"
-patience = 8
+patience = 16
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
