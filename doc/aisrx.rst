@@ -832,7 +832,7 @@ the repeaters in the soft-blocked channel between the engines.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run rel-2)
+   * - Figure (runs rel-2 and rel-3, one layout)
      - Chip level
      - Engine
    * - groups

@@ -828,7 +828,7 @@ at slow), so that its figures compare with those of release 1.1:
      - rel-1, as released
      - rebuild-1.0, kit's cut resistance
      - spare-3, no bound
-     - rel-2, bound
+     - rel-2 and rel-3, bound
    * - chip insertion
      - 3.2
      - 3.370
@@ -866,4 +866,6 @@ carry the cost: the engine's tree balances its early registers onto its
 latest, 1.497 ns against 1.4, and the chip's tree, which counts each
 engine's insertion, ends at 3.689 ns against 3.2. Run spare-3 is commit
 2d45b0d, built on a clean clone and stopped after its layout; run rel-2 is
-the release build of commit 36b0dfb.
+the release build of commit 36b0dfb, and run rel-3 the release build of
+commit 80db644, which gave the same layout byte for byte and the same
+figures.

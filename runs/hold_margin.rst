@@ -201,6 +201,41 @@ flow's own as ``ECO_SETUP_MARGIN`` is for setup, is the fallback. The same
 low resistance also makes the ECO's setup view optimistic at slow. We did not
 check how much of the setup gap of run int-8 it explains.
 
+Release 1.1
+-----------
+
+Commit 3c79bd2 took the fix that this record recommends: the final
+extraction, which the ECO reads, sets each cut layer's resistance to the
+kit's LEF value, and ``HOLD_SLACK_MARGIN`` stays at 0.10 ns. In the release
+build of 1.1 (run rel-3, a clean clone of commit 80db644) the chip's ECO
+found its worst hold end at +0.025 ns in mode ``capture`` and added or
+resized 34 cells there (none in ``func`` and ``shift``), and the sign-off
+read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-1 (release 1.0)
+     - rel-3 (release 1.1)
+   * - chip hold slack, worst mode at fast
+     - +0.020 ns, ``level_history[1]`` to the ``SCD`` pin of
+       ``read_expect[1]``
+     - +0.079 ns (+0.078546), ``u_core.u_msg_fifo.write_ptr[5]`` to
+       ``A_ADDR[5]`` of the message FIFO's memory, in every mode
+   * - engine hold slack, worst mode at fast
+     - +0.103 ns
+     - +0.099 ns (+0.099457), ``odd_i[7]`` to the ``SCD`` pin of
+       ``u_cordic_second.stage0[38]``, mode ``shift``
+
+The chip's worst end now lies 0.021 ns under the margin in the sign-off's
+view. The sign-off times the fast corner with 0.88 times the extracted
+capacitance, which the flow's extraction does not apply, so its data paths
+at fast read a little faster than the ECO's; that is the remaining gap. The
+engine's worst end sits at its margin: its ECO now repairs on an extraction
+that matches the sign-off's, so an end that release 1.0 read 0.003 ns
+above the margin by chance is now repaired to it.
+
 Commands
 --------
 

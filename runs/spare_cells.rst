@@ -100,3 +100,64 @@ skew, and the spread over every register by 0.004 ns. With the spares the
 engine's registers stand a little further apart, and engine 1's clock pin
 is reached 0.25 ns before engine 0's (its registers at 2.652 to 2.807 ns,
 engine 0's at 2.899 to 3.053 ns), which sets the spread over all registers.
+
+Legalization and the release builds
+-----------------------------------
+
+The first release build of the full cover (commit 3400df4, 30 chip-level
+groups) failed ``make spare-check``: the detailed placer had moved cells of
+two groups into a memory's keep-out and under the soft blockage of the
+north gap, since a spot was then free as soon as its box touched neither.
+Commit 2d45b0d makes a spot keep 8 um from every keep-out and blockage and
+fixes the spares in place once they are legalized (29 chip-level groups).
+That commit, built on a clean clone and stopped after its layout (run
+spare-3), passed the spare check at both levels, and its clock figures led
+to the skew bound of commit 36b0dfb (``runs/clock_structure.rst``). With the
+bound the placement moved again, and the cover placed 31 chip-level groups.
+
+The number of groups that the cover places follows the placement, and
+``make spare-check`` holds each level to the count in the Makefile
+(``SPARE_GROUPS_AISRX`` and ``SPARE_GROUPS_ENGINE``), so a layout change that
+moves the logic must set the count again from the stage's report.
+
+Release 1.1 layout
+------------------
+
+Commit 36b0dfb built on a clean clone (run rel-2), and the same layout
+rebuilt byte for byte on a clean clone of commit 80db644 (run rel-3), gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+     - Aim
+   * - groups
+     - 31
+     - 19
+     - 
+   * - spare cells and their area
+     - 684 cells, 10,202 um2
+     - 418 cells, 6,240 um2
+     - 
+   * - share of the level's standard-cell area
+     - 1.56% of 653,141 um2
+     - 2.25% of 277,161 um2
+     - 1% to 2%
+   * - largest distance from a logic cell to a group's centre
+     - 426.7 um (``rebuffer4836``)
+     - 122.1 um
+     - 200 um, 120 um
+   * - 99th percentile
+     - 217.9 um
+     - 113.2 um
+     - 
+
+Neither level meets its distance aim. At the chip level the farthest cells
+are repeaters in the soft-blocked channel between the engines and the last
+scattered bins, which the cover leaves once a spot reaches fewer than ten
+new bins; the specification's section on spare cells gives the cost of a
+full cover (about 65 groups, 3.3% of the area, for 200 um). The engine
+misses by 2.1 um at its farthest cell. The engine's share lies 0.25 points
+over the budget's 2%, since its 19 groups cover a smaller area.
