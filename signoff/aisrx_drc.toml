@@ -12,6 +12,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The engines' memory is the kit's too, and stays a black box as the chip's
+# own memories do: the kit's layout of it has pin shapes off the 5 nm grid.
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
 [[macro]]
 name = "engine"
 lef = "build/engine/views/engine.lef"
