@@ -269,9 +269,9 @@ Cases of the closure pass
        per engine (run power-3), root gates ahead of the receive path and
        the dispatch side, and the queue flags and ring read ports clocked
        only on change (run power-4).
-     - ``make power-ratios`` on the final netlists of release 1.0: idle
-       3.4% and partial 31.8% of 28.26 mW at typ, 3.6% and 31.8% at slow
-       (run rel-1). The breakdown by unit and class is ``make
+     - ``make power-ratios`` on the final netlists of release 1.1: idle
+       3.5% and partial 31.9% of 28.50 mW at typ, 3.6% and 31.8% at slow
+       (run rel-3; release 1.0, run rel-1: 3.4% and 31.8% of 28.26 mW). The breakdown by unit and class is ``make
        power-breakdown`` (runs power-3, power-4).
    * - 21
      - The full-load window replayed the first 64 bits of slot 0 and ended
@@ -343,9 +343,10 @@ Cases of the closure pass
      - medium
      - The gated trees are built in rounds, innermost first, and gates on a
        multiplexer's net go behind a buffer of their own.
-     - ``make clock-skew``: chip skew 0.551 ns against 0.60 ns (run rel-1).
-       The engine's skew is not recorded for run rel-1. The sign-off's
-       electrical check passes (runs int-5 and rel-1).
+     - ``make clock-skew``: chip skew 0.438 ns against 0.60 ns, engine
+       skew 0.103 and 0.105 ns against 0.15 ns (run rel-3; release 1.0:
+       chip 0.551 ns, run rel-1). The sign-off's electrical check passes
+       (runs int-5, rel-1 and rel-3).
    * - 29
      - The CORDIC's stage array, once written from six gated clocks, read as
        a memory with several write clocks, which the sign-off's RTL reader
@@ -353,4 +354,4 @@ Cases of the closure pass
      - low
      - The stages are five separate vectors.
      - The sign-off's ``rtl`` check passes at both levels, in the whole
-       sign-off and in the release run (run rel-1).
+       sign-off and in the release run (runs rel-1 and rel-3).

@@ -217,3 +217,23 @@ both chip files passed::
     FAIL  def/engine.def: SHA-256 e7c08c89376ae1f46fba94e59e5a79cba9907a3e6c3beb7f5ea77f5e5fbb9e98 differs from the release's 7332943b803680387152d765ae753efadbfc95aee05603008c37476d8f123e31
     FAIL  gds/engine.gds: SHA-256 9c0d270a21fc4ce56059460d5519c7a3f41e73757360b2b810b2f1ac37b73b86 differs from the release's e0a8c38968fbf88a5e2f2af35b1f7829e54ebd8a391e04a3b110b874e8e7a86d
     RELEASE CHECK FAIL rebuilt-1.1: 2 of 4 layout files match the rebuild of commit 36b0dfb3d4cf4f310976dceea339ea2a99140361 in build/release-1.1/bad
+
+Release 1.1 recorded from run rel-3 (run rebuild-1.1b)
+------------------------------------------------------
+
+Run rel-2's chip sign-off was cut off by the machine's shutdown, so release
+1.1 was built and signed off again on a clean clone of commit 80db644 (run
+rel-3), whose layout inputs are those of 36b0dfb. Every file of its hand-off
+set has the SHA-256 of run rel-2's but the six SPEF, which differ in their
+``*DATE`` line alone. ``releases/1.1.json`` was then written again by ``make
+release-record RELEASE=1.1`` from run rel-3's manifest, which also holds
+both sign-off verdicts (PASS); its layout commit is now 80db644. ``make
+release-check RELEASE=1.1`` cloned that commit, built both levels in 14
+minutes and matched all four files byte for byte::
+
+    RELEASE CHECK PASS 1.1: 4 of 4 layout files match the rebuild of commit 80db6448474af293e19dadd668de64d617543716 in build/release-1.1/checkout
+
+and ``make release-check-bad RELEASE=1.1`` failed on both engine files with
+one cell moved, as before::
+
+    RELEASE CHECK FAIL rebuilt-1.1: 2 of 4 layout files match the rebuild of commit 80db6448474af293e19dadd668de64d617543716 in build/release-1.1/bad
