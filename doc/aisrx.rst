@@ -789,10 +789,14 @@ One group can build a register bit with its write enable, read-back and
 interrupt: the multiplexer holds the bit in the register, the AND-OR gate
 puts it on the read-back path, the scan register holds the pending
 interrupt with its set and clear terms from the NAND and NOR gates, and the
-inverter and a NOR gate mask it into the interrupt line. Four neighbouring
-groups can build a 6-bit compare with a registered result: six of their
-eight XNOR gates, a reduction from their NAND and NOR gates, and one
-register.
+inverter and a NOR gate mask it into the interrupt line. A group and
+its three neighbours can build a 6-bit compare with a registered result,
+and three groups are enough for it: their six XNOR gates compare the bits,
+three NAND gates pair the results, a NOR gate and an inverter join two
+pairs and the third, a last NAND gate gives the inverted match, and a
+register holds it (behind an inverter where the true value is wanted). The
+fourth group leaves an enable on the compare, or a second register bit
+beside it.
 
 Every input is tied low. A register is thus held in reset with its clock
 tied low, and a clock gate stays shut. Every output is left open. The cells
