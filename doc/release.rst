@@ -1,5 +1,324 @@
+Releases
+========
+
+AISRX is released by commit. Each release names the commit that holds its
+records and the commit from which its layout is built, and
+``releases/NAME.json`` holds its hand-off manifest for ``make
+release-check``.
+
+Release 1.1
+-----------
+
+Release 1.1 of AISRX has its layout built from commit 80db644. Both levels were rebuilt from 80db644 on a clean clone,
+signed off there and handed over from there (run rel-3). The last commit
+that changed the layout's inputs is 36b0dfb; the commits after it change the
+committed views, records, documents and scripts that no layout step reads,
+and the release build of 36b0dfb (run rel-2, cut off during its chip
+sign-off by the machine's shutdown) gave the same DEF and GDS byte for byte.
+The RTL is that of release 1.0.
+
+What changed from 1.0, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - Spare cell groups at both levels: 31 at the chip level (with one at
+       the register file, one at the SPI slave and one in each lane's
+       capture region) and 19 in the engine, each of 17 cells and five tie
+       cells, placed by a stage after global placement; ``make spare-check``
+       with its failing twin
+     - a late functional fix can then be made in the metal layers alone, at
+       either level
+     - the specification's section on spare cells, ``runs/spare_cells.rst``
+   * - Each level's final DEF in the hand-off set, GDS written without time
+       stamps and with the fill in tile order; ``make release-check`` and
+       ``releases/``
+     - an ECO starts from the release as make rebuilds it, which must be
+       shown to be the layout that was handed off
+     - ``runs/release_rebuild.rst``
+   * - The final extraction takes the kit's cut resistances (20 ohm a cut on
+       Via1 to Via4), at both levels
+     - the platform's RC script set a tenth of that, so the ECO's hold
+       repair read the worst scan path 0.093 ns better than the sign-off and
+       stopped at +0.020 ns
+     - ``runs/hold_margin.rst``
+   * - Clock trees built with a skew bound from the specification's targets
+       (engine 0.10 ns, chip 0.45 ns)
+     - with the spares the tree builder's own bound (a tenth of the period)
+       let the engine's skew and the spread over every register go over
+       their targets
+     - ``runs/clock_structure.rst``
+   * - The receive path's unit benches run in ``make ci``, with their
+       failing twin
+     - all three failures were faults of the benches, not of the RTL
+     - ``runs/rx_unit_benches.rst``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - rebuild and sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone
+     - engine SIGNOFF PASS (30 checks), chip SIGNOFF PASS (32 checks); the
+       project's own scripts all pass but ``make clock-skew``
+   * - hand-off set
+     - ``make handoff``, with ``make handoff-manifest HANDOFF_RUN=rel-3``
+       once the sign-off runs had passed
+     - 28 files with the manifest below
+   * - release bars, engine
+     - ``signoff run signoff/engine.toml --release``
+     - SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt,
+       levels
+   * - release bars, chip
+     - ``signoff run signoff/aisrx.toml --release``
+     - SIGNOFF PASS aisrx: 33 passed; not applicable: frozen
+   * - release record and rebuild
+     - ``make release-record RELEASE=1.1``, then ``make release-check
+       RELEASE=1.1`` and its twin
+     - ``RELEASE CHECK PASS 1.1: 4 of 4 layout files match`` (run
+       rebuild-1.1b, 14 minutes); the twin failed on both engine files
+   * - the kit's whole DRC deck on the chip
+     - ``signoff run signoff/aisrx_drc.toml --only drc`` (run drc-full-1)
+     - every part finished (18,152 s); FAIL on ``metal1_pin_Offgrid`` alone,
+       512 markers in the kit's memory inside the engines, which the
+       configuration had not named as a black box (fixed there, not run
+       again)
+
+The release runs print::
+
+    SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS aisrx: 33 passed; not applicable: frozen
+
+As in release 1.0, the release runs leave out the kit's extra DRC rules at
+both levels, as they do above 10,000 cells, and take the engine as a block
+that passed on its own. The engine's first release run, started before the
+new figures were recorded, failed its ``record`` check on the cell area and
+setup slack of release 1.0 in ``runs/signoff.csv``; it passed once run
+rel-3 had written them.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+     - Release 1.0 (chip, engine)
+   * - setup slack, worst mode and corner
+     - +0.124 ns
+     - +1.243 ns
+     - +0.176, +0.710 ns
+   * - hold slack
+     - +0.079 ns
+     - +0.099 ns
+     - +0.020, +0.103 ns
+   * - flat timing of both levels (``make flat-timing``)
+     - setup +0.123 ns, hold +0.067 ns
+     - 
+     - +0.112, +0.046 ns
+   * - DRC (main rules, density, fill), LVS, antenna
+     - pass
+     - pass, with the extra rules in ``make signoff``
+     - pass
+   * - static IR drop at the busiest 1,000 cycles
+     - 0.28% VDD, 0.16% VSS
+     - 0.02%
+     - 0.27% and 0.18%, 0.02%
+   * - sign-off power of that window at typ
+     - 37.31 mW with the engines' views
+     - 10.14 mW
+     - 36.97, 10.02 mW
+   * - mutants caught (all, control)
+     - 27 of 30, 18 of 20
+     - 28 of 30, 16 of 20
+     - the same
+   * - line and branch coverage
+     - 97.6%, 95.6%
+     - 96.0%, 92.5%
+     - the same
+   * - placed cells, cell area (spares included)
+     - 36,831, 663,343 um2
+     - 18,626, 283,400 um2
+     - 36,069 and 649,809 um2; 18,185 and 276,219 um2
+   * - spare groups, cells, share of cell area
+     - 31, 684, 1.56%
+     - 19, 418, 2.25%
+     - none
+
+The project's own scripts on the same layout: floorplan (utilization
+55.8%, spares not counted), pad list, spare check (31 and 19 groups, every
+mix whole, inputs tied, outputs open, none in a keep-out, under a blockage
+or in a chain), scan shift through all eight chains, BIST over SPI through
+all 11 macros, unknown outputs after reset, flat timing, the summed IR drop
+(0.35% on VDD and 0.20% on VSS at 1.25 times full load), the power ratios
+(idle 3.5% and partial load 31.9% of 28.50 mW at typ, 3.6% and 31.8% at
+slow) and the kit's antenna deck on both GDS all pass. ``make clock-skew``
+fails on insertion delay alone (chip 3.689 ns against 3.2, engine 1.497 and
+1.473 ns against 1.4). The power records of the three workloads are
+``runs/power_full.rst``, ``runs/power_idle.rst`` and
+``runs/power_partial.rst``.
+
+Setup at the chip level is 0.052 ns smaller than in release 1.0, and hold
+in the engine 0.004 ns smaller; ``runs/margins_1_1.rst`` gives where and
+why. The same record holds two probes with the sign-off's own parasitics
+throughout, which miss setup by 0.042 and 0.104 ns.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - timing with the sign-off's parasitics throughout
+     - flat setup -0.104 ns at slow; chip slack -0.042 ns with the
+       hand-off engine views
+     - The ECO, the flat timing and the chip's engine views use the flow's
+       extraction, which has no corner factor on capacitance
+       (``runs/margins_1_1.rst``). Release 1.0 was timed the same way.
+   * - chip clock insertion at slow (``make clock-skew``)
+     - 3.689 ns against 3.2 ns
+     - The tree builder balances the core tree on the engines' branch,
+       which the engine's own longer tree moves later.
+   * - engine clock insertion at slow
+     - 1.497 and 1.473 ns against 1.4 ns
+     - The spares spread the engine's registers; the tree meets its skew
+       bound at the cost of insertion.
+   * - antenna check of the nets into the output pads
+     - not judged by the sign-off
+     - The kit's pad abstracts carry no antenna areas ('tool:' row
+       ``antenna_pads``). ``make antenna-check`` passes on both GDS.
+   * - the kit's extra DRC rules at the chip level
+     - run once (drc-full-1): every rule finished, one rule failed inside
+       the kit's memory
+     - The main configuration leaves them out, as a release run does
+       above 10,000 cells.
+   * - spare distance aims
+     - chip 426.7 um against 200 um, engine 122.1 um against 120 um
+     - The cover stops before the last scattered bins and the logic in
+       blocked channels (``runs/spare_cells.rst``).
+
+Hand-off set
+~~~~~~~~~~~~
+
+The set is ``build/handoff/`` of run rel-3. Beside release 1.0's files it
+holds each level's final DEF. The LEF, Liberty and SDC views are also
+committed in ``views/``, and the sign-off's ``rebuilt`` check found all 16
+equal to those just built. ``releases/1.1.json`` is written from its
+manifest by ``make release-record``, and the table below is printed from
+that record by ``scripts/release_table.py``. SPEF files carry a ``*DATE``
+line, so the record gives each one's SHA-256 without it as well.
+
+.. The table below is generated by ``python3 scripts/release_table.py releases/1.1.json``.
+
+Record ``releases/1.1.json``: release 1.1, run ``rel-3``, commit ``80db6448474af293e19dadd668de64d617543716``, tree clean: no; sign-off verdicts: chip PASS, engine PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``def/engine.def``
+     - 20,129,861
+     - ``7332943b803680387152d765ae753efadbfc95aee05603008c37476d8f123e31``
+   * - ``gds/engine.gds``
+     - 24,074,984
+     - ``e0a8c38968fbf88a5e2f2af35b1f7829e54ebd8a391e04a3b110b874e8e7a86d``
+   * - ``netlist/engine.v``
+     - 2,159,289
+     - ``24fe1d622d7b2abffee96f621bee97a5d9770ccc25fc675f55fd9e1b47a172ba``
+   * - ``spef/engine_slow_1p08V_125C.spef``
+     - 17,711,450
+     - ``3b0945ba764ff18eca00a5fb8570c1135f36d1bd3fca6ca3c57e0253afd0f177``; without the ``*DATE line``: ``b39b41422717c664f75dcffb05dee2c4190639cfa809d87e5b510d9960630d35``
+   * - ``spef/engine_typ_1p20V_25C.spef``
+     - 17,711,447
+     - ``fe66884124a2769eeac3be9d2819989198566f27e83ed889f6739d0c6773a7d2``; without the ``*DATE line``: ``8cedda8335efe617438e5cd3cc2896fc4b6d0659dade984f6f0b0dad8d64099c``
+   * - ``spef/engine_fast_1p32V_m40C.spef``
+     - 17,711,450
+     - ``56c128bb68bb0b2bb108abe5092023f94d9cf919639c9724db9d2f13511e9a80``; without the ``*DATE line``: ``09a1c7d452dd202d4ae077eb3a833bed907f5c323828ea7d91444d07a2732ff0``
+   * - ``sdc/engine_func.sdc``
+     - 1,921
+     - ``595ad3655158b63d0a03c6bb9673055a72fee79aec6d35195d34afd025313413``
+   * - ``sdc/engine_shift.sdc``
+     - 1,919
+     - ``37ef202e0b76cd6e6f938833399d16ea3b52209d8f2695a4d15f52d6f34e9250``
+   * - ``sdc/engine_bist.sdc``
+     - 2,128
+     - ``878ddb1b0d58bad9e9758da77335e06a4f7aca371a429e80c38c37c6fc824052``
+   * - ``sdc/engine_capture.sdc``
+     - 1,921
+     - ``a30cf82b7aa8c5e3fa75a2dd43621cbef31ade87ac636e294b34db6dc0cf15ba``
+   * - ``def/aisrx.def``
+     - 76,377,238
+     - ``ed626a50337c99fb4f471f1836bf21eaedf1309bb188c82945943518d4ac46d3``
+   * - ``gds/aisrx.gds``
+     - 152,344,192
+     - ``15a8a3a9502f2d55ce50a35532addec2c4b5130b76261c5fd96c996636020b56``
+   * - ``netlist/aisrx.v``
+     - 5,394,071
+     - ``97ff59045f0b977ffa290cb97c91990c3fd6c97239e265c2972fcf37f92e1a01``
+   * - ``spef/aisrx_slow_1p08V_125C.spef``
+     - 48,529,066
+     - ``5196ada5fcd4c2b14e578ea1230bf01d20beef18e0a652e94e1bb50c1c9ba105``; without the ``*DATE line``: ``5c1f216529d4843bcb407b1fe53e2cbdd34162cd00de3c59b6743b85291818fd``
+   * - ``spef/aisrx_typ_1p20V_25C.spef``
+     - 48,529,063
+     - ``378dabee664ae358f8a579915e9d02502a5695f20a4a5b4607b8c5a02bdc9848``; without the ``*DATE line``: ``87b64295259cf01b2c1377f2809969ff3f6318eaef90d738d939350a3516c2ae``
+   * - ``spef/aisrx_fast_1p32V_m40C.spef``
+     - 48,529,066
+     - ``555cf8bbd7d1c98746d40deffe42a7c09aecabc97a7bfd1ad53548566dd807a2``; without the ``*DATE line``: ``9566f51a3fd1a833c38c858a46658ecc51e5b56f17b520472f56c07034fd71e5``
+   * - ``sdc/aisrx_func.sdc``
+     - 8,464
+     - ``29f84f08c5cd8e4842c15f64095f9cd122f330edf577e5493c4be261d0b6830f``
+   * - ``sdc/aisrx_shift.sdc``
+     - 8,465
+     - ``eac73133a6e344111d862546e7efb679a3fe9f61c1f2f429202dc88df46de0d5``
+   * - ``sdc/aisrx_bist.sdc``
+     - 8,717
+     - ``d9204fcb97379080083af1be596f46a25b655251da7ad0e7e41c6cfc230bc26b``
+   * - ``sdc/aisrx_capture.sdc``
+     - 8,467
+     - ``20c39c31e8bea2e3494d60a62915c7e9c36db4537dd1a994be53019d2b785576``
+   * - ``lib/engine_slow_1p08V_125C.lib``
+     - 702,990
+     - ``ea42061c5359ab52fd9d998018344be15e6bbde415e0dedb904536ae31c8f9a3``
+   * - ``lib/engine_typ_1p20V_25C.lib``
+     - 707,197
+     - ``76f9a585044dae6536bcca7017d5520c9a6f2040f7e14aac15b8849f2c240940``
+   * - ``lib/engine_fast_1p32V_m40C.lib``
+     - 707,525
+     - ``0c0d73d476d948179b0729bc2e5b7db7f348edf3406c80c3d6a2ea555b1ff65d``
+   * - ``lef/engine.lef``
+     - 91,778
+     - ``8a45140252127d81f1fd656c498062d23cb967439c5718c6d0e6b488b3347f9c``
+   * - ``lib/aisrx_slow_1p08V_125C.lib``
+     - 205,164
+     - ``8f33d1de2787928c848afaa9ef204177b7ad2fb842859034abe271aa43a7656c``
+   * - ``lib/aisrx_typ_1p20V_25C.lib``
+     - 204,275
+     - ``a935f466bdb7865118ba0dfa3820e199a40a4cb1c9d7b865c0156dc609b6da8b``
+   * - ``lib/aisrx_fast_1p32V_m40C.lib``
+     - 204,276
+     - ``43386db5c4cc6b0f1e67c49cb8f153c8a13482184a815c9a1a2bfbfc663c4b40``
+   * - ``lef/aisrx.lef``
+     - 28,987
+     - ``86db8da32ef28eb1a16153e125ee11e2112ecbc825c64d7a9a7342eb72730c8b``
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of AISRX is commit 229df16, and its layout is built from commit
 09b47f3. Both levels were rebuilt from 09b47f3 on a clean clone, signed off
@@ -7,7 +326,7 @@ there and handed over from there (run rel-1). The commits between the two
 change records and documents only.
 
 Runs
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +360,7 @@ is a release of over 10,000 cells``), and takes the engine as a block that
 passed on its own.
 
 What is signed off
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +408,7 @@ GDS all pass. The power records of the three workloads are
 ``runs/power_partial.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +433,7 @@ Open items
      - No make target runs them. They predate the closure pass.
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 The set is ``build/handoff/`` of run rel-1. The LEF, Liberty and SDC views
 are also committed in ``views/``, and the sign-off's ``rebuilt`` check found
@@ -214,8 +533,10 @@ Releasing again
 
 The released design builds from its own checkout with the installed tools:
 ``make signoff`` rebuilds both levels, the hand-off set and the sign-off
-runs (about two and a half hours on 4 to 6 threads, most of it the kit's
-antenna deck on the chip's GDS), and ``make handoff`` writes the set again.
+runs (about two and a half hours on 4 to 6 threads in run rel-1; four and a
+half hours in run rel-3, beside the release runs and the full DRC deck, of
+which the kit's antenna deck on the chip's GDS took close to two), and
+``make handoff`` writes the set again.
 
 Rebuilding a release
 --------------------

@@ -609,6 +609,105 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not run
      - not read
      - release_rebuild, hold_margin
+   * - spare-1
+     - 229df16 and the spare stage as working changes
+     - both
+     - GDS with one spare group at each level; flow checks, early sign-off,
+       clock skew, flat timing, equivalence
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - spare_cells
+   * - spare-2
+     - cb04357
+     - both
+     - GDS with the first cover (engine 19 groups, chip 28); spare check,
+       flat timing, clock skew
+     - flat +0.309
+     - not read
+     - flat +0.075
+     - not read
+     - not run
+     - spares 9,217 (chip), 6,240 (engine)
+     - spare_cells
+   * - spare-3
+     - 2d45b0d
+     - both
+     - clean clone, GDS (chip 29 groups); spare check, clock skew
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - spare_cells, clock_structure
+   * - rel-2
+     - 36b0dfb
+     - both
+     - clean clone: ``make signoff``; engine SIGNOFF PASS, chip sign-off cut
+       off by the machine's shutdown; the same layout's own scripts in a
+       second checkout
+     - +1.243 (engine), flat +0.123
+     - 0
+     - +0.0995 (engine), flat +0.067
+     - not read
+     - engine router 0, deck 0
+     - 653,141 (chip), 277,161 (engine)
+     - spare_cells, clock_structure
+   * - rebuild-1.1
+     - 36b0dfb, from the record of d99e624
+     - both
+     - ``make release-check RELEASE=1.1``: both levels' DEF and GDS equal
+       to the record byte for byte (4 of 4); its twin failed
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - release_rebuild
+   * - rel-3
+     - 80db644
+     - both
+     - clean clone: ``make signoff`` (SIGNOFF PASS at both levels, own
+       scripts but clock skew), hand-off set, ``--release`` (SIGNOFF PASS at both levels);
+       DEF and GDS equal to rel-2's byte for byte; probes with the
+       sign-off's parasitics
+     - +0.124 (chip), +1.243 (engine), +0.123 (flat); -0.104 (flat) and
+       -0.042 (chip) with the sign-off's parasitics throughout
+     - 0
+     - +0.079 (chip), +0.099 (engine), +0.067 (flat)
+     - not read
+     - router 0, deck 0 at both levels
+     - 663,343 (36,831 cells); engine 283,400 (18,626 cells)
+     - release (doc), margins_1_1, spare_cells
+   * - rebuild-1.1b
+     - 80db644, from the record of run rel-3
+     - both
+     - ``make release-check RELEASE=1.1``: both levels' DEF and GDS equal
+       to the record byte for byte (4 of 4); its twin failed
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+     - release_rebuild
+   * - drc-full-1
+     - 403546a (layout of rel-3)
+     - aisrx
+     - the kit's whole DRC deck with its extra rules on the chip's GDS
+       (``signoff/aisrx_drc.toml``, ``--only drc``)
+     - not run
+     - not run
+     - not run
+     - not read
+     - 512 (``metal1_pin_Offgrid``, inside the kit's memory in the engines); all other rules 0
+     - not read
+     - drc_full_deck
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
@@ -616,6 +715,7 @@ the ring's combinational read grant. The early sign-off passed its
 constraint checks at both levels (PARTIAL), both placed netlists were
 proved equal to the RTL, and the floorplan check passed.
 
-``signoff.csv`` holds the figures that the sign-off command wrote in runs
-engine-3 and chip-3 (``make signoff SIGNOFF_FLAGS=--record``). It is
+``signoff.csv`` holds the figures that the sign-off command wrote in run
+rel-3 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+80db644), against which ``signoff run --release`` compares. It is
 generated, and is written again by the next such run.

@@ -1,0 +1,103 @@
+The kit's whole DRC deck on the chip (run drc-full-1)
+=====================================================
+
+The chip's sign-off configuration leaves the kit's extra DRC rules out
+(``extra_rules = false``), as a release run does above 10,000 cells, and an
+included file cannot turn them on. ``signoff/aisrx_drc.toml`` repeats what
+the DRC needs with ``extra_rules = true`` and ``patience = 16``. It was run
+once on the release 1.1 chip GDS::
+
+    signoff run signoff/aisrx_drc.toml --only drc -j 4 --out build/signoff/aisrx-drc-full
+
+in a second clean clone (commit 403546a), whose ``build/`` held the final
+layout of run rel-3 copied in once it was written (chip GDS SHA-256
+``15a8a3a9...``, engine GDS ``e0a8c389...``, the files of
+``releases/1.1.json``). It started at 18:28 and ran beside the release runs
+on a machine with 15 cores, and finished at 23:30 (18,152 s); the slowest
+part, the front-end extra rules, ran on one thread for nearly five hours.
+Every part of the deck finished.
+
+Result
+------
+
+.. list-table:: Parts of the deck, run drc-full-1
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Finished
+     - Markers
+   * - main rules in tiles (three parts), density
+     - the deck's standard rules, the offgrid checks and density
+     - 19:09 to 20:48
+     - 0, but the back end's 843 Pad.fR markers (the kit's bond pad
+       against its I/O cell, which the sign-off notes and does not count)
+       and 512 ``metal1_pin_Offgrid``
+   * - extra part 1
+     - LU.a
+     - 19:26
+     - 0
+   * - extra part 2
+     - LU.d
+     - 19:46
+     - 0
+   * - extra part 3
+     - LU.d1
+     - 20:00
+     - 0
+   * - extra part 5
+     - 88 metal, via, slot and metal fill rules (M1 to M5, V1 to V4, Slt,
+       M1Fil to TM2Fil)
+     - 20:09
+     - 0
+   * - extra part 4
+     - LU.c, LU.c1
+     - 20:33
+     - 0
+   * - extra part 0
+     - 179 front-end rules (Seal 33, pSD 16, CntB 13, NW 11, npnG2 10,
+       Pad 9 and 28 more groups)
+     - 23:30
+     - 0
+
+The one failing rule, ``metal1_pin_Offgrid`` (every feature on a drawing
+grid of 5 nm), has 512 markers on two lines 0.6 um apart across the width
+of each engine's memory. They are the Metal1 pin shapes of the kit's
+bit-line drivers (``RM_IHPSG13_1P_BLDRV``) inside
+``RM_IHPSG13_1P_256x16_c2_bm_bist``: mirrored and placed as in the engine,
+their edges at 33.6 and 34.2 um in the macro fall at 1150.54 and 1151.14 um
+in the chip, where the markers stand. A short KLayout script on the kit's
+GDS of that memory (not kept) found 257 Metal1 pin shapes off the grid in
+the kit's own cells: 128 in ``RM_IHPSG13_1P_BLDRV``, 128 in
+``RSC_IHPSG13_WLDRVX4`` and one in ``RSC_IHPSG13_CBUFX8``. The chip's other
+memories are black boxes to the sign-off, and the main run takes the engine
+as a block that passed on its own; this configuration did not name the
+engines' memory as a macro, so the run looked inside it. The cause is in
+the kit's layout, which the project does not change; the configuration now
+names that memory as the kit's macro (commit 45b3dcc), as the main one
+does. The run was not repeated with it.
+
+The sign-off's verdict on the run::
+
+    FAIL  drc          3 of 4 items passed, 18152 s
+            fail rule/metal1_pin_Offgrid: 512 of '3.1 metal1_pin_Offgrid: metal1_pin layer is Offgrid (All features are on a drawing grid of 5 nm)' at (1649.81, 1151.14) in aisrx, (1650.41, 1151.14) in aisrx, (1704.47, 1151.14) in aisrx and 509 more
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, bondpad_70x70, sg13g2_Corner, ... (the kit's)
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+    SIGNOFF FAIL aisrx (not signed off): 0 passed; failed: drc; ...
+
+The list of black boxes holds the chip's own memories and not the engines'
+one, which confirms the cause above. Of the kit's rules, extra rules
+included, none but the off-grid rule has a marker on the chip's own cells
+and wires.
+
+Earlier attempts
+----------------
+
+- On release 1.0's layout (run rel-1's GDS) the extra rules were started
+  and stopped after 31 minutes: LU.a, LU.d and LU.d1 had finished with no
+  marker; the front-end rules, LU.c and LU.c1 and the metal rules had not.
+- On the same 1.1 layout (commit 36b0dfb, run rel-2) a first run was cut
+  off after 85 minutes by the machine's shutdown: density, the main rules'
+  front-end and well parts, LU.a, LU.d, LU.d1 and the 88 metal rules had
+  finished with no marker; the front-end extra rules, LU.c and LU.c1 and
+  the main rules' back-end part had not.
