@@ -9,7 +9,8 @@ release-check``.
 Release 1.1
 -----------
 
-Release 1.1 of AISRX has its layout built from commit 80db644. Both levels were rebuilt from 80db644 on a clean clone,
+Release 1.1 of AISRX is commit d598dd7, and its layout is built from
+commit 80db644. Both levels were rebuilt from 80db644 on a clean clone,
 signed off there and handed over from there (run rel-3). The last commit
 that changed the layout's inputs is 36b0dfb; the commits after it change the
 committed views, records, documents and scripts that no layout step reads,
