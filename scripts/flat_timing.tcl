@@ -24,7 +24,7 @@ set io_corner [dict get {
 # The kit characterizes its SRAMs at -55 C for the fast corner.
 set sram_corner [string map {m40C m55C} $corner]
 
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 read_liberty $pdk/sg13g2_io/lib/sg13g2_io_$io_corner.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_liberty $pdk/sg13g2_sram/lib/${macro}_$sram_corner.lib
@@ -146,10 +146,12 @@ foreach {side delay} {setup max hold min} {
 close $table
 
 # VERDICT
+# Each side must keep its margin, which is zero unless given.
 set failures {}
-foreach name {setup_wns hold_wns} {
-  if {[dict get $figures $name] < 0} {
-    lappend failures "$name [format %.3f [dict get $figures $name]]"
+foreach {name margin} [list setup_wns [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}] \
+    hold_wns [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]] {
+  if {[dict get $figures $name] < $margin} {
+    lappend failures "$name [format %.3f [dict get $figures $name]] below $margin"
   }
 }
 if {[llength $unannotated] > 0} {

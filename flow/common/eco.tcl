@@ -12,16 +12,20 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 source_env_var_if_exists FASTROUTE_TCL
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_ROOT)/flow/common/spef_corners.tcl
+read_spef_corners $::env(RESULTS_DIR)/6_final.spef
 
 # Port budgets count from the tree's mean arrival, so the constraints are read
-# with the tree marked as built and the parasitics in place.
+# with the tree marked as built and the parasitics in place. A load that the
+# constraints set reaches the timer only when the parasitics are read again.
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+read_spef_corners $::env(RESULTS_DIR)/6_final.spef
 
 set mode [file rootname [file tail $::env(ECO_SDC)]]
-set report $::env(LEVEL_BUILD)/route/eco_$mode.rpt
+set report_only [expr {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)}]
+set report $::env(LEVEL_BUILD)/route/[expr {$report_only ? "final" : "eco"}]_$mode.rpt
 file mkdir [file dirname $report]
 proc eco_slack {report title} {
     set file [open $report a]
@@ -33,6 +37,20 @@ proc eco_slack {report title} {
 }
 close [open $report w]
 eco_slack $report "before, final parasitics"
+
+# Three worst ends of each side, to hold against the sign-off's own reports.
+foreach {side delay} {setup max hold min} {
+    set file [open $report a]
+    puts $file "worst $side ends"
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+        puts $file [format "%s %.4f %s" $side [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+    close $file
+}
+if {$report_only} {
+    utl::report "ECO $mode: report written"
+    exit
+}
 
 # REPAIR
 set block [ord::get_db_block]

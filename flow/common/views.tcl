@@ -12,7 +12,7 @@ set sram_corner [string map {m40C m55C} $corner]
 foreach lef $::env(VIEW_LEFS) {
   read_lef $lef
 }
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
 read_liberty $pdk/sg13g2_io/lib/sg13g2_io_$io_corner.lib
 foreach macro $::env(VIEW_SRAMS) {
   read_liberty $pdk/sg13g2_sram/lib/${macro}_$sram_corner.lib
