@@ -1,24 +1,29 @@
 # PROJECT ANALYSES
 # make -f Makefile -f tools/analysis.mk flat-timing clock-skew ir-sum power-ratios
 # Each has a *-bad target that shows it failing on a spoiled input.
+# Flat timing and the clock report read what the sign-off timed: each level's
+# netlist and its parasitics of each corner from its sign-off run.
 ANALYSIS_DIR ?= build/analysis
-ANALYSIS_CHIP_NETLIST ?= build/aisrx/final/aisrx.v
-ANALYSIS_CHIP_SPEF ?= build/aisrx/final/aisrx.spef
+ANALYSIS_SIGNOFF ?= build/signoff
+ANALYSIS_CHIP_NETLIST ?= $(ANALYSIS_SIGNOFF)/aisrx/layout/final.v
+ANALYSIS_CHIP_SPEF ?= $(ANALYSIS_SIGNOFF)/aisrx/parasitics/{corner}.spef
 ANALYSIS_CHIP_DEF ?= build/aisrx/final/aisrx.def
-ANALYSIS_ENGINE_NETLIST ?= build/engine/final/engine.v
-ANALYSIS_ENGINE_SPEF ?= build/engine/final/engine.spef
+ANALYSIS_ENGINE_NETLIST ?= $(ANALYSIS_SIGNOFF)/engine/layout/final.v
+ANALYSIS_ENGINE_SPEF ?= $(ANALYSIS_SIGNOFF)/engine/parasitics/{corner}.spef
 ANALYSIS_ENGINE_LEF ?= build/engine/views/engine.lef
-ANALYSIS_MODES ?= func shift bist
+ANALYSIS_MODES ?= func shift bist capture
+ANALYSIS_SETUP_MARGIN ?= 0.10
+ANALYSIS_HOLD_MARGIN ?= 0.05
 ANALYSIS_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 ANALYSIS_CLOCKS ?= propagated
 ANALYSIS_PATHS ?= 10
 IR_ENGINE_RUN ?= build/signoff/engine
 IR_CHIP_RUN ?= build/signoff/aisrx
 
-POWER_FINAL_CHIP_NETLIST ?= $(ANALYSIS_CHIP_NETLIST)
-POWER_FINAL_ENGINE_NETLIST ?= $(ANALYSIS_ENGINE_NETLIST)
-POWER_FINAL_CHIP_SPEF ?= $(ANALYSIS_CHIP_SPEF)
-POWER_FINAL_ENGINE_SPEF ?= $(ANALYSIS_ENGINE_SPEF)
+POWER_FINAL_CHIP_NETLIST ?= build/aisrx/final/aisrx.v
+POWER_FINAL_ENGINE_NETLIST ?= build/engine/final/engine.v
+POWER_FINAL_CHIP_SPEF ?= build/aisrx/final/aisrx.spef
+POWER_FINAL_ENGINE_SPEF ?= build/engine/final/engine.spef
 include tools/power_sim.mk
 
 .PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad ir-sum ir-sum-bad power-ratios power-ratios-bad power-breakdown
@@ -54,6 +59,7 @@ ANALYSIS_BUILT = $(filter $(ANALYSIS_DIR)/%,$(ANALYSIS_INPUTS))
 ANALYSIS_FILES = $(sort $(foreach corner,$(ANALYSIS_CORNERS),$(subst {corner},$(corner),$(ANALYSIS_INPUTS))))
 
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=constraints/aisrx/$(2).sdc FLAT_OUT=$(4) \
+  FLAT_SETUP_MARGIN=$(ANALYSIS_SETUP_MARGIN) FLAT_HOLD_MARGIN=$(ANALYSIS_HOLD_MARGIN) \
   FLAT_CLOCKS=$(ANALYSIS_CLOCKS) FLAT_PATHS=$(ANALYSIS_PATHS) FLAT_CHIP_NETLIST=$(5) \
   FLAT_CHIP_SPEF=$(subst {corner},$(3),$(ANALYSIS_CHIP_SPEF)) FLAT_ENGINE_NETLIST=$(ANALYSIS_ENGINE_NETLIST) \
   FLAT_ENGINE_SPEF=$(subst {corner},$(3),$(ANALYSIS_ENGINE_SPEF)) $(ROUTER) -no_init -threads $(THREADS) -exit $(1)
