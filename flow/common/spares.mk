@@ -10,3 +10,6 @@ export SPARE_CELLS = flop sg13g2_dfrbpq_1 scanflop sg13g2_sdfrbpq_1 \
   mux sg13g2_mux2_1 aoi sg13g2_a21oi_1
 export SPARE_REGION_CELLS = clkinv sg13g2_inv_4
 export SPARE_TIE_CELL = sg13g2_tielo
+# A group's box, whose cells fill it row by row from its lower left corner.
+export SPARE_GROUP_WIDTH = 40
+export SPARE_GROUP_ROWS = 4

@@ -17,8 +17,8 @@ set keepout [ord::microns_to_dbu $::env(SPARE_KEEPOUT)]
 set spare_margin [ord::microns_to_dbu $::env(SPARE_MARGIN)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set spare_group_width [ord::microns_to_dbu 40]
-set spare_group_height [expr {4 * $row_height}]
+set spare_group_width [ord::microns_to_dbu $::env(SPARE_GROUP_WIDTH)]
+set spare_group_height [expr {$::env(SPARE_GROUP_ROWS) * $row_height}]
 
 # OBSTACLES
 # Macros with their keep-out and placement blockages.
