@@ -327,7 +327,7 @@ spare-check-bad:
 	set -- $$macro; \
 	sed "/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_$${group}_/d}" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/group.def; \
 	sed "s/ ( spare_$${group}_nand0 A )//" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/input.def; \
-	sed "s/^\(    - spare_$${group}_inv0 [^ ]* + PLACED ( \)[0-9]* [0-9]*/\1$$(($$1 - 5000)) $$2/" \
+	sed "s/^\(    - spare_$${group}_inv0 [^ ]* + [A-Z]* ( \)[0-9]* [0-9]*/\1$$(($$1 - 5000)) $$2/" \
 	  $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/keepout.def; \
 	for bad in group input keepout; do \
 	  ! cmp -s $(AISRX_FINAL)/aisrx.def $(SPARE_BAD)/$$bad.def || exit 1; \
