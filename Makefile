@@ -288,55 +288,71 @@ rx-cases-bad:
 	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
 
 # SPARE CELLS
-# Every group of the placement plan must be in the final layout with its
-# whole mix, clear of the macros' keep-out and of placement blockages, its
-# inputs tied low by its own tie cells and its outputs open. The group
-# counts are those that the placing stage gives on the current layout; a
-# change of the floorplan or the netlist must set them again. The keep-out is
-# read from each level's flow settings.
+# Every grid point of the placing stage's rule must lead to a spot that holds
+# a group in the final layout, or have its reason in the report: no free spot
+# in the floorplan, or no need of one in the cover of the logic at global
+# placement. Each group must also hold its whole mix, clear of the macros'
+# keep-out and of placement blockages, its inputs tied low by its own tie
+# cells and its outputs open. The rule's settings are read from each level's
+# flow settings.
 include flow/common/spares.mk
-SPARE_GROUPS_ENGINE ?= 19
-SPARE_GROUPS_AISRX ?= 31
 SPARE_CHECK_DIR := build/spares
-spare_keepout = $$(printf 'spare-keepout:\n\t@echo $$(SPARE_KEEPOUT)\n' | \
-  $(MAKE) -s --no-print-directory -f flow/$(1)/config.mk -f - FLOW_ROOT=$(CURDIR) spare-keepout)
-# $(call spare_check,LEVEL,DEF,LEFS,GROUPS,REPORT)
+# $(call spare_settings,LEVEL,FILE)
+spare_settings = printf 'spare-settings:\n\t@env | grep "^SPARE_" | sort\n' | \
+  $(MAKE) -s --no-print-directory -f flow/$(1)/config.mk -f - FLOW_ROOT=$(CURDIR) spare-settings > $(2)
+# $(call spare_check,LEVEL,DEF,LEFS,PLAN,SETTINGS,REPORT)
 spare_check = /usr/bin/python3 scripts/spare_check.py --level $(1) --def $(2) --lef $(3) \
-  --plan build/$(1)/place/spare_groups.tsv --chains build/$(1)/final/scan_chains.txt \
-  --cells "$(SPARE_CELLS)" --region-cells "$(SPARE_REGION_CELLS)" --tie-cell $(SPARE_TIE_CELL) \
-  --keepout "$(call spare_keepout,$(1))" --groups "$(4)" --report $(5)
+  --plan $(4) --global-place build/$(1)/place/$(1)_gp.def --chains build/$(1)/final/scan_chains.txt \
+  --settings $(5) --report $(6)
 
 .PHONY: spare-check spare-check-bad
 spare-check:
 	mkdir -p $(SPARE_CHECK_DIR)
+	$(call spare_settings,engine,$(SPARE_CHECK_DIR)/engine.settings)
+	$(call spare_settings,aisrx,$(SPARE_CHECK_DIR)/aisrx.settings)
 	status=0; \
-	$(call spare_check,engine,$(ENGINE_FINAL)/engine.def,$(ENGINE_LEFS),$(SPARE_GROUPS_ENGINE),$(SPARE_CHECK_DIR)/engine.rst) || status=1; \
-	$(call spare_check,aisrx,$(AISRX_FINAL)/aisrx.def,$(CHECK_LEFS),$(SPARE_GROUPS_AISRX),$(SPARE_CHECK_DIR)/aisrx.rst) || status=1; \
+	$(call spare_check,engine,$(ENGINE_FINAL)/engine.def,$(ENGINE_LEFS),build/engine/place/spare_groups.tsv,$(SPARE_CHECK_DIR)/engine.settings,$(SPARE_CHECK_DIR)/engine.rst) || status=1; \
+	$(call spare_check,aisrx,$(AISRX_FINAL)/aisrx.def,$(CHECK_LEFS),build/aisrx/place/spare_groups.tsv,$(SPARE_CHECK_DIR)/aisrx.settings,$(SPARE_CHECK_DIR)/aisrx.rst) || status=1; \
 	exit $$status
 
-# Three copies of the final chip layout, each broken in one way: the first
+# Four copies of the final chip layout, each broken in one way: the first
 # group of the plan removed, its first NAND's input A taken off the tie net,
-# and its inverter moved 5 um to the left of the first SRAM macro.
+# its inverter moved 5 um to the left of the first SRAM macro, and the first
+# grid group removed from the layout and the plan alike, so that only its
+# empty spot shows.
 SPARE_BAD := build/spares-bad
+AISRX_PLAN := build/aisrx/place/spare_groups.tsv
 
 spare-check-bad:
 	rm -rf $(SPARE_BAD)
 	mkdir -p $(SPARE_BAD)
-	group=$$(awk -F'\t' 'NR == 2 {print $$1}' build/aisrx/place/spare_groups.tsv); test -n "$$group"; \
+	$(call spare_settings,aisrx,$(SPARE_BAD)/aisrx.settings)
+	group=$$(awk -F'\t' 'NR == 2 {print $$1}' $(AISRX_PLAN)); test -n "$$group"; \
+	grid=$$(awk -F'\t' '$$1 ~ /^g[0-9]+$$/ {print $$1; exit}' $(AISRX_PLAN)); test -n "$$grid"; \
+	spot=$$(awk -F'\t' -v grid=$$grid '$$1 == grid {print $$2 ", " $$3}' $(AISRX_PLAN)); \
 	macro=$$(awk '$$3 ~ /^RM_IHPSG13_/ {print $$7, $$8; exit}' $(AISRX_FINAL)/aisrx.def); test -n "$$macro"; \
 	set -- $$macro; \
 	sed "/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_$${group}_/d}" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/group.def; \
 	sed "s/ ( spare_$${group}_nand0 A )//" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/input.def; \
 	sed "s/^\(    - spare_$${group}_inv0 [^ ]* + [A-Z]* ( \)[0-9]* [0-9]*/\1$$(($$1 - 5000)) $$2/" \
 	  $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/keepout.def; \
-	for bad in group input keepout; do \
+	sed "/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_$${grid}_/d}" $(AISRX_FINAL)/aisrx.def > $(SPARE_BAD)/spot.def; \
+	for bad in group input keepout spot; do \
+	  cp $(AISRX_PLAN) $(SPARE_BAD)/$$bad.tsv; \
+	done; \
+	awk -F'\t' -v grid=$$grid '$$1 != grid' $(AISRX_PLAN) > $(SPARE_BAD)/spot.tsv; \
+	for bad in group input keepout spot; do \
 	  ! cmp -s $(AISRX_FINAL)/aisrx.def $(SPARE_BAD)/$$bad.def || exit 1; \
-	  ! $(call spare_check,aisrx,$(SPARE_BAD)/$$bad.def,$(CHECK_LEFS),$(SPARE_GROUPS_AISRX),$(SPARE_BAD)/$$bad.rst) \
+	  ! $(call spare_check,aisrx,$(SPARE_BAD)/$$bad.def,$(CHECK_LEFS),$(SPARE_BAD)/$$bad.tsv,$(SPARE_BAD)/aisrx.settings,$(SPARE_BAD)/$$bad.rst) \
 	    > $(SPARE_BAD)/$$bad.log || exit 1; \
 	done; \
 	grep "^FAIL  groups  *group $$group of the plan is missing from the layout" $(SPARE_BAD)/group.log && \
 	grep "^FAIL  inputs tied  *input spare_$${group}_nand0/A floats" $(SPARE_BAD)/input.log && \
-	grep "^FAIL  keep-out  *spare_$${group}_inv0 lies inside the keep-out of macro" $(SPARE_BAD)/keepout.log
+	grep "^FAIL  keep-out  *spare_$${group}_inv0 lies inside the keep-out of macro" $(SPARE_BAD)/keepout.log && \
+	grep "^FAIL  spots  *spot (.*) reaches [0-9]* bins of logic that no group reaches, and holds no group" \
+	  $(SPARE_BAD)/spot.log && \
+	! grep -v "^FAIL  spots \|^PASS \|^report \|^SPARES " $(SPARE_BAD)/spot.log && \
+	grep "^[0-9., ]* $$spot  *no reason: " $(SPARE_BAD)/spot.rst
 
 # BENCH AND MUTANTS
 .PHONY: bench mutants ci

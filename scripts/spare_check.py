@@ -1,11 +1,21 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import math
 import re
 import sys
 
 SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_([a-z]+)(\d+)$")
+GRID_NAME = re.compile(r"g\d+$")
 TIE_LOADS = 8
+SETTINGS = ("SPARE_CELLS", "SPARE_REGION_CELLS", "SPARE_TIE_CELL", "SPARE_KEEPOUT", "SPARE_MARGIN", "SPARE_STEP",
+            "SPARE_BIN", "SPARE_REACH", "SPARE_MIN_GAIN", "SPARE_ANCHORS", "SPARE_REGIONS", "SPARE_GROUP_WIDTH",
+            "SPARE_GROUP_ROWS")
+# The stage searches for a free spot on rings 4 um apart, and shortens the
+# reach by a bin's diagonal, since a bin stands for all its cells.
+RING_STEP = 4.0
+BIN_DIAGONAL = 1.42
+ANCHOR_RINGS = 50
 
 
 class CheckError(Exception):
@@ -13,18 +23,28 @@ class CheckError(Exception):
 
 
 # LEF
-def read_lef(path, masters):
+def read_lef(path, masters, sites):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read LEF {path}: {error.strerror}")
     macro = None
     pin = None
+    site = None
     for line in lines:
         words = line.split()
         if not words:
             continue
-        if words[0] == "MACRO" and len(words) > 1:
+        if words[0] == "SITE" and len(words) == 2:
+            site = words[1]
+        elif site is not None and words[0] == "SIZE":
+            try:
+                sites[site] = (float(words[1]), float(words[3]))
+            except (IndexError, ValueError):
+                raise CheckError(f"{path}: cannot read the size of site {site}")
+        elif site is not None and words[:2] == ["END", site]:
+            site = None
+        elif words[0] == "MACRO" and len(words) == 2:
             macro = {"name": words[1], "class": "", "size": None, "pins": {}}
             masters[words[1]] = macro
         elif macro is None:
@@ -72,12 +92,13 @@ def def_statements(lines, start, section):
     raise CheckError(f"DEF section {section} has no end")
 
 
-def read_def(path, masters):
+def read_def(path, masters, sites):
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read DEF {path}: {error.strerror}")
-    layout = {"units": None, "components": {}, "blockages": [], "nets": {}, "pins": {}}
+    layout = {"units": None, "components": {}, "blockages": [], "nets": {}, "pins": {}, "rows": [],
+              "regions": {}}
     sections = {}
     for index, line in enumerate(lines):
         words = line.split()
@@ -85,7 +106,9 @@ def read_def(path, masters):
             continue
         if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
             layout["units"] = float(words[3])
-        elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS") and len(words) == 3:
+        elif words[0] == "ROW":
+            layout["rows"].append((index, words))
+        elif words[0] in ("COMPONENTS", "BLOCKAGES", "NETS", "REGIONS") and len(words) == 3:
             sections[words[0]] = index + 1
     if layout["units"] is None:
         raise CheckError(f"{path}: no UNITS DISTANCE MICRONS")
@@ -112,8 +135,36 @@ def read_def(path, masters):
         orientation = location[4]
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        x, y = int(location[1]) / units, int(location[2]) / units
-        layout["components"][name] = {"master": master_name, "box": (x, y, x + width, y + height)}
+        x, y = int(location[1]), int(location[2])
+        dbu = (x, y, x + round(width * units), y + round(height * units))
+        layout["components"][name] = {"master": master_name, "dbu": dbu,
+                                      "box": tuple(value / units for value in dbu)}
+
+    # ROWS
+    # Only rows along x, one site high, as the flow makes them.
+    rows = []
+    for index, words in layout["rows"]:
+        try:
+            site, x, y, count = words[2], int(words[3]), int(words[4]), int(words[7])
+            step = int(words[11]) if "STEP" in words else 0
+        except (IndexError, ValueError):
+            raise CheckError(f"{path}: cannot read row on line {index + 1}")
+        if site not in sites:
+            raise CheckError(f"{path}: site {site} of row {words[1]} is in no LEF")
+        site_width, site_height = (round(value * units) for value in sites[site])
+        rows.append((x, y, x + (count - 1) * step + site_width, y + site_height))
+    if not rows:
+        raise CheckError(f"{path}: no rows")
+    layout["rows"] = rows
+
+    # REGIONS
+    if "REGIONS" in sections:
+        for words in def_statements(lines, sections["REGIONS"], "REGIONS"):
+            numbers = [int(word) / units for word in words if word.lstrip("-").isdigit()]
+            boxes = []
+            for x0, y0, x1, y1 in zip(*[iter(numbers)] * 4):
+                boxes.append((min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+            layout["regions"][words[1]] = boxes
 
     # BLOCKAGES
     if "BLOCKAGES" in sections:
@@ -123,10 +174,11 @@ def read_def(path, masters):
             kind = "soft" if "SOFT" in words else "partial" if "PARTIAL" in words else "hard"
             for position, word in enumerate(words):
                 if word == "RECT":
-                    corners = [int(value) / units for value in
+                    corners = [int(value) for value in
                                (words[position + 2], words[position + 3], words[position + 6], words[position + 7])]
-                    layout["blockages"].append((kind, (min(corners[0], corners[2]), min(corners[1], corners[3]),
-                                                       max(corners[0], corners[2]), max(corners[1], corners[3]))))
+                    dbu = (min(corners[0], corners[2]), min(corners[1], corners[3]),
+                           max(corners[0], corners[2]), max(corners[1], corners[3]))
+                    layout["blockages"].append((kind, tuple(value / units for value in dbu), dbu))
 
     # NETS
     # Only the connections ahead of the first option are read; the routes
@@ -201,6 +253,136 @@ def read_chains(path):
     return members
 
 
+def read_settings(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read settings {path}: {error.strerror}")
+    settings = {}
+    for line in lines:
+        name, equals, value = line.partition("=")
+        if equals:
+            settings[name] = value.strip()
+    for name in SETTINGS:
+        if name not in settings:
+            raise CheckError(f"{path}: no {name}")
+    return settings
+
+
+# CANDIDATE SPOTS
+# The placing stage's rule, worked in database units as the stage works it.
+class SpotRule:
+    def __init__(self, layout, masters, settings):
+        units = layout["units"]
+
+        def dbu(name):
+            try:
+                return round(float(settings[name]) * units)
+            except ValueError:
+                raise CheckError(f"{name} is not a length: {settings[name]}")
+
+        rows = layout["rows"]
+        self.core = (min(row[0] for row in rows), min(row[1] for row in rows),
+                     max(row[2] for row in rows), max(row[3] for row in rows))
+        self.width = dbu("SPARE_GROUP_WIDTH")
+        self.height = int(settings["SPARE_GROUP_ROWS"]) * (rows[0][3] - rows[0][1])
+        self.margin = dbu("SPARE_MARGIN")
+        self.step = dbu("SPARE_STEP")
+        self.ring = round(RING_STEP * units)
+        self.rings = self.step // self.ring // 2
+        self.bin = dbu("SPARE_BIN")
+        self.reach = dbu("SPARE_REACH") - BIN_DIAGONAL * self.bin
+        self.units = units
+
+        # Macros and pads with their keep-out, and placement blockages of
+        # every kind. Those that cannot meet a box inside the core are left out.
+        keepout = dbu("SPARE_KEEPOUT")
+        obstacles = []
+        for name, component in sorted(layout["components"].items()):
+            kind = masters[component["master"]]["class"]
+            if kind.startswith("BLOCK") or kind.startswith("PAD"):
+                x0, y0, x1, y1 = component["dbu"]
+                obstacles.append((f"keep-out of {name}", (x0 - keepout, y0 - keepout, x1 + keepout, y1 + keepout)))
+        for kind, box, area in layout["blockages"]:
+            obstacles.append((f"{kind} blockage ({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f})", area))
+        grown = (self.core[0] - self.margin, self.core[1] - self.margin,
+                 self.core[2] + self.margin, self.core[3] + self.margin)
+        self.obstacles = [(label, box) for label, box in obstacles if overlaps(box, grown)]
+
+    def blockers(self, x, y, first=False):
+        x0 = x - self.width // 2
+        y0 = y - self.height // 2
+        x1 = x0 + self.width
+        y1 = y0 + self.height
+        found = []
+        if x0 < self.core[0] or y0 < self.core[1] or x1 > self.core[2] or y1 > self.core[3]:
+            found.append("the core's edge")
+            if first:
+                return found
+        box = (x0 - self.margin, y0 - self.margin, x1 + self.margin, y1 + self.margin)
+        for label, obstacle in self.obstacles:
+            if overlaps(box, obstacle):
+                found.append(label)
+                if first:
+                    return found
+        return found
+
+    def free(self, x, y):
+        return not self.blockers(x, y, first=True)
+
+    # The nearest free spot on square rings around (x, y), the first one
+    # found where two are equally near.
+    def spot(self, x, y, rings):
+        if self.free(x, y):
+            return (x, y)
+        for ring in range(1, rings + 1):
+            best = None
+            best_distance = 0.0
+            for i in range(-ring, ring + 1):
+                for dx, dy in ((i, -ring), (i, ring), (-ring, i), (ring, i)):
+                    cx, cy = x + dx * self.ring, y + dy * self.ring
+                    distance = math.hypot(dx, dy)
+                    if (best is None or distance < best_distance) and self.free(cx, cy):
+                        best = (cx, cy)
+                        best_distance = distance
+            if best is not None:
+                return best
+        return None
+
+    def grid(self):
+        points = []
+        x = self.core[0] + self.step // 2
+        while x < self.core[2]:
+            y = self.core[1] + self.step // 2
+            while y < self.core[3]:
+                points.append((x, y))
+                y += self.step
+            x += self.step
+        return points
+
+    def bin_of(self, x, y):
+        return ((x - self.core[0]) // self.bin, (y - self.core[1]) // self.bin)
+
+    def reached(self, x, y, occupied):
+        span = math.ceil(self.reach / self.bin)
+        column, row = self.bin_of(x, y)
+        last_column = (self.core[2] - self.core[0]) // self.bin
+        last_row = (self.core[3] - self.core[1]) // self.bin
+        found = []
+        for i in range(max(0, column - span), min(last_column, column + span) + 1):
+            for j in range(max(0, row - span), min(last_row, row + span) + 1):
+                if (i, j) not in occupied:
+                    continue
+                bx = self.core[0] + i * self.bin + self.bin // 2
+                by = self.core[1] + j * self.bin + self.bin // 2
+                if math.hypot(bx - x, by - y) <= self.reach:
+                    found.append((i, j))
+        return found
+
+    def microns(self, point):
+        return f"{point[0] / self.units:.2f}, {point[1] / self.units:.2f}"
+
+
 def pairs(text, option):
     words = text.split()
     if len(words) % 2:
@@ -212,8 +394,22 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def inside(a, b):
+    return b[0] <= a[0] and a[2] <= b[2] and b[1] <= a[1] and a[3] <= b[3]
+
+
 def centre(box):
     return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def simple_table(header, rows):
+    widths = [max(len(row[column]) for row in list(rows) + [header]) for column in range(len(header))]
+    rule_line = " ".join("=" * width for width in widths)
+    lines = [rule_line, " ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule_line]
+    for row in rows:
+        lines.append(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule_line)
+    return lines
 
 
 def percentile(values, fraction):
@@ -227,31 +423,37 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--global-place", required=True, help="the level's DEF after global placement")
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--cells", required=True, help="role and master pairs of every group")
-    parser.add_argument("--region-cells", default="", help="role and master pairs added to region groups")
-    parser.add_argument("--tie-cell", required=True)
-    parser.add_argument("--keepout", type=float, required=True, help="macro keep-out in um")
-    parser.add_argument("--groups", type=int, required=True, help="expected number of groups")
+    parser.add_argument("--settings", required=True, help="the level's SPARE_* flow settings, one NAME=value a line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     masters = {}
+    sites = {}
     try:
+        settings = read_settings(args.settings)
         for lef in args.lef:
-            read_lef(lef, masters)
-        cells = pairs(args.cells, "--cells")
-        region_cells = pairs(args.region_cells, "--region-cells")
-        for role, master in cells + region_cells + [("tielo", args.tie_cell)]:
+            read_lef(lef, masters, sites)
+        cells = pairs(settings["SPARE_CELLS"], "SPARE_CELLS")
+        region_cells = pairs(settings["SPARE_REGION_CELLS"], "SPARE_REGION_CELLS")
+        tie_cell = settings["SPARE_TIE_CELL"]
+        anchors = [name for name, pattern in pairs(settings["SPARE_ANCHORS"], "SPARE_ANCHORS")]
+        regions = [name for name, port in pairs(settings["SPARE_REGIONS"], "SPARE_REGIONS")]
+        keepout = float(settings["SPARE_KEEPOUT"])
+        min_gain = int(settings["SPARE_MIN_GAIN"])
+        for role, master in cells + region_cells + [("tielo", tie_cell)]:
             if master not in masters:
                 raise CheckError(f"spare master {master} is in no LEF")
-        tie_outputs = signal_pins(masters[args.tie_cell], "OUTPUT")
+        tie_outputs = signal_pins(masters[tie_cell], "OUTPUT")
         if len(tie_outputs) != 1:
-            raise CheckError(f"tie cell {args.tie_cell} has {len(tie_outputs)} outputs")
-        layout = read_def(args.def_path, masters)
+            raise CheckError(f"tie cell {tie_cell} has {len(tie_outputs)} outputs")
+        layout = read_def(args.def_path, masters, sites)
+        placed = read_def(args.global_place, masters, sites)
         plan = read_plan(args.plan)
         chain_members = read_chains(args.chains)
-    except CheckError as error:
+        spots = SpotRule(layout, masters, settings)
+    except (CheckError, ValueError) as error:
         print(f"FAIL  {'input':26s} {error}")
         print(f"SPARES {args.level} FAIL (cannot check)")
         return 1
@@ -275,9 +477,16 @@ def main():
         groups.setdefault(match.group(1), {})[name] = component
 
     # GROUPS
+    # A group stands on its spot when the mean centre of its cells lies in
+    # the group's box around the plan's spot, grown by SPARE_MARGIN for the
+    # legalizer.
+    units = layout["units"]
+    centres = {}
+    for group, members in groups.items():
+        points = [centre(component["box"]) for component in members.values()]
+        centres[group] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
     failures = []
-    if len(plan) != args.groups:
-        failures.append(f"the plan has {len(plan)} groups, {args.groups} expected")
     for group in plan:
         if group not in groups:
             failures.append(f"group {group} of the plan is missing from the layout")
@@ -286,7 +495,117 @@ def main():
             failures.append(f"group {group} is in the layout but not in the plan")
     for name in unnamed:
         failures.append(f"instance {name} does not follow spare_<group>_<role><index>")
-    rule("groups", failures, f"{len(groups)} groups in the layout, {len(plan)} in the plan, {args.groups} expected")
+    for group in anchors + regions:
+        if group not in groups:
+            failures.append(f"group {group} of the settings is missing from the layout")
+    for group in sorted(groups):
+        if group not in anchors + regions and not GRID_NAME.match(group):
+            failures.append(f"group {group} is neither named in the settings nor on the grid")
+    spot_of = {}
+    for group in sorted(groups):
+        if group not in plan:
+            continue
+        spot_of[group] = (round(plan[group]["x"] * units), round(plan[group]["y"] * units))
+        x, y = centres[group]
+        if abs(x * units - spot_of[group][0]) > spots.width / 2 + spots.margin \
+                or abs(y * units - spot_of[group][1]) > spots.height / 2 + spots.margin:
+            failures.append(f"group {group} stands at ({x:.2f}, {y:.2f}), off its spot "
+                            f"({plan[group]['x']:.2f}, {plan[group]['y']:.2f}) in the plan")
+    rule("groups", failures, f"{len(groups)} groups in the layout, {len(plan)} in the plan, "
+                             f"{len(anchors) + len(regions)} named in the settings")
+
+    # ANCHORED GROUPS
+    # The logic is taken at global placement, where the stage saw it.
+    logic_placed = []
+    for name, component in placed["components"].items():
+        master = masters[component["master"]]
+        if name.startswith("spare_") or not master["class"].startswith("CORE") or master["class"] == "CORE SPACER" \
+                or "tap" in component["master"]:
+            continue
+        box = component["dbu"]
+        logic_placed.append((name, ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)))
+
+    failures = []
+    for group, pattern in pairs(settings["SPARE_ANCHORS"], "SPARE_ANCHORS"):
+        points = [point for name, point in logic_placed if fnmatch.fnmatchcase(name, pattern)]
+        if not points:
+            failures.append(f"no cell matches {pattern} of group {group}")
+            continue
+        middle = (sum(x for x, y in points) // len(points), sum(y for x, y in points) // len(points))
+        expected = spots.spot(*middle, ANCHOR_RINGS)
+        if expected is None:
+            failures.append(f"no free spot near the centre ({spots.microns(middle)}) of {pattern}")
+        elif group in spot_of and math.dist(expected, spot_of[group]) > units / 100:
+            failures.append(f"group {group} is planned at ({spots.microns(spot_of[group])}), the free spot nearest "
+                            f"the centre of {pattern} is ({spots.microns(expected)})")
+    for group in regions:
+        boxes = [box for name, region in layout["regions"].items() if name.startswith(group) for box in region]
+        for name, component in sorted(groups.get(group, {}).items()):
+            box = component["box"]
+            if not any(inside(box, region) for region in boxes):
+                failures.append(f"{name} lies outside every region {group}*")
+    rule("anchored groups", failures, f"{len(anchors)} at module centres, {len(regions)} in capture regions")
+
+    # CANDIDATE SPOTS
+    # A grid point that leads to no free spot, or to a spot that an earlier
+    # point took, has its reason from the floorplan. A free spot without a
+    # group must reach fewer than SPARE_MIN_GAIN bins of logic that no group
+    # reaches, which is where the stage's cover stops.
+    occupied = {spots.bin_of(*point) for name, point in logic_placed}
+    covered = set()
+    for group in groups:
+        point = spot_of.get(group) or (round(centres[group][0] * units), round(centres[group][1] * units))
+        covered.update(spots.reached(*point, occupied))
+    held = {spot: group for group, spot in spot_of.items() if GRID_NAME.match(group)}
+
+    empty = []
+    candidates = []
+    first_point = {}
+    spot_kinds = {}
+    for point in spots.grid():
+        spot = spots.spot(*point, spots.rings)
+        group = held.get(spot, "")
+        if spot is None:
+            blockers = spots.blockers(*point)
+            kind = "at the core's edge" if blockers[0] == "the core's edge" else \
+                "in a keep-out" if blockers[0].startswith("keep-out") else "on a blockage"
+            reason = f"no free spot within {spots.rings * RING_STEP:g} um; the box meets {blockers[0]}"
+            if len(blockers) > 1:
+                reason += f" and {len(blockers) - 1} more"
+        elif spot in first_point:
+            kind = "sharing a spot"
+            reason = f"moves to the spot of grid point ({spots.microns(first_point[spot])})"
+        else:
+            first_point[spot] = point
+            reached = spots.reached(*spot, occupied)
+            beyond = [key for key in reached if key not in covered]
+            if group:
+                kind = "holding a group"
+                reason = ""
+            elif len(beyond) >= min_gain:
+                kind = "without a reason"
+                reason = f"no reason: {len(beyond)} bins of logic beyond every group"
+                empty.append((-len(beyond), f"spot ({spots.microns(spot)}) reaches {len(beyond)} bins of logic "
+                                            f"that no group reaches, and holds no group"))
+            elif not reached:
+                kind = "reaching no logic"
+                reason = "no logic within reach"
+            elif not beyond:
+                kind = "reaching only covered logic"
+                reason = f"its {len(reached)} bins of logic are within reach of a group"
+            else:
+                kind = "reaching too few bins"
+                reason = f"{len(beyond)} of its {len(reached)} bins of logic beyond every group, fewer than {min_gain}"
+            if spot != point and reason:
+                reason = f"moved {math.dist(spot, point) / units:.1f} um; {reason}"
+        spot_kinds[kind] = spot_kinds.get(kind, 0) + 1
+        candidates.append((point, spot, group, reason))
+    failures = [text for gain, text in sorted(empty)]
+    for group, spot in sorted(spot_of.items()):
+        if GRID_NAME.match(group) and spot not in first_point:
+            failures.append(f"group {group} is planned at ({spots.microns(spot)}), which is no candidate spot")
+    rule("spots", failures, f"{len(candidates)} grid points: "
+                            + ", ".join(f"{count} {kind}" for kind, count in sorted(spot_kinds.items(), key=lambda item: -item[1])))
 
     # MIX
     failures = []
@@ -301,7 +620,7 @@ def main():
             count[role] = count.get(role, 0) + 1
             inputs += len(signal_pins(masters[master], "INPUT"))
         for index in range(math.ceil(inputs / TIE_LOADS)):
-            wanted[f"spare_{group}_tielo{index}"] = args.tie_cell
+            wanted[f"spare_{group}_tielo{index}"] = tie_cell
         expected[group] = wanted
         if group not in groups:
             continue
@@ -323,14 +642,14 @@ def main():
     failures = []
     for name, component in sorted(spares.items()):
         for macro, box in macros:
-            ring = (box[0] - args.keepout, box[1] - args.keepout, box[2] + args.keepout, box[3] + args.keepout)
+            ring = (box[0] - keepout, box[1] - keepout, box[2] + keepout, box[3] + keepout)
             if overlaps(component["box"], ring):
                 failures.append(f"{name} lies inside the keep-out of macro {macro}")
-    rule("keep-out", failures, f"{len(macros)} macros, keep-out {args.keepout:g} um")
+    rule("keep-out", failures, f"{len(macros)} macros, keep-out {keepout:g} um")
 
     failures = []
     for name, component in sorted(spares.items()):
-        for kind, box in layout["blockages"]:
+        for kind, box, dbu in layout["blockages"]:
             if overlaps(component["box"], box):
                 failures.append(f"{name} overlaps a {kind} placement blockage at "
                                 f"({box[0]:.2f}, {box[1]:.2f}) ({box[2]:.2f}, {box[3]:.2f})")
@@ -364,7 +683,7 @@ def main():
                        if (instance, other) != (name, pin) and (instance == "PIN" or instance in components
                        and masters[components[instance]["master"]]["pins"].get(other, {}).get("direction") != "INPUT")]
             if len(drivers) != 1 or not drivers[0][0].startswith(f"spare_{group}_tielo") or drivers[0][0] not in spares \
-                    or components[drivers[0][0]]["master"] != args.tie_cell:
+                    or components[drivers[0][0]]["master"] != tie_cell:
                 driven = ", ".join(f"{instance}/{other}" for instance, other in drivers) or "nothing"
                 failures_inputs.append(f"input {name}/{pin} is on net {net}, driven by {driven}, "
                                        f"not by a tie cell of group {group}")
@@ -404,10 +723,7 @@ def main():
             continue
         logic.append((name, centre(box)))
 
-    centres = {}
     for group, members in groups.items():
-        points = [centre(component["box"]) for component in members.values()]
-        centres[group] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
         count = {}
         for component in members.values():
             count[component["master"]] = count.get(component["master"], 0) + 1
@@ -421,7 +737,7 @@ def main():
     # REPORT
     title = f"Spare cells of {args.level}"
     lines = [title, "=" * len(title), ""]
-    lines.append(f"Layout {args.def_path}, plan {args.plan}.")
+    lines.append(f"Layout {args.def_path}, plan {args.plan}, logic at global placement {args.global_place}.")
     lines.append("")
     header = ("Group", "Plan x, y (um)", "Placed x, y (um)", "Region", "Cells", "Kinds")
     rows = []
@@ -433,14 +749,7 @@ def main():
                      (entry["region"] if entry else "") or "none",
                      str(len(groups.get(group, {}))),
                      ", ".join(f"{master} x{count}" for master, count in sorted(kinds.get(group, {}).items()))))
-    widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
-    rule_line = " ".join("=" * width for width in widths)
-    lines.append(rule_line)
-    lines.append(" ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip())
-    lines.append(rule_line)
-    for row in rows:
-        lines.append(" ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
-    lines.append(rule_line)
+    lines.extend(simple_table(header, rows))
     lines.append("")
     lines.append("The placed centre is the mean of the centres of the group's cells in the layout.")
     lines.append("")
@@ -469,15 +778,24 @@ def main():
         figures.append(("99th percentile", f"{percentile([d for d, n in distances], 0.99):.1f} um"))
     else:
         figures.append(("Largest distance", "no groups or no logic cells"))
-    widths = [max(len(row[0]) for row in figures + [("Figure", "")]),
-              max(len(row[1]) for row in figures + [("", "Value")])]
-    rule_line = " ".join("=" * width for width in widths)
-    lines.append(rule_line)
-    lines.append(f"{'Figure'.ljust(widths[0])} Value")
-    lines.append(rule_line)
-    for label, value in figures:
-        lines.append(f"{label.ljust(widths[0])} {value}")
-    lines.append(rule_line)
+    lines.extend(simple_table(("Figure", "Value"), figures))
+    lines.append("")
+
+    lines.append("Candidate spots")
+    lines.append("---------------")
+    lines.append("")
+    lines.append(f"Grid points every {settings['SPARE_STEP']} um from the core's corner. A point whose group box")
+    lines.append(f"({settings['SPARE_GROUP_WIDTH']} um by {settings['SPARE_GROUP_ROWS']} rows) leaves the core or comes within "
+                 f"{settings['SPARE_MARGIN']} um of a")
+    lines.append(f"keep-out ({settings['SPARE_KEEPOUT']} um) or placement blockage moves to the nearest free spot within")
+    lines.append(f"{spots.rings * RING_STEP:g} um. Bins of {settings['SPARE_BIN']} um hold the logic at global "
+                 f"placement, and a spot reaches")
+    lines.append(f"those within {settings['SPARE_REACH']} um less a bin's diagonal. A free spot needs a group while it")
+    lines.append(f"reaches {min_gain} or more bins that no group reaches.")
+    lines.append("")
+    lines.extend(simple_table(("Grid point (um)", "Spot (um)", "Group", "Reason for no group"),
+                              [(spots.microns(point), spots.microns(spot) if spot else "none", group, reason)
+                               for point, spot, group, reason in candidates]))
     lines.append("")
 
     lines.append("Checks")
