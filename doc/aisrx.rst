@@ -856,7 +856,27 @@ the repeaters in the soft-blocked channel between the engines.
      - 113.2 um
 
 Distances are straight lines. ``make spare-check`` gives these figures and
-lists every group with its place and cells. The floorplan check's
+lists every group with its place and cells.
+
+The check does not count the groups. It walks the stage's grid again, from
+the final layout's rows, macros and blockages and the level's spare
+settings, and every grid point must lead to a spot that holds a group or be
+listed in the check's report with the reason it has none:
+
+- no free spot within half a step, since the box meets the core's edge, a
+  keep-out or a blockage,
+- the spot of an earlier grid point,
+- no bin of logic within reach, or fewer than ten bins that no group
+  reaches.
+
+The bins are taken from the logic at global placement, where the stage saw
+it, since repair and the clock tree add cells later. A free spot without a
+group that still reaches ten or more such bins fails the check, as does a
+group of the settings (``regs``, ``spi``, ``lane0``, ``lane1``) that is
+missing or not at its anchor, and a group whose cells' mean centre lies
+outside its box around the planned spot, grown by the 8 um margin.
+
+The floorplan check's
 utilization does not count the spares, since it is taken on the netlist that
 the floorplan receives and the spares come in after global placement.
 

@@ -115,10 +115,11 @@ spare-3), passed the spare check at both levels, and its clock figures led
 to the skew bound of commit 36b0dfb (``runs/clock_structure.rst``). With the
 bound the placement moved again, and the cover placed 31 chip-level groups.
 
-The number of groups that the cover places follows the placement, and
-``make spare-check`` holds each level to the count in the Makefile
-(``SPARE_GROUPS_AISRX`` and ``SPARE_GROUPS_ENGINE``), so a layout change that
-moves the logic must set the count again from the stage's report.
+The number of groups that the cover places follows the placement. Up to
+release 1.1 ``make spare-check`` held each level to a count set in the
+Makefile by hand (31 and 19), so a layout change broke the check, and a
+count lowered after a lost group would have hidden the loss. The check now
+derives the groups from the floorplan (see below).
 
 Release 1.1 layout
 ------------------
@@ -161,3 +162,86 @@ new bins; the specification's section on spare cells gives the cost of a
 full cover (about 65 groups, 3.3% of the area, for 200 um). The engine
 misses by 2.1 um at its farthest cell. The engine's share lies 0.25 points
 over the budget's 2%, since its 19 groups cover a smaller area.
+
+Expected groups from the floorplan
+----------------------------------
+
+For release 1.2 the spare check walks the stage's grid of candidate spots
+itself. It takes the core from the final layout's rows, the macros with
+their keep-out and the placement blockages from the same layout, the logic
+from the DEF written after global placement, and the rule from the level's
+spare settings. The group box, 40 um by four rows, became two settings
+(``SPARE_GROUP_WIDTH``, ``SPARE_GROUP_ROWS``) that the stage and the check
+both read. Every grid point must lead to a spot that holds a group, or the
+report names its reason. A free spot without a group fails once it reaches
+ten or more bins that no group reaches.
+
+We ran it on the release 1.1 layout (run rel-3's build). To see that the
+check works the rule as the stage does, a throwaway script ran the stage's
+greedy cover again on the check's spots and bins: it chose the same 19
+engine and 31 chip groups, in the plan's order and at the plan's spots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid points (release 1.1 layout)
+     - Chip level
+     - Engine
+   * - on the grid
+     - 2,601 (40 um)
+     - 1,089 (20 um)
+   * - holding a group
+     - 27, and the four anchored groups
+     - 19
+   * - no free spot: keep-out
+     - 1,493
+     - 84
+   * - no free spot: blockage
+     - 125
+     - 0
+   * - no free spot: core's edge
+     - 0
+     - 66
+   * - free, every bin of logic within reach of a group
+     - 508
+     - 552
+   * - free, fewer than ten bins beyond every group
+     - 447
+     - 368
+   * - free, no logic within reach
+     - 1
+     - 0
+   * - free, no group and no reason
+     - 0
+     - 0
+
+The most that a free chip spot reaches beyond every group is 9 bins, and an
+engine spot 5. Taken on the final layout's logic instead, 16 free chip
+spots would reach 10 to 19 such bins, all beside the soft blockages of the
+south channel and the centre. Of the 113 cells in those bins, 90 are
+buffers that repair and the clock tree added after global placement
+(``rebuffer``, ``load_slew``, ``hold``, ``max_cap`` and ``clkbuf`` cells).
+The check therefore takes the logic where the stage saw it.
+
+``make spare-check-bad`` breaks four copies of the chip layout. The first
+three are as before, and the fourth removes group ``g4`` from the layout and
+from a copy of the plan, so that only the new rule can see it. Every other
+rule passes, and 93 free spots around the gap fail, the emptiest first. The
+report names g4's own spot:
+
+::
+
+    FAIL  spots                      spot (1302.88, 982.88) reaches 159 bins of logic that no group reaches, and holds no group
+    FAIL  spots                      73 more
+    SPARES aisrx FAIL (1 of 10 rules)
+
+    1382.88, 942.88  1382.88, 942.88        no reason: 153 bins of logic beyond every group
+
+Note that the keep-out copy had stopped working on the 1.1 layout: it moved
+a spare only where the DEF says ``PLACED``, and the spares are ``FIXED``
+since commit 2d45b0d, so the copy equalled the layout and the target
+stopped at its own guard. It now moves the cell either way.
+
+With the group box read from the settings, ``make place-engine`` wrote the
+plan, both placed DEFs and the scan chains byte for byte as in release 1.1
+(19 groups, 418 cells, 6,239.7 um2). The chip level was not placed again.
