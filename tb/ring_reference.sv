@@ -157,12 +157,16 @@ module ring_reference;
         fail($sformatf("ring write in %s, whose stream is not known", write.where));
       end else if (!following_lane[write.stream / 4]) begin
         unchecked++;
+        sram_pin_rules::reference_known[write.stream][write.address] = 1'b0;
       end else if (expected[write.stream].size() == 0) begin
         fail($sformatf("stream %0d ring write of %016x at %0d with no sample pair behind it", write.stream,
                        write.data, write.address));
+        sram_pin_rules::reference_known[write.stream][write.address] = 1'b0;
       end else begin
         wanted = expected[write.stream].pop_front();
         compared++;
+        sram_pin_rules::reference_word[write.stream][wanted.address] = wanted.data;
+        sram_pin_rules::reference_known[write.stream][wanted.address] = 1'b1;
         if (write.address !== wanted.address || write.data !== wanted.data)
           fail($sformatf("stream %0d ring word %016x at %0d, expected %016x at %0d", write.stream, write.data,
                          write.address, wanted.data, wanted.address));

@@ -23,6 +23,39 @@ package sram_pin_rules;
 
   ring_write_t ring_writes [$];
 
+  // MACRO ACCESSES BY CYCLE
+  // Every functional access of a ring and every word written to the message
+  // FIFO, with the clk cycle in which the macro took it, while a bench keeps
+  // this log. A cycle is counted from time 0 in periods of cycle_ns. A read
+  // carries the word that the macro returned.
+  bit  access_log = 1'b0;
+  real cycle_ns = 8.68;
+
+  typedef struct {
+    int          stream;
+    bit          write;
+    logic [8:0]  address;
+    logic [63:0] data;
+    longint      cycle;
+  } ring_access_t;
+
+  typedef struct {
+    logic [31:0] data;
+    longint      cycle;
+  } fifo_write_t;
+
+  ring_access_t ring_accesses [$];
+  fifo_write_t  fifo_writes [$];
+
+  // The ring reference's word at each ring address, as it last compared a
+  // write there.
+  logic [63:0] reference_word [0:7][0:511];
+  bit          reference_known [0:7][0:511];
+
+  function automatic longint cycle_now();
+    return longint'($floor($realtime / cycle_ns));
+  endfunction
+
 endpackage
 
 // The kit's behavioural macro, with the rule that the clock gate opens only
@@ -123,6 +156,28 @@ module sram_macro_model #(
   always @(posedge A_CLK) begin
     if (RING && sram_pin_rules::ring_log && A_BIST_EN !== 1'b1 && A_MEN === 1'b1 && A_WEN === 1'b1)
       sram_pin_rules::ring_writes.push_back('{ring_stream, 9'(A_ADDR), 64'(A_DIN), path});
+  end
+
+  // ACCESS LOG
+  // A read is booked at the falling edge after it, when the macro's output
+  // holds the word.
+  longint      read_cycle;
+  logic [8:0]  read_address;
+
+  always @(posedge A_CLK) begin
+    if (sram_pin_rules::access_log && A_BIST_EN !== 1'b1 && A_MEN === 1'b1) begin
+      if (RING && A_WEN === 1'b1) begin
+        sram_pin_rules::ring_accesses.push_back('{ring_stream, 1'b1, 9'(A_ADDR), 64'(A_DIN),
+                                                  sram_pin_rules::cycle_now()});
+      end else if (RING) begin
+        read_cycle = sram_pin_rules::cycle_now();
+        read_address = 9'(A_ADDR);
+        @(negedge A_CLK);
+        sram_pin_rules::ring_accesses.push_back('{ring_stream, 1'b0, read_address, 64'(A_DOUT), read_cycle});
+      end else if (BITS == 32 && A_WEN === 1'b1) begin
+        sram_pin_rules::fifo_writes.push_back('{32'(A_DIN), sram_pin_rules::cycle_now()});
+      end
+    end
   end
 
 endmodule
