@@ -69,6 +69,7 @@
       "tb/lane_driver.sv",
       "tb/record_checker.sv",
       "tb/ring_reference.sv",
+      "tb/burst_read_checker.sv",
       "tb/aisrx_tb.sv"
     ],
     "inc": [],
@@ -86,7 +87,8 @@
       "+test=bist",
       "+test=resets",
       "+test=limits",
-      "+test=review"
+      "+test=review",
+      "+test=boundary"
     ]
   },
   "spec": "doc/aisrx.rst",

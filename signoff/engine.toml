@@ -100,10 +100,11 @@ files = [
   "tb/lane_driver.sv",
   "tb/record_checker.sv",
   "tb/ring_reference.sv",
+  "tb/burst_read_checker.sv",
   "tb/aisrx_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=full", "+test=idle", "+test=partial", "+test=impair", "+test=spi", "+test=bist", "+test=resets", "+test=limits", "+test=review"]
+plusargs = ["+test=full", "+test=idle", "+test=partial", "+test=impair", "+test=spi", "+test=bist", "+test=resets", "+test=limits", "+test=review", "+test=boundary"]
 
 # SCAN
 # The chain segments are stitched after placement, so scan_out carries the

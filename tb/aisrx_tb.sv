@@ -96,6 +96,8 @@ module aisrx_tb;
 
   ring_reference u_ring_ref ();
 
+  burst_read_checker u_burst_check ();
+
   aisrx dut (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -199,6 +201,9 @@ module aisrx_tb;
 
   always @(posedge clk)
     u_ring_ref.check_writes();
+
+  always @(posedge clk)
+    u_burst_check.step();
 
   always @(negedge rst_n or posedge test_mode) begin
     u_ring_ref.drop(0);
@@ -740,6 +745,71 @@ module aisrx_tb;
     settle(20000);
     finish_records(0);
     expect_clean_counters();
+  endtask
+
+  // RUN: ENGINE BOUNDARY
+  // Both engines are held while slot 0's bursts are stored and released by one
+  // write once the last of them is due, so that six bursts wait while both
+  // engines decode. The lanes stay at the port limit through the decoding, so
+  // every ring is written once in 96 cycles while its engine reads it. The
+  // ring macros and the message FIFO show each burst's reads and each record's
+  // last word by cycle, which fix the dispatch to a freed engine and the turn
+  // of every read that meets a word write.
+
+  task automatic run_boundary();
+    localparam int DECODE_PERIODS = 1200;
+    localparam int BURST_CYCLES_LIMIT = 2000;
+    logic [31:0] cycles;
+    int bursts;
+    int last_training;
+    int release_at;
+    int stop_at;
+    chip_reset();
+    write_reg(IRQ_ENABLE, 32'd1 << MESSAGE);
+    write_reg(CONTROL, ENGINE0_RESET | ENGINE1_RESET);
+    load_case("full");
+    set_lane_period(lane_period_ns);
+
+    bursts = 0;
+    last_training = 0;
+    for (int record = 0; record < u_check.expected_count; record++) begin
+      if (u_check.training_period(record) < SLOT_PERIODS) begin
+        bursts++;
+        if (u_check.training_period(record) > last_training)
+          last_training = u_check.training_period(record);
+      end
+    end
+    if (bursts <= ENGINES)
+      fail($sformatf("case full has %0d bursts in slot 0, the run needs more than %0d", bursts, ENGINES));
+    release_at = last_training + 2 * u_check.due_max_samples + 64;
+    release_at += release_at % 2;
+    stop_at = release_at + DECODE_PERIODS;
+    note_play(0, 0, stop_at, 1'b1);
+    note_play(1, 0, stop_at, 1'b1);
+
+    fork
+      serve();
+      begin
+        play_both(0, stop_at);
+        serve_stop = 1'b1;
+      end
+      begin
+        wait_position(0, release_at);
+        u_burst_check.arm(bursts, clk_period_ns);
+        host_write(CONTROL, 0);
+      end
+    join
+    settle(60000);
+    u_burst_check.finish(bursts);
+    errors += u_burst_check.error_count;
+    finish_records(0);
+    expect_clean_counters();
+    expect_value("records of slot 0", u_check.received_count, bursts);
+
+    read_reg(BURST_CYCLES_MAX, cycles);
+    $display("burst cycles: %0d at most", cycles);
+    if (cycles == 0 || cycles > BURST_CYCLES_LIMIT)
+      fail($sformatf("BURST_CYCLES_MAX is %0d, the limit is %0d", cycles, BURST_CYCLES_LIMIT));
   endtask
 
   // RUN: IMPAIRMENTS
@@ -1825,6 +1895,7 @@ module aisrx_tb;
       "resets":  run_resets();
       "limits":  run_limits();
       "review":  run_review();
+      "boundary": run_boundary();
       default:   fail({"unknown run ", test_name});
     endcase
 
