@@ -68,7 +68,7 @@ scan-shift-bad: $(GATE_NETLISTS) $(SCAN_LISTS) $(SCAN_BENCH) $(GATE_CELLS)
 # MEMORY BIST OVER SPI
 # The chip testbench's bist run on the netlist, with a monitor bound into
 # every SRAM macro.
-BIST_BENCH := tb/spi_host.sv tb/lane_driver.sv tb/record_checker.sv tb/ring_reference.sv tb/aisrx_tb.sv tests/gate/sram_bist_monitor.sv
+BIST_BENCH := tb/spi_host.sv tb/lane_driver.sv tb/record_checker.sv tb/ring_reference.sv tb/burst_read_checker.sv tb/aisrx_tb.sv tests/gate/sram_bist_monitor.sv
 BIST_SIM = $(GATE_SIM) --top aisrx_tb +test=bist $(1) $(BIST_BENCH) $(GATE_MODELS)
 
 bist-gate: $(GATE_NETLISTS) $(BIST_BENCH) $(GATE_CELLS)

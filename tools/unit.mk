@@ -13,3 +13,12 @@ UNIT_MODELS := -DFUNCTIONAL \
 # which is 1 on any $error or failed assertion.
 unit_sim = timeout $(UNIT_TIMEOUT) poppy sim --top $(1) --timescale 1ns/1ps --threads 1 --build-threads 1 \
   $(2) $(UNIT_MODELS) $(3) > $(4) 2>&1
+
+# CHIP BENCH ON RTL
+# The chip testbench also needs the kit's pad models.
+CHIP_MODELS := $(UNIT_MODELS) -v $(UNIT_PDK)/sg13g2_io/verilog/sg13g2_io.v
+
+# $(call chip_sim,FILES,PLUSARGS,LOG) runs the chip testbench and exits with
+# the simulator's status.
+chip_sim = timeout $(UNIT_TIMEOUT) poppy sim --top aisrx_tb --timescale 1ns/1ps --threads 1 --build-threads 1 \
+  $(1) $(CHIP_MODELS) $(2) > $(3) 2>&1
