@@ -287,6 +287,47 @@ rx-cases-bad:
 	$(call rx_mutant,cases-bad,rtl/rx_front.sv,$(RX_CASE_MUTANT))
 	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
 
+# ENGINE BOUNDARY
+# Run boundary of the chip bench on the RTL, and on copies of the RTL with one
+# wrong change each at the engine boundary, which must fail it with the line
+# given: job_busy falls a cycle late, ring_ack ignores a word write in its
+# own cycle, and ring_ack comes a cycle late.
+BOUNDARY_DIR := build/unit/boundary
+BOUNDARY_FILES := $(call design_files,design.json) \
+  $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+BOUNDARY_BUSY_LATE := "s/^  assign job_busy = (state != IDLE) | bist_hold;/  logic busy_late;\n  always_ff @(posedge clk or negedge rst_n) if (!rst_n) busy_late <= 1'b0; else busy_late <= (state != IDLE) | bist_hold;\n  assign job_busy = (state != IDLE) | bist_hold | busy_late;/"
+BOUNDARY_ACK_WRITE := "s/^  assign read_ack = read_now;/  assign read_ack = read_req \& ~bist_hold;/"
+BOUNDARY_ACK_LATE := "s/^  assign read_ack = read_now;/  logic ack_late;\n  always_ff @(posedge port_clk or negedge rst_n) if (!rst_n) ack_late <= 1'b0; else ack_late <= read_now;\n  assign read_ack = ack_late;/"
+
+# $(call boundary_bad,NAME,FILE,SED,LINE) writes FILE with one change into
+# the run's folder and runs the bench with it, which must fail with LINE.
+define boundary_bad
+	mkdir -p $(BOUNDARY_DIR)/$(1)
+	sed $(3) $(2) > $(BOUNDARY_DIR)/$(1)/$(notdir $(2))
+	! cmp -s $(2) $(BOUNDARY_DIR)/$(1)/$(notdir $(2))
+	! $(call chip_sim,$(filter-out $(2),$(BOUNDARY_FILES)) $(BOUNDARY_DIR)/$(1)/$(notdir $(2)),+test=boundary,$(BOUNDARY_DIR)/$(1)/run.log)
+	grep -m 3 "$(4)" $(BOUNDARY_DIR)/$(1)/run.log
+	grep "^BENCH FAIL" $(BOUNDARY_DIR)/$(1)/run.log
+endef
+
+.PHONY: boundary boundary-bad boundary-busy-late boundary-ack-write boundary-ack-late
+boundary:
+	mkdir -p $(BOUNDARY_DIR)
+	$(call chip_sim,$(BOUNDARY_FILES),+test=boundary,$(BOUNDARY_DIR)/boundary.log) || { tail -20 $(BOUNDARY_DIR)/boundary.log; exit 1; }
+	grep -H "^BENCH PASS" $(BOUNDARY_DIR)/boundary.log
+
+boundary-bad: boundary-busy-late boundary-ack-write boundary-ack-late
+
+boundary-busy-late:
+	$(call boundary_bad,busy-late,rtl/engine/engine.sv,$(BOUNDARY_BUSY_LATE),first ring read 8 cycles after the last word of stream [0-7]'s record$(comma) expected 7)
+
+boundary-ack-write:
+	$(call boundary_bad,ack-write,rtl/ring_ctl.sv,$(BOUNDARY_ACK_WRITE),trellis pass read word [0-9]* as its word [0-9]*$(comma) expected word)
+
+boundary-ack-late:
+	$(call boundary_bad,ack-late,rtl/ring_ctl.sv,$(BOUNDARY_ACK_LATE),estimate pass read word [0-9]* as its word [0-9]*$(comma) expected word)
+
 # SPARE CELLS
 # Every group of the placement plan must be in the final layout with its
 # whole mix, clear of the macros' keep-out and of placement blockages, its
@@ -351,7 +392,7 @@ mutants:
 	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
 
 # The checks that every landing must pass.
-ci: bench mutants rx-units rx-units-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci: bench mutants rx-units rx-units-bad boundary-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
