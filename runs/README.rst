@@ -708,6 +708,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 512 (``metal1_pin_Offgrid``, inside the kit's memory in the engines); all other rules 0
      - not read
      - drc_full_deck
+   * - boundary-1
+     - f62ff79 (release 1.1 RTL) and three copies with a wrong engine
+       boundary
+     - both
+     - bench and coverage; chip bench run ``boundary`` on each copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - boundary_tests
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
