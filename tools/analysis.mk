@@ -82,6 +82,25 @@ endef
 flat-timing: $(ANALYSIS_BUILT)
 	$(call flat_sessions,scripts/flat_timing.tcl,$(ANALYSIS_DIR)/flat,FLAT)
 
+# ENGINE PORTS
+# Worst slack through each engine pin, flat and through the engine's views as
+# the chip's sign-off times them, in every mode at slow and fast, merged into
+# one table by port.
+PORTS_DIR := $(ANALYSIS_DIR)/ports
+
+.PHONY: engine-ports
+engine-ports: $(ANALYSIS_BUILT)
+	ls $(ANALYSIS_FILES) build/engine/views/engine_slow.lib build/engine/views/engine_fast.lib > /dev/null
+	status=0; \
+	for mode in $(ANALYSIS_MODES); do for corner in $(ANALYSIS_CORNERS); do for view in flat view; do \
+	  out=$(PORTS_DIR)/$$mode/$$corner/$$view; mkdir -p $$out; \
+	  PORTS_VIEW=$$view PORTS_OUT=$$out PORTS_ENGINE_LIB=build/engine/views/engine_$${corner%%_*}.lib \
+	    $(call flat_session,scripts/boundary_ports.tcl,$$mode,$$corner,$$out,$(ANALYSIS_CHIP_NETLIST)) \
+	    > $$out/session.log 2>&1 || { status=1; echo "PORTS $$mode $$corner $$view FAIL: see $$out/session.log"; }; \
+	done; done; done; \
+	test $$status = 0 && /usr/bin/python3 scripts/port_table.py --runs $(PORTS_DIR) --modes $(ANALYSIS_MODES) \
+	  --corners $(ANALYSIS_CORNERS) -o $(PORTS_DIR)/ports.tsv
+
 # The clock structure is also judged in mode capture, where the lane and SPI
 # registers run on clk.
 clock-skew: ANALYSIS_MODES = func shift bist capture
