@@ -125,6 +125,7 @@ module aisrx_core
   logic [3:0][31:0]   pps_count;
 
   logic               bist_hold;
+  logic               bist_hold_next;
   logic               ring_bist_mode;
   logic [7:0]         ring_bist_enable;
   logic               ring_bist_write;
@@ -143,6 +144,7 @@ module aisrx_core
     .lane_clk           (lane_clk),
     .lane_clk_rst_n     (lane_clk_rst_n),
     .lane_core_rst_n    (lane_core_rst_n),
+    .lane_hold          (lane_hold),
     .lane_frame         ({lane1_frame, lane0_frame}),
     .lane_d             ({lane1_d, lane0_d}),
     .pps_rise           (pps_rise),
@@ -167,6 +169,7 @@ module aisrx_core
     .ev_frame_error     (ev_frame_error),
     .pps_count          (pps_count),
     .bist_hold          (bist_hold),
+    .bist_hold_next     (bist_hold_next),
     .bist_mode          (ring_bist_mode),
     .bist_enable        (ring_bist_enable),
     .bist_write         (ring_bist_write),
@@ -341,6 +344,7 @@ module aisrx_core
     .fail                 (bist_fail),
     .done_event           (bist_done_event),
     .hold                 (bist_hold),
+    .hold_next            (bist_hold_next),
     .ring_bist_mode       (ring_bist_mode),
     .ring_bist_enable     (ring_bist_enable),
     .ring_bist_write      (ring_bist_write),

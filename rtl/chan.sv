@@ -8,6 +8,7 @@ module chan (
   input  logic [11:0]      sample_i,
   input  logic [11:0]      sample_q,
   output logic             bb_valid,
+  output logic             bb_valid_next,     // bb_valid after the next edge
   output logic [1:0][15:0] bb_i,
   output logic [1:0][15:0] bb_q,
   output logic             clock_request
@@ -238,11 +239,15 @@ module chan (
   // OUTPUT
   // The sums stay within +-13,200 after the shift, so no saturation is needed. The outputs
   // hold from the strobe until the next sample reaches the filter, at least four cycles.
+  // The clock gate ahead of this unit is open whenever step[13] or bb_valid
+  // is set, so bb_valid_next is exact and the rings can plan around a write.
+  assign bb_valid_next = step[13] & (mac_phase == 2'd3);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       bb_valid <= 1'b0;
     else
-      bb_valid <= step[13] & (mac_phase == 2'd3);
+      bb_valid <= bb_valid_next;
   end
 
   assign bb_i[0] = {current[0][22], current[0][22:8]};

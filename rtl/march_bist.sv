@@ -16,7 +16,8 @@ module march_bist #(
   output logic [ADDR_BITS-1:0] bist_addr,
   output logic [DATA_BITS-1:0] bist_write_data,
   input  logic [DATA_BITS-1:0] read_data,
-  output logic                 hold
+  output logic                 hold,
+  output logic                 hold_next          // hold after the next edge
 );
 
   typedef enum logic [2:0] {
@@ -83,7 +84,6 @@ module march_bist #(
       address <= '0;
       busy <= 1'b0;
       done <= 1'b0;
-      hold <= 1'b0;
       bist_mode <= 1'b0;
       bist_enable <= 1'b0;
       bist_write <= 1'b0;
@@ -99,7 +99,6 @@ module march_bist #(
             state <= ENTER;
             busy <= 1'b1;
             done <= 1'b0;
-            hold <= 1'b1;
           end
         end
 
@@ -152,9 +151,28 @@ module march_bist #(
           state <= IDLE;
           busy <= 1'b0;
           done <= 1'b1;
-          hold <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // HOLD
+  // The hold is also given a cycle ahead, for registers that must follow it
+  // without logic behind them.
+  always_comb begin
+    hold_next = hold;
+    if ((state == IDLE) && start) begin
+      hold_next = 1'b1;
+    end else if (!(state inside {IDLE, ENTER, MODE_ON, RUN, DRAIN, MODE_OFF})) begin
+      hold_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= hold_next;
     end
   end
 

@@ -11,6 +11,7 @@ module mbist #(
   output logic [8+N:0]        fail,              // rings 0 to 7, FIFO, engines
   output logic                done_event,
   output logic                hold,              // no functional macro access
+  output logic                hold_next,         // hold after the next edge
 
   // RINGS
   output logic                ring_bist_mode,
@@ -48,6 +49,7 @@ module mbist #(
   logic       ring_fail;
   logic       ring_enable;
   logic       ring_hold;
+  logic       ring_hold_next;
   logic [2:0] ring_index;
   logic       rings_finished;
 
@@ -68,7 +70,8 @@ module mbist #(
     .bist_addr       (ring_bist_addr),
     .bist_write_data (ring_bist_write_data),
     .read_data       (ring_read_data[ring_index]),
-    .hold            (ring_hold)
+    .hold            (ring_hold),
+    .hold_next       (ring_hold_next)
   );
 
   always_comb begin
@@ -83,6 +86,7 @@ module mbist #(
   logic fifo_done;
   logic fifo_fail;
   logic fifo_hold;
+  logic fifo_hold_next;
 
   march_bist #(
     .ADDR_BITS (8),
@@ -100,7 +104,8 @@ module mbist #(
     .bist_addr       (fifo_bist_addr),
     .bist_write_data (fifo_bist_write_data),
     .read_data       (fifo_read_data),
-    .hold            (fifo_hold)
+    .hold            (fifo_hold),
+    .hold_next       (fifo_hold_next)
   );
 
   // ENGINES
@@ -182,6 +187,13 @@ module mbist #(
   end
 
   assign hold = running | ring_hold | fifo_hold;
+
+  // The rings decide their reads a cycle ahead, so they take the hold that
+  // the next edge gives.
+  logic running_next;
+
+  assign running_next = begin_run | (running & ~all_finished);
+  assign hold_next = running_next | ring_hold_next | fifo_hold_next;
   assign clock_request = start | running | done_event;
 
 endmodule

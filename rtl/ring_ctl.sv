@@ -10,6 +10,8 @@ module ring_ctl (
 
   // BASEBAND IN
   input  logic        bb_valid,
+  input  logic        bb_valid_next,     // bb_valid after the next edge
+  input  logic        lane_hold,         // the lane's reset bit, registered into lane_rst_n
   input  logic [15:0] bb_i,
   input  logic [15:0] bb_q,
   output logic [8:0]  write_pointer,     // next word to write
@@ -19,11 +21,14 @@ module ring_ctl (
   input  logic        read_req,
   input  logic [8:0]  read_addr,
   output logic        read_ack,
+  output logic        read_ready,        // no word write or BIST hold in this cycle
+  output logic        read_ready_next,
   output logic [63:0] read_data,
   output logic        read_valid,
 
   // BIST
   input  logic        bist_hold,
+  input  logic        bist_hold_next,
   input  logic        bist_mode,
   input  logic        bist_enable,
   input  logic        bist_write,
@@ -80,13 +85,30 @@ module ring_ctl (
     .gated_clk   (port_clk)
   );
 
+  // READ READY
+  // A word write wins over an engine read. The engines' acknowledge is a
+  // register, so the ring decides a cycle ahead whether it can read, from
+  // the channelizer's next bb_valid, the lane's reset bit (lane_rst_n
+  // follows it one edge later) and the BIST's next hold.
+  logic write_next;
+
+  assign write_next = bb_valid_next & ~lane_hold & (bb_valid ? ~write_half : write_half);
+  assign read_ready_next = ~write_next & ~bist_hold_next;
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready <= 1'b1;
+    end else begin
+      read_ready <= read_ready_next;
+    end
+  end
+
   // ACCESS
-  // A word write wins over an engine read, which is held off by read_ack.
   logic        read_now;
   logic        access;
   logic [63:0] macro_data;
 
-  assign read_now = read_req & ~write_now & ~bist_hold;
+  assign read_now = read_req & read_ready;
   assign read_ack = read_now;
   assign access = (write_now | read_now) & ~bist_hold;
 
@@ -144,6 +166,8 @@ module ring_ctl (
   // The macro is written through the read side's clock, so a word write also
   // opens the dispatch gate.
   assign write_request = bb_valid | ~lane_rst_n;
-  assign read_request = write_now | read_req | read_pending | read_valid | bist_enable | bist_read_pending | ~rst_n;
+  // The ready flag is reloaded around every word write and BIST hold.
+  assign read_request = write_now | write_next | read_req | read_pending | read_valid | bist_hold | bist_hold_next
+                      | bist_enable | bist_read_pending | ~rst_n;
 
 endmodule

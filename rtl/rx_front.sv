@@ -14,6 +14,7 @@ module rx_front
   input  logic [1:0]                    lane_clk,
   input  logic [1:0]                    lane_clk_rst_n,
   input  logic [1:0]                    lane_core_rst_n,
+  input  logic [1:0]                    lane_hold,        // CONTROL lane bits, registered into lane_core_rst_n
   input  logic [1:0]                    lane_frame,
   input  logic [1:0][11:0]              lane_d,
 
@@ -48,6 +49,7 @@ module rx_front
 
   // RING BIST
   input  logic                          bist_hold,
+  input  logic                          bist_hold_next,
   input  logic                          bist_mode,
   input  logic [7:0]                    bist_enable,
   input  logic                          bist_write,
@@ -85,6 +87,7 @@ module rx_front
 
   // CHANNELIZERS
   logic [3:0]            bb_valid;
+  logic [3:0]            bb_valid_next;
   logic [3:0][1:0][15:0] bb_i;
   logic [3:0][1:0][15:0] bb_q;
   logic [3:0]            chan_request;
@@ -99,6 +102,7 @@ module rx_front
       .sample_i      (lane_i[a / 2]),
       .sample_q      (lane_q[a / 2]),
       .bb_valid      (bb_valid[a]),
+      .bb_valid_next (bb_valid_next[a]),
       .bb_i          (bb_i[a]),
       .bb_q          (bb_q[a]),
       .clock_request (chan_request[a])
@@ -112,6 +116,8 @@ module rx_front
   logic [7:0]       stream_req;
   logic [7:0][8:0]  stream_addr;
   logic [7:0]       stream_ack;
+  logic [7:0]       stream_ready;
+  logic [7:0]       stream_ready_next;
   logic [7:0][63:0] stream_data;
   logic [7:0]       stream_valid;
   logic [7:0]       sync_request;
@@ -141,6 +147,8 @@ module rx_front
       .write_request   (write_request[s]),
       .read_request    (read_request[s]),
       .bb_valid        (bb_valid[s / 2]),
+      .bb_valid_next   (bb_valid_next[s / 2]),
+      .lane_hold       (lane_hold[s / 4]),
       .bb_i            (bb_i[s / 2][s % 2]),
       .bb_q            (bb_q[s / 2][s % 2]),
       .write_pointer   (write_pointer[s]),
@@ -148,9 +156,12 @@ module rx_front
       .read_req        (stream_req[s]),
       .read_addr       (stream_addr[s]),
       .read_ack        (stream_ack[s]),
+      .read_ready      (stream_ready[s]),
+      .read_ready_next (stream_ready_next[s]),
       .read_data       (stream_data[s]),
       .read_valid      (stream_valid[s]),
       .bist_hold       (bist_hold),
+      .bist_hold_next  (bist_hold_next),
       .bist_mode       (bist_mode),
       .bist_enable     (bist_enable[s]),
       .bist_write      (bist_write),
@@ -167,22 +178,23 @@ module rx_front
   ring_read_mux #(
     .ENGINES (N_ENGINES)
   ) u_read_mux (
-    .clk            (dispatch_clk),
-    .rst_n          (rst_n),
-    .test_enable    (test_enable),
-    .clock_request  (mux_request),
-    .engine_reading (engine_reading),
-    .engine_stream  (job_stream),
-    .ring_req       (ring_req),
-    .ring_addr      (ring_addr),
-    .ring_ack       (ring_ack),
-    .ring_data      (ring_data),
-    .ring_valid     (ring_valid),
-    .stream_req     (stream_req),
-    .stream_addr    (stream_addr),
-    .stream_ack     (stream_ack),
-    .stream_data    (stream_data),
-    .stream_valid   (stream_valid)
+    .clk               (dispatch_clk),
+    .rst_n             (rst_n),
+    .test_enable       (test_enable),
+    .clock_request     (mux_request),
+    .engine_reading    (engine_reading),
+    .engine_stream     (job_stream),
+    .ring_req          (ring_req),
+    .ring_addr         (ring_addr),
+    .ring_ack          (ring_ack),
+    .ring_data         (ring_data),
+    .ring_valid        (ring_valid),
+    .stream_req        (stream_req),
+    .stream_addr       (stream_addr),
+    .stream_ready      (stream_ready),
+    .stream_ready_next (stream_ready_next),
+    .stream_data       (stream_data),
+    .stream_valid      (stream_valid)
   );
 
   // SCHEDULER
@@ -218,6 +230,29 @@ module rx_front
     .ev_ring_overrun   (ev_ring_overrun),
     .pps_count         (pps_count)
   );
+
+  // BOUNDARY CHECKS
+  // Sampled on the ungated clock, ahead of every gated register they compare,
+  // and left out in scan shift, where every clock gate is open.
+  // Each ring's ready flag must equal the release 1.1 condition of a read,
+  // the acknowledge must follow the registered route and ready flags, a
+  // request must never meet the route's one-cycle lag, and an engine's
+  // request must be taken exactly when its ring reads.
+  for (genvar s = 0; s < 8; s++) begin : g_ready_check
+    assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      stream_ready[s] == (~g_stream[s].u_ring.write_now & ~bist_hold));
+  end
+
+  for (genvar e = 0; e < N_ENGINES; e++) begin : g_ack_check
+    assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      ring_ack[e] == |(u_read_mux.route_last[e] & stream_ready));
+
+    assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      ring_req[e] |-> (u_read_mux.route_last[e] == u_read_mux.route[e]));
+
+    assert property (@(posedge clk) disable iff (!rst_n || test_enable)
+      (ring_req[e] & ring_ack[e]) == |(u_read_mux.route[e] & stream_ack));
+  end
 
   // ROOT CLOCK GATE REQUESTS
   assign receive_request = (|lane_request) | (|chan_request) | (|sync_request) | (|write_request) | sched_receive_request;

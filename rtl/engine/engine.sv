@@ -140,14 +140,22 @@ module engine (
   // RING READS
   // The estimate pass takes a word every other cycle, so it asks for one
   // only when the last acknowledge is at least two cycles old.
+  // ring_req leaves the engine straight from a register, so it is formed a
+  // cycle ahead from the next values of the state, the count and the
+  // cooldown. The acknowledge only selects between two precomputed compares.
+  state_t     state_next;
+  logic       state_start_next;
   logic [8:0] request_count;
   logic [8:0] request_total;
-  logic       requesting;
+  logic       request_taken;
   logic       cooldown;
+  logic       reading_next;
+  logic       open_now;
+  logic       open_after;
+  logic       open_next;
 
-  assign request_total = (state == ESTIMATE) ? {1'b0, estimate_words} : trellis_words;
-  assign requesting = ((state == ESTIMATE) | (state == TRELLIS)) & ~state_start & (request_count != request_total);
-  assign ring_req = requesting & ~((state == ESTIMATE) & cooldown);
+  assign request_total = (state_next == ESTIMATE) ? {1'b0, estimate_words} : trellis_words;
+  assign request_taken = ring_req & ring_ack;
   assign ring_addr = start_word + request_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -155,12 +163,35 @@ module engine (
       request_count <= 9'd0;
       cooldown <= 1'b0;
     end else begin
-      cooldown <= ring_req & ring_ack;
+      cooldown <= request_taken;
       if (state_start) begin
         request_count <= 9'd0;
-      end else if (ring_req & ring_ack) begin
+      end else if (request_taken) begin
         request_count <= request_count + 9'd1;
       end
+    end
+  end
+
+  // Words change only when a job is taken, and state_start_next is set then.
+  assign reading_next = ((state_next == ESTIMATE) | (state_next == TRELLIS)) & ~state_start_next;
+  assign open_now = request_count != request_total;
+  assign open_after = (request_count + 9'd1) != request_total;
+
+  always_comb begin
+    if (state_start) begin
+      open_next = request_total != 9'd0;
+    end else if (request_taken) begin
+      open_next = open_after;
+    end else begin
+      open_next = open_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_req <= 1'b0;
+    end else begin
+      ring_req <= reading_next & open_next & ~((state_next == ESTIMATE) & request_taken);
     end
   end
 
@@ -491,6 +522,7 @@ module engine (
   // root gates do.
   logic bist_clk;
   logic bist_busy;
+  logic bist_hold_next;
 
   clock_gate u_bist_gate (
     .clk         (clk),
@@ -515,10 +547,62 @@ module engine (
     .bist_addr       (bist_addr),
     .bist_write_data (bist_write_data),
     .read_data       (mem_read_data),
-    .hold            (bist_hold)
+    .hold            (bist_hold),
+    .hold_next       (bist_hold_next)
   );
 
   // SEQUENCE
+  always_comb begin
+    state_next = state;
+    state_start_next = 1'b0;
+    case (state)
+      IDLE: begin
+        if (accept) begin
+          state_next = ESTIMATE;
+          state_start_next = 1'b1;
+        end
+      end
+      ESTIMATE: begin
+        if (estimate_done & ~state_start) begin
+          state_next = SETUP;
+          state_start_next = 1'b1;
+        end
+      end
+      SETUP: begin
+        if (setup_done & ~state_start) begin
+          state_next = TRELLIS;
+          state_start_next = 1'b1;
+        end
+      end
+      TRELLIS: begin
+        if (decision_valid & (decision_count == steps - 8'd1)) begin
+          state_next = SEARCH;
+          state_start_next = 1'b1;
+        end
+      end
+      SEARCH: begin
+        if (search_done & ~state_start) begin
+          state_next = TRACE;
+          state_start_next = 1'b1;
+        end
+      end
+      TRACE: begin
+        if (trace_done & ~state_start) begin
+          state_next = FRAME;
+          state_start_next = 1'b1;
+        end
+      end
+      FRAME: begin
+        if (frame_finished) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -526,61 +610,34 @@ module engine (
       job_crc_error <= 1'b0;
       job_length_error <= 1'b0;
     end else begin
-      state_start <= 1'b0;
-      job_crc_error <= 1'b0;
-      job_length_error <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (accept) begin
-            state <= ESTIMATE;
-            state_start <= 1'b1;
-          end
-        end
-        ESTIMATE: begin
-          if (estimate_done & ~state_start) begin
-            state <= SETUP;
-            state_start <= 1'b1;
-          end
-        end
-        SETUP: begin
-          if (setup_done & ~state_start) begin
-            state <= TRELLIS;
-            state_start <= 1'b1;
-          end
-        end
-        TRELLIS: begin
-          if (decision_valid & (decision_count == steps - 8'd1)) begin
-            state <= SEARCH;
-            state_start <= 1'b1;
-          end
-        end
-        SEARCH: begin
-          if (search_done & ~state_start) begin
-            state <= TRACE;
-            state_start <= 1'b1;
-          end
-        end
-        TRACE: begin
-          if (trace_done & ~state_start) begin
-            state <= FRAME;
-            state_start <= 1'b1;
-          end
-        end
-        FRAME: begin
-          if (frame_finished) begin
-            state <= IDLE;
-            job_crc_error <= crc_fail;
-            job_length_error <= length_fail;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      state_start <= state_start_next;
+      job_crc_error <= (state == FRAME) & frame_finished & crc_fail;
+      job_length_error <= (state == FRAME) & frame_finished & length_fail;
     end
   end
 
-  assign job_busy = (state != IDLE) | bist_hold;
+  // BUSY
+  // job_busy leaves the engine straight from a register, loaded with the
+  // next state and the BIST's next hold.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_busy <= 1'b0;
+    end else begin
+      job_busy <= (state_next != IDLE) | bist_hold_next;
+    end
+  end
+
+  // BOUNDARY CHECKS
+  // Each registered port must carry, in every cycle, the expression that
+  // drove it combinationally in release 1.1.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    job_busy == ((state != IDLE) | bist_hold));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ring_req == (((state == ESTIMATE) | (state == TRELLIS)) & ~state_start
+                 & (request_count != ((state == ESTIMATE) ? {1'b0, estimate_words} : trellis_words))
+                 & ~((state == ESTIMATE) & cooldown)));
 
   // Scan chains are stitched in the layout.
   assign scan_out = 2'b00;

@@ -8,7 +8,9 @@ module ring_ctl_tb;
   // DUT
   logic        rst_n = 1'b1;
   logic        lane_rst_n = 1'b1;
+  logic        lane_hold = 1'b0;
   logic        bb_valid = 1'b0;
+  logic        bb_valid_next = 1'b0;
   logic [15:0] bb_i = '0;
   logic [15:0] bb_q = '0;
   logic [8:0]  write_pointer;
@@ -16,9 +18,12 @@ module ring_ctl_tb;
   logic        read_req = 1'b0;
   logic [8:0]  read_addr = '0;
   logic        read_ack;
+  logic        read_ready;
+  logic        read_ready_next;
   logic [63:0] read_data;
   logic        read_valid;
   logic        bist_hold = 1'b0;
+  logic        bist_hold_next = 1'b0;
   logic        bist_mode = 1'b0;
   logic        bist_enable = 1'b0;
   logic        bist_write = 1'b0;
@@ -57,6 +62,8 @@ module ring_ctl_tb;
     .lane_rst_n      (lane_rst_n),
     .test_enable     (1'b0),
     .bb_valid        (bb_valid),
+    .bb_valid_next   (bb_valid_next),
+    .lane_hold       (lane_hold),
     .bb_i            (bb_i),
     .bb_q            (bb_q),
     .write_pointer   (write_pointer),
@@ -64,9 +71,12 @@ module ring_ctl_tb;
     .read_req        (read_req),
     .read_addr       (read_addr),
     .read_ack        (read_ack),
+    .read_ready      (read_ready),
+    .read_ready_next (read_ready_next),
     .read_data       (read_data),
     .read_valid      (read_valid),
     .bist_hold       (bist_hold),
+    .bist_hold_next  (bist_hold_next),
     .bist_mode       (bist_mode),
     .bist_enable     (bist_enable),
     .bist_write      (bist_write),
@@ -106,6 +116,22 @@ module ring_ctl_tb;
     end
   end
 
+  // REGISTERED INPUTS
+  // The ring plans its reads a cycle ahead, so bb_valid, the lane reset and the BIST hold come
+  // from registers whose next values it sees, as at the chip level.
+  always @(posedge clk) begin
+    bb_valid <= bb_valid_next;
+    bist_hold <= bist_hold_next;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_rst_n <= 1'b0;
+    end else begin
+      lane_rst_n <= ~lane_hold;
+    end
+  end
+
   // BASEBAND SOURCE
   // Stimulus changes at the falling edge, away from the rising edge that the DUT and the monitors sample.
   // A sample every gap cycles with a value made from a running number.
@@ -117,12 +143,12 @@ module ring_ctl_tb;
     forever begin
       @(negedge clk);
       if (source_on) begin
-        bb_valid <= 1'b1;
+        bb_valid_next <= 1'b1;
         bb_i <= 16'(number * 3 + 1);
         bb_q <= 16'(~number);
         number++;
         @(negedge clk);
-        bb_valid <= 1'b0;
+        bb_valid_next <= 1'b0;
         repeat (gap - 2) @(negedge clk);
       end
     end
@@ -196,10 +222,8 @@ module ring_ctl_tb;
   initial begin
     #1;
     rst_n <= 1'b0;
-    lane_rst_n <= 1'b0;
     repeat (3) @(negedge clk);
     rst_n <= 1'b1;
-    lane_rst_n <= 1'b1;
 
     // Read in the first cycle after reset: nothing is written yet, so no word is checked
     read_words(0, 1);
@@ -233,12 +257,12 @@ module ring_ctl_tb;
     // A lane reset restarts the write side; the read side goes on serving
     source_on = 1'b1;
     repeat (100) @(negedge clk);
-    lane_rst_n <= 1'b0;
+    lane_hold <= 1'b1;
     fork
       read_words(100, 20);
       repeat (30) @(negedge clk);
     join
-    lane_rst_n <= 1'b1;
+    lane_hold <= 1'b0;
     repeat (400) @(negedge clk);
     source_on = 1'b0;
     repeat (10) @(negedge clk);
@@ -246,7 +270,7 @@ module ring_ctl_tb;
     repeat (5) @(negedge clk);
 
     // BIST hold: no acknowledge, no write
-    bist_hold <= 1'b1;
+    bist_hold_next <= 1'b1;
     read_req <= 1'b1;
     read_addr <= 9'd3;
     source_on = 1'b1;
@@ -258,13 +282,13 @@ module ring_ctl_tb;
     read_req <= 1'b0;
     source_on = 1'b0;
     repeat (10) @(negedge clk);
-    bist_hold <= 1'b0;
+    bist_hold_next <= 1'b0;
     @(negedge clk);
     read_words(0, 64);
     repeat (5) @(negedge clk);
 
     // BIST port straight to the macro
-    bist_hold <= 1'b1;
+    bist_hold_next <= 1'b1;
     @(negedge clk);
     bist_mode <= 1'b1;
     @(negedge clk);
@@ -276,7 +300,7 @@ module ring_ctl_tb;
     end
     bist_mode <= 1'b0;
     @(negedge clk);
-    bist_hold <= 1'b0;
+    bist_hold_next <= 1'b0;
     known[77] = 1'b1;
     model[77] = 64'h0123_4567_89AB_CDEF;
     read_words(77, 1);

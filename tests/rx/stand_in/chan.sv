@@ -8,6 +8,7 @@ module chan (
   input  logic [11:0]      sample_i,
   input  logic [11:0]      sample_q,
   output logic             bb_valid,
+  output logic             bb_valid_next,
   output logic [1:0][15:0] bb_i,
   output logic [1:0][15:0] bb_q,
   output logic             clock_request
@@ -17,6 +18,7 @@ module chan (
   logic [1:0] phase;
 
   assign sample_ready = busy == 4'd0;
+  assign bb_valid_next = sample_valid & sample_ready & (phase == 2'd3);
 
   // Baseband sample of both channels: the fourth input sample with the channel in the low bits.
   always_ff @(posedge clk or negedge rst_n) begin
