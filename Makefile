@@ -287,6 +287,44 @@ rx-cases-bad:
 	$(call rx_mutant,cases-bad,rtl/rx_front.sv,$(RX_CASE_MUTANT))
 	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
 
+# BOUNDARY CHECK TWINS
+# Each twin breaks one registered boundary signal in a copy of its file, and
+# the bench must stop on the check that compares it with the release 1.1
+# expression. The engine twins run the engine's bench on one case, the ring
+# twins the receive path's bench.
+BOUNDARY_DIR := build/unit/boundary
+BOUNDARY_ENGINE_FILES := $(ENGINE_RTL) tests/engine/engine_tb.sv
+BOUNDARY_ENGINE_CASE := +case=engine_clean
+
+# $(call boundary_bad,NAME,TOP,FILES,FILE,SED,PLUSARGS,LINE)
+define boundary_bad
+	mkdir -p $(BOUNDARY_DIR)/$(1)
+	sed $(5) $(4) > $(BOUNDARY_DIR)/$(1)/$(notdir $(4))
+	! cmp -s $(4) $(BOUNDARY_DIR)/$(1)/$(notdir $(4))
+	! $(call unit_sim,$(2),$(filter-out $(4),$(3)) $(BOUNDARY_DIR)/$(1)/$(notdir $(4)),$(6),$(BOUNDARY_DIR)/$(1)/run.log)
+	grep -m 1 "$(7)" $(BOUNDARY_DIR)/$(1)/run.log
+endef
+
+# $(call check_line,FILE,TEXT) gives FILE:LINE of the assertion whose
+# property starts with TEXT on the line after it, as the simulator reports it.
+check_line = $(notdir $(1)):$$(grep -n -F -B1 '$(2)' $(1) | head -1 | cut -d- -f1)
+
+BOUNDARY_BUSY := 's/job_busy <= (state_next != IDLE) | bist_hold_next;/job_busy <= (state != IDLE) | bist_hold;/'
+BOUNDARY_COUNT := 's/open_next = open_after;/open_next = open_now;/'
+BOUNDARY_READY := 's/assign write_next = bb_valid_next \& ~lane_hold \& write_half;/assign write_next = bb_valid_next \& ~lane_hold;/'
+BOUNDARY_ACK := 's/ring_ack\[e\] <= |(route\[e\] \& stream_ready_next);/ring_ack[e] <= |(route[e] \& stream_ready);/'
+BOUNDARY_ROUTE := 's/route_last <= route;/route_last <= route \& route_last;/'
+BOUNDARY_READ := 's/assign read_now = read_req \& read_ready;/assign read_now = read_req \& read_ready \& ~read_valid;/'
+
+.PHONY: boundary-bad
+boundary-bad:
+	$(call boundary_bad,busy-late,engine_tb,$(BOUNDARY_ENGINE_FILES),rtl/engine/engine.sv,$(BOUNDARY_BUSY),$(BOUNDARY_ENGINE_CASE),$(call check_line,rtl/engine/engine.sv,job_busy == ))
+	$(call boundary_bad,request-count,engine_tb,$(BOUNDARY_ENGINE_FILES),rtl/engine/engine.sv,$(BOUNDARY_COUNT),$(BOUNDARY_ENGINE_CASE),$(call check_line,rtl/engine/engine.sv,ring_req == ))
+	$(call boundary_bad,ready-every-sample,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_ctl.sv,$(BOUNDARY_READY),,$(call check_line,rtl/rx_front.sv,stream_ready[s] == ))
+	$(call boundary_bad,ack-late,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_read_mux.sv,$(BOUNDARY_ACK),,$(call check_line,rtl/rx_front.sv,ring_ack[e] == ))
+	$(call boundary_bad,route-stuck,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_read_mux.sv,$(BOUNDARY_ROUTE),,$(call check_line,rtl/rx_front.sv,ring_req[e] |-> ))
+	$(call boundary_bad,read-dropped,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_ctl.sv,$(BOUNDARY_READ),,$(call check_line,rtl/rx_front.sv,& stream_ack))
+
 # SPARE CELLS
 # Every group of the placement plan must be in the final layout with its
 # whole mix, clear of the macros' keep-out and of placement blockages, its

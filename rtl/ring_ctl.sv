@@ -89,10 +89,11 @@ module ring_ctl (
   // A word write wins over an engine read. The engines' acknowledge is a
   // register, so the ring decides a cycle ahead whether it can read, from
   // the channelizer's next bb_valid, the lane's reset bit (lane_rst_n
-  // follows it one edge later) and the BIST's next hold.
+  // follows it one edge later) and the BIST's next hold. bb_valid is never
+  // high in two cycles in a row, so write_half holds into the next cycle.
   logic write_next;
 
-  assign write_next = bb_valid_next & ~lane_hold & (bb_valid ? ~write_half : write_half);
+  assign write_next = bb_valid_next & ~lane_hold & write_half;
   assign read_ready_next = ~write_next & ~bist_hold_next;
 
   always_ff @(posedge read_clk or negedge rst_n) begin

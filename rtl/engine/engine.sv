@@ -154,7 +154,7 @@ module engine (
   logic       open_after;
   logic       open_next;
 
-  assign request_total = (state_next == ESTIMATE) ? {1'b0, estimate_words} : trellis_words;
+  assign request_total = (state == ESTIMATE) ? {1'b0, estimate_words} : trellis_words;
   assign request_taken = ring_req & ring_ack;
   assign ring_addr = start_word + request_count;
 
@@ -172,7 +172,9 @@ module engine (
     end
   end
 
-  // Words change only when a job is taken, and state_start_next is set then.
+  // A request can follow only where the state stays, so the count is held
+  // against the present state's total. Words change only when a job is
+  // taken, and state_start_next is set then.
   assign reading_next = ((state_next == ESTIMATE) | (state_next == TRELLIS)) & ~state_start_next;
   assign open_now = request_count != request_total;
   assign open_after = (request_count + 9'd1) != request_total;
