@@ -933,3 +933,220 @@ Both levels are signed off in modes ``func``, ``shift`` and ``bist`` at
 ``capture`` timed beside them. Flat timing across both levels, utilization,
 skew, insertion delay, the power ratios and the summed IR drop are measured
 by the project's own scripts.
+
+Engine boundary
+~~~~~~~~~~~~~~~
+
+The engine is timed alone against a port budget, so the chip level gets 40%
+of the period on each side of every functional port (3.472 ns at 8.68 ns,
+from the engine's sign-off configuration) and the engine keeps the rest. A
+path that has logic on both sides of the boundary shares that split, and a
+path that leaves the engine and comes back in one cycle spends it twice. In
+release 1.1 two such paths missed setup at the slow corner once both levels
+were timed with the sign-off's parasitics:
+
+- The dispatch gate's enable. ``job_busy`` and ``ring_req`` were formed
+  from the engine's state register through the engine's status logic, and
+  the chip sent them through the scheduler's dispatch and ring logic to the
+  enable of the dispatch root gate, which stands near the clock root and so
+  sees the clock early. Both outputs end there: ``job_busy`` through
+  ``engine_free``, the dispatch pick and the queue and engine state gates
+  (the 16 chip-level cells of the failing path), and ``ring_req`` through
+  the ring's ``read_request``.
+- The ring handshake. ``ring_req`` left the engine, passed the ring grant
+  (a word write wins over a read) and came back as ``ring_ack`` in the same
+  cycle. The channelizer's ``bb_valid`` reached ``ring_ack`` through the
+  same grant.
+
+From release 1.2 no engine port has logic on both sides where a register can
+take it cycle for cycle:
+
+- ``job_busy`` and ``ring_req`` are registers. Each is loaded with the value
+  that its release 1.1 expression takes after the edge, from the next state,
+  the next ``state_start``, the next request count and cooldown, and the
+  survivor memory BIST's next hold. The acknowledge only selects between
+  two compares of the count that are formed from registers.
+- ``ring_ack`` is a register at the chip level. It is high in a cycle in
+  which the ring would read a request of that engine: the engine holds a
+  stream, and that ring is neither written nor held by the BIST. The engine
+  takes a word only where ``ring_req`` and ``ring_ack`` are both high, as
+  before.
+- Each ring keeps a ready flag, a register loaded with "no word write and no
+  BIST hold after the next edge", and reads when a routed request meets it.
+  Requests are routed by a copy of the route one cycle late. The
+  acknowledge is loaded from the route and each ring's next ready flag at
+  the same edges as that copy and the ready flags, so the engine's count of
+  taken requests and the ring's reads agree by construction.
+
+The ring needs, one cycle ahead, whether it is written. We take the
+channelizer's next ``bb_valid`` (its step 13 with the last filter phase) and
+the write side's half-word flag, and stop the prediction when the lane's
+CONTROL bit is set, since the lane's core reset is that bit registered once.
+The channelizer's registers stand behind the receive root gate, which is open
+whenever step 13 or ``bb_valid`` is set, so the prediction is exact. The
+other way, delaying the word write by a cycle inside ``ring_ctl``, would need
+a 41-bit holding register per ring to keep the last word of a lane that is
+reset in that cycle, because the channelizer clears its outputs at once. The
+BIST controller gives its next hold in the same way.
+
+The route copy is one cycle late because a route is set at dispatch, at least
+three cycles before the engine's first request, and dropped only at the end
+of a job or at an engine reset, when ``ring_req`` is already low. The ready
+flags, the route copy and the acknowledge are clocked behind the dispatch
+root gate, whose enable also takes the predicted word write, the BIST hold
+before and after the edge and a change of route.
+
+No cycle of the interface moves: every result word, the word order, the write
+pointers, the dispatch cycles and every read cycle are those of release 1.1.
+The chip-level bench checks, on the ungated clock and outside scan shift,
+that each ready flag equals the release 1.1 read condition, that the
+acknowledge equals the route copy and ready flags, that no request meets a
+changing route, and that an engine's request is taken exactly when its ring
+reads. The engine checks in every cycle that ``job_busy`` and ``ring_req``
+equal their release 1.1 expressions.
+
+The table gives every port of release 1.2. Engine-side cell counts are from
+the engine's synthesized netlist (the longest path at the slow corner, the
+register included); chip-side entries name what drives the port or where its
+paths end. Every functional port has the budget above in modes ``func`` and
+``bist``: the chip's side takes 3.472 ns and the engine's the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 5 30 34 15
+
+   * - Port
+     - Dir
+     - Engine side
+     - Chip side
+     - Budget
+   * - ``clk``
+     - in
+     - clock pin, the engine's core tree and its gates
+     - the engine's root gate in ``clk_rst``
+     - clock, no budget
+   * - ``rst_n``
+     - in
+     - asynchronous clear of the registers, and the clock gate enables that
+       open in reset (3 cells to a register)
+     - register ``engine_reset_q`` and the core reset, through the reset
+       multiplexer
+     - 40%
+   * - ``job_valid``
+     - in
+     - ``accept`` into the job gate's enable, the job registers and the next
+       state (10 cells)
+     - register ``job_valid`` in ``sched``
+     - 40%
+   * - ``job_stream``, ``job_start``, ``job_timestamp``
+     - in
+     - job registers behind the job gate (2 to 4 cells)
+     - job registers in ``sched``
+     - 40%
+   * - ``job_busy``
+     - out
+     - register
+     - ``engine_free``, the dispatch pick and the queue, engine state and
+       job gates, the dispatch root gate's enable, the engine's root gate
+       enable, STATUS
+     - 40%
+   * - ``job_crc_error``, ``job_length_error``
+     - out
+     - register
+     - error counters, the engine's root gate enable
+     - 40%
+   * - ``ring_req``
+     - out
+     - register
+     - route AND-OR, the ring's read decision (macro enable and read
+       pipeline) and its ``read_request`` into the ring's port gate and the
+       dispatch root gate's enable
+     - 40%
+   * - ``ring_addr``
+     - out
+     - 9-bit adder from ``start_word`` and ``request_count`` (13 cells)
+     - route multiplexer and the ring's address multiplexer to the macro's
+       ``A_ADDR`` pins
+     - 40%
+   * - ``ring_ack``
+     - in
+     - request count and cooldown registers, and the next ``ring_req``
+       (7 cells)
+     - register in ``ring_read_mux``
+     - 40%
+   * - ``ring_data``
+     - in
+     - input multiplexer and the first stage of each CORDIC (up to 25 cells)
+     - register in ``ring_read_mux``
+     - 40%
+   * - ``ring_valid``
+     - in
+     - odd-sample gate enable and the first CORDIC's first stage (17 cells)
+     - register in ``ring_read_mux``
+     - 40%
+   * - ``msg_data``
+     - out
+     - three-way word multiplexer, selected by compares of ``words_left``
+       with the payload length (14 cells)
+     - the FIFO arbiter's multiplexer to the FIFO macro's data pins
+     - 40%
+   * - ``msg_valid``
+     - out
+     - record state, payload length compare and ``pair_ready`` (9 cells)
+     - FIFO grant and write pointers, the FIFO macro's enable, the FIFO
+       root gate's enable, the engine's root gate enable
+     - 40%
+   * - ``msg_ready``
+     - in
+     - ``words_left``, the pair fetch and ``finished`` (4 cells)
+     - grant owner, ``engine_hold``, BIST hold, and the FIFO full compare
+       of the pointers
+     - 40%
+   * - ``msg_last``
+     - out
+     - ``msg_valid`` and a compare of ``words_left`` (10 cells)
+     - commit pointer and record commit registers
+     - 40%
+   * - ``cfg_estimate_words``, ``cfg_trellis_words``
+     - in
+     - job registers (2 to 4 cells)
+     - constants
+     - 40%
+   * - ``bist_start``
+     - in
+     - BIST gate enable and sequencer (5 cells)
+     - register in ``mbist``
+     - 40%
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - register
+     - ``mbist`` registers
+     - 40%
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - first and last flop of each chain segment once stitched
+     - scan chains of the chip level
+     - 16 ns in ``shift`` and ``capture``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - every clock gate's test enable and the scan flops; ``test_mode`` has
+       no load
+     - pads through the chip's scan enable tree
+     - 16 ns in ``shift`` and ``capture``
+
+Three ports keep logic on both sides:
+
+- ``msg_data`` is not registered, because its next value needs the survivor
+  memory's read data in the same cycle, and the macro's clock-to-output
+  leaves no room for a multiplexer before a register.
+- ``msg_valid`` and ``msg_last`` could be registered cycle for cycle, but
+  their next values depend on ``msg_ready`` through the word count and the
+  pair fetch, which would put the chip's FIFO full compare, the input wire
+  and a counter compare in one path. We leave them until layout shows their
+  paths. ``msg_valid`` ends at two root gate enables (the FIFO gate and the
+  engine gate), so it is the next candidate. Its term in the engine gate
+  adds no edge, since ``job_busy`` is high whenever ``msg_valid`` is.
+- ``ring_addr`` is read only with ``ring_req``, and its chip side ends at the
+  macro's address pins behind two multiplexers, with no clock gate or
+  handshake behind it. A register would add a second incrementer and put
+  ``ring_ack`` in front of nine address bits, so it stays as it is.

@@ -708,6 +708,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 512 (``metal1_pin_Offgrid``, inside the kit's memory in the engines); all other rules 0
      - not read
      - drc_full_deck
+   * - rtl-1.2
+     - e3cf4d1
+     - both
+     - synthesis, benches, coverage and the boundary checks' twins (no
+       layout)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 456,904 (24,815 cells); engine 233,546 (16,336 cells), after
+       synthesis
+     - engine_boundary
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
