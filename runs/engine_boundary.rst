@@ -124,11 +124,9 @@ twin. Coverage did not fall:
      - ring skips a read while the data of an earlier read is on its way
      - taken requests against the ring's reads
 
-Each stopped with the simulator's ``ProcAssertFail`` on its own check, for
-example::
-
-    ERROR: build/unit/boundary/busy-late/engine.sv:636: [ProcAssertFail] concurrent assertion failed
-    ERROR: rtl/rx_front.sv:253: [ProcAssertFail] concurrent assertion failed
+Each stopped on a failed assertion at its own check's line (``engine.sv``
+lines 636 and 639, ``rx_front.sv`` lines 242, 247, 250 and 253), and the
+same benches pass on the unbroken files.
 
 Not run
 -------
