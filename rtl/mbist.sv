@@ -194,6 +194,7 @@ module mbist #(
 
   assign running_next = begin_run | (running & ~all_finished);
   assign hold_next = running_next | ring_hold_next | fifo_hold_next;
+
   assign clock_request = start | running | done_event;
 
 endmodule
