@@ -319,9 +319,9 @@ BOUNDARY_DIR := build/unit/boundary
 BOUNDARY_FILES := $(call design_files,design.json) \
   $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
-BOUNDARY_BUSY_LATE := "s/^  assign job_busy = (state != IDLE) | bist_hold;/  logic busy_late;\n  always_ff @(posedge clk or negedge rst_n) if (!rst_n) busy_late <= 1'b0; else busy_late <= (state != IDLE) | bist_hold;\n  assign job_busy = (state != IDLE) | bist_hold | busy_late;/"
-BOUNDARY_ACK_WRITE := "s/^  assign read_ack = read_now;/  assign read_ack = read_req \& ~bist_hold;/"
-BOUNDARY_ACK_LATE := "s/^  assign read_ack = read_now;/  logic ack_late;\n  always_ff @(posedge port_clk or negedge rst_n) if (!rst_n) ack_late <= 1'b0; else ack_late <= read_now;\n  assign read_ack = ack_late;/"
+BOUNDARY_BUSY_LATE := "s/job_busy <= (state_next != IDLE) | bist_hold_next;/job_busy <= (state_next != IDLE) | bist_hold_next | (state != IDLE) | bist_hold;/"
+BOUNDARY_ACK_WRITE := "s/assign read_ready_next = ~write_next \& ~bist_hold_next;/assign read_ready_next = ~bist_hold_next;/"
+BOUNDARY_ACK_LATE := "s/ring_ack\[e\] <= |(route\[e\] \& stream_ready_next);/ring_ack[e] <= |(route[e] \& stream_ready);/"
 
 # $(call boundary_bad,NAME,FILE,SED,LINE) writes FILE with one change into
 # the run's folder and runs the bench with it, which must fail with LINE.
@@ -349,7 +349,45 @@ boundary-ack-write:
 	$(call boundary_bad,ack-write,rtl/ring_ctl.sv,$(BOUNDARY_ACK_WRITE),trellis pass read word [0-9]* as its word [0-9]*$(comma) expected word)
 
 boundary-ack-late:
-	$(call boundary_bad,ack-late,rtl/ring_ctl.sv,$(BOUNDARY_ACK_LATE),estimate pass read word [0-9]* as its word [0-9]*$(comma) expected word)
+	$(call boundary_bad,ack-late,rtl/ring_read_mux.sv,$(BOUNDARY_ACK_LATE),estimate pass read word [0-9]* as its word [0-9]*$(comma) expected word)
+
+# BOUNDARY CHECK TWINS
+# Each twin breaks one registered boundary signal in a copy of its file, and
+# the bench must stop on the check that compares it with the release 1.1
+# expression. The engine twins run the engine's bench on one case, the ring
+# twins the receive path's bench.
+BOUNDARY_CHECK_DIR := build/unit/boundary-checks
+BOUNDARY_ENGINE_FILES := $(ENGINE_RTL) tests/engine/engine_tb.sv
+BOUNDARY_ENGINE_CASE := +case=engine_clean
+
+# $(call boundary_check_bad,NAME,TOP,FILES,FILE,SED,PLUSARGS,LINE)
+define boundary_check_bad
+	mkdir -p $(BOUNDARY_CHECK_DIR)/$(1)
+	sed $(5) $(4) > $(BOUNDARY_CHECK_DIR)/$(1)/$(notdir $(4))
+	! cmp -s $(4) $(BOUNDARY_CHECK_DIR)/$(1)/$(notdir $(4))
+	! $(call unit_sim,$(2),$(filter-out $(4),$(3)) $(BOUNDARY_CHECK_DIR)/$(1)/$(notdir $(4)),$(6),$(BOUNDARY_CHECK_DIR)/$(1)/run.log)
+	grep -m 1 "$(7)" $(BOUNDARY_CHECK_DIR)/$(1)/run.log
+endef
+
+# $(call check_line,FILE,TEXT) gives FILE:LINE of the assertion whose
+# property starts with TEXT on the line after it, as the simulator reports it.
+check_line = $(notdir $(1)):$$(grep -n -F -B1 '$(2)' $(1) | head -1 | cut -d- -f1)
+
+BOUNDARY_BUSY := 's/job_busy <= (state_next != IDLE) | bist_hold_next;/job_busy <= (state != IDLE) | bist_hold;/'
+BOUNDARY_COUNT := 's/open_next = open_after;/open_next = open_now;/'
+BOUNDARY_READY := 's/assign write_next = bb_valid_next \& ~lane_hold \& write_half;/assign write_next = bb_valid_next \& ~lane_hold;/'
+BOUNDARY_ACK := 's/ring_ack\[e\] <= |(route\[e\] \& stream_ready_next);/ring_ack[e] <= |(route[e] \& stream_ready);/'
+BOUNDARY_ROUTE := 's/route_last <= route;/route_last <= route \& route_last;/'
+BOUNDARY_READ := 's/assign read_now = read_req \& read_ready;/assign read_now = read_req \& read_ready \& ~read_valid;/'
+
+.PHONY: boundary-checks-bad
+boundary-checks-bad:
+	$(call boundary_check_bad,busy-late,engine_tb,$(BOUNDARY_ENGINE_FILES),rtl/engine/engine.sv,$(BOUNDARY_BUSY),$(BOUNDARY_ENGINE_CASE),$(call check_line,rtl/engine/engine.sv,job_busy == ))
+	$(call boundary_check_bad,request-count,engine_tb,$(BOUNDARY_ENGINE_FILES),rtl/engine/engine.sv,$(BOUNDARY_COUNT),$(BOUNDARY_ENGINE_CASE),$(call check_line,rtl/engine/engine.sv,ring_req == ))
+	$(call boundary_check_bad,ready-every-sample,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_ctl.sv,$(BOUNDARY_READY),,$(call check_line,rtl/rx_front.sv,stream_ready[s] == ))
+	$(call boundary_check_bad,ack-late,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_read_mux.sv,$(BOUNDARY_ACK),,$(call check_line,rtl/rx_front.sv,ring_ack[e] == ))
+	$(call boundary_check_bad,route-stuck,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_read_mux.sv,$(BOUNDARY_ROUTE),,$(call check_line,rtl/rx_front.sv,ring_req[e] |-> ))
+	$(call boundary_check_bad,read-dropped,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_ctl.sv,$(BOUNDARY_READ),,$(call check_line,rtl/rx_front.sv,& stream_ack))
 
 # SPARE CELLS
 # Every grid point of the placing stage's rule must lead to a spot that holds
@@ -436,7 +474,7 @@ mutants:
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
