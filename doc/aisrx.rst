@@ -978,8 +978,9 @@ were timed with the sign-off's parasitics:
   cycle. The channelizer's ``bb_valid`` reached ``ring_ack`` through the
   same grant.
 
-From release 1.2 no engine port has logic on both sides where a register can
-take it cycle for cycle:
+From release 1.2 the three ports of these paths are registers, and the
+three ports that keep logic on both sides are listed after the table with
+their reasons:
 
 - ``job_busy`` and ``ring_req`` are registers. Each is loaded with the value
   that its release 1.1 expression takes after the edge, from the next state,
@@ -1013,13 +1014,19 @@ The route copy is one cycle late because a route is set at dispatch, at least
 three cycles before the engine's first request, and dropped only at the end
 of a job or at an engine reset, when ``ring_req`` is already low. The ready
 flags, the route copy and the acknowledge are clocked behind the dispatch
-root gate, whose enable also takes the predicted word write, the BIST hold
-before and after the edge and a change of route.
+root gate. A ring's ``read_request`` takes the word write of the present
+cycle and the predicted one, the BIST hold before and after the edge, the
+routed request and the read pipeline, and the read multiplexer's request
+takes a change of route (the route against its copy), so every edge at
+which one of them changes reaches them. They are cleared by the core reset
+alone: the ready flags to 1, the acknowledge and the route copy to 0, so a
+lane's reset never stalls a read of words already stored.
 
 No cycle of the interface moves: every result word, the word order, the write
 pointers, the dispatch cycles and every read cycle are those of release 1.1.
 The chip-level bench checks, on the ungated clock and outside scan shift,
-that each ready flag equals the release 1.1 read condition, that the
+that each ready flag equals "no word write and no BIST hold" in its cycle,
+which is the release 1.1 read condition without the request, that the
 acknowledge equals the route copy and ready flags, that no request meets a
 changing route, and that an engine's request is taken exactly when its ring
 reads. The engine checks in every cycle that ``job_busy`` and ``ring_req``

@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below comes with the case that fails,
 its severity, the fix that the plan took, and the test or run that covers it.
 A second review of the plan added cases 11 to 16, the first full sign-off
-cases 17 and 18, and the closure pass cases 19 to 29. Runs are listed in the
+cases 17 and 18, the closure pass cases 19 to 29, and the review of the
+engine boundary in release 1.2 cases 30 to 39. Runs are listed in the
 run table of ``runs/``.
 
 Findings of the first review
@@ -355,3 +356,113 @@ Cases of the closure pass
      - The stages are five separate vectors.
      - The sign-off's ``rtl`` check passes at both levels, in the whole
        sign-off and in the release run (runs rel-1 and rel-3).
+
+Cases of the engine boundary review
+-----------------------------------
+
+Release 1.2 registers ``job_busy``, ``ring_req`` and ``ring_ack``
+(specification, Engine boundary). That change was reviewed from the
+requirements and the changed specification and interface alone, by traces
+through the text. Each case below names what the RTL does, since several
+were open only in the text, and what the text now says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 30
+     - A ring's ready flag, loaded low for the cycle of a word write, stays
+       low if the dispatch root gate shuts after the write, and the
+       engine's next read comes late or never.
+     - high
+     - None needed in the RTL: a ring's ``read_request`` takes the word
+       write of the present cycle as well as the predicted one, the BIST
+       hold before and after the edge, and the route copy's change. The
+       specification now lists all of them.
+     - The bench checks on the ungated clock that every ready flag equals
+       "no word write and no BIST hold" in every cycle, in every chip run
+       (run boundary-2). Chip run ``boundary`` has 20 word writes in trellis
+       passes.
+   * - 31
+     - ``ring_ack`` is now high with no request, so an engine that counted
+       the acknowledge alone would skip a word and wait for data that never
+       comes.
+     - high
+     - None needed in the RTL: the engine takes a word only where
+       ``ring_req`` and ``ring_ack`` are both high, as in release 1.1. The
+       interface now says that ``ring_ack`` may be high while ``ring_req``
+       is low.
+     - The engine checks in every cycle that ``ring_req`` equals its
+       release 1.1 expression, and the chip bench that a request is taken
+       exactly when its ring reads (run boundary-2).
+   * - 32
+     - Two bursts of one stream dispatched to both engines would both be
+       acknowledged while the ring reads one address.
+     - high if reachable
+     - Not reachable: the scheduler has never dispatched a slot whose
+       stream an engine holds (``stream_busy`` in ``sched``, since release
+       1.0). The interface now states the rule.
+     - No run targets it. Chip runs ``full`` and ``boundary`` read every
+       word against the ring reference.
+   * - 33
+     - The 40% port budget no longer fits ports that are now registers, and
+       the chip's side of ``job_busy`` and ``ring_req`` still ends at the
+       dispatch root gate, which sees the clock early.
+     - medium
+     - The budget bounds the engine's side alone; the chip's sign-off times
+       every port through the engine's views, and flat timing across both
+       levels. The budget is kept. The specification's port table gives
+       each port's slack through the view and flat.
+     - ``make engine-ports`` and ``make flat-timing`` on the release
+       layout (see the port table).
+   * - 34
+     - If ``job_busy`` or ``ring_req`` sat behind one of the engine's inner
+       gates, it would miss edges.
+     - medium
+     - Both registers are on the engine's ungated clock.
+     - The engine's every-cycle checks of both ports, in the engine bench
+       and in every chip run (runs rtl-1.2 and boundary-2).
+   * - 35
+     - The reset domain and reset values of the ready flags, the route copy
+       and the acknowledge were not given; a lane reset must not stall a
+       read of stored words.
+     - low
+     - They are cleared by the core reset only: ready flags to 1, the
+       acknowledge and the route copy to 0. The specification says so.
+     - Chip run ``resets``; the bench's ready check from the first cycle
+       after reset (run boundary-2).
+   * - 36
+     - The bench checks, as worded, compared the ready flag with a read
+       condition that includes the request.
+     - low
+     - Wording: the ready flag is compared with "no word write and no BIST
+       hold", which is what the bench checks.
+     - Run boundary-2.
+   * - 37
+     - A route dropped through an engine's hold bit in a cycle with a
+       request would trip the check that no request meets a changing route.
+     - low
+     - The route copy keeps the ring and the acknowledge consistent in that
+       cycle; only the bench check would fire. Left as it is.
+     - Not run: no bench run sets an engine's hold bit during a read.
+   * - 38
+     - A wrong prediction would let a read meet a word write at the
+       single-port macro.
+     - low
+     - The macro's address and write enable still give a word write
+       priority, and the bench checks that every taken request is a read
+       of its ring.
+     - The twins of ``make boundary-checks-bad`` and ``make boundary-bad``
+       (a ready flag blind to the write) fail.
+   * - 39
+     - The text said no port keeps logic on both sides, then named
+       ``msg_valid`` and ``msg_last``.
+     - low
+     - Reworded: three ports keep logic on both sides, each with its
+       reason and its slack in the port table.
+     - The port table.

@@ -268,13 +268,16 @@ job_busy            out   1      high from the job until its record is written, 
                                  from a register
 job_crc_error       out   1      one-cycle pulse: the burst's CRC failed
 job_length_error    out   1      one-cycle pulse: no end flag, or payload over 168 bits
-ring_req            out   1      read request, held until it is taken; from a register
+ring_req            out   1      read request, held until it is taken; from a register.
+                                 No two engines hold one stream: the scheduler
+                                 dispatches no burst of a stream that an engine reads
 ring_addr           out   9      ring word address
 ring_ack            in    1      the ring would read a request of this engine in this
                                  cycle (the engine holds a stream, and that ring is
                                  neither written nor held by the BIST); a request is
                                  taken when ``ring_req`` and ``ring_ack`` are both
-                                 high; from a register
+                                 high, and ``ring_ack`` may be high with no request;
+                                 from a register
 ring_data           in    64     read data, two complex samples of 16-bit I and Q
 ring_valid          in    1      ``ring_data`` holds the next word, in request order
 msg_data            out   32     record word
