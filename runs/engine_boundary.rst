@@ -128,6 +128,52 @@ Each stopped on a failed assertion at its own check's line (``engine.sv``
 lines 636 and 639, ``rx_front.sv`` lines 242, 247, 250 and 253), and the
 same benches pass on the unbroken files.
 
+Mutants
+-------
+
+``make mutants MUTANT_JOBS=4`` on commit c45cbd6 (``build/signoff/mutants-engine``
+and ``build/signoff/mutants-aisrx``) passed both bars at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Release 1.1
+     - Release 1.2
+   * - engine, all
+     - 26 of 30
+     - 28
+     - 28
+   * - engine, control
+     - 14 of 20
+     - 16
+     - 17
+   * - chip, all
+     - 26 of 30
+     - 27
+     - 27
+   * - chip, control
+     - 14 of 20
+     - 18
+     - 17
+
+The new files move the draw. The engine's survivors are those of release
+1.1 (``march_bist.sv`` read issue, ``engine_cordic.sv`` nonzero flag,
+``engine_frame.sv:113`` and ``engine_acs.sv:44``). At the chip level two of
+the three survivors of all kinds are those of release 1.1 (``clock_gate.sv:9``
+and ``engine_unit_vector.sv:88``), and the control survivors
+``sync_det.sv:32`` and ``engine_frame.sv:184`` are too. Two are new:
+
+- ``mbist.sv:195``, ``~all_finished`` stuck at 0 in ``running_next``. The
+  rings' next hold then drops in the gaps between two rings' marches, where
+  no engine read changes an output at the pins, since traffic during the
+  BIST is lost. The mutant check leaves the assertions out. With them, the
+  same change in a copy stops run ``bist`` on the ring's ready check
+  (``rx_front.sv`` line 242, at 64,471 ns).
+- ``engine_acs.sv:73``, ``searching`` never reset, a control draw new to
+  this release's draw. It is loaded at the start of every search.
+
 Not run
 -------
 
