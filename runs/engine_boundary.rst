@@ -158,9 +158,11 @@ and ``build/signoff/mutants-aisrx``) passed both bars at both levels:
      - 18
      - 17
 
-The new files move the draw. The engine's survivors are those of release
-1.1 (``march_bist.sv`` read issue, ``engine_cordic.sv`` nonzero flag,
-``engine_frame.sv:113`` and ``engine_acs.sv:44``). At the chip level two of
+The new files move the draw. Of the engine's five survivors, the
+``march_bist.sv`` read issue (two draws), ``engine_frame.sv:113`` and
+``engine_acs.sv:44`` were survivors in release 1.1's record, and the first
+CORDIC's nonzero flag stuck at 1 (``engine_cordic.sv:139``) is new to the
+draw; it was not examined further. At the chip level two of
 the three survivors of all kinds are those of release 1.1 (``clock_gate.sv:9``
 and ``engine_unit_vector.sv:88``), and the control survivors
 ``sync_det.sv:32`` and ``engine_frame.sv:184`` are too. Two are new:
