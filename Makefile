@@ -491,8 +491,9 @@ pictures: build/aisrx/final/aisrx.def build/engine/final/engine.def
 
 # REPAIR AGAINST SIGN-OFF
 # The last repair stage of each level times the final database with the
-# flow's extraction of each corner. Its three worst setup and hold ends in
-# each mode must read within 25 ps of the sign-off's run on the same layout.
+# flow's extraction of each corner. None of its three worst setup and hold
+# ends in each mode may read more than 25 ps better than the sign-off's run
+# on the same layout; an end read worse is listed.
 REPAIR_MODES := func shift bist capture
 REPAIR_BAD := build/repair-bad
 

@@ -42,6 +42,7 @@ def main():
     args = parser.parse_args()
 
     failures = 0
+    notes = 0
     print(f"{'mode':8} {'side':5} {'repair':>8} {'sign-off':>8} {'diff':>7}  end")
     for mode in args.modes:
         report = pathlib.Path(args.route) / f"final_{mode}.rpt"
@@ -71,14 +72,24 @@ def main():
                     print(f"FAIL  {mode} {side}: {end} is not in the sign-off's tables")
                     failures += 1
                     continue
+                # Reading an end worse than the sign-off only makes the repair
+                # do more, so that side is noted and does not fail.
                 difference = slack - merged[key]
-                verdict = "" if abs(difference) <= args.tolerance else "  FAIL"
-                failures += bool(verdict)
+                if difference > args.tolerance:
+                    verdict = "  FAIL"
+                elif difference < -args.tolerance:
+                    verdict = "  NOTE worse than the sign-off"
+                    notes += 1
+                else:
+                    verdict = ""
+                failures += verdict == "  FAIL"
                 print(f"{mode:8} {side:5} {slack:8.3f} {merged[key]:8.3f} {difference:+7.3f}  {end}{verdict}")
     if failures:
-        print(f"REPAIR CHECK FAIL {args.level}: {failures} ends differ by more than {args.tolerance} ns or are missing")
+        print(f"REPAIR CHECK FAIL {args.level}: {failures} ends read more than {args.tolerance} ns better than "
+              f"the sign-off, or are missing")
         return 1
-    print(f"REPAIR CHECK PASS {args.level}: every end within {args.tolerance} ns of the sign-off")
+    print(f"REPAIR CHECK PASS {args.level}: no end reads more than {args.tolerance} ns better than the sign-off, "
+          f"{notes} read more than {args.tolerance} ns worse")
     return 0
 
 
