@@ -1177,3 +1177,54 @@ Three ports keep logic on both sides:
   macro's address pins behind two multiplexers, with no clock gate or
   handshake behind it. A register would add a second incrementer and put
   ``ring_ack`` in front of nine address bits, so it stays as it is.
+
+Parasitics and views
+~~~~~~~~~~~~~~~~~~~~
+
+Every timing step after routing reads one extraction and one set of engine
+views, so that a repair never sees a path better than the sign-off does.
+
+- The final DEF of each level is extracted with the kit's rules and the
+  technology LEF's cut resistances, as the sign-off extracts it. The
+  extraction is written once, and each corner gets a copy with the
+  sign-off's capacitance factor: 1.12 at ``slow_1p08V_125C``, 1.0 at
+  ``typ_1p20V_25C`` and 0.88 at ``fast_1p32V_m40C``. A session with several
+  corners reads each copy for its own corner.
+- The engine's views (a Liberty view per corner and the abstract LEF) are
+  written right after the engine's layout from that extraction, one corner a
+  session, from ``constraints/engine/views.sdc``, which gives the clock port
+  no driving cell. Every timing step reads the standard-cell Liberty that
+  the sign-off reads (the flow platform's copy).
+- The views in ``views/`` are copies of these, shipped in the hand-off set.
+  The sign-off's ``rebuilt`` check holds them to each build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Parasitics
+     - Engine
+   * - repair up to routing
+     - the router's estimates
+     - views of the engine's layout
+   * - ECO after routing, at each level
+     - the final extraction, by corner
+     - views of the engine's layout
+   * - ``make repair-check``
+     - the final extraction, by corner
+     - views of the engine's layout
+   * - sign-off of the engine
+     - the sign-off's own extraction
+     - flat
+   * - sign-off of the chip
+     - the sign-off's own extraction
+     - views of the engine's layout
+   * - ``make flat-timing``, ``make clock-skew``
+     - each level's SPEF from its sign-off run
+     - flat, each copy read with ``-path``
+   * - hand-off set
+     - the sign-off's extraction of each level
+     - views of the engine's layout
+
+``make repair-check`` holds the repair stage's three worst setup and hold
+ends in every mode within 25 ps of the sign-off's run on the same layout.
