@@ -341,9 +341,14 @@ BGNLIB and BGNSTR date set to zero.
 - The SPEF of each corner is the sign-off's own extraction of the final
   layout, with the corner's wire capacitance. The kit has one set of
   extraction rules, which the sign-off scales for the slow and fast corners.
-- Each Liberty view is timed with that corner's SPEF, one corner a session,
-  from the SDC without driving cells, and with the clock's source latency
-  left out. The chip's 54 pad nets carry no parasitics, since a pad and its
+- The engine's Liberty views and LEF are written right after the engine's
+  layout from the flow's final extraction, which is the sign-off's
+  extraction repeated with the same rules, cut resistances and corner
+  factors, and ``make handoff`` copies them. The chip's read them at every
+  step after its floorplan, and its sign-off too, so there is one set.
+  The chip's own Liberty views are timed with the chip's SPEF of the
+  corner. Each view is written in a session of its own corner, from the SDC
+  without driving cells, and with the clock's source latency left out. The chip's 54 pad nets carry no parasitics, since a pad and its
   bond pad only abut.
 - Each SDC is the mode's constraint file as signed off, with the project's
   shared part written inline. The engine's SDCs still source the sign-off
@@ -354,7 +359,7 @@ BGNLIB and BGNSTR date set to zero.
   compares the committed views with the ones just built.
 
 The committed views in ``views/`` were written by ``make handoff`` from the
-layout of run int-9, the release layout. The ``[[rebuilt]]`` entries of the
+1.2 layout (commit e6dd4ae, layout of commit f858e1b). The ``[[rebuilt]]`` entries of the
 chip's sign-off configuration hold them to the ones that each ``make
 signoff`` writes again.
 

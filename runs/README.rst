@@ -733,6 +733,45 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 456,904 (24,815 cells); engine 233,546 (16,336 cells), after
        synthesis
      - engine_boundary
+   * - rc-1
+     - 56837e0 with release 1.1's RTL
+     - both
+     - GDS with the flow of this release (engine views and the engine's
+       ECO from the router's extraction, the chip's last stages from
+       OpenROAD's); sign-off parasitics and slack; repair check
+     - +0.311 (chip), +1.243 (engine)
+     - 0
+     - +0.0996 (chip), +0.102 (engine)
+     - not read
+     - not run
+     - not read
+     - parasitics_1_2
+   * - lay-1
+     - f858e1b
+     - both
+     - GDS with the registered engine boundary; sign-off parasitics, slack,
+       clocks, electrical and sdc; flat timing, port table, clock report,
+       repair check, spare check; hand-off views committed (e6dd4ae)
+     - +0.299 (chip), +0.588 (engine), +0.297 (flat)
+     - 0
+     - +0.1002 (chip), +0.102 (engine), +0.100 (flat)
+     - not read
+     - not run
+     - not read
+     - margins_1_2
+   * - boundary-2
+     - f858e1b
+     - chip
+     - chip bench run ``boundary`` on the 1.2 RTL and on three copies with a
+       wrong boundary (``make boundary boundary-bad``): passes, and each
+       copy fails on its line
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - boundary_tests
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -147,6 +147,24 @@ left, so coverage is unchanged, and the uncovered lists are identical.
      - 95.60% (804 of 841)
      - 95.60% (804 of 841)
 
+On the release 1.2 RTL
+----------------------
+
+Run boundary-2 is ``make boundary boundary-bad`` at commit f858e1b, where
+``job_busy``, ``ring_req`` and ``ring_ack`` are registers. The three wrong
+changes are made on the new lines: ``job_busy`` loaded with its present
+value as well as its next one (it falls a cycle late), the ring's ready flag
+blind to the predicted word write, and ``ring_ack`` loaded from the present
+ready flags (a cycle late). Run ``boundary`` passes on the RTL, and each copy
+fails on its line::
+
+    stream 2 burst's first ring read 8 cycles after the last word of stream 6's record, expected 7
+    stream 1 trellis pass read word 35 as its word 28, expected word 34
+    stream 1 estimate pass read word 10 as its word 5, expected word 11
+
+The dispatch count of 7 cycles held on the new RTL unchanged, since the
+registered ports keep every cycle of release 1.1.
+
 Not checked
 -----------
 
