@@ -1178,6 +1178,126 @@ Three ports keep logic on both sides:
   handshake behind it. A register would add a second incrementer and put
   ``ring_ack`` in front of nine address bits, so it stays as it is.
 
+Slack through each port, the worst over the four modes at slow (setup)
+and fast (hold), through the engine's view as the chip's sign-off times it
+and flat across both levels (``make engine-ports``, run lay-1, in ns). The
+two configuration inputs are quasi-static and carry no timed path. Each
+gap over 20 ps is explained in ``runs/margins_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup, view
+     - Setup, flat
+     - Hold, view
+     - Hold, flat
+   * - ``bist_done``
+     - +4.268
+     - +4.274
+     - +0.596
+     - +0.594
+   * - ``bist_fail``
+     - +5.297
+     - +5.303
+     - +0.482
+     - +0.480
+   * - ``bist_start``
+     - +4.145
+     - +4.140
+     - +0.744
+     - +0.748
+   * - ``job_busy``
+     - +1.832
+     - +1.838
+     - +0.344
+     - +0.342
+   * - ``job_crc_error``
+     - +1.972
+     - +1.978
+     - +0.578
+     - +0.576
+   * - ``job_length_error``
+     - +2.321
+     - +2.328
+     - +0.546
+     - +0.543
+   * - ``job_start``
+     - +6.010
+     - +6.005
+     - +0.452
+     - +0.457
+   * - ``job_stream``
+     - +5.707
+     - +5.702
+     - +0.499
+     - +0.503
+   * - ``job_timestamp``
+     - +5.240
+     - +5.234
+     - +0.382
+     - +0.386
+   * - ``job_valid``
+     - +3.881
+     - +3.876
+     - +0.700
+     - +0.704
+   * - ``msg_data``
+     - +1.239
+     - +1.247
+     - +0.321
+     - +0.319
+   * - ``msg_last``
+     - +1.979
+     - +1.985
+     - +0.595
+     - +0.593
+   * - ``msg_ready``
+     - +2.617
+     - +2.612
+     - +0.682
+     - +0.686
+   * - ``msg_valid``
+     - +0.496
+     - +0.503
+     - +0.527
+     - +0.525
+   * - ``ring_ack``
+     - +4.698
+     - +4.695
+     - +0.533
+     - +0.536
+   * - ``ring_addr``
+     - +0.597
+     - +0.605
+     - +0.399
+     - +0.397
+   * - ``ring_data``
+     - +2.602
+     - +2.656
+     - +0.298
+     - +0.301
+   * - ``ring_req``
+     - +1.088
+     - +1.095
+     - +0.424
+     - +0.422
+   * - ``ring_valid``
+     - +3.053
+     - +3.048
+     - +0.486
+     - +0.490
+   * - ``scan_in``
+     - +1.079
+     - +1.079
+     - +0.333
+     - +0.334
+   * - ``scan_out``
+     - +1.740
+     - +1.746
+     - +0.345
+     - +0.343
+
 Parasitics and views
 ~~~~~~~~~~~~~~~~~~~~
 
