@@ -44,7 +44,8 @@
       "+case=engine_errors",
       "+case=engine_threshold",
       "+case=engine_window",
-      "+case=engine_carryover"
+      "+case=engine_carryover",
+      "+case=engine_quiet"
     ]
   },
   "spec": "doc/aisrx.rst",

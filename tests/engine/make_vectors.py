@@ -86,6 +86,19 @@ class LateEstimate(engine_model.Engine):
         return super().estimate(late, start)
 
 
+class KeepsQuiet(engine_model.Engine):
+    """An engine whose estimate pass takes samples within one LSB of zero as
+    valid, so that only the level gate leaves samples out."""
+
+    def estimate(self, ring, start):
+        valid = engine_model.sample_valid
+        engine_model.sample_valid = lambda i, q: True
+        try:
+            return super().estimate(ring, start)
+        finally:
+            engine_model.sample_valid = valid
+
+
 class Case:
     def __init__(self, name, seed):
         self.name = name
@@ -93,12 +106,14 @@ class Case:
         self.sync_rng = np.random.default_rng(seed + 1000)
         self.jobs = []
 
-    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None, hold=0):
+    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None, hold=0, quiet=0):
         """One job: its ring image, start word, timestamp and the expected outcome.
         With no expected outcome given, the model's is taken. A job with a hold
-        has the last word of its trellis pass acknowledged that many cycles late."""
+        has the last word of its trellis pass acknowledged that many cycles late.
+        A quiet job has its first image words set to zero."""
         base = int(self.rng.integers(0, 512)) if ring_base is None else ring_base
         image = job_image(words, start)
+        image[:quiet] = [0] * quiet
         ring = [0] * 512
         for k in range(IMAGE_WORDS):
             ring[(base + k) % 512] = image[k]
@@ -114,6 +129,8 @@ class Case:
         if self.jobs and self.jobs[-1]["hold"]:
             stale = engine_model.samples_of(self.jobs[-1]["image"][TRELLIS_WORDS - 1])[0]
             job["late"] = LateEstimate(stale).run(ring, base, burst.stream, timestamp)[0]
+        if quiet:
+            job["kept"] = KeepsQuiet().run(ring, base, burst.stream, timestamp)[0]
         self.jobs.append(job)
 
     def burst(self, stream, payload, amplitude, freq_offset, ebn0=None, offset_bits=0,
@@ -167,6 +184,9 @@ class Case:
                 bad += 1
             if job.get("late") == job["expected"]:
                 print(f"{self.name} job {number}: outcome {job['late']} also with its estimate one sample late")
+                bad += 1
+            if job.get("kept") == job["expected"]:
+                print(f"{self.name} job {number}: outcome {job['kept']} also with its quiet samples kept")
                 bad += 1
         print(f"{self.name}: timestamps within {worst} samples")
         return bad
@@ -312,6 +332,30 @@ def carryover(case):
         case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
 
 
+# Weak bursts whose two ring words before the training sequence are zero, as
+# on a channel that was quiet before the burst. The model decodes each, but
+# not when those samples count as valid in the estimate.
+QUIET_SEED = 40000
+QUIET_DRAWS = (23, 31, 154, 182)
+QUIET_WORDS = 2
+
+
+def quiet(case):
+    for draw in QUIET_DRAWS:
+        source = Case(case.name, QUIET_SEED + draw)
+        rng = source.rng
+        length = [168, 168, 96, 72][draw % 4]
+        payload = ais.random_payload(rng, length)
+        amplitude = float(10 ** rng.uniform(math.log10(3.0), math.log10(2000.0)))
+        ebn0 = float(rng.uniform(4.0, 11.0))
+        offset = float(rng.uniform(-1000, 1000))
+        stream = int(rng.integers(0, 8))
+        words, start, timestamp, burst = source.burst(stream, payload, amplitude, offset, ebn0=ebn0,
+                                                      offset_bits=int(rng.integers(-4, 5)))
+        case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)),
+                 quiet=QUIET_WORDS)
+
+
 # The chip's full-load case as one engine sees it: 168-bit bursts on every
 # stream at 20 to 35 dB and up to 500 Hz off, 12 of the 24 in three slots.
 FULL_NOISE_SIGMA = 4.0
@@ -329,7 +373,7 @@ def full(case):
 
 MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
           "engine_threshold": (threshold, 14), "engine_window": (window, 15),
-          "engine_carryover": (carryover, 16), "engine_full": (full, 17)}
+          "engine_carryover": (carryover, 16), "engine_full": (full, 17), "engine_quiet": (quiet, 18)}
 
 
 def main():
