@@ -800,7 +800,7 @@ module aisrx_tb;
       end
     join
     settle(60000);
-    u_burst_check.finish(bursts);
+    u_burst_check.finish(bursts, 2);
     errors += u_burst_check.error_count;
     finish_records(0);
     expect_clean_counters();
@@ -1123,7 +1123,7 @@ module aisrx_tb;
 
   // RUN: BIST
 
-  task automatic bist_pass(input string when);
+  task automatic bist_pass(input string when, input bit pause_reads = 1'b0);
     logic [31:0] value;
     int waited;
     write_reg(IRQ_STATUS, 32'hFF);
@@ -1132,6 +1132,8 @@ module aisrx_tb;
     read_reg(STATUS, value);
     if (!value[0])
       fail({"STATUS shows no BIST running ", when});
+    if (pause_reads)
+      u_burst_check.pause();
     read_reg(BIST_STATUS, value);
     if (!value[17] || value[16])
       fail($sformatf("BIST_STATUS %08x while running %s", value, when));
@@ -1212,6 +1214,53 @@ module aisrx_tb;
     finish_records(0);
     if (u_check.received_count == 0)
       fail("no record after the second BIST");
+
+    bist_mid_burst();
+  endtask
+
+  // BIST over bursts in mid-pass. Slot 0 of case full is stored with both
+  // engines held and the lanes stopped, the engines are released, and the
+  // BIST starts while they read. Every ring stays held from the BIST's start
+  // to its end, so each pass must go on after the BIST at the word after its
+  // last read, as the ring macros show. The march leaves no burst data in the
+  // rings, so every burst ends in a CRC or length error.
+  task automatic bist_mid_burst();
+    logic [31:0] counters [0:9];
+    int bursts;
+    int last_training;
+    int stop_at;
+    chip_reset();
+    write_reg(CONTROL, ENGINE0_RESET | ENGINE1_RESET);
+    load_case("full");
+    set_lane_period(lane_period_ns);
+
+    bursts = 0;
+    last_training = 0;
+    for (int record = 0; record < u_check.expected_count; record++) begin
+      if (u_check.training_period(record) < SLOT_PERIODS) begin
+        bursts++;
+        if (u_check.training_period(record) > last_training)
+          last_training = u_check.training_period(record);
+      end
+    end
+    stop_at = last_training + 2 * u_check.due_max_samples + 64;
+    stop_at += stop_at % 2;
+    play_both(0, stop_at);
+
+    u_burst_check.arm(bursts, clk_period_ns);
+    write_reg(CONTROL, 0);
+    wait (u_burst_check.bursts_started == ENGINES);
+    bist_pass("with the engines in mid-pass", 1'b1);
+    settle_without_drain(60000);
+    u_burst_check.finish(bursts, 0);
+    errors += u_burst_check.error_count;
+    if (u_burst_check.resumed < ENGINES)
+      fail($sformatf("%0d passes resumed after the BIST, expected %0d", u_burst_check.resumed, ENGINES));
+
+    read_counters(counters);
+    expect_value("MSG_COUNT after a BIST in mid-pass", counters[0], 0);
+    expect_value("CRC_ERRORS and LENGTH_ERRORS after a BIST in mid-pass", counters[1] + counters[2], bursts);
+    expect_reg("FIFO_LEVEL after a BIST in mid-pass", FIFO_LEVEL, 0);
   endtask
 
   task automatic settle_without_drain(input int max_cycles);

@@ -22,6 +22,7 @@ module burst_read_checker;
   longint      last_read [0:7];
   longint      last_write [0:7];
   int          pass_collisions [0:7];
+  bit          paused [0:7];                // the next read may come at any cycle
 
   // RECORDS IN THE FIFO
   int     record_words_left = 0;
@@ -43,6 +44,7 @@ module burst_read_checker;
   int     fewest_trellis_collisions = -1;
   int     setup_gap_min = -1;
   int     setup_gap_max = -1;
+  int     resumed = 0;
   int     error_count = 0;
 
   task automatic fail(input string message);
@@ -59,6 +61,7 @@ module burst_read_checker;
     sram_pin_rules::access_log = 1'b1;
     for (int stream = 0; stream < 8; stream++) begin
       active[stream] = 1'b0;
+      paused[stream] = 1'b0;
       last_read[stream] = -QUIET_CYCLES;
       last_write[stream] = -QUIET_CYCLES;
     end
@@ -67,6 +70,17 @@ module burst_read_checker;
     record_words_left = 0;
     bursts_waiting = waiting;
     armed = 1'b1;
+  endtask
+
+  // A memory BIST stalls every pass for as long as it holds the rings, and
+  // writes every ring word, so the reference no longer knows any of them.
+  task automatic pause();
+    step();
+    for (int stream = 0; stream < 8; stream++) begin
+      paused[stream] = active[stream];
+      for (int address = 0; address < 512; address++)
+        sram_pin_rules::reference_known[stream][address] = 1'b0;
+    end
   endtask
 
   // RECORD ENDS
@@ -129,12 +143,15 @@ module burst_read_checker;
                      trellis[stream] ? "trellis" : "estimate", address, words[stream],
                      9'(start[stream] + words[stream])));
       words[stream] = int'(9'(address - start[stream]));
+    end else if (paused[stream]) begin
+      resumed++;
     end else if (cycle != wanted) begin
       fail($sformatf("stream %0d %s pass read word %0d in cycle %0d, %0d after the word before, expected %0d",
                      stream, trellis[stream] ? "trellis" : "estimate", words[stream], cycle,
                      cycle - last_read[stream], wanted - last_read[stream]));
     end
     words[stream]++;
+    paused[stream] = 1'b0;
   endtask
 
   task automatic ring_read(input int stream, input logic [8:0] address, input logic [63:0] data,
@@ -157,10 +174,15 @@ module burst_read_checker;
       if (address !== start[stream])
         fail($sformatf("stream %0d trellis pass starts at word %0d, expected word %0d", stream, address,
                        start[stream]));
-      if (setup_gap_min < 0 || cycle - last_read[stream] < setup_gap_min)
-        setup_gap_min = int'(cycle - last_read[stream]);
-      if (cycle - last_read[stream] > setup_gap_max)
-        setup_gap_max = int'(cycle - last_read[stream]);
+      if (paused[stream]) begin
+        resumed++;
+      end else begin
+        if (setup_gap_min < 0 || cycle - last_read[stream] < setup_gap_min)
+          setup_gap_min = int'(cycle - last_read[stream]);
+        if (cycle - last_read[stream] > setup_gap_max)
+          setup_gap_max = int'(cycle - last_read[stream]);
+      end
+      paused[stream] = 1'b0;
       trellis[stream] = 1'b1;
       words[stream] = 1;
       pass_collisions[stream] = 0;
@@ -221,7 +243,7 @@ module burst_read_checker;
     end
   endtask
 
-  task automatic finish(input int bursts);
+  task automatic finish(input int bursts, input int fewest_collisions);
     step();
     sram_pin_rules::access_log = 1'b0;
     armed = 1'b0;
@@ -233,6 +255,7 @@ module burst_read_checker;
              estimate_collisions, trellis_collisions, fewest_trellis_collisions);
     $display("cycles from the last estimate read to the first trellis read: %0d to %0d", setup_gap_min,
              setup_gap_max);
+    $display("passes resumed after a pause: %0d", resumed);
     for (int stream = 0; stream < 8; stream++)
       if (active[stream])
         fail($sformatf("stream %0d burst stopped in its %s pass after %0d words", stream,
@@ -241,9 +264,9 @@ module burst_read_checker;
       fail($sformatf("%0d bursts read in full, expected %0d", bursts_read, bursts));
     if (dispatches_checked != bursts - released)
       fail($sformatf("%0d dispatches timed after a record, expected %0d", dispatches_checked, bursts - released));
-    if (fewest_trellis_collisions >= 0 && fewest_trellis_collisions < 2)
-      fail($sformatf("a trellis pass met %0d word writes, the case needs two or more in each",
-                     fewest_trellis_collisions));
+    if (fewest_trellis_collisions >= 0 && fewest_trellis_collisions < fewest_collisions)
+      fail($sformatf("a trellis pass met %0d word writes, the case needs %0d or more in each",
+                     fewest_trellis_collisions, fewest_collisions));
     if (words_checked == 0)
       fail("no ring word read was compared with the reference");
   endtask
