@@ -83,7 +83,9 @@ The engine's passes:
 1. Estimate pass. It reads the burst's own 228 bit periods once (training
    sequence, start flag, 168 data bits, CRC, 4 stuffing bits and end flag)
    and estimates carrier frequency, phase, amplitude and symbol timing over
-   all of them.
+   all of them. A sample whose I and Q both lie within one LSB of zero has no
+   angle and is left out of every sum, and so is a sample after the first 36
+   whose magnitude is below half the mean of samples 4 to 35.
 2. Trellis pass. It reads 248 words (the training sequence to the end of the
    slot), derotates, interpolates to the timing estimate, forms branch
    metrics and runs the 16-state Viterbi detector for GMSK BT 0.4, one
