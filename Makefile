@@ -389,6 +389,42 @@ boundary-checks-bad:
 	$(call boundary_check_bad,route-stuck,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_read_mux.sv,$(BOUNDARY_ROUTE),,$(call check_line,rtl/rx_front.sv,ring_req[e] |-> ))
 	$(call boundary_check_bad,read-dropped,rx_front_tb,$(RX_FRONT_FILES),rtl/ring_ctl.sv,$(BOUNDARY_READ),,$(call check_line,rtl/rx_front.sv,& stream_ack))
 
+# SURVIVOR CASES
+# Engine case engine_quiet and run bist of the chip bench on the RTL, and on
+# copies with one mutant each that an earlier mutant check left alive, which
+# must fail with the line given: the first CORDIC marks every sample nonzero,
+# and the BIST's next hold drops between two ring marches. The chip twin also
+# leaves out the ring ready check, which would stop the run before the bench
+# judges it, as the mutant check runs without assertions.
+SURVIVOR_DIR := build/unit/survivors
+SURVIVOR_NONZERO := "s/nonzero\[4\] <= nonzero\[3\];/nonzero[4] <= 1'b1;/"
+SURVIVOR_HOLD := "s/assign running_next = begin_run | (running \& ~all_finished);/assign running_next = begin_run | (running \& 1'b0);/"
+SURVIVOR_NO_READY_CHECK := '/begin : g_ready_check/,/^  end$$/d'
+
+.PHONY: survivor-cases survivor-cases-bad
+survivor-cases:
+	mkdir -p $(SURVIVOR_DIR)
+	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_quiet,$(SURVIVOR_DIR)/quiet.log) || { tail -20 $(SURVIVOR_DIR)/quiet.log; exit 1; }
+	grep -H "^BENCH PASS" $(SURVIVOR_DIR)/quiet.log
+	$(call chip_sim,$(BOUNDARY_FILES),+test=bist,$(SURVIVOR_DIR)/bist.log) || { tail -20 $(SURVIVOR_DIR)/bist.log; exit 1; }
+	grep -H "^BENCH PASS" $(SURVIVOR_DIR)/bist.log
+
+# The engine bench reports its failures in its own lines and exits 0.
+survivor-cases-bad:
+	mkdir -p $(SURVIVOR_DIR)/nonzero $(SURVIVOR_DIR)/hold
+	sed $(SURVIVOR_NONZERO) rtl/engine/engine_cordic.sv > $(SURVIVOR_DIR)/nonzero/engine_cordic.sv
+	! cmp -s rtl/engine/engine_cordic.sv $(SURVIVOR_DIR)/nonzero/engine_cordic.sv
+	$(call unit_sim,engine_tb,$(filter-out rtl/engine/engine_cordic.sv,$(BOUNDARY_ENGINE_FILES)) $(SURVIVOR_DIR)/nonzero/engine_cordic.sv,+case=engine_quiet,$(SURVIVOR_DIR)/nonzero/run.log) || true
+	grep -m 3 "^ERROR job [0-9]*: expected outcome 0, record 0 crc 1 length 0" $(SURVIVOR_DIR)/nonzero/run.log
+	grep "^BENCH FAIL" $(SURVIVOR_DIR)/nonzero/run.log
+	sed $(SURVIVOR_HOLD) rtl/mbist.sv > $(SURVIVOR_DIR)/hold/mbist.sv
+	! cmp -s rtl/mbist.sv $(SURVIVOR_DIR)/hold/mbist.sv
+	sed $(SURVIVOR_NO_READY_CHECK) rtl/rx_front.sv > $(SURVIVOR_DIR)/hold/rx_front.sv
+	! cmp -s rtl/rx_front.sv $(SURVIVOR_DIR)/hold/rx_front.sv
+	! $(call chip_sim,$(filter-out rtl/mbist.sv rtl/rx_front.sv,$(BOUNDARY_FILES)) $(SURVIVOR_DIR)/hold/mbist.sv $(SURVIVOR_DIR)/hold/rx_front.sv,+test=bist,$(SURVIVOR_DIR)/hold/run.log)
+	grep -m 3 -E "stream [0-7] (estimate|trellis) pass (starts at|read) word [0-9]*" $(SURVIVOR_DIR)/hold/run.log
+	grep "^BENCH FAIL" $(SURVIVOR_DIR)/hold/run.log
+
 # SPARE CELLS
 # Every grid point of the placing stage's rule must lead to a spot that holds
 # a group in the final layout, or have its reason in the report: no free spot
@@ -474,7 +510,7 @@ mutants:
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
