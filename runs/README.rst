@@ -733,6 +733,17 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - 456,904 (24,815 cells); engine 233,546 (16,336 cells), after
        synthesis
      - engine_boundary
+   * - tests-6
+     - 116e745, the survivor cases of bench_mutants
+     - both
+     - bench, coverage and mutant checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -535,3 +535,154 @@ Not run in tests-5: the gate-level bench check (``--only gatesim``) and the
 make targets that run the chip bench outside the sign-off (``make
 bist-gate``, ``make power-up-rtl``, ``make power-up-gate`` and the power
 workloads).
+
+Release 1.2 survivors
+---------------------
+
+Run tests-6 is the mutant check at both levels with the bench changes below,
+after ``--only lock,design,bench,coverage`` had passed at both levels with
+them (``build/signoff/bench-engine-m`` and ``build/signoff/bench-aisrx-m``).
+The release 1.2 draw left three survivors that no earlier record covers: the
+first CORDIC's nonzero flag stuck at 1 in the engine's draw, and in the
+chip's draw the BIST's ``running_next`` without ``~all_finished`` and the ACS
+search flag of engine 0 without its reset. We answer the first two with a
+test and show the third to be equivalent.
+
+Each test was first seen to fail on a copy of the RTL under ``build/`` with
+the mutant written in by hand. ``make survivor-cases`` runs both on the RTL
+and ``make survivor-cases-bad`` runs them on such copies, where they must
+fail with the lines given below.
+
+Quiet samples in the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``engine_cordic.sv:139`` holds the first CORDIC's nonzero flag at 1, so a
+sample whose I and Q both lie within one LSB of zero counts in the estimate.
+After sample 35 the level gate still drops such a sample, because its
+magnitude lies far below half the training level. Among samples 0 to 35 it
+counts, and it then adds unit vectors of the angle of zero to the lag 2, 8,
+32 and 128 sums and to the timing line. No case had such a sample there.
+
+The Estimate pass in the specification now states both rules. The new engine
+case ``engine_quiet`` holds four weak bursts (4 to 11 dB, as in
+``engine_threshold``) whose two ring words before the training sequence are
+zero, as on a channel that was quiet before the burst. The draws were chosen
+from the generator's seeds 40,000 and up, where the engine model decodes the
+burst but a model that keeps the quiet samples loses it to a CRC failure,
+and the generator checks both outcomes. The case is a new run of the engine's
+design bench (eight runs). With the mutant each job fails::
+
+    ERROR job 0: expected outcome 0, record 0 crc 1 length 0
+    ERROR job 1: expected outcome 0, record 0 crc 1 length 0
+    ERROR 0 records seen, 4 expected
+    BENCH FAIL 5 errors
+
+The ring held by the BIST
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``~all_finished`` stuck at 0 in ``mbist.sv:195``, ``running_next`` is
+high only at the BIST's start. The rings' next hold then drops for two
+cycles after each ring march ends, while the hold itself stays high, so each
+ring's ready flag is set in those cycles. An engine that waits on its ring
+through the BIST has its request acknowledged there, but the ring takes no
+access under the hold. The engine counts the word as read, and the ring
+macro never sees that read.
+
+Run ``bist`` now ends with a BIST over bursts in mid-pass. The engines are
+held while slot 0 of case ``full`` is stored, the lanes stop, the engines
+are released, and the BIST starts as soon as both have begun a burst. The
+burst read check follows each pass at the ring macros. It lets a pass that
+was active at the BIST's start resume at any cycle, but still at the word
+after its last read, and it drops its reference words, since the march
+rewrites every ring. The run then requires both passes to resume, every
+burst of the slot to be read in full, no record, a CRC or length error for
+every burst, and an empty FIFO. On the RTL 8 bursts are read in full and
+end in 8 CRC errors.
+
+In the simulator the mutant stops this run first on the ring's ready check
+(``rx_front.sv`` line 242). The mutant check runs without assertions, so the
+twin also leaves that check out, and the bench then fails on the skipped
+words::
+
+    BENCH ERROR at 2586479 ns: stream 1 trellis pass starts at word 22, expected word 6
+    BENCH ERROR at 2586479 ns: stream 6 trellis pass starts at word 22, expected word 6
+    BENCH ERROR at 2586488 ns: stream 1 trellis pass read word 23 as its word 1, expected word 7
+
+Both engines were between their passes when the BIST started, and each took
+16 words in the gaps after the eight ring marches. The run now simulates 2.65 ms
+instead of 1.91 ms.
+
+The search flag without its reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``engine_acs.sv:73`` with ``searching`` never reset is equivalent at the
+engine's ports, and we wrote no test for it. A reset in mid-search, or a
+power-up with the flag set, leaves ``searching`` high while ``search_state``,
+``search_done`` and ``best_state`` are cleared. These registers stand behind
+the trellis gate, which is open in reset, in scan shift and in ``SETUP``,
+``TRELLIS`` and ``SEARCH``, so the stale search goes on, at the latest in the next job's
+setup and trellis pass, and may raise ``search_done`` and move ``best_state`` and
+``best_metric`` there. None of them is read before ``SEARCH``:
+
+- ``search_done`` is read only in the ``SEARCH`` arm of the sequence, which
+  ignores it in the state's first cycle (``~state_start``).
+- In that first cycle ``search_start`` is high and reloads ``searching``,
+  ``search_state``, ``search_done``, ``best_state`` and ``best_metric``,
+  taking priority over the search step.
+- The traceback loads ``best_state`` only at the start of ``TRACE``, after
+  the search that this reload began.
+
+The decisions and path metrics do not depend on the search. The same holds
+with ``cfg_trellis_words`` so small that the stale search is still running
+when ``SEARCH`` begins. The proof of the mutant check did not finish within
+its time on the chip, so the mutant stays a survivor there.
+
+Results
+~~~~~~~
+
+The mutant checks (``-j 4``, in ``build/signoff/mutants-engine-m`` and
+``build/signoff/mutants-aisrx-m``) drew the same mutants as the release 1.2
+runs before them, and only the two answered survivors changed verdict::
+
+    7,all,caught,case=engine_quiet,rtl/engine/engine_cordic.sv:139: u_cordic_first.nonzero[4] stuck at 1
+    21,all,caught,test=bist,"rtl/mbist.sv:195: '~all_finished' stuck at 0 in 'running & ~all_finished', ...
+
+.. list-table:: Mutants caught in release 1.2
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - before
+     - tests-6
+   * - engine, all
+     - 26 of 30
+     - 28
+     - 29 (96.7%, all by the engine's own bench)
+   * - engine, control
+     - 14 of 20
+     - 17
+     - 17
+   * - chip, all
+     - 26 of 30
+     - 27
+     - 28 (93.3%)
+   * - chip, control
+     - 14 of 20
+     - 17
+     - 17
+
+Coverage did not move: 96.1% of lines and 92.6% of branches at the engine
+level (95.7% and 92.0% by its own bench alone), and 97.6% and 95.7% at the
+chip level. All runs of both benches pass. Run ``bist`` took 13.0 s of the
+chip bench's 64 s on a loaded machine, and the sign-off notes that the runs
+together exceed 40 s.
+
+The engine's remaining survivors are those of earlier records
+(``march_bist.sv:198`` twice, ``engine_frame.sv:113`` and
+``engine_acs.sv:44``). At the chip level they are ``clock_gate.sv:9``,
+``engine_unit_vector.sv:88``, ``sync_det.sv:32``, ``engine_frame.sv:184``
+and the search flag above.
+
+Not run in tests-6: the gate-level bench check and the make targets that run
+the chip bench outside the sign-off (``make bist-gate``, ``make
+power-up-rtl``, ``make power-up-gate`` and the power workloads).
