@@ -765,21 +765,25 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - chip bench run ``boundary`` on the 1.2 RTL and on three copies with a
        wrong boundary (``make boundary boundary-bad``): passes, and each
        copy fails on its line
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - boundary_tests
    * - tests-6
      - 116e745, the survivor cases of bench_mutants
      - both
-     - bench, coverage and mutant checks
+     - bench, coverage and mutant checks (engine 29 of 30 caught, chip 28
+       of 30)
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
-<<<<<<< HEAD
-     - boundary_tests
-=======
      - bench_mutants
->>>>>>> mutants-1.2
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
