@@ -8,31 +8,31 @@ aisrx,bench_idle_end_ns,282831
 aisrx,bench_idle_start_ns,22431
 aisrx,bench_partial_end_ns,353654
 aisrx,bench_partial_start_ns,267120
-aisrx,cell_area_um2,663343
+aisrx,cell_area_um2,667841
 aisrx,core_area_um2,4.22845e+06
 aisrx,die_area_um2,7.73997e+06
 aisrx,excepted_endpoints,1056
 aisrx,exceptions,21
-aisrx,hold_slack_ns,0.078546
+aisrx,hold_slack_ns,0.100201
 aisrx,max_delays_ns,33.68
 aisrx,period_ns,8.68
-aisrx,power_mw,37.3137
-aisrx,setup_slack_ns,0.123715
-aisrx,synth_cells,24429
-aisrx,timed_endpoints,55776
-aisrx,wire_length_um,3.39448e+06
+aisrx,power_mw,37.4077
+aisrx,setup_slack_ns,0.299061
+aisrx,synth_cells,24869
+aisrx,timed_endpoints,56036
+aisrx,wire_length_um,3.42205e+06
 engine,bench_burst_cycles,1579
 engine,bench_busiest_end_ns,90927
 engine,bench_busiest_start_ns,82247
-engine,cell_area_um2,283400
+engine,cell_area_um2,283527
 engine,core_area_um2,426578
 engine,die_area_um2,446718
 engine,excepted_endpoints,0
 engine,exceptions,3
-engine,hold_slack_ns,0.099457
+engine,hold_slack_ns,0.101788
 engine,period_ns,8.68
-engine,power_mw,10.1372
-engine,setup_slack_ns,1.24292
-engine,synth_cells,16351
-engine,timed_endpoints,16206
-engine,wire_length_um,624017
+engine,power_mw,10.1297
+engine,setup_slack_ns,0.588147
+engine,synth_cells,16336
+engine,timed_endpoints,16216
+engine,wire_length_um,617327
