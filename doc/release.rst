@@ -6,6 +6,308 @@ records and the commit from which its layout is built, and
 ``releases/NAME.json`` holds its hand-off manifest for ``make
 release-check``.
 
+Release 1.2
+-----------
+
+Release 1.2 of AISRX is commit @@RELCOMMIT@@, and its layout is built from
+commit 65c8395. Both levels were rebuilt from 65c8395 on a clean clone,
+signed off there and handed over from there (run rel-4). The working build
+of commit f858e1b (run lay-1) gave the same DEF and GDS byte for byte, and
+so did ``make release-check RELEASE=1.2`` (run rebuild-1.2). Commits after
+65c8395 change records, documents, bench cases and scripts that no layout
+step reads. Nothing has gone to the fab, so 1.2 is a new layout, not a
+metal-only change. The chip closes with the sign-off's parasitics at every
+step: its sign-off, the engine's and flat timing all keep at least 0.10 ns
+of setup and 0.05 ns of hold in every mode.
+
+What changed from 1.1, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - ``job_busy`` and ``ring_req`` leave the engine from registers loaded
+       with their next values, and the chip drives each engine's
+       ``ring_ack`` from a register that predicts a free ring; each ring
+       reads from the same registered flags. No interface cycle moves.
+     - with the sign-off's parasitics, release 1.1's chip read the dispatch
+       gate's enable and engine 0's ring handshake, both crossing the
+       boundary with logic on both sides, at or below zero slack
+     - the specification's Engine boundary, ``runs/engine_boundary.rst``,
+       design review cases 30 to 39
+   * - The final extraction of each level repeats the sign-off's (OpenROAD,
+       the kit's rules and cut resistances), with a copy per corner at 1.12
+       and 0.88 times the capacitance, read by ``-corner``
+     - the router's extractor read 5.5% more capacitance, and the flow's
+       SPEF had no corner factor, so the ECO read paths up to 0.44 ns off
+       the sign-off
+     - ``runs/parasitics_1_2.rst``
+   * - One set of engine views, written right after the engine's layout from
+       that extraction; the chip's layout, its sign-off, flat timing and the
+       hand-off set read it, and CI places the chip against the committed
+       copy
+     - release 1.1 had a flow set beside a hand-off set, and the chip was
+       signed off through the lighter one
+     - the specification's Parasitics and views
+   * - Flat timing, the clock report and the view script read the sign-off
+       runs' netlists and SPEF and the sign-off's cell library, in all four
+       modes, with the release's margins
+     - the kit's newer cell library in those scripts read the dispatch path
+       0.2 ns slower than the sign-off, which was most of release 1.1's
+       -0.104 ns
+     - ``runs/parasitics_1_2.rst``
+   * - ``make repair-check`` and ``make engine-ports``
+     - the repair stage must not read an end better than the sign-off, and
+       every engine port's view must match flat timing
+     - ``runs/margins_1_2.rst``
+   * - The spare check takes its groups from the floorplan's grid of spots
+     - a count set by hand after each layout could hide a lost group
+     - ``runs/spare_cells.rst``
+   * - Chip bench runs ``boundary`` and a BIST in mid-pass, engine case
+       ``engine_quiet``, with their failing twins
+     - the boundary change needs tests that a wrong change fails, and two
+       mutants survived
+     - ``runs/boundary_tests.rst``, ``runs/bench_mutants.rst``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - rebuild and sign-off
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone (run rel-4)
+     - engine SIGNOFF PASS (30 checks), chip SIGNOFF PASS (32 checks); the
+       project's own scripts all pass but ``make clock-skew``
+   * - hand-off set
+     - ``make handoff``, with ``make handoff-manifest HANDOFF_RUN=rel-4``
+       once the sign-off runs had passed
+     - 28 files with the manifest below
+   * - release bars, engine
+     - ``signoff run signoff/engine.toml --release``
+     - SIGNOFF PASS engine: 31 passed; not applicable: frozen, rebuilt,
+       levels
+   * - release bars, chip
+     - ``signoff run signoff/aisrx.toml --release``
+     - @@CHIPREL@@
+   * - release record and rebuild
+     - ``make release-check RELEASE=1.2`` and its twin
+     - ``RELEASE CHECK PASS 1.2: 4 of 4 layout files match`` (run
+       rebuild-1.2); the twin failed on both engine files
+   * - the kit's whole DRC deck on the chip
+     - ``signoff run signoff/aisrx_drc.toml --only drc -j 4`` (run
+       drc-full-2), started on the GDS of run lay-1, which equals rel-4's
+     - @@DRC@@
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+     - Release 1.1 (chip, engine)
+   * - setup slack, worst mode and corner
+     - +0.299 ns
+     - +0.588 ns
+     - +0.124, +1.243 ns
+   * - hold slack
+     - +0.100 ns
+     - +0.102 ns
+     - +0.079, +0.099 ns
+   * - flat timing of both levels with the sign-off's parasitics, every
+       mode (``make flat-timing``)
+     - setup +0.297 ns, hold +0.100 ns
+     -
+     - +0.123, +0.067 ns from the flow's extraction
+   * - DRC (main rules, density, fill), LVS, antenna
+     - pass
+     - pass, with the extra rules in ``make signoff``
+     - pass
+   * - static IR drop at the busiest 1,000 cycles
+     - 0.28% VDD
+     - 0.03%
+     - 0.28%, 0.02%
+   * - sign-off power of that window at typ
+     - 37.41 mW with the engines' views
+     - 10.13 mW
+     - 37.31, 10.14 mW
+   * - mutants caught (all)
+     - 27 of 30 (28 with the bench of run tests-6)
+     - 28 of 30 (29 with the bench of run tests-6)
+     - 27, 28
+   * - line and branch coverage
+     - 97.6%, 95.7%
+     - 96.1%, 92.6%
+     - 97.6%, 95.6%; 96.0%, 92.5%
+   * - placed cells, cell area (spares included)
+     - 37,226, 667,841 um2
+     - 18,633, 283,527 um2
+     - 36,831 and 663,343 um2; 18,626 and 283,400 um2
+   * - spare groups, cells, share of cell area
+     - 27, 596, 1.35%
+     - 20, 440, 2.37%
+     - 31, 684, 1.56%; 19, 418, 2.25%
+
+The project's own scripts on the same layout: floorplan (utilization
+55.9%, spares not counted), pad list, spare check (every spot of the grid
+holds a group or has its reason) and its twin, scan shift through all eight
+chains, BIST over SPI through all 11 macros, unknown outputs after reset,
+the repair check and its twin, flat timing in all four modes with the
+release's margins and its twin, the engine port report, the summed IR drop
+(0.35% on VDD and 0.23% on VSS at 1.25 times full load), the power ratios (@@RATIOS@@) and the kit's antenna deck on
+both GDS (@@ANT@@) all pass. ``make clock-skew`` fails on insertion delay
+alone (chip 3.637 ns against 3.2, engine 1.585 and 1.574 ns against 1.4).
+
+The engine's setup slack is 0.655 ns smaller than in release 1.1, on the
+same end (``ring_data[2]`` into the second CORDIC's first stage): synthesis
+mapped the path into more cells and hold repair put a delay cell on the
+input. ``runs/margins_1_2.rst`` gives the paths, the ports' slack through
+the view and flat, and the clock insertion measured again.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - chip clock insertion at slow (``make clock-skew``)
+     - 3.637 ns against 3.2 ns
+     - The tree builder balances the core tree on the engines' branch,
+       which the engine's own longer tree moves later.
+   * - engine clock insertion at slow
+     - 1.585 and 1.574 ns against 1.4 ns
+     - The spares spread the engine's registers; the tree meets its skew
+       bound at the cost of insertion.
+   * - antenna check of the nets into the output pads
+     - not judged by the sign-off
+     - The kit's pad abstracts carry no antenna areas ('tool:' row
+       ``antenna_pads``, tried again on rel-4). ``make antenna-check``
+       passes on both GDS.
+   * - the kit's extra DRC rules at the chip level
+     - @@DRCOPEN@@
+     - The main configuration leaves them out, as a release run does
+       above 10,000 cells.
+   * - spare distance aims
+     - chip 442.8 um against 200 um, engine 126.3 um against 120 um; the
+       engine's spares take 2.37% against about 2%
+     - The cover stops before the last scattered bins and the logic in
+       blocked channels (``runs/spare_cells.rst``).
+
+Hand-off set
+~~~~~~~~~~~~
+
+The set is ``build/handoff/`` of run rel-4. Its engine Liberty views and LEF
+are the views written right after the engine's layout, which the chip's
+layout and sign-off read too; everything else is made as in release 1.1.
+
+.. The table below is generated by ``python3 scripts/release_table.py releases/1.2.json``.
+
+Record ``releases/1.2.json``: release 1.2, run ``rel-4``, commit ``65c839593abc36506189678a0efb5b49c0ce026a``, tree clean: no; sign-off verdicts: chip PASS, engine PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``def/engine.def``
+     - 20,096,000
+     - ``b1f3f88082d9d1ffc06de936ead5c34292763456b18bf614df9cde3a47b8a8a9``
+   * - ``gds/engine.gds``
+     - 23,969,918
+     - ``c7b5f5e510396416cfc036f729d31995a53fa33f12270ea5eb7bc3baeee5b891``
+   * - ``netlist/engine.v``
+     - 2,159,150
+     - ``c09292f4bd2c7738703e3fa3f1bbf8934679ae284a4f09cd7610bb0cda4b2b61``
+   * - ``spef/engine_slow_1p08V_125C.spef``
+     - 17,699,438
+     - ``bcd2422b4e154269e3ae6e045f685540937b0fc773f5492d42e4c4ba4836bee7``; without the ``*DATE line``: ``999b81b6dcd26d9dd8f58b1a14eb0bb8042538c318236d0ae6c0403b56f0744c``
+   * - ``spef/engine_typ_1p20V_25C.spef``
+     - 17,699,435
+     - ``781a70a4da453f3298813bf9e6e65a73fcd425a7fafdc56744b2f73580ffc4fa``; without the ``*DATE line``: ``2d1d93bdbe63222ec00de304e74c3d003e42725e98a8e93b97c26663b967f2f9``
+   * - ``spef/engine_fast_1p32V_m40C.spef``
+     - 17,699,438
+     - ``aa8f8c10538980f660821515ff5abf0967292d9a839342a41d794b790c139754``; without the ``*DATE line``: ``2a65dcba52562b32df4da106c3c740b563c3c9fcfee1c075f8550dfe8481f399``
+   * - ``sdc/engine_func.sdc``
+     - 1,921
+     - ``595ad3655158b63d0a03c6bb9673055a72fee79aec6d35195d34afd025313413``
+   * - ``sdc/engine_shift.sdc``
+     - 1,919
+     - ``37ef202e0b76cd6e6f938833399d16ea3b52209d8f2695a4d15f52d6f34e9250``
+   * - ``sdc/engine_bist.sdc``
+     - 2,128
+     - ``878ddb1b0d58bad9e9758da77335e06a4f7aca371a429e80c38c37c6fc824052``
+   * - ``sdc/engine_capture.sdc``
+     - 1,921
+     - ``a30cf82b7aa8c5e3fa75a2dd43621cbef31ade87ac636e294b34db6dc0cf15ba``
+   * - ``def/aisrx.def``
+     - 76,265,578
+     - ``f671cad6ffb91a76f37a1b82412d3ac446d41589fad818ba431c7e822ad50724``
+   * - ``gds/aisrx.gds``
+     - 152,105,090
+     - ``ab8c68a523f51fbb46c02d1ab7185c294fb929ebe3e99bb9d856e66eec5cc62a``
+   * - ``netlist/aisrx.v``
+     - 5,437,359
+     - ``d4f31cd29db346fc120b49696d5deb04e78a44cdd89dc7e131b88a7802e780e2``
+   * - ``spef/aisrx_slow_1p08V_125C.spef``
+     - 48,778,517
+     - ``cb83a29a4f72a6534acb040625cc1488cb48901327620568ff0034679cb74709``; without the ``*DATE line``: ``660e55bcd0e86b55c74dbabf2362f7456167c5e8b6577454fc9a560938236d49``
+   * - ``spef/aisrx_typ_1p20V_25C.spef``
+     - 48,778,514
+     - ``c7cb36708a7cf9e10cbd786e44225698b179f9177e345c780d31c8eeaf46a4f1``; without the ``*DATE line``: ``d02c736ea4f75b97bf7d87dd37b57c16016c60da85dcd84dee071a4a5f61d908``
+   * - ``spef/aisrx_fast_1p32V_m40C.spef``
+     - 48,778,517
+     - ``f9eba7afd3fe83d650417676ef39209ccb021fb98a6365a565e5b67ac0967b24``; without the ``*DATE line``: ``e423e4dfe5ebbc7661dc0e61ae1dacdeb36a349ee4ae3f8e3849c693105df20e``
+   * - ``sdc/aisrx_func.sdc``
+     - 8,464
+     - ``29f84f08c5cd8e4842c15f64095f9cd122f330edf577e5493c4be261d0b6830f``
+   * - ``sdc/aisrx_shift.sdc``
+     - 8,465
+     - ``eac73133a6e344111d862546e7efb679a3fe9f61c1f2f429202dc88df46de0d5``
+   * - ``sdc/aisrx_bist.sdc``
+     - 8,717
+     - ``d9204fcb97379080083af1be596f46a25b655251da7ad0e7e41c6cfc230bc26b``
+   * - ``sdc/aisrx_capture.sdc``
+     - 8,467
+     - ``20c39c31e8bea2e3494d60a62915c7e9c36db4537dd1a994be53019d2b785576``
+   * - ``lib/engine_slow_1p08V_125C.lib``
+     - 707,767
+     - ``dbf820e2099cf86a32c34e2dcd82bdf04b9bb4c46b28440e67cd0f219c7fd499``
+   * - ``lib/engine_typ_1p20V_25C.lib``
+     - 706,895
+     - ``38a07192ac9a4278720895ca699f72b1e81c5a76b72a0a64ea3bca156ef21ba1``
+   * - ``lib/engine_fast_1p32V_m40C.lib``
+     - 706,104
+     - ``d5ee7187d7246a947992691571c7848149a5ef0fe654781cbb29aaf090ec7e07``
+   * - ``lef/engine.lef``
+     - 93,985
+     - ``bf4f631874e21f3d4755f99ee2a36a1cfd736ef3e5e4bf2960f36de4ff84660b``
+   * - ``lib/aisrx_slow_1p08V_125C.lib``
+     - 204,937
+     - ``f53c3b64fa1b9199fa8b1591821fbfef58de65d59b83dba85530dab91c8b4bb2``
+   * - ``lib/aisrx_typ_1p20V_25C.lib``
+     - 204,462
+     - ``ad99e06af5511a5af1767256b92d3fa8ccbe4cce7019df622bb37ddcadf556ee``
+   * - ``lib/aisrx_fast_1p32V_m40C.lib``
+     - 204,464
+     - ``2e9ad35e16dd19d0b41d406383c9403e0d88ad77f62d87fd62304981faf5f164``
+   * - ``lef/aisrx.lef``
+     - 28,987
+     - ``86db8da32ef28eb1a16153e125ee11e2112ecbc825c64d7a9a7342eb72730c8b``
+
+
 Release 1.1
 -----------
 

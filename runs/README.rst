@@ -784,6 +784,67 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - bench_mutants
+   * - ci-3
+     - 65c8395
+     - both
+     - ``.ci/run`` on a clean clone, as CI runs it, beside other runs:
+       passed in 36 min 49 s; the chip placed against the committed engine
+       views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (README)
+   * - rel-4
+     - 65c8395
+     - both
+     - clean clone: ``make signoff SIGNOFF_FLAGS=--record`` (SIGNOFF PASS at
+       both levels, own scripts but clock skew), hand-off set, ``--release``
+       at both levels; DEF and GDS equal to lay-1's byte for byte
+     - +0.299 (chip), +0.588 (engine), +0.297 (flat)
+     - 0
+     - +0.100 (chip), +0.102 (engine), +0.100 (flat)
+     - not read
+     - router 0, deck 0 at both levels
+     - 667,841 (37,226 cells); engine 283,527 (18,633 cells)
+     - release (doc), margins_1_2
+   * - rebuild-1.2
+     - 65c8395, from the record of run rel-4
+     - both
+     - ``make release-check RELEASE=1.2``: 4 of 4 layout files match; the
+       twin failed on both engine files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release (doc)
+   * - ci-4
+     - 8cac1c3
+     - both
+     - ``.ci/run`` on a clean clone beside the release runs: passed in
+       26 min 57 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - (README)
+   * - drc-full-2
+     - f858e1b (GDS of lay-1, equal to rel-4's)
+     - chip
+     - the kit's whole DRC deck, ``signoff/aisrx_drc.toml --only drc -j 4``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - @@DRCROW@@
+     - n/a
+     - drc_full_deck
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
@@ -792,6 +853,6 @@ constraint checks at both levels (PARTIAL), both placed netlists were
 proved equal to the RTL, and the floorplan check passed.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote in run
-rel-3 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-80db644), against which ``signoff run --release`` compares. It is
+rel-4 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
+65c8395), against which ``signoff run --release`` compares. It is
 generated, and is written again by the next such run.

@@ -245,3 +245,35 @@ stopped at its own guard. It now moves the cell either way.
 With the group box read from the settings, ``make place-engine`` wrote the
 plan, both placed DEFs and the scan chains byte for byte as in release 1.1
 (19 groups, 418 cells, 6,239.7 um2). The chip level was not placed again.
+
+Release 1.2
+-----------
+
+On the 1.2 layout (run lay-1, equal to rel-4's) the check takes its groups
+from the floorplan's grid and passes at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip
+     - Engine
+   * - groups (1.1)
+     - 27 (31)
+     - 20 (19)
+   * - spare cells, share of cell area
+     - 596, 1.35%
+     - 440, 2.37%
+   * - farthest logic cell from a group (aim)
+     - 442.8 um (200 um)
+     - 126.3 um (120 um)
+   * - 99th percentile
+     - 222.0 um
+     - 113.0 um
+   * - grid points without a group, all with their reason
+     - 2,574 of 2,601
+     - 1,069 of 1,089
+
+The group count moved with the new placement, and the check followed it
+without a change of any setting. The distance aims stay missed, as in
+release 1.1.
