@@ -271,7 +271,7 @@ from the floorplan's grid and passes at both levels:
      - 222.0 um
      - 113.0 um
    * - grid points without a group, all with their reason
-     - 2,574 of 2,601
+     - 2,578 of 2,601
      - 1,069 of 1,089
 
 The group count moved with the new placement, and the check followed it
