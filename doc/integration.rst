@@ -366,8 +366,9 @@ signoff`` writes again.
 Open items
 ----------
 
-- The chip's clock insertion delay is 3.37 ns at slow against the
-  specification's 3.2 ns (*rel-1*). Timing closes with it at every corner.
+- The chip's clock insertion delay is 3.637 ns at slow against the
+  specification's 3.2 ns, the engines' 1.585 and 1.574 ns against 1.4 ns
+  (run rel-4). Timing closes with it at every corner.
 - The output pads' LEF has no antenna values, so the sign-off does not
   check the nets into them for antennas; ``make antenna-check`` runs the
   kit's deck on the GDS in its place.

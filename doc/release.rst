@@ -9,7 +9,7 @@ release-check``.
 Release 1.2
 -----------
 
-Release 1.2 of AISRX is commit @@RELCOMMIT@@, and its layout is built from
+Release 1.2 of AISRX is the commit that completes this section, and its layout is built from
 commit 65c8395. Both levels were rebuilt from 65c8395 on a clean clone,
 signed off there and handed over from there (run rel-4). The working build
 of commit f858e1b (run lay-1) gave the same DEF and GDS byte for byte, and
@@ -103,7 +103,11 @@ Runs
    * - the kit's whole DRC deck on the chip
      - ``signoff run signoff/aisrx_drc.toml --only drc -j 4`` (run
        drc-full-2), started on the GDS of run lay-1, which equals rel-4's
-     - @@DRC@@
+     - not ended at the release (4 h 2 min in): density, the main rules and
+       every extra rule but the 179 front-end ones finished; markers so
+       far only inside the kit's memory (512 off-grid) and where the bond
+       pads meet their I/O cells (843), no verdict yet
+       (``runs/drc_full_deck.rst``)
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
@@ -163,7 +167,8 @@ holds a group or has its reason) and its twin, scan shift through all eight
 chains, BIST over SPI through all 11 macros, unknown outputs after reset,
 the repair check and its twin, flat timing in all four modes with the
 release's margins and its twin, the engine port report, the summed IR drop
-(0.35% on VDD and 0.23% on VSS at 1.25 times full load), the power ratios (@@RATIOS@@) and the kit's antenna deck on
+(0.35% on VDD and 0.23% on VSS at 1.25 times full load), the power ratios (idle 3.3% and partial load 31.7% of 28.49 mW at typ,
+3.5% and 31.7% at slow) and the kit's antenna deck on
 both GDS (@@ANT@@) all pass. ``make clock-skew`` fails on insertion delay
 alone (chip 3.637 ns against 3.2, engine 1.585 and 1.574 ns against 1.4).
 
@@ -196,7 +201,8 @@ Open items
        ``antenna_pads``, tried again on rel-4). ``make antenna-check``
        passes on both GDS.
    * - the kit's extra DRC rules at the chip level
-     - @@DRCOPEN@@
+     - run drc-full-2 on the 1.2 GDS had no verdict at the release; the
+       179 extra front-end rules were still running
      - The main configuration leaves them out, as a release run does
        above 10,000 cells.
    * - spare distance aims

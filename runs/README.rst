@@ -842,7 +842,7 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - n/a
-     - @@DRCROW@@
+     - no verdict at the release; 512 off-grid markers in the kit's memory and 843 Pad.fR so far, the extra front-end rules running
      - n/a
      - drc_full_deck
 

@@ -101,3 +101,47 @@ Earlier attempts
   front-end and well parts, LU.a, LU.d, LU.d1 and the 88 metal rules had
   finished with no marker; the front-end extra rules, LU.c and LU.c1 and
   the main rules' back-end part had not.
+
+Release 1.2
+-----------
+
+Run drc-full-2 ran the same configuration, now naming the engines' memory
+as the kit's macro (commit 45b3dcc), on the 1.2 chip GDS: the GDS of run
+lay-1, which equals release 1.2's (rel-4) byte for byte. It was started
+at 02:08 from its own checkout with ``--only drc -j 4 --out
+build/signoff/drc-full-2``. At the release (06:10, 4 h 2 min in) it had
+not ended, so it has no verdict:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - State
+     - Markers
+   * - density
+     - finished (1,639 s)
+     - 0
+   * - main rules: front end, wells
+     - finished
+     - 0
+   * - main rules: back end
+     - finished (1,311 s)
+     - 512 ``metal1_pin_Offgrid``, 843 ``Pad.fR`` on Metal2 to TopMetal2
+   * - extra rules: LU.a, LU.d, LU.d1, LU.c and LU.c1
+     - finished
+     - 0
+   * - extra rules: the 88 metal rules
+     - finished (1,568 s)
+     - 0
+   * - extra rules: the 179 front-end rules
+     - running since 02:11
+     - not yet read
+
+The 512 off-grid markers lie where they lay in run drc-full-1 (the first at
+1649.81, 1151.14 um), on the Metal1 pin shapes of the kit's bit-line drivers
+inside the engines' memory, and the 843 ``Pad.fR`` markers where each bond
+pad meets its I/O cell. Whether the sign-off now counts the first inside the
+named macro, as it counts the second only as a note, is given by its verdict
+at the end of the run, which the release did not wait for. The fix at the
+cause is the configuration's, made in 45b3dcc; the kit's layout of the
+memory is not the project's to change.
