@@ -95,7 +95,7 @@ Runs
        levels
    * - release bars, chip
      - ``signoff run signoff/aisrx.toml --release``
-     - @@CHIPREL@@
+     - not ended at the release: 28 checks had passed after 78 minutes (rebuilt, slack, electrical, drc, gatesim and the rest), none had failed; lvs, mutants, faults, levels, goals and record were still running
    * - release record and rebuild
      - ``make release-check RELEASE=1.2`` and its twin
      - ``RELEASE CHECK PASS 1.2: 4 of 4 layout files match`` (run
@@ -168,8 +168,10 @@ chains, BIST over SPI through all 11 macros, unknown outputs after reset,
 the repair check and its twin, flat timing in all four modes with the
 release's margins and its twin, the engine port report, the summed IR drop
 (0.35% on VDD and 0.23% on VSS at 1.25 times full load), the power ratios (idle 3.3% and partial load 31.7% of 28.49 mW at typ,
-3.5% and 31.7% at slow) and the kit's antenna deck on
-both GDS (@@ANT@@) all pass. ``make clock-skew`` fails on insertion delay
+3.5% and 31.7% at slow) all pass, and the kit's antenna deck passes on the
+engine's GDS (0 markers). On the chip's GDS the deck had not finished at the
+release (it had reached Metal4 after 50 minutes), so that part of ``make
+antenna-check`` is not checked for 1.2. ``make clock-skew`` fails on insertion delay
 alone (chip 3.637 ns against 3.2, engine 1.585 and 1.574 ns against 1.4).
 
 The engine's setup slack is 0.655 ns smaller than in release 1.1, on the
