@@ -9,7 +9,7 @@ release-check``.
 Release 1.2
 -----------
 
-Release 1.2 of AISRX is the commit that completes this section, and its
+Release 1.2 of AISRX is commit 0128864, and its
 layout is built from commit 65c8395. Both levels were rebuilt from 65c8395 on a clean clone,
 signed off there and handed over from there (run rel-4). The working build
 of commit f858e1b (run lay-1) gave the same DEF and GDS byte for byte, and
