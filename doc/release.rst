@@ -95,7 +95,7 @@ Runs
        levels
    * - release bars, chip
      - ``signoff run signoff/aisrx.toml --release``
-     - not ended at the release: 28 checks had passed after 78 minutes (rebuilt, slack, electrical, drc, gatesim and the rest), none had failed; lvs, mutants, faults, levels, goals and record were still running
+     - SIGNOFF PASS aisrx: 33 passed; not applicable: frozen
    * - release record and rebuild
      - ``make release-check RELEASE=1.2`` and its twin
      - ``RELEASE CHECK PASS 1.2: 4 of 4 layout files match`` (run
