@@ -771,3 +771,40 @@ power-reports-bad:
 	cat $(POWER_REPORTS_BAD)/reports.log
 	grep "^POWER REPORTS FAIL: $(POWER_REPORTS_BAD)/chip/report.json is missing" $(POWER_REPORTS_BAD)/reports.log
 	test ! -e $(POWER_REPORTS_BAD)/out
+
+# ECO OF RELEASE 1.3
+# Release 1.2 is frozen: rtl/, tb/, tests/, the constraints and the layout's
+# scripts stay as they were, and make still rebuilds its layouts. The change
+# of release 1.3 and its tests are patches in eco/, applied here to a copy of
+# the sources with its own design file, which the ECO's sign-off reads.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
+ECO_COPIED := rtl tb tests design.json
+ECO_RTL = $(call design_files,$(ECO_SRC)/design.json)
+
+$(ECO_DIR)/src.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)))
+
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.sha
+	rm -rf $(ECO_SRC) $(ECO_SRC).part
+	mkdir -p $(ECO_SRC).part
+	cp -r $(ECO_COPIED) $(ECO_SRC).part/
+	for patch in $(ECO_PATCHES); do patch --quiet -p1 -d $(ECO_SRC).part < $$patch || exit 1; done
+	find $(ECO_SRC).part -name "*.orig" -delete
+	/usr/bin/python3 scripts/eco_design.py $(ECO_SRC).part/design.json --copy $(ECO_SRC) --now $(ECO_SRC).part -o $(ECO_SRC).part/design.eco.json
+	mv $(ECO_SRC).part $(ECO_SRC)
+	mv $(ECO_SRC)/design.eco.json $(ECO_SRC)/design.json
+
+.PHONY: eco-src eco-synth
+eco-src: $(ECO_SRC)/design.json
+
+# The patched RTL is synthesized as the chip was, for the sign-off's
+# equivalence check and to find the cone that the change touches.
+$(ECO_DIR)/synth/inputs.sha: $(ECO_SRC)/design.json FORCE
+	$(call stamp,$(ECO_RTL) $(AISRX_SDC) tools/synth.tcl)
+
+$(ECO_DIR)/synth/aisrx.v: $(ECO_DIR)/synth/inputs.sha
+	$(call synthesize,aisrx,$(ECO_DIR)/synth,constraints/aisrx/flow.sdc,$(ECO_RTL),$(AISRX_LIBS),$(AISRX_LEFS),engine)
+
+eco-synth: $(ECO_DIR)/synth/aisrx.v
