@@ -808,3 +808,52 @@ $(ECO_DIR)/synth/aisrx.v: $(ECO_DIR)/synth/inputs.sha
 	$(call synthesize,aisrx,$(ECO_DIR)/synth,constraints/aisrx/flow.sdc,$(ECO_RTL),$(AISRX_LIBS),$(AISRX_LEFS),engine)
 
 eco-synth: $(ECO_DIR)/synth/aisrx.v
+
+# ECO LAYOUT
+# The nets that the change joins are found by their function in release
+# 1.2's final netlist. The ECO stage then works on 1.2's final database as
+# make rebuilds it, in a flow folder of its own, and the flow's final report
+# and merge run on its result.
+ECO_START := $(call ORFS_RESULTS,aisrx)
+ECO_RESULTS := $(ECO_DIR)/orfs/results/ihp-sg13g2/aisrx/base
+ECO_LOGS := $(ECO_DIR)/orfs/logs/ihp-sg13g2/aisrx/base
+ECO_FINAL := $(ECO_DIR)/final
+ECO_LIBERTY := $(CELL_LIB_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Metal5 and above are held masks of the release, and the ECO's wires keep
+# off Metal4 as well.
+ECO_ROUTING_LAYERS := Metal2-Metal3
+
+$(ECO_DIR)/cone/nets.tsv: $(AISRX_FINAL)/aisrx.def scripts/eco_message_nets.py
+	mkdir -p $(@D)
+	/usr/bin/python3 scripts/eco_message_nets.py $(AISRX_FINAL)/aisrx.v --liberty $(ECO_LIBERTY) -o $@ > $(@D)/nets.log \
+	  || { cat $(@D)/nets.log; exit 1; }
+	cat $(@D)/nets.log
+
+$(ECO_DIR)/layout.sha: $(AISRX_FINAL)/aisrx.def $(ECO_DIR)/cone/nets.tsv FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc \
+	  $(ECO_DIR)/cone/nets.tsv flow/eco/message.tcl $(ECO_LAYERS_TCL) flow/aisrx/config.mk constraints/aisrx/func.sdc $(ENGINE_VIEWS); \
+	  echo "routing layers: $(ECO_ROUTING_LAYERS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/layout.sha
+	rm -rf $(ECO_DIR)/orfs $(ECO_DIR)/route
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START)/6_1_fill.sdc $(ECO_START)/6_final.sdc $(ECO_RESULTS)/
+	$(call orfs_in,$(ECO_DIR),aisrx,run RUN_SCRIPT=$(CURDIR)/flow/eco/message.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START=$(CURDIR)/$(ECO_START)/6_final.odb ECO_START_SPEF=$(CURDIR)/$(ECO_START)/6_final.spef \
+	  ECO_NETS=$(CURDIR)/$(ECO_DIR)/cone/nets.tsv ECO_SDC=$(CURDIR)/constraints/aisrx/func.sdc \
+	  ECO_REPORT=$(CURDIR)/$(ECO_DIR)/route/eco.rpt ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_LAYERS_TCL=$(CURDIR)/$(ECO_LAYERS_TCL)) > /dev/null
+	grep -q "ECO message: routed database written" $(ECO_LOGS)/6_0_eco.log || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
+	cat $(ECO_DIR)/route/eco.rpt
+
+$(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds &: $(ECO_RESULTS)/6_1_fill.odb
+	$(call orfs_in,$(ECO_DIR),aisrx,do-6_report do-gds) > $(ECO_DIR)/final.log 2>&1 || { tail -20 $(ECO_DIR)/final.log; exit 1; }
+	mkdir -p $(ECO_FINAL)
+	for ext in def v spef sdc; do cp $(ECO_RESULTS)/6_final.$$ext $(ECO_FINAL)/aisrx.$$ext; done
+	for corner in slow typ fast; do cp $(ECO_RESULTS)/6_final_$$corner.spef $(ECO_FINAL)/aisrx_$$corner.spef; done
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/aisrx_merged.gds
+	cp $(AISRX_FINAL)/scan_chains.txt $(ECO_FINAL)/
+
+.PHONY: eco-layout
+eco-layout: $(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds
