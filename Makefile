@@ -808,3 +808,108 @@ $(ECO_DIR)/synth/aisrx.v: $(ECO_DIR)/synth/inputs.sha
 	$(call synthesize,aisrx,$(ECO_DIR)/synth,constraints/aisrx/flow.sdc,$(ECO_RTL),$(AISRX_LIBS),$(AISRX_LEFS),engine)
 
 eco-synth: $(ECO_DIR)/synth/aisrx.v
+
+# ECO TESTS
+# The chip bench's runs on the patched copy. Every run also binds the
+# MESSAGE watch into the core. The sign-off's own bench runs leave the watch
+# out, since a bench may not reach inside the chip and the netlists keep no
+# such names. Each twin runs on release 1.2 or on a planted fault and must
+# fail with the line given. Logs go to build/eco/tests.
+ECO_TESTS_DIR := $(ECO_DIR)/tests
+ECO_BENCH = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $(ECO_SRC)/design.json)
+ECO_RUNS = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(arg.split('=')[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(ECO_SRC)/design.json)
+ECO_WATCH = $(ECO_SRC)/tests/chip/message_watch.sv
+
+.PHONY: eco-tests eco-test-runs eco-race-bad eco-guard-bad eco-guard-forced eco-guard-sticky \
+  eco-assert-bad eco-tests-patch eco-tests-rebase
+
+# The run list is read from the copy's design file, so it is made first.
+eco-tests: eco-src
+	$(MAKE) --no-print-directory eco-test-runs
+
+eco-test-runs: $(addprefix eco-run-,$(ECO_RUNS))
+
+eco-run-%: $(ECO_SRC)/design.json
+	mkdir -p $(ECO_TESTS_DIR)
+	$(call chip_sim,$(ECO_RTL) $(ECO_BENCH) $(ECO_WATCH),+test=$*,$(ECO_TESTS_DIR)/$*.log) || { tail -20 $(ECO_TESTS_DIR)/$*.log; exit 1; }
+	grep -H "^BENCH PASS" $(ECO_TESTS_DIR)/$*.log
+	grep -H "^MESSAGE WATCH: .*, 0 with MESSAGE clear" $(ECO_TESTS_DIR)/$*.log
+
+# Every race case must lose MESSAGE on release 1.2, with its commit where it
+# was planned.
+ECO_RACE_CASES := after_read middle late3 late2 late1
+
+eco-race-bad: eco-src
+	mkdir -p $(ECO_TESTS_DIR)/race-bad
+	! $(call chip_sim,$(AISRX_RTL) $(ECO_BENCH),+test=message_race,$(ECO_TESTS_DIR)/race-bad/run.log)
+	for name in $(ECO_RACE_CASES); do \
+	  grep -m 1 "race $$name: MESSAGE reads 0 after the clearing write, with a record waiting" $(ECO_TESTS_DIR)/race-bad/run.log || exit 1; \
+	done
+	! grep "planned" $(ECO_TESTS_DIR)/race-bad/run.log
+	grep "^BENCH FAIL" $(ECO_TESTS_DIR)/race-bad/run.log
+
+# Two faults hold MESSAGE whatever FIFO_LEVEL is: bit 0 of the next status
+# forced to 1, and the bit held once set. Each guard case runs alone on each.
+ECO_GUARD_CASES := empty earliest disabled bist engine_reset reset
+ECO_FAULT_FORCED := "s/| irq_events | irq_held;/| irq_events | irq_held | (IRQ_BITS'(1) << IRQ_MESSAGE);/"
+ECO_FAULT_STICKY := "s/assign irq_held = .*;/assign irq_held = irq_status \& (IRQ_BITS'(1) << IRQ_MESSAGE);/"
+
+# $(call eco_fault,NAME,SED) writes the patched regs.sv with one fault into
+# the fault's folder.
+define eco_fault
+	mkdir -p $(ECO_TESTS_DIR)/$(1)
+	sed $(2) $(ECO_SRC)/rtl/regs.sv > $(ECO_TESTS_DIR)/$(1)/regs.sv
+	! cmp -s $(ECO_SRC)/rtl/regs.sv $(ECO_TESTS_DIR)/$(1)/regs.sv
+endef
+
+# $(call eco_guard_bad,NAME) runs every guard case on the fault in NAME.
+define eco_guard_bad
+	for name in $(ECO_GUARD_CASES); do \
+	  ! $(call chip_sim,$(filter-out $(ECO_SRC)/rtl/regs.sv,$(ECO_RTL)) $(ECO_TESTS_DIR)/$(1)/regs.sv $(ECO_BENCH),+test=message_guard +case=$$name,$(ECO_TESTS_DIR)/$(1)/$$name.log) || exit 1; \
+	  grep -m 1 "guard $$name: .*MESSAGE reads 1, expected 0" $(ECO_TESTS_DIR)/$(1)/$$name.log || exit 1; \
+	  grep -q "^BENCH FAIL" $(ECO_TESTS_DIR)/$(1)/$$name.log || exit 1; \
+	done
+endef
+
+eco-guard-bad: eco-guard-forced eco-guard-sticky
+
+eco-guard-forced: eco-src
+	$(call eco_fault,guard-forced,$(ECO_FAULT_FORCED))
+	$(call eco_guard_bad,guard-forced)
+
+eco-guard-sticky: eco-src
+	$(call eco_fault,guard-sticky,$(ECO_FAULT_STICKY))
+	$(call eco_guard_bad,guard-sticky)
+
+# Without the held term, a clear that meets a waiting record must trip the
+# watch.
+ECO_FAULT_UNHELD := "s/ | irq_events | irq_held;/ | irq_events;/"
+
+eco-assert-bad: eco-src
+	$(call eco_fault,assert-bad,$(ECO_FAULT_UNHELD))
+	! $(call chip_sim,$(filter-out $(ECO_SRC)/rtl/regs.sv,$(ECO_RTL)) $(ECO_TESTS_DIR)/assert-bad/regs.sv $(ECO_BENCH) $(ECO_WATCH),+test=message_race +case=late1,$(ECO_TESTS_DIR)/assert-bad/run.log)
+	grep -m 1 "MESSAGE WATCH: MESSAGE clear at [0-9]* ns, with FIFO_LEVEL [1-9][0-9]* in the cycle before" $(ECO_TESTS_DIR)/assert-bad/run.log
+	grep "^MESSAGE WATCH: .*, [1-9][0-9]* with MESSAGE clear" $(ECO_TESTS_DIR)/assert-bad/run.log
+
+# TEST PATCH
+# eco/tests holds the edited bench files and the new test files, laid out as
+# in the tree. make eco-tests-patch writes eco/tests.patch from them, each
+# against the tree's file of the same path. Where the tree's bench has
+# changed since, make eco-tests-rebase first carries the patch over to it.
+ECO_TEST_COPIES = $(sort $(patsubst eco/tests/%,%,$(shell find eco/tests -type f)))
+
+eco-tests-patch:
+	rm -f eco/tests.patch.part
+	for file in $(ECO_TEST_COPIES); do \
+	  if [ -e $$file ]; then old=$$file; label=a/$$file; else old=/dev/null; label=/dev/null; fi; \
+	  diff -u --label $$label --label b/$$file $$old eco/tests/$$file >> eco/tests.patch.part; \
+	  test $$? -eq 1 || { echo "eco/tests/$$file: no difference from the tree, or diff failed"; exit 1; }; \
+	done
+	mv eco/tests.patch.part eco/tests.patch
+
+eco-tests-rebase:
+	rm -rf $(ECO_DIR)/rebase
+	mkdir -p $(ECO_DIR)/rebase
+	cp -r $(ECO_COPIED) $(ECO_DIR)/rebase/
+	patch -p1 -d $(ECO_DIR)/rebase < eco/tests.patch
+	for file in $(ECO_TEST_COPIES); do cp $(ECO_DIR)/rebase/$$file eco/tests/$$file || exit 1; done
