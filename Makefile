@@ -810,30 +810,39 @@ $(ECO_DIR)/synth/aisrx.v: $(ECO_DIR)/synth/inputs.sha
 eco-synth: $(ECO_DIR)/synth/aisrx.v
 
 # ECO TESTS
-# The chip bench's runs on the patched copy. Every run also binds the
-# MESSAGE watch into the core. The sign-off's own bench runs leave the watch
-# out, since a bench may not reach inside the chip and the netlists keep no
-# such names. Each twin runs on release 1.2 or on a planted fault and must
-# fail with the line given. Logs go to build/eco/tests.
+# The chip bench's runs on the patched copy, and the register file's unit
+# bench. Every chip run also binds the MESSAGE watch into the core. The
+# sign-off's own bench runs leave the watch out, since a bench may not reach
+# inside the chip and the netlists keep no such names. Each twin runs on
+# release 1.2 or on a planted fault and must fail with the line given. Logs
+# go to build/eco/tests.
 ECO_TESTS_DIR := $(ECO_DIR)/tests
 ECO_BENCH = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $(ECO_SRC)/design.json)
 ECO_RUNS = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(arg.split('=')[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(ECO_SRC)/design.json)
 ECO_WATCH = $(ECO_SRC)/tests/chip/message_watch.sv
+ECO_UNIT = $(addprefix $(ECO_SRC)/,rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_1p.sv rtl/msg_fifo.sv \
+  rtl/regs_counter.sv tests/chip/regs_tb.sv)
 
-.PHONY: eco-tests eco-test-runs eco-race-bad eco-guard-bad eco-guard-forced eco-guard-sticky \
-  eco-assert-bad eco-tests-patch eco-tests-rebase
+.PHONY: eco-tests eco-test-runs eco-unit eco-race-bad eco-guard-bad eco-guard-forced eco-guard-sticky \
+  eco-assert-bad eco-unit-bad eco-tests-patch eco-tests-rebase
 
 # The run list is read from the copy's design file, so it is made first.
 eco-tests: eco-src
 	$(MAKE) --no-print-directory eco-test-runs
 
-eco-test-runs: $(addprefix eco-run-,$(ECO_RUNS))
+eco-test-runs: $(addprefix eco-run-,$(ECO_RUNS)) eco-unit
 
 eco-run-%: $(ECO_SRC)/design.json
 	mkdir -p $(ECO_TESTS_DIR)
 	$(call chip_sim,$(ECO_RTL) $(ECO_BENCH) $(ECO_WATCH),+test=$*,$(ECO_TESTS_DIR)/$*.log) || { tail -20 $(ECO_TESTS_DIR)/$*.log; exit 1; }
 	grep -H "^BENCH PASS" $(ECO_TESTS_DIR)/$*.log
 	grep -H "^MESSAGE WATCH: .*, 0 with MESSAGE clear" $(ECO_TESTS_DIR)/$*.log
+
+eco-unit: $(ECO_SRC)/design.json
+	mkdir -p $(ECO_TESTS_DIR)
+	$(call unit_sim,regs_tb,$(ECO_UNIT) $(ECO_SRC)/rtl/regs.sv,,$(ECO_TESTS_DIR)/regs_unit.log) || { tail -20 $(ECO_TESTS_DIR)/regs_unit.log; exit 1; }
+	grep "^ROW " $(ECO_TESTS_DIR)/regs_unit.log
+	grep -H "^BENCH PASS" $(ECO_TESTS_DIR)/regs_unit.log
 
 # Every race case must lose MESSAGE on release 1.2, with its commit where it
 # was planned.
@@ -890,6 +899,20 @@ eco-assert-bad: eco-src
 	! $(call chip_sim,$(filter-out $(ECO_SRC)/rtl/regs.sv,$(ECO_RTL)) $(ECO_TESTS_DIR)/assert-bad/regs.sv $(ECO_BENCH) $(ECO_WATCH),+test=message_race +case=late1,$(ECO_TESTS_DIR)/assert-bad/run.log)
 	grep -m 1 "MESSAGE WATCH: MESSAGE clear at [0-9]* ns, with FIFO_LEVEL [1-9][0-9]* in the cycle before" $(ECO_TESTS_DIR)/assert-bad/run.log
 	grep "^MESSAGE WATCH: .*, [1-9][0-9]* with MESSAGE clear" $(ECO_TESTS_DIR)/assert-bad/run.log
+
+# The unit bench on release 1.2's regs.sv must fail exactly the rows where
+# the function changed.
+ECO_UNIT_CHANGED := clear_after_commit clear_before_last_pop clear_at_last_pop clear_in_bist_first_cycle \
+  engine_reset_record_waiting
+ECO_UNIT_SAME := clear_before_commit clear_at_commit clear_after_last_pop clear_after_bist_emptied \
+  engine_reset_fifo_empty rst_n
+
+eco-unit-bad: eco-src
+	mkdir -p $(ECO_TESTS_DIR)/unit-bad
+	! $(call unit_sim,regs_tb,$(ECO_UNIT) rtl/regs.sv,,$(ECO_TESTS_DIR)/unit-bad/run.log)
+	for row in $(ECO_UNIT_CHANGED); do grep "^ROW $$row FAIL" $(ECO_TESTS_DIR)/unit-bad/run.log || exit 1; done
+	for row in $(ECO_UNIT_SAME); do grep "^ROW $$row PASS" $(ECO_TESTS_DIR)/unit-bad/run.log || exit 1; done
+	grep "^BENCH FAIL" $(ECO_TESTS_DIR)/unit-bad/run.log
 
 # TEST PATCH
 # eco/tests holds the edited bench files and the new test files, laid out as
