@@ -845,6 +845,20 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - no verdict at the release; 512 off-grid markers in the kit's memory and 843 Pad.fR so far, the extra front-end rules running
      - n/a
      - drc_full_deck
+   * - eco-tests-1
+     - c61d6ec (release 1.3 RTL in the ECO's copy), release 1.2 RTL and
+       three faulty copies of ``regs.sv``
+     - chip
+     - chip bench runs ``message_race`` and ``message_guard`` with the
+       MESSAGE watch in all twelve runs, the register file's unit bench and
+       their twins; sign-off design and bench checks on the copy
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_tests
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
