@@ -47,22 +47,41 @@ GENERATED = re.compile(r"(_\d+_|_\d+__\d+|rebuffer\d+|hold\d+|fanout\d+|load_sle
                        r"|input\d+|output\d+|clkbuf_|clkload|clkinv|split\d+|wire\d+)")
 
 
+def fail(message):
+    print(f"POWER BREAKDOWN FAIL: {message}")
+    sys.exit(1)
+
+
 # NETLIST
 
 def parse_netlist(path):
-    """Leaf instances of the first module: name -> (master, {pin: net})."""
+    """Leaf instances of the first module, name -> (master, {pin: net}), and its port bits."""
     text = Path(path).read_text()
     body = text[text.index(";") + 1:]
     cells = {}
+    ports = set()
     statement = re.compile(r"\s*(\S+)\s+(\\\S+\s|[A-Za-z_][\w$\[\]]*)\s*\((.*)\)\s*$", re.S)
     connection = re.compile(r"\.(\w+)\s*\(\s*((?:\\\S+\s)|[^()]*?)\s*\)", re.S)
+    declaration = re.compile(r"\s*(?:input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(.*\S)\s*$", re.S)
     for chunk in split_statements(body):
         head = chunk.lstrip().split(None, 1)
-        if not head or head[0] in ("wire", "input", "output", "inout", "assign", "endmodule", "module"):
+        if head and head[0] in ("input", "output", "inout"):
+            match = declaration.match(chunk)
+            if not match:
+                fail(f"{path}: port declaration not understood: {chunk.strip()}")
+            first, last, names = match.groups()
+            for port in (name.strip().lstrip("\\") for name in names.split(",")):
+                if first is None:
+                    ports.add(port)
+                else:
+                    low, high = sorted((int(first), int(last)))
+                    ports.update(f"{port}[{bit}]" for bit in range(low, high + 1))
+            continue
+        if not head or head[0] in ("wire", "assign", "endmodule", "module"):
             continue
         match = statement.match(chunk)
         if not match:
-            continue
+            fail(f"{path}: statement not understood: {chunk.strip()[:200]}")
         master, name, pins = match.groups()
         name = name.strip().lstrip("\\")
         nets = {}
@@ -71,7 +90,7 @@ def parse_netlist(path):
             if net and not net.startswith("{"):
                 nets[pin] = net
         cells[name] = (master, nets)
-    return cells
+    return cells, ports
 
 
 def split_statements(body):
@@ -104,7 +123,7 @@ class Level:
     """One netlist with its drivers and loads, for tracing cells to units."""
 
     def __init__(self, path, pin_directions, units, boundary_masters=()):
-        self.cells = parse_netlist(path)
+        self.cells, self.ports = parse_netlist(path)
         self.units = units
         self.driver = {}
         self.loads = defaultdict(list)
@@ -252,73 +271,94 @@ def cell_class(name, master):
 def breakdown(run_dir, chip, engine):
     table = defaultdict(lambda: defaultdict(float))
     other = defaultdict(float)
-    with open(run_dir / "instances.rpt") as report:
-        for line in report:
-            fields = line.split()
-            if len(fields) != 5:
-                continue
-            try:
-                internal, switching, leakage, total = (float(value) for value in fields[:4])
-            except ValueError:
-                continue
-            name = fields[4].replace("\\", "")
-            inside = ENGINE_PREFIX.match(name)
-            if inside:
-                level = f"engine{inside.group(2)}"
-                local = inside.group(3)
-                master = engine.cells[local][0]
-                unit = engine.unit.get(local, "unnamed logic")
-            else:
-                level = "aisrx"
-                local = name
-                master = chip.cells[local][0]
-                unit = chip.unit.get(local, "unnamed logic")
-            if master.startswith("RM_IHPSG13"):
-                other[f"{level} macros"] += total
-                continue
-            if not is_standard_cell(master):
-                other[f"{level} pads"] += total
-                continue
-            table[(level, unit)][cell_class(local, master)] += internal + switching
-            table[(level, unit)]["leakage"] += leakage
+    report = run_dir / "instances.rpt"
+    lines = report.read_text().splitlines()
+    rule = next((index for index, line in enumerate(lines) if line.startswith("---")), None)
+    if rule is None:
+        fail(f"{report} has no table of instances")
+    for line in lines[rule + 1:]:
+        fields = line.split()
+        if not fields:
+            continue
+        try:
+            internal, switching, leakage, total = (float(value) for value in fields[:4])
+        except ValueError:
+            fields = []
+        if len(fields) != 5:
+            fail(f"{report}: line not understood: {line.strip()}")
+        level, unit, master, local = place_of(fields[4].replace("\\", ""), chip, engine, report)
+        if master.startswith("RM_IHPSG13"):
+            other[f"{level} macros"] += total
+            continue
+        if not is_standard_cell(master):
+            other[f"{level} pads"] += total
+            continue
+        table[(level, unit)][cell_class(local, master)] += internal + switching
+        table[(level, unit)]["leakage"] += leakage
     return table, other
 
 
-def place_of(name, chip, engine):
-    """Level, unit and master of a leaf instance named as the timer names it."""
+def place_of(name, chip, engine, report):
+    """Level, unit, master and local name of a leaf instance named as the timer names it."""
+    level, cells, units, local = "aisrx", chip.cells, chip.unit, name
     inside = ENGINE_PREFIX.match(name)
     if inside:
-        local = inside.group(3)
-        return f"engine{inside.group(2)}", engine.unit.get(local, "unnamed logic"), engine.cells[local][0]
-    return "aisrx", chip.unit.get(name, "unnamed logic"), chip.cells[name][0]
+        level, cells, units, local = f"engine{inside.group(2)}", engine.cells, engine.unit, inside.group(3)
+    if local not in cells:
+        fail(f"{report}: instance {name} is in neither netlist")
+    return level, units.get(local, "unnamed logic"), cells[local][0], local
 
 
 def unit_coverage(run_dir, chip, engine):
     """Driven nets of each unit, and how many have activity and parasitics.
 
     Nets are counted at their driver and tie cells are left out, as in the
-    level totals of power_estimate.read_run."""
+    level totals of power_estimate.read_run. Also gives the chip ports that
+    the parasitics report lists."""
     counts = defaultdict(lambda: {"drivers": 0, "activity": 0, "parasitics": 0})
     with open(run_dir / "pins.tsv") as pins:
         for line in pins:
             name, master, _, origin, direction = line.rstrip("\n").split("\t")
             if direction != "output" or not is_standard_cell(master) or master.startswith("sg13g2_tie"):
                 continue
-            level, unit, _ = place_of(name, chip, engine)
+            level, unit, _, _ = place_of(name, chip, engine, run_dir / "pins.tsv")
             row = counts[f"{level}|{unit}"]
             row["drivers"] += 1
             row["activity"] += origin == "vcd"
             row["parasitics"] += 1
-    if not (run_dir / "parasitics.rpt").is_file():
-        sys.exit(f"{run_dir} has no parasitics report")
-    for line in (run_dir / "parasitics.rpt").read_text().splitlines():
-        if not line.startswith(" "):
+    report = run_dir / "parasitics.rpt"
+    if not report.is_file():
+        fail(f"{run_dir} has no parasitics report")
+
+    # A record names an instance pin, or a chip port where the port drives
+    # its net. The port nets join port, pad and bond pad as special nets,
+    # which the final extraction leaves out, so every input port is listed.
+    listed = 0
+    ports = []
+    records = 0
+    for line in report.read_text().splitlines():
+        if not line.strip():
             continue
-        instance = line.strip().replace("\\", "").rpartition("/")[0]
-        level, unit, master = place_of(instance, chip, engine)
+        if not line.startswith(" "):
+            found = re.fullmatch(r"Found (\d+) (partially )?unannotated drivers\.", line.strip())
+            if not found:
+                fail(f"{report}: line not understood: {line.strip()}")
+            listed += int(found.group(1))
+            continue
+        records += 1
+        record = line.strip().replace("\\", "")
+        instance, slash, _ = record.rpartition("/")
+        if not slash:
+            if record not in chip.ports:
+                fail(f"{report}: {record} is neither a chip port nor an instance pin")
+            ports.append(record)
+            continue
+        level, unit, master, _ = place_of(instance, chip, engine, report)
         if is_standard_cell(master) and not master.startswith("sg13g2_tie"):
             counts[f"{level}|{unit}"]["parasitics"] -= 1
-    return {key: dict(value) for key, value in counts.items()}
+    if records != listed:
+        fail(f"{report} lists {records} drivers where its counts give {listed}")
+    return {key: dict(value) for key, value in counts.items()}, ports
 
 
 def engine_units():
@@ -451,7 +491,7 @@ def main():
     engine_instances = sorted({f"u_core.g_engine[{index}].u_engine"
                                for index in range(8)
                                if f"u_core.g_engine[{index}].u_engine" in chip.cells})
-    results = {"units": {}, "coverage": {}, "unit_coverage": {}, "windows": {},
+    results = {"units": {}, "coverage": {}, "unit_coverage": {}, "ports_without_parasitics": {}, "windows": {},
                "ungated": {"aisrx": chip.ungated_registers(), "engine": engine.ungated_registers()}}
     for corner in corners:
         for window in WINDOWS:
@@ -461,18 +501,19 @@ def main():
             for level, expected in run["levels"].items():
                 found = sum(sum(values.values()) for (owner, _), values in table.items() if owner == level)
                 if abs(found - expected) > 1e-3 * expected:
-                    sys.exit(f"{run_dir}: {level} sums to {found:.6e} W by unit, the report gives {expected:.6e} W")
+                    fail(f"{run_dir}: {level} sums to {found:.6e} W by unit, the report gives {expected:.6e} W")
             values = figures(final_dir / "runs" / f"{window}.log")
             key = f"{window} {corner}"
             results["windows"][key] = {"start_ns": values[f"{window}_start_ns"], "end_ns": values[f"{window}_end_ns"]}
             results["coverage"][key] = {level: counts["activity"] / counts["drivers"]
                                         for level, counts in run["nets"].items()}
-            coverage = unit_coverage(run_dir, chip, engine)
+            coverage, ports = unit_coverage(run_dir, chip, engine)
             for level, counts in run["nets"].items():
                 found = sum(row["drivers"] for joined, row in coverage.items() if joined.startswith(f"{level}|"))
                 if found != counts["drivers"]:
-                    sys.exit(f"{run_dir}: {level} has {found} driven nets by unit, {counts['drivers']} in all")
+                    fail(f"{run_dir}: {level} has {found} driven nets by unit, {counts['drivers']} in all")
             results["unit_coverage"][key] = coverage
+            results["ports_without_parasitics"][key] = ports
             results["units"][key] = {
                 "table": {f"{level}|{unit}": dict(values) for (level, unit), values in table.items()},
                 "other": dict(other),
@@ -504,6 +545,7 @@ def print_report(results):
             print(f"  {'':8} {'all':24} " + " ".join(f"{value * milli:14.4f}" for value in sums)
                   + f" {sum(sums) * milli:9.4f}")
         print("  apart (mW): " + "  ".join(f"{name} {value * milli:.4f}" for name, value in sorted(data["other"].items())))
+        print(f"  chip ports without parasitics: {len(results['ports_without_parasitics'][key])}")
     for level, counts in results["ungated"].items():
         print(f"== registers on the {level} level's ungated clocks: "
               + "  ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))

@@ -26,7 +26,7 @@ POWER_FINAL_CHIP_SPEF ?= build/aisrx/final/aisrx.spef
 POWER_FINAL_ENGINE_SPEF ?= build/engine/final/engine.spef
 include tools/power_sim.mk
 
-.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad ir-sum ir-sum-bad power-ratios power-ratios-bad power-breakdown
+.PHONY: flat-timing flat-timing-bad clock-skew clock-skew-bad ir-sum ir-sum-bad power-ratios power-ratios-bad power-breakdown power-breakdown-bad
 
 # PLACEMENT ESTIMATE
 # Until the chip is routed, ANALYSIS_CHIP_SPEF=$(ANALYSIS_DIR)/estimate/aisrx.spef
@@ -183,11 +183,44 @@ power-ratios: $(POWER_FINAL_REPORTS)
 
 # POWER BY UNIT
 # Standard-cell power of each level by unit and class, and the enable duty of
-# every clock gate, from the reports and activity of the ratios. It is a
-# report and judges nothing, so it has no -bad twin.
+# every clock gate, from the reports and activity of the ratios. It fails on
+# any name in the reports that it cannot place in the netlists.
 power-breakdown: $(POWER_FINAL_REPORTS)
 	/usr/bin/python3 scripts/power_breakdown.py $(POWER_FINAL_DIR) $(POWER_FINAL_CHIP_NETLIST) $(POWER_FINAL_ENGINE_NETLIST) \
 	  $(POWER_FINAL_CORNERS) --gates > $(POWER_FINAL_DIR)/breakdown.txt; status=$$?; cat $(POWER_FINAL_DIR)/breakdown.txt; exit $$status
+
+# Two copies of the typ reports, one with an instance that neither netlist
+# holds and one with a parasitics record that is neither a port nor a pin.
+BREAKDOWN_BAD := $(ANALYSIS_DIR)/power-breakdown-bad
+BREAKDOWN_BAD_CORNER := typ_1p20V_25C
+breakdown_bad = /usr/bin/python3 scripts/power_breakdown.py $(BREAKDOWN_BAD)/$(1) $(POWER_FINAL_CHIP_NETLIST) \
+  $(POWER_FINAL_ENGINE_NETLIST) $(BREAKDOWN_BAD_CORNER) > $(BREAKDOWN_BAD)/$(1).log
+
+power-breakdown-bad: $(POWER_FINAL_REPORTS)
+	rm -rf $(BREAKDOWN_BAD)
+	for copy in instance record; do \
+	  mkdir -p $(BREAKDOWN_BAD)/$$copy; \
+	  ln -s $(abspath $(POWER_FINAL_DIR))/runs $(BREAKDOWN_BAD)/$$copy/ || exit 1; \
+	  for window in full idle partial; do \
+	    mkdir -p $(BREAKDOWN_BAD)/$$copy/$$window/$(BREAKDOWN_BAD_CORNER); \
+	    ln -s $(abspath $(POWER_FINAL_DIR))/$$window/$(BREAKDOWN_BAD_CORNER)/* \
+	      $(BREAKDOWN_BAD)/$$copy/$$window/$(BREAKDOWN_BAD_CORNER)/ || exit 1; \
+	  done; \
+	done
+	rm $(BREAKDOWN_BAD)/instance/full/$(BREAKDOWN_BAD_CORNER)/instances.rpt
+	{ cat $(POWER_FINAL_DIR)/full/$(BREAKDOWN_BAD_CORNER)/instances.rpt; \
+	  echo " 1.000000e-06 0.000000e+00 1.000000e-09 1.001000e-06 u_core.u_regs.power_bad_cell"; } \
+	  > $(BREAKDOWN_BAD)/instance/full/$(BREAKDOWN_BAD_CORNER)/instances.rpt
+	rm $(BREAKDOWN_BAD)/record/full/$(BREAKDOWN_BAD_CORNER)/parasitics.rpt
+	{ cat $(POWER_FINAL_DIR)/full/$(BREAKDOWN_BAD_CORNER)/parasitics.rpt; echo " power_bad_port"; } \
+	  > $(BREAKDOWN_BAD)/record/full/$(BREAKDOWN_BAD_CORNER)/parasitics.rpt
+	! $(call breakdown_bad,instance)
+	! $(call breakdown_bad,record)
+	cat $(BREAKDOWN_BAD)/instance.log $(BREAKDOWN_BAD)/record.log
+	grep "^POWER BREAKDOWN FAIL: .*/instances.rpt: instance u_core.u_regs.power_bad_cell is in neither netlist$$" \
+	  $(BREAKDOWN_BAD)/instance.log
+	grep "^POWER BREAKDOWN FAIL: .*/parasitics.rpt: power_bad_port is neither a chip port nor an instance pin$$" \
+	  $(BREAKDOWN_BAD)/record.log
 
 # The idle dump loses engine 1's signals, renamed so that no pin matches them.
 POWER_BAD := $(ANALYSIS_DIR)/power-bad
