@@ -409,12 +409,11 @@ survivor-cases:
 	$(call chip_sim,$(BOUNDARY_FILES),+test=bist,$(SURVIVOR_DIR)/bist.log) || { tail -20 $(SURVIVOR_DIR)/bist.log; exit 1; }
 	grep -H "^BENCH PASS" $(SURVIVOR_DIR)/bist.log
 
-# The engine bench reports its failures in its own lines and exits 0.
 survivor-cases-bad:
 	mkdir -p $(SURVIVOR_DIR)/nonzero $(SURVIVOR_DIR)/hold
 	sed $(SURVIVOR_NONZERO) rtl/engine/engine_cordic.sv > $(SURVIVOR_DIR)/nonzero/engine_cordic.sv
 	! cmp -s rtl/engine/engine_cordic.sv $(SURVIVOR_DIR)/nonzero/engine_cordic.sv
-	$(call unit_sim,engine_tb,$(filter-out rtl/engine/engine_cordic.sv,$(BOUNDARY_ENGINE_FILES)) $(SURVIVOR_DIR)/nonzero/engine_cordic.sv,+case=engine_quiet,$(SURVIVOR_DIR)/nonzero/run.log) || true
+	! $(call unit_sim,engine_tb,$(filter-out rtl/engine/engine_cordic.sv,$(BOUNDARY_ENGINE_FILES)) $(SURVIVOR_DIR)/nonzero/engine_cordic.sv,+case=engine_quiet,$(SURVIVOR_DIR)/nonzero/run.log)
 	grep -m 3 "^ERROR job [0-9]*: expected outcome 0, record 0 crc 1 length 0" $(SURVIVOR_DIR)/nonzero/run.log
 	grep "^BENCH FAIL" $(SURVIVOR_DIR)/nonzero/run.log
 	sed $(SURVIVOR_HOLD) rtl/mbist.sv > $(SURVIVOR_DIR)/hold/mbist.sv
@@ -424,6 +423,30 @@ survivor-cases-bad:
 	! $(call chip_sim,$(filter-out rtl/mbist.sv rtl/rx_front.sv,$(BOUNDARY_FILES)) $(SURVIVOR_DIR)/hold/mbist.sv $(SURVIVOR_DIR)/hold/rx_front.sv,+test=bist,$(SURVIVOR_DIR)/hold/run.log)
 	grep -m 3 -E "stream [0-7] (estimate|trellis) pass (starts at|read) word [0-9]*" $(SURVIVOR_DIR)/hold/run.log
 	grep "^BENCH FAIL" $(SURVIVOR_DIR)/hold/run.log
+
+# FAILING RUNS
+# A failing run must end with a non-zero exit as well as its BENCH FAIL line.
+# The engine bench runs case engine_clean on a copy of the frame unit whose
+# CRC polynomial is wrong, so every record fails its check. Run bist of the
+# chip bench runs on a copy of the scheduler that never raises job_valid, so
+# the run waits for its bursts until the watchdog expires.
+EXIT_BAD_DIR := build/unit/exit-bad
+EXIT_BAD_CRC := "s/16'h8408 : 16'h0000/16'h8409 : 16'h0000/"
+EXIT_BAD_NO_JOB := "s/job_valid\[e\] <= launch\[e\];/job_valid[e] <= 1'b0;/"
+
+.PHONY: bench-exit-bad
+bench-exit-bad:
+	mkdir -p $(EXIT_BAD_DIR)/engine $(EXIT_BAD_DIR)/watchdog
+	sed $(EXIT_BAD_CRC) rtl/engine/engine_frame.sv > $(EXIT_BAD_DIR)/engine/engine_frame.sv
+	! cmp -s rtl/engine/engine_frame.sv $(EXIT_BAD_DIR)/engine/engine_frame.sv
+	! $(call unit_sim,engine_tb,$(filter-out rtl/engine/engine_frame.sv,$(BOUNDARY_ENGINE_FILES)) $(EXIT_BAD_DIR)/engine/engine_frame.sv,$(BOUNDARY_ENGINE_CASE),$(EXIT_BAD_DIR)/engine/run.log)
+	grep -m 3 "^ERROR job [0-9]*: expected outcome 0, record 0 crc 1" $(EXIT_BAD_DIR)/engine/run.log
+	grep "^BENCH FAIL [0-9]* errors" $(EXIT_BAD_DIR)/engine/run.log
+	sed $(EXIT_BAD_NO_JOB) rtl/sched.sv > $(EXIT_BAD_DIR)/watchdog/sched.sv
+	! cmp -s rtl/sched.sv $(EXIT_BAD_DIR)/watchdog/sched.sv
+	! $(call chip_sim,$(filter-out rtl/sched.sv,$(BOUNDARY_FILES)) $(EXIT_BAD_DIR)/watchdog/sched.sv,+test=bist,$(EXIT_BAD_DIR)/watchdog/run.log)
+	grep "^BENCH ERROR: watchdog expired in run bist" $(EXIT_BAD_DIR)/watchdog/run.log
+	grep "^BENCH FAIL" $(EXIT_BAD_DIR)/watchdog/run.log
 
 # SPARE CELLS
 # Every grid point of the placing stage's rule must lead to a spot that holds
@@ -510,7 +533,7 @@ mutants:
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad bench-exit-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed

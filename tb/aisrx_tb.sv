@@ -1930,7 +1930,7 @@ module aisrx_tb;
         #(watchdog_ns);
         $display("BENCH ERROR: watchdog expired in run %s", test_name);
         $display("BENCH FAIL");
-        $finish;
+        $fatal(1, "watchdog expired in run %s", test_name);
       end
     join_none
 

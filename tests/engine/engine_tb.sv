@@ -373,6 +373,7 @@ module engine_tb;
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $error("%0d errors", errors);
     end
     $finish;
   end
@@ -381,7 +382,7 @@ module engine_tb;
   initial begin
     #(5_000_000);
     $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule

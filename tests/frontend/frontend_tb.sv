@@ -255,10 +255,12 @@ module frontend_tb;
     if ((kind == KIND_TONE || kind == KIND_NOISE) && (hits[0].size() != 0 || hits[1].size() != 0))
       fail("hit without a burst");
 
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $error("%0d errors", errors);
+    end
     $finish;
   endtask
 
@@ -266,7 +268,7 @@ module frontend_tb;
   initial begin
     #(50_000_000);
     $display("BENCH FAIL: watchdog");
-    $finish;
+    $fatal(1, "watchdog");
   end
 
 endmodule
