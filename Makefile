@@ -182,7 +182,7 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 
 .PHONY: floorplan-check floorplan-check-bad
 floorplan-check: build/aisrx/place/aisrx_dp.def
-	CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHIP_NETLIST=build/aisrx/synth/aisrx.v \
+	CHECK_DEF=$(or $(CHECK_PLACED_DEF),$<) CHECK_LEFS="$(CHECK_LEFS)" CHIP_NETLIST=build/aisrx/synth/aisrx.v \
 	  ENGINE_NETLIST=build/engine/synth/engine.v FLOW_CONFIG=flow/aisrx/config.mk FLOW_ROOT=$(CURDIR) \
 	  openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
@@ -590,38 +590,54 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := floorplan-check pad-list-check spare-check spare-check-bad scan-shift bist-gate xcheck-final repair-check repair-check-bad flat-timing flat-timing-bad engine-ports clock-skew ir-sum power-ratios antenna-check
 
-.PHONY: signoff xcheck-final
+.PHONY: signoff xcheck-final handoff-manifests
 signoff:
 	$(MAKE) gds-engine
 	$(MAKE) gds-aisrx finish-gds
+	$(MAKE) eco-layout eco-synth
 	status=0; \
 	$(MAKE) handoff HANDOFF_SIGNOFF= || status=1; \
 	signoff run signoff/engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/engine || status=1; \
 	signoff run signoff/aisrx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/aisrx || status=1; \
-	$(MAKE) handoff-manifest || status=1; \
+	signoff run signoff/aisrx_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
+	$(MAKE) handoff-manifests || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) $$check || { status=1; echo "SIGNOFF CHECK FAILED: $$check"; }; \
 	done; \
+	$(MAKE) eco-checks || status=1; \
 	exit $$status
+
+# The manifests of both sets, with the verdicts of the sign-off runs.
+handoff-manifests:
+	$(MAKE) --no-print-directory handoff-manifest HANDOFF_DIR=build/handoff-1.2 HANDOFF_CHIP_RUN=aisrx
+	$(MAKE) --no-print-directory handoff-manifest
 
 xcheck-final:
 	$(MAKE) xcheck XCHECK_CHIP_NETLIST=build/aisrx/final/aisrx.v XCHECK_ENGINE_NETLIST=build/engine/final/engine.v \
 	  XCHECK_DIR=build/xcheck-final
 
 # HAND-OFF VIEWS
-# make handoff writes the hand-off set of both levels into build/handoff. It
-# reads the final layouts as they stand and never remakes them, so the
-# layouts are built first (make signoff does both). The SPEF of each corner
-# is the sign-off's own extraction, run on its own whenever a final DEF
-# changes, and each corner's Liberty view is timed with it. The manifest
-# takes the verdicts of the sign-off runs in HANDOFF_SIGNOFF, and fails if a
-# file that a run judged has changed since.
-# make handoff-views copies the small views into views/ to be committed, and
-# the sign-off's rebuilt check compares them with the ones just built.
+# make handoff writes the hand-off set into build/handoff: the engine of
+# release 1.2 and the chip of release 1.3, the ECO's layout. It also writes
+# release 1.2's chip views into build/handoff-1.2, which the 1.2 sign-off's
+# rebuilt check holds to the committed ones. It reads the final layouts as
+# they stand and never remakes them, so the layouts are built first (make
+# signoff does both). The SPEF of each corner is the sign-off's own
+# extraction, run on its own whenever a final DEF changes, and each corner's
+# Liberty view is timed with it. The manifest takes the verdicts of the
+# sign-off runs in HANDOFF_SIGNOFF, and fails if a file that a run judged has
+# changed since.
+# make handoff-views copies the small views into views/ (release 1.2) and
+# views/eco (release 1.3) to be committed, and each sign-off's rebuilt check
+# compares them with the ones just built.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_EXTRACT ?= build/handoff-extract
 HANDOFF_RUN ?= $(shell git describe --always --dirty)
 HANDOFF_SIGNOFF ?= build/signoff
+# The chip of the set: its sign-off configuration, run name and final layout.
+HANDOFF_CHIP_CONFIG ?= aisrx_eco
+HANDOFF_CHIP_RUN ?= aisrx-eco
+HANDOFF_CHIP_FINAL ?= $(ECO_FINAL)
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift bist capture
 HANDOFF_PLATFORM_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -631,34 +647,47 @@ AISRX_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 AISRX_HANDOFF_LEFS := $(HANDOFF_PLATFORM_LEFS)/sg13g2_tech.lef $(HANDOFF_PLATFORM_LEFS)/sg13g2_stdcell.lef \
   $(HANDOFF_PLATFORM_LEFS)/sg13g2_io.lef $(HANDOFF_PLATFORM_LEFS)/bondpad_70x70.lef \
   $(foreach macro,$(AISRX_SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(HANDOFF_DIR)/lef/engine.lef
-HANDOFF_LAYOUTS := $(foreach level,engine aisrx,build/$(level)/final/$(level).def build/$(level)/final/$(level).gds \
-  build/$(level)/final/$(level).v)
+HANDOFF_LAYOUTS := $(foreach ext,def gds v,build/engine/final/engine.$(ext) $(HANDOFF_CHIP_FINAL)/aisrx.$(ext))
 HANDOFF_SOURCES := $(HANDOFF_DIR)/sources.tsv
 handoff_source = printf '%s\t%s\t%s\n' $(1) $(2) "$(3)" >> $(HANDOFF_SOURCES)
 
 # The stamp reads the DEF itself, so that no rule can remake the layout.
-$(HANDOFF_EXTRACT)/%.sha: FORCE
-	ls build/$*/final/$*.def > /dev/null
-	$(call stamp,build/$*/final/$*.def)
+$(HANDOFF_EXTRACT)/engine.sha: FORCE
+	ls build/engine/final/engine.def > /dev/null
+	$(call stamp,build/engine/final/engine.def)
+
+$(HANDOFF_EXTRACT)/aisrx.sha: FORCE
+	ls build/aisrx/final/aisrx.def > /dev/null
+	$(call stamp,build/aisrx/final/aisrx.def)
+
+$(HANDOFF_EXTRACT)/aisrx_eco.sha: FORCE
+	ls $(ECO_FINAL)/aisrx.def > /dev/null
+	$(call stamp,$(ECO_FINAL)/aisrx.def)
 
 $(HANDOFF_EXTRACT)/%/report.json: $(HANDOFF_EXTRACT)/%.sha
 	signoff run signoff/$*.toml --only parasitics -j $(HANDOFF_THREADS) --out $(HANDOFF_EXTRACT)/$*
 
-.PHONY: handoff handoff-manifest handoff-views
-handoff: $(HANDOFF_EXTRACT)/engine/report.json $(HANDOFF_EXTRACT)/aisrx/report.json
+.PHONY: handoff handoff-set handoff-manifest handoff-views
+handoff:
+	$(MAKE) --no-print-directory handoff-set HANDOFF_DIR=build/handoff-1.2 HANDOFF_CHIP_CONFIG=aisrx HANDOFF_CHIP_RUN=aisrx \
+	  HANDOFF_CHIP_FINAL=$(AISRX_FINAL)
+	$(MAKE) --no-print-directory handoff-set
+
+handoff-set: $(HANDOFF_EXTRACT)/engine/report.json $(HANDOFF_EXTRACT)/$(HANDOFF_CHIP_CONFIG)/report.json
 	ls $(HANDOFF_LAYOUTS) > /dev/null
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,def gds lef lib netlist spef sdc log)
-	for level in engine aisrx; do \
-	  cp build/$$level/final/$$level.gds build/$$level/final/$$level.v build/$$level/final/$$level.def $(HANDOFF_DIR)/gds/ || exit 1; \
-	  mv $(HANDOFF_DIR)/gds/$$level.v $(HANDOFF_DIR)/netlist/; \
-	  mv $(HANDOFF_DIR)/gds/$$level.def $(HANDOFF_DIR)/def/; \
-	  $(call handoff_source,def/$$level.def,build/$$level/final/$$level.def,cp); \
-	  $(call handoff_source,gds/$$level.gds,build/$$level/final/$$level.gds,cp); \
-	  $(call handoff_source,netlist/$$level.v,build/$$level/final/$$level.v,cp); \
+	for pair in engine:build/engine/final:engine aisrx:$(HANDOFF_CHIP_FINAL):$(HANDOFF_CHIP_CONFIG); do \
+	  level=$${pair%%:*}; rest=$${pair#*:}; final=$${rest%%:*}; extract=$(HANDOFF_EXTRACT)/$${rest#*:}; \
+	  cp $$final/$$level.gds $(HANDOFF_DIR)/gds/ || exit 1; \
+	  cp $$final/$$level.v $(HANDOFF_DIR)/netlist/ || exit 1; \
+	  cp $$final/$$level.def $(HANDOFF_DIR)/def/ || exit 1; \
+	  $(call handoff_source,def/$$level.def,$$final/$$level.def,cp); \
+	  $(call handoff_source,gds/$$level.gds,$$final/$$level.gds,cp); \
+	  $(call handoff_source,netlist/$$level.v,$$final/$$level.v,cp); \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_EXTRACT)/$$level/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$${level}_$$corner.spef || exit 1; \
-	    $(call handoff_source,spef/$${level}_$$corner.spef,$(HANDOFF_EXTRACT)/$$level/parasitics/$$corner.spef,cp); \
+	    cp $$extract/parasitics/$$corner.spef $(HANDOFF_DIR)/spef/$${level}_$$corner.spef || exit 1; \
+	    $(call handoff_source,spef/$${level}_$$corner.spef,$$extract/parasitics/$$corner.spef,cp); \
 	  done; \
 	  for mode in $(HANDOFF_MODES); do \
 	    /usr/bin/python3 scripts/handoff_sdc.py constraints/$$level/$$mode.sdc -o $(HANDOFF_DIR)/sdc/$${level}_$$mode.sdc || exit 1; \
@@ -672,15 +701,15 @@ handoff: $(HANDOFF_EXTRACT)/engine/report.json $(HANDOFF_EXTRACT)/aisrx/report.j
 	cp build/engine/views/engine.lef $(HANDOFF_DIR)/lef/
 	$(call handoff_source,lef/engine.lef,build/engine/views/engine.lef,cp)
 	for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_view,aisrx,$$corner,$(AISRX_HANDOFF_LEFS),$(AISRX_SRAMS),$(HANDOFF_DIR)/lib/engine_$$corner.lib,constraints/aisrx/func.sdc,$(HANDOFF_DIR)); \
-	  $(call handoff_source,lib/aisrx_$$corner.lib,build/aisrx/final/aisrx.def,flow/common/views.tcl with spef/aisrx_$$corner.spef and constraints/aisrx/func.sdc); \
+	  $(call handoff_view,aisrx,$$corner,$(AISRX_HANDOFF_LEFS),$(AISRX_SRAMS),$(HANDOFF_DIR)/lib/engine_$$corner.lib,constraints/aisrx/func.sdc,$(HANDOFF_DIR),$(HANDOFF_CHIP_FINAL)/aisrx.def); \
+	  $(call handoff_source,lib/aisrx_$$corner.lib,$(HANDOFF_CHIP_FINAL)/aisrx.def,flow/common/views.tcl with spef/aisrx_$$corner.spef and constraints/aisrx/func.sdc); \
 	done
-	$(call handoff_source,lef/aisrx.lef,build/aisrx/final/aisrx.def,flow/common/views.tcl)
+	$(call handoff_source,lef/aisrx.lef,$(HANDOFF_CHIP_FINAL)/aisrx.def,flow/common/views.tcl)
 	$(MAKE) --no-print-directory handoff-manifest
 
 handoff-manifest:
 	/usr/bin/python3 scripts/handoff_manifest.py --sources $(HANDOFF_SOURCES) --run $(HANDOFF_RUN) \
-	  $(if $(HANDOFF_SIGNOFF),--signoff engine $(HANDOFF_SIGNOFF)/engine --signoff aisrx $(HANDOFF_SIGNOFF)/aisrx) \
+	  $(if $(HANDOFF_SIGNOFF),--signoff engine $(HANDOFF_SIGNOFF)/engine --signoff $(HANDOFF_CHIP_RUN) $(HANDOFF_SIGNOFF)/$(HANDOFF_CHIP_RUN)) \
 	  -o $(HANDOFF_DIR)/manifest.json
 
 # The chip's GDS as a sign-off run that judged another file would give it.
@@ -688,15 +717,16 @@ handoff-manifest:
 handoff-manifest-bad:
 	ls $(HANDOFF_SOURCES) > /dev/null
 	mkdir -p build/handoff-bad/aisrx
-	printf '{"verdict": "PASS", "inputs": {"build/aisrx/final/aisrx.gds": "%064d"}}\n' 0 > build/handoff-bad/aisrx/report.json
+	printf '{"verdict": "PASS", "inputs": {"$(HANDOFF_CHIP_FINAL)/aisrx.gds": "%064d"}}\n' 0 > build/handoff-bad/aisrx/report.json
 	! /usr/bin/python3 scripts/handoff_manifest.py --sources $(HANDOFF_SOURCES) --run bad --root $(HANDOFF_DIR) \
 	  --signoff aisrx build/handoff-bad/aisrx -o build/handoff-bad/manifest.json > build/handoff-bad/manifest.log
-	grep "^FAIL  build/aisrx/final/aisrx.gds has changed since sign-off run aisrx judged it" build/handoff-bad/manifest.log
+	grep "^FAIL  $(HANDOFF_CHIP_FINAL)/aisrx.gds has changed since sign-off run aisrx judged it" build/handoff-bad/manifest.log
 
 handoff-views:
-	ls $(HANDOFF_DIR)/manifest.json > /dev/null
-	mkdir -p views
-	cp $(HANDOFF_DIR)/lef/*.lef $(HANDOFF_DIR)/lib/*.lib $(HANDOFF_DIR)/sdc/*.sdc views/
+	ls build/handoff-1.2/manifest.json $(HANDOFF_DIR)/manifest.json > /dev/null
+	mkdir -p views/eco
+	cp build/handoff-1.2/lef/*.lef build/handoff-1.2/lib/*.lib build/handoff-1.2/sdc/*.sdc views/
+	cp $(HANDOFF_DIR)/lef/aisrx.lef $(HANDOFF_DIR)/lib/aisrx_*.lib views/eco/
 
 # RELEASE CHECK
 # make release-check RELEASE=name clones this repository at the layout commit
@@ -804,7 +834,7 @@ ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tests.patch)
 ECO_COPIED := rtl tb tests design.json
-ECO_RTL = $(call design_files,$(ECO_SRC)/design.json)
+ECO_RTL = $(call design_files,$(ECO_SRC)/design.json 2>/dev/null)
 
 $(ECO_DIR)/src.sha: FORCE
 	$(call stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_COPIED)))
@@ -866,7 +896,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/layout.sha
 	$(call orfs_in,$(ECO_DIR),aisrx,run RUN_SCRIPT=$(CURDIR)/flow/eco/message.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START=$(CURDIR)/$(ECO_START)/6_final.odb ECO_START_SPEF=$(CURDIR)/$(ECO_START)/6_final.spef \
 	  ECO_NETS=$(CURDIR)/$(ECO_DIR)/cone/nets.tsv ECO_SDC=$(CURDIR)/constraints/aisrx/func.sdc \
-	  ECO_REPORT=$(CURDIR)/$(ECO_DIR)/route/eco.rpt ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_LAYERS_TCL=$(CURDIR)/$(ECO_LAYERS_TCL)) > /dev/null
+	  ECO_REPORT=$(CURDIR)/$(ECO_DIR)/route/eco.rpt ECO_SPARES_USED=$(CURDIR)/$(ECO_DIR)/route/spares_used.tsv ECO_ROUTING_LAYERS=$(ECO_ROUTING_LAYERS) ECO_LAYERS_TCL=$(CURDIR)/$(ECO_LAYERS_TCL)) > /dev/null
 	grep -q "ECO message: routed database written" $(ECO_LOGS)/6_0_eco.log || { tail -20 $(ECO_LOGS)/6_0_eco.log; exit 1; }
 	cat $(ECO_DIR)/route/eco.rpt
 
@@ -878,8 +908,30 @@ $(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds &: $(ECO_RESULTS)/6_1_fill.
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/aisrx_merged.gds
 	cp $(AISRX_FINAL)/scan_chains.txt $(ECO_FINAL)/
 
+# SEAL RING AND FILL OF THE ECO
+# Fill is made again only on the metals whose wiring changed, found against
+# release 1.2's merged layout. Every other layer keeps 1.2's fill as it is,
+# the front end's included, and the seal ring is drawn as for 1.2.
+$(ECO_FINAL)/changed_metals.txt: $(ECO_FINAL)/aisrx_merged.gds $(AISRX_FINAL)/aisrx_merged.gds flow/eco/changed_metals.py
+	klayout -b -r flow/eco/changed_metals.py -rd old=$(AISRX_FINAL)/aisrx_merged.gds -rd new=$< -rd out=$@.part \
+	  > $(ECO_FINAL)/changed_metals.log 2>&1 || { tail -5 $(ECO_FINAL)/changed_metals.log; exit 1; }
+	mv $@.part $@
+	tail -1 $(ECO_FINAL)/changed_metals.log
+
+$(ECO_FINAL)/aisrx.gds: $(ECO_FINAL)/aisrx_merged.gds $(ECO_FINAL)/changed_metals.txt $(FINISH_GDS_OUT) \
+  flow/aisrx/finish_gds.py flow/eco/keep_fill.py
+	$(FINISH_KLAYOUT) -r flow/aisrx/finish_gds.py -rd gds_in=$< -rd gds_out=$(ECO_FINAL)/refilled.gds -rd threads=$(FINISH_THREADS) \
+	  -rd blocks="$(FINISH_BLOCKS)" -rd metals="$$(cat $(ECO_FINAL)/changed_metals.txt)" > $(ECO_FINAL)/aisrx_finish.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL)/aisrx_finish.log; exit 1; }
+	klayout -b -r flow/eco/keep_fill.py -rd gds_in=$(ECO_FINAL)/refilled.gds -rd gds_old=$(FINISH_GDS_OUT) \
+	  -rd refilled="$$(cat $(ECO_FINAL)/changed_metals.txt)" -rd gds_out=$@.part >> $(ECO_FINAL)/aisrx_finish.log 2>&1 \
+	  || { tail -20 $(ECO_FINAL)/aisrx_finish.log; exit 1; }
+	rm $(ECO_FINAL)/refilled.gds
+	mv $@.part $@
+	grep -E "^(seal ring|fill metal|dropped|took over|wrote)" $(ECO_FINAL)/aisrx_finish.log
+
 .PHONY: eco-layout
-eco-layout: $(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds
+eco-layout: $(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds $(ECO_FINAL)/aisrx.gds
 
 # ECO TESTS
 # The chip bench's runs on the patched copy, and the register file's unit
@@ -889,8 +941,8 @@ eco-layout: $(ECO_FINAL)/aisrx.def $(ECO_FINAL)/aisrx_merged.gds
 # release 1.2 or on a planted fault and must fail with the line given. Logs
 # go to build/eco/tests.
 ECO_TESTS_DIR := $(ECO_DIR)/tests
-ECO_BENCH = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $(ECO_SRC)/design.json)
-ECO_RUNS = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(arg.split('=')[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(ECO_SRC)/design.json)
+ECO_BENCH = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $(ECO_SRC)/design.json 2>/dev/null)
+ECO_RUNS = $(shell /usr/bin/python3 -c "import json, sys; print(' '.join(arg.split('=')[1] for arg in json.load(open(sys.argv[1]))['bench']['plusargs']))" $(ECO_SRC)/design.json 2>/dev/null)
 ECO_WATCH = $(ECO_SRC)/tests/chip/message_watch.sv
 ECO_UNIT = $(addprefix $(ECO_SRC)/,rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_1p.sv rtl/msg_fifo.sv \
   rtl/regs_counter.sv tests/chip/regs_tb.sv)
@@ -1010,3 +1062,58 @@ eco-tests-rebase:
 	cp -r $(ECO_COPIED) $(ECO_DIR)/rebase/
 	patch -p1 -d $(ECO_DIR)/rebase < eco/tests.patch
 	for file in $(ECO_TEST_COPIES); do cp $(ECO_DIR)/rebase/$$file eco/tests/$$file || exit 1; done
+
+# OWN CHECKS ON THE ECO
+# The project's own checks run on the ECO's layout where they apply, each in
+# a folder of its own under build/eco, with the engine of release 1.2 and the
+# ECO's sign-off run (build/signoff/aisrx-eco). Placement is release 1.2's,
+# which the frozen check holds, so the floorplan check reads the ECO's final
+# DEF against the same rules.
+ECO_SIGNOFF := $(HANDOFF_SIGNOFF)/aisrx-eco
+ECO_ANALYSIS := ANALYSIS_DIR=$(ECO_DIR)/analysis ANALYSIS_CHIP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  ANALYSIS_CHIP_SPEF=$(ECO_SIGNOFF)/parasitics/{corner}.spef ANALYSIS_CHIP_DEF=$(ECO_FINAL)/aisrx.def \
+  IR_CHIP_RUN=$(ECO_SIGNOFF)
+ECO_GATE := GATE_DIR=$(ECO_DIR)/gate GATE_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v GATE_SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
+ECO_POWER := POWER_FINAL_DIR=$(ECO_DIR)/power POWER_FINAL_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v \
+  POWER_FINAL_CHIP_SPEF=$(ECO_FINAL)/aisrx.spef
+ECO_CHECKS := eco-floorplan-check eco-pad-list-check eco-spare-check eco-scan-shift eco-bist-gate eco-xcheck \
+  eco-repair-check eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum eco-power-ratios eco-power-breakdown \
+  eco-antenna-check gds-compare
+
+.PHONY: $(ECO_CHECKS) eco-checks
+eco-checks:
+	status=0; for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "ECO CHECK FAILED: $$check"; }; \
+	done; exit $$status
+
+eco-floorplan-check: $(ECO_FINAL)/aisrx.def
+	$(MAKE) --no-print-directory floorplan-check -o build/aisrx/place/aisrx_dp.def CHECK_PLACED_DEF=$(ECO_FINAL)/aisrx.def
+
+eco-pad-list-check: $(ECO_FINAL)/aisrx.def
+	$(MAKE) --no-print-directory pad-list-check PAD_LIST_DEF=$(ECO_FINAL)/aisrx.def
+
+eco-spare-check: $(ECO_FINAL)/aisrx.def
+	mkdir -p $(ECO_DIR)/spares
+	$(call spare_settings,aisrx,$(ECO_DIR)/spares/aisrx.settings)
+	$(call spare_check,aisrx,$(ECO_FINAL)/aisrx.def,$(CHECK_LEFS),build/aisrx/place/spare_groups.tsv,$(ECO_DIR)/spares/aisrx.settings,$(ECO_DIR)/spares/aisrx.rst) \
+	  --used $(ECO_DIR)/route/spares_used.tsv
+
+eco-scan-shift eco-bist-gate: eco-%: $(ECO_FINAL)/aisrx.def
+	$(MAKE) --no-print-directory $* $(ECO_GATE)
+
+eco-xcheck: $(ECO_FINAL)/aisrx.def
+	$(MAKE) --no-print-directory xcheck XCHECK_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v XCHECK_ENGINE_NETLIST=build/engine/final/engine.v \
+	  XCHECK_DIR=$(ECO_DIR)/xcheck
+
+eco-repair-check: $(ECO_FINAL)/aisrx.def
+	$(call orfs_in_timing,$(ECO_DIR),aisrx,$(REPAIR_MODES))
+	/usr/bin/python3 scripts/repair_vs_signoff.py --level aisrx --route $(ECO_DIR)/route --signoff $(ECO_SIGNOFF) --modes $(REPAIR_MODES)
+
+eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum: eco-%:
+	$(MAKE) --no-print-directory $* $(ECO_ANALYSIS)
+
+eco-power-ratios eco-power-breakdown: eco-%: $(ECO_FINAL)/aisrx.def
+	$(MAKE) --no-print-directory $* $(ECO_POWER)
+
+eco-antenna-check: $(ECO_FINAL)/aisrx.gds
+	$(MAKE) --no-print-directory antenna-check ANTENNA_DIR=$(ECO_DIR)/antenna ANTENNA_CHIP=$(ECO_FINAL)/aisrx.gds

@@ -253,6 +253,25 @@ def read_chains(path):
     return members
 
 
+def read_used(path):
+    """Cell name to the net that its output drives, from an ECO's record."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error}")
+    if not lines or lines[0].split("\t") != ["cell", "net"]:
+        raise CheckError(f"{path}: the first line must be 'cell<TAB>net'")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(fields):
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        used[fields[0]] = fields[1]
+    if not used:
+        raise CheckError(f"{path} names no cell")
+    return used
+
+
 def read_settings(path):
     try:
         lines = open(path).read().splitlines()
@@ -427,6 +446,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True, help="the level's SPARE_* flow settings, one NAME=value a line")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="spares that an ECO used: cell and the net that its output drives, tab-separated")
     args = parser.parse_args()
 
     masters = {}
@@ -453,6 +473,7 @@ def main():
         plan = read_plan(args.plan)
         chain_members = read_chains(args.chains)
         spots = SpotRule(layout, masters, settings)
+        used = read_used(args.used) if args.used else {}
     except (CheckError, ValueError) as error:
         print(f"FAIL  {'input':26s} {error}")
         print(f"SPARES {args.level} FAIL (cannot check)")
@@ -666,9 +687,19 @@ def main():
     failures_outputs = []
     failures_fanout = []
     tie_nets = set()
+    failures_used = []
+    for name, net in sorted(used.items()):
+        if name not in spares:
+            failures_used.append(f"{name}, which the ECO used, is no spare of the layout")
+            continue
+        outputs = [pin_net.get((name, pin)) for pin in signal_pins(masters[spares[name]["master"]], "OUTPUT")]
+        if outputs != [net]:
+            failures_used.append(f"{name} drives {', '.join(str(output) for output in outputs)}, the ECO's record gives {net}")
     for name, component in sorted(spares.items()):
         group = SPARE_NAME.match(name).group(1)
         master = masters[component["master"]]
+        if name in used:
+            continue
         if SPARE_NAME.match(name).group(2) == "tielo":
             net = pin_net.get((name, tie_outputs[0]))
             if net is not None:
@@ -696,6 +727,9 @@ def main():
         loads = len(layout["nets"][net]) - 1
         if loads > TIE_LOADS:
             failures_fanout.append(f"tie net {net} has {loads} loads")
+    if used:
+        rule("used by an ECO", failures_used, f"{len(used)} spares named as used: "
+                                              + ", ".join(f"{name} drives {net}" for name, net in sorted(used.items())))
     rule("inputs tied", failures_inputs, "every input on a tie net of its own group")
     rule("tie loads", failures_fanout, f"{len(tie_nets)} tie nets, at most {TIE_LOADS} loads each")
     rule("outputs open", failures_outputs, "no output drives a net with other pins")
@@ -797,6 +831,14 @@ def main():
                               [(spots.microns(point), spots.microns(spot) if spot else "none", group, reason)
                                for point, spot, group, reason in candidates]))
     lines.append("")
+
+    if used:
+        lines.append("Used by an ECO")
+        lines.append("--------------")
+        lines.append("")
+        lines.extend(simple_table(("Cell", "Master", "Drives"), [(name, spares[name]["master"] if name in spares else "none", net)
+                                                                 for name, net in sorted(used.items())]))
+        lines.append("")
 
     lines.append("Checks")
     lines.append("------")

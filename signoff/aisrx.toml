@@ -46,18 +46,19 @@ gds = "build/aisrx/final/aisrx.gds"
 
 # HAND-OFF VIEWS
 # The small views of both levels are committed; make handoff writes them again
-# from the final layouts before each sign-off run.
+# from the final layouts before each sign-off run, release 1.2's chip views
+# into a folder of their own.
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/handoff/lef/*.lef"
+built = "build/handoff-1.2/lef/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/handoff/lib/*.lib"
+built = "build/handoff-1.2/lib/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/handoff/sdc/*.sdc"
+built = "build/handoff-1.2/sdc/*.sdc"
 
 # PLATFORM
 # The layout holds the platform's I/O cells and bond pads, whose views are

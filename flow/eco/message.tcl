@@ -209,6 +209,14 @@ dict for {name net} $touched {
 estimate_parasitics -global_routing
 end_slack "after, global-route parasitics"
 
+# Spares now in use, for the spare check.
+set used [open $::env(ECO_SPARES_USED) w]
+puts $used "cell\tnet"
+foreach inst [list $spare_nand $spare_inv] {
+    puts $used "[$inst getName]\t[[[$inst findITerm Y] getNet] getName]"
+}
+close $used
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 note "ECO message: routed database written"
 close $report

@@ -1,0 +1,211 @@
+# The ECO of release 1.3 on release 1.2's layout: the patched copy of the
+# sources (make eco-src), its synthesis, and the routed database of the ECO
+# stage (make eco-layout). The engine is release 1.2's, with its run and views.
+include = ["signoff/aisrx.limits.toml", "signoff/aisrx_crossings.toml"]
+name = "aisrx-eco"
+design = "build/eco/src/design.json"
+patience = 4
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/sram_models.sv"]
+
+[[macro]]
+name = "engine"
+lef = "build/engine/views/engine.lef"
+gds = "build/engine/final/engine.gds"
+lib = { slow = "build/engine/views/engine_slow.lib", typical = "build/engine/views/engine_typ.lib", fast = "build/engine/views/engine_fast.lib" }
+
+# DECKS
+# As for release 1.2, the kit's extra rules are left out of this run; the
+# whole deck runs with its own configuration.
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/eco/synth/aisrx.v"
+def = "build/eco/final/aisrx.def"
+gds = "build/eco/final/aisrx.gds"
+
+# FROZEN
+# Release 1.2's base layers are taped out. Its final layout is the start,
+# and the ECO may change only wires and vias on Metal1 to Metal3.
+[frozen]
+start = "build/aisrx/final/aisrx.def"
+keep = ["placement", "base_layers", "pins", "outline", "ports", "clock_tree"]
+layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2", "Via3"]
+reason = "a metal-only ECO on spare cells: only wires and vias on Metal1 to Metal3 may change"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The change joins four nets of release 1.2 anew and adds two. The router may
+# move up to two neighbours aside to make room for them.
+[[goal]]
+figure = "nets_rerouted"
+max = 8
+
+# HAND-OFF VIEWS
+# The ECO's small views are committed in views/eco; make handoff writes them
+# again from the ECO's layout.
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/handoff/lef/aisrx.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/handoff/lib/aisrx_*.lib"
+
+# PLATFORM
+# The layout holds the platform's I/O cells and bond pads, whose views are
+# added to the platform's technology and cell views.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/aisrx/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/aisrx/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/aisrx/bist.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/aisrx/capture.sdc"]
+
+# CLOCKS
+# The SPI frame flop is clocked by the falling edge of spi_cs_n, which comes
+# at most once per SCLK period.
+[[timing.clock]]
+name = "spi_frame"
+modes = ["func", "bist"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+# PORTS
+[[timing.port]]
+name = ["irq", "scan_out*"]
+load_ff = 10000.0
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift", "capture"]
+load_ff = 10000.0
+
+# Tester budgets in the test modes. The scan pins keep 16 ns in capture as in
+# shift. The functional inputs change 5 ns after the rising edge of clk and
+# settle within 12 ns, and the functional outputs are strobed 8 ns before the
+# next rising edge, since the lanes' Q flops capture and MISO launches on the
+# falling edge.
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+modes = ["capture"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["lane0_*", "lane1_*", "spi_cs_n", "spi_mosi", "spi_sclk", "pps"]
+modes = ["shift", "capture"]
+input_ns = [5.0, 12.0]
+
+[[timing.port]]
+name = ["spi_miso", "irq"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+
+# Scan inputs are static in the functional modes; half a clk period is kept
+# for them so that the paths into the chains stay timed.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "bist"]
+input_ns = [0.0, 4.34]
+
+# OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_east_spi_miso/pad", "u_pad_east_irq/pad", "g_pad_east_scan_out*/pad"]
+reason = "the pads' Liberty capacitance limit (2.1 to 2.6 pF at the slow corner) lies below the 10 pF board load, while their tables reach 15 and 30 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; in functional mode scan_out is held low"
+
+# Lockup latches hold the last bit of a chain segment for half a period where
+# the chain changes clock tree.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees, transparent only while the launching clock is low"
+
+# FAULTS
+# Each fault damages a built file in a copy of the project, and one of the
+# project's own checks, run on the ECO's netlist, must catch it.
+[[fault]]
+name = "scan_segment_cut"
+build = "python3 tests/gate/break_netlist.py scan-link build/engine/final/engine.v build/engine/final/engine.v"
+command = "make scan-shift GATE_CHIP_NETLIST=build/eco/final/aisrx.v GATE_SCAN_CHAINS=build/eco/final/scan_chains.txt GATE_DIR=build/eco/gate"
+says = "SCAN FAIL"
+needs = ["build/eco/final/aisrx.v", "build/eco/final/scan_chains.txt", "build/engine/final/engine.v"]
+
+[[fault]]
+name = "fifo_bist_enable_high"
+build = "python3 tests/faults/plant.py bist-enable-high build/eco/final/aisrx.v"
+command = "make bist-gate GATE_CHIP_NETLIST=build/eco/final/aisrx.v GATE_DIR=build/eco/gate"
+says = "BENCH FAIL"
+needs = ["build/eco/final/aisrx.v", "build/engine/final/engine.v"]
+
+# POWER
+# Power and IR come from the busiest 1,000 cycles of the full-load run.
+[power]
+workload = "test=full"
+from_ns = "busiest_start_ns"
+to_ns = "busiest_end_ns"
