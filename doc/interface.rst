@@ -150,7 +150,8 @@ event and a clearing write meet in the same cycle, the bit stays set.
 === ================ ==================================================
 Bit Name             Set when
 === ================ ==================================================
-0   MESSAGE          a record is committed to the FIFO
+0   MESSAGE          a record is committed to the FIFO, and from release
+                     1.3 also while FIFO_LEVEL is not zero
 1   LANE0_OVERFLOW   lane 0's FIFO drops a sample
 2   LANE1_OVERFLOW   lane 1's FIFO drops a sample
 3   QUEUE_OVERFLOW   a hit is dropped because the hit queue is full
@@ -161,6 +162,32 @@ Bit Name             Set when
 === ================ ==================================================
 
 ``irq`` is high while any IRQ_STATUS bit is set together with its enable.
+It is driven by a register that changes at the same ``clk`` edge as the
+IRQ_STATUS bits.
+
+From release 1.3, MESSAGE is also held set while FIFO_LEVEL is not zero, and
+a write of 1 clears it only in a cycle in which no complete record waits.
+With its enable set, ``irq`` is then high whenever a record waits. No other
+register, bit, port or reset value changes.
+
+A record is committed in the ``clk`` cycle in which FIFO_LEVEL first counts
+it. MESSAGE is set in every cycle that follows a cycle with FIFO_LEVEL not
+zero. The commit's event and the level thus set it in the same cycle, the one
+after the commit, and ``irq`` rises in that cycle when MESSAGE is enabled. A
+clearing write acts in the cycle in which the register file takes it from the
+SPI request's synchronizer, and it clears MESSAGE from the next cycle on only
+if FIFO_LEVEL is zero in its own cycle. A read of IRQ_STATUS returns the bits
+as they stand in the cycle in which the register file takes the read, during
+the dummy byte. In a commit's own cycle FIFO_LEVEL already counts the record
+while IRQ_STATUS still reads MESSAGE as it was, and a read taken in a later
+cycle finds it set until a clear has acted with FIFO_LEVEL at zero.
+
+The register file's clock is stopped by its root gate in most cycles, and
+MESSAGE is right in every one of them, because FIFO_LEVEL can only rise in
+the cycle of a commit, which requests the clock, and MESSAGE can only be
+cleared in a clocked cycle in which no record waits. The MESSAGE watch checks
+this on the free ``clk`` in every chip run (see "Tests of the release 1.3
+ECO", section "MESSAGE watch").
 
 Message record
 --------------
@@ -198,6 +225,37 @@ up to eight hits in one cycle             all eight enter the hit queue, in
 ring write against an engine read         the write goes first; the read
                                           waits one cycle
 IRQ_STATUS clear against a new event      the bit stays set
+MESSAGE clear in the cycle of a commit    MESSAGE stays set, because the
+                                          commit is an event and FIFO_LEVEL
+                                          already counts the record
+MESSAGE clear against the emptying pop    never met at the pins, because a
+                                          pop is asked at a FIFO_DATA word's
+                                          first bit and a write acts only
+                                          after a later frame's 32nd bit. In
+                                          the register file the pop comes in
+                                          the cycle after its request and
+                                          FIFO_LEVEL drops in the cycle after
+                                          the pop, so a clear in or before
+                                          the pop's cycle leaves MESSAGE set
+                                          and a clear in any later cycle
+                                          clears it
+BIST that empties the FIFO                MESSAGE keeps its value. FIFO_LEVEL
+                                          is zero from the BIST's second
+                                          cycle, and a clear from then on
+                                          clears the bit. A clear in the
+                                          first cycle would leave it set, but
+                                          a write acts at least 32 SCLK
+                                          periods after the one that starts
+                                          the BIST
+engine reset removes an unfinished record FIFO_LEVEL and MESSAGE do not
+                                          change, since the removed words
+                                          were never counted. A clear clears
+                                          MESSAGE only if no complete record
+                                          waits
+``rst_n`` with a record waiting           the FIFO is emptied and MESSAGE and
+                                          ``irq`` are cleared at once.
+                                          IRQ_STATUS and FIFO_LEVEL read 0 in
+                                          the first frame after it
 SPI write against a core update           counters and status bits are not
                                           written by the host; CONTROL and
                                           the other RW registers are written
@@ -211,6 +269,10 @@ BIST start while traffic runs             the BIST takes the rings and FIFO
 BIST start with an engine held in reset   that engine's memory is not tested
                                           and its fail bit is set
 ========================================= ====================================
+
+The rows on MESSAGE give the outcomes from release 1.3. Release 1.2 differs
+only where a clear finds a complete record waiting, since it then clears
+MESSAGE unless a commit meets the clear in its cycle.
 
 Resets
 ------
