@@ -153,7 +153,8 @@ sync threshold is 28 of 32 bits. A typical set-up is:
      - a higher threshold gives fewer false hits and less sensitivity
    * - IRQ_STATUS (0x02)
      - 0xFF
-     - clears events from before the set-up
+     - clears events from before the set-up (from release 1.3, MESSAGE stays
+       set if a record already waits)
    * - IRQ_ENABLE (0x03)
      - at least bit 0 (MESSAGE); bits 1 to 5 to watch overflows
      - drives ``irq``
@@ -172,8 +173,22 @@ FIFO_DATA (0x06) in one or more read frames. Every frame that reads FIFO_DATA
 should end on a word boundary. A word whose first bit the host has not
 sampled is not popped and appears again in the next frame. Records are
 whole, and word 0 gives the payload length and so the record's size,
-2 + ceil(L/32) words. The host then clears bit 0 of IRQ_STATUS by writing 1
-and reads FIFO_LEVEL again, since a record may have arrived meanwhile.
+2 + ceil(L/32) words. The host then clears bit 0 of IRQ_STATUS by writing 1.
+
+From release 1.3, MESSAGE stays set while a complete record waits, so a
+record that arrives before the clearing write keeps ``irq`` high, and the
+host reads it on the next pass of its handler. No re-read of FIFO_LEVEL
+after the clear is needed. On chips of release 1.2 the host must read FIFO_LEVEL again after the
+clearing write, since that write also clears the bit of a record that arrived
+after FIFO_LEVEL was read. Software written for release 1.2 keeps working on
+release 1.3, because its re-read normally finds the FIFO empty and drains a
+record that it does find as before.
+
+Note that from release 1.3 ``irq`` can stay high across the clearing write,
+so a host that takes the interrupt on an edge rather than a level must keep
+the re-read. A clearing write sent before the drain leaves MESSAGE set while
+records wait, and ``irq`` then stays high after the drain until the next
+clear finds the FIFO empty.
 
 The FIFO holds 32 records of the longest message. At the port limit the host
 should drain it at least once per slot of 213 us. At air rate it fills in no
