@@ -14,6 +14,10 @@ The ports, registers, SPI frame and message record are specified in the
 AISRX interface specification. This note covers the structure, rates,
 budgets, clocks, floorplan and power of the design.
 
+Release 1.3 is a metal-only change of release 1.2, made on spare cells with
+the base layers of release 1.2. Its one functional change is to IRQ_STATUS
+bit 0 (MESSAGE), described under Interrupt.
+
 Data flow
 ---------
 
@@ -468,6 +472,38 @@ engine resets follow the core reset without waiting for a clock edge. A
 simulation that starts with a reset already low then still begins from
 reset values.
 
+Interrupt
+---------
+
+The interrupt logic is part of ``regs``. Each IRQ_STATUS bit is set by its
+event and keeps its value until a host write of 1 clears it. An event wins
+over a clear in the same cycle. ``irq`` is a register loaded with the OR of
+the next status bits under their next enables, so the pin changes at the
+same edge as IRQ_STATUS and cannot glitch.
+
+From release 1.3, MESSAGE is also held set while FIFO_LEVEL is not zero. Its
+next value takes a third term, FIFO_LEVEL not zero, beside the commit event
+and the bit itself. ``msg_fifo`` raises the commit pointer and the record
+commit pulse at one edge, so the pulse and the held term set MESSAGE at the
+same next edge, and a clearing write clears the bit only in a cycle with no
+complete record in the FIFO. An engine reset rewinds the write pointer to
+the commit pointer and leaves FIFO_LEVEL as it was, and a pop or a BIST only
+lowers FIFO_LEVEL, so none of them sets or clears the bit. The AISRX
+interface specification gives the cycles (section Registers) and the
+outcomes where a clear meets a commit, a pop, a BIST or a reset (section
+Outcomes where requests meet).
+
+Release 1.3 leaves the register file's root gate request as it was, because
+the held term needs no edge of its own (AISRX interface specification,
+section Registers).
+
+In the release 1.2 netlist the next state of MESSAGE is a NAND gate of "no
+record commits" and the complement of "set and not cleared". Release 1.3
+ANDs that second input with "the FIFO is empty" through a NAND gate and an
+inverter of the spare group nearest the MESSAGE register. No cell is added,
+removed, moved or resized. The nets whose pins change are routed again, and
+every other net keeps its routing unless the router must move it.
+
 Test
 ----
 
@@ -734,9 +770,9 @@ Spare cells
 -----------
 
 Both levels carry groups of unused cells, so that a late functional fix can
-be made in the metal layers alone. The engine has groups of its own, since
-both engine instances come from one engine layout and a fix inside it is one
-engine ECO. Every group holds the same 17 cells and five tie cells:
+be made in the metal layers alone, as release 1.3 is (see Interrupt). The
+engine has groups of its own, since both engine instances come from one
+engine layout and a fix inside it is one engine ECO. Every group holds the same 17 cells and five tie cells:
 
 .. list-table::
    :header-rows: 1
