@@ -1070,7 +1070,10 @@ eco-tests-rebase:
 # which the frozen check holds, so the floorplan check reads the ECO's final
 # DEF against the same rules.
 ECO_SIGNOFF := $(HANDOFF_SIGNOFF)/aisrx-eco
+# The changed cone ends at MESSAGE's and irq's registers, whose slack flat
+# timing lists apart.
 ECO_ANALYSIS := ANALYSIS_DIR=$(ECO_DIR)/analysis ANALYSIS_CHIP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+  ANALYSIS_ENDS_FILE=eco/message_ends.txt \
   ANALYSIS_CHIP_SPEF=$(ECO_SIGNOFF)/parasitics/{corner}.spef ANALYSIS_CHIP_DEF=$(ECO_FINAL)/aisrx.def \
   IR_CHIP_RUN=$(ECO_SIGNOFF)
 ECO_GATE := GATE_DIR=$(ECO_DIR)/gate GATE_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v GATE_SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt

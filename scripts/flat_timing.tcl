@@ -108,6 +108,30 @@ foreach {side delay} {setup max hold min} {
   dict set figures ${side}_tns [total_negative_slack -$delay]
 }
 
+# NAMED ENDS
+# Setup and hold slack at the register pins listed in FLAT_ENDS_FILE, one a
+# line, such as the ends of a change's cone.
+if {[info exists ::env(FLAT_ENDS_FILE)] && $::env(FLAT_ENDS_FILE) ne ""} {
+  set listing [open $::env(FLAT_ENDS_FILE)]
+  set table [open $out/ends.rpt w]
+  puts $table [format "%-8s %-6s %-16s %9s  %s" mode side corner slack end]
+  foreach name [split [string trim [read $listing]] \n] {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+    if {[llength $pin] != 1} {
+      error "no pin $name"
+    }
+    foreach {side delay} {setup max hold min} {
+      set paths [find_timing_paths -to $pin -path_delay $delay -group_path_count 1]
+      if {[llength $paths] == 0} {
+        error "no $side path ends at $name"
+      }
+      puts $table [format "%-8s %-6s %-16s %9.3f  %s" $mode $side $corner [get_property [lindex $paths 0] slack] $name]
+    }
+  }
+  close $listing
+  close $table
+}
+
 # ENGINE BOUNDARY
 # Paths through any engine pin, in either direction and from one engine to
 # the other, listed worst first with the level at each end.
