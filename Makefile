@@ -1079,7 +1079,7 @@ ECO_ANALYSIS := ANALYSIS_DIR=$(ECO_DIR)/analysis ANALYSIS_CHIP_NETLIST=$(ECO_SIG
 ECO_GATE := GATE_DIR=$(ECO_DIR)/gate GATE_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v GATE_SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
 ECO_POWER := POWER_FINAL_DIR=$(ECO_DIR)/power POWER_FINAL_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v \
   POWER_FINAL_CHIP_SPEF=$(ECO_FINAL)/aisrx.spef
-ECO_CHECKS := eco-floorplan-check eco-pad-list-check eco-spare-check eco-scan-shift eco-bist-gate eco-xcheck \
+ECO_CHECKS := eco-floorplan-check eco-pad-list-check eco-spare-check eco-spare-check-bad eco-scan-shift eco-bist-gate eco-xcheck \
   eco-repair-check eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum eco-power-ratios eco-power-breakdown \
   eco-antenna-check gds-compare
 
@@ -1120,3 +1120,18 @@ eco-power-ratios eco-power-breakdown: eco-%: $(ECO_FINAL)/aisrx.def
 
 eco-antenna-check: $(ECO_FINAL)/aisrx.gds
 	$(MAKE) --no-print-directory antenna-check ANTENNA_DIR=$(ECO_DIR)/antenna ANTENNA_CHIP=$(ECO_FINAL)/aisrx.gds
+
+# Without the ECO's record, the spares that it used must fail as wired, and a
+# record that names another net must fail as well.
+eco-spare-check-bad: $(ECO_FINAL)/aisrx.def
+	mkdir -p $(ECO_DIR)/spares-bad
+	$(call spare_settings,aisrx,$(ECO_DIR)/spares-bad/aisrx.settings)
+	! $(call spare_check,aisrx,$(ECO_FINAL)/aisrx.def,$(CHECK_LEFS),build/aisrx/place/spare_groups.tsv,$(ECO_DIR)/spares-bad/aisrx.settings,$(ECO_DIR)/spares-bad/unnamed.rst) \
+	  > $(ECO_DIR)/spares-bad/unnamed.log
+	grep "^FAIL  outputs open  *output spare_[a-z0-9]*_nand0/Y is on net eco_message_set " $(ECO_DIR)/spares-bad/unnamed.log
+	sed 's/\teco_message_set$$/\teco_message_set_n/' $(ECO_DIR)/route/spares_used.tsv > $(ECO_DIR)/spares-bad/used.tsv
+	! cmp -s $(ECO_DIR)/route/spares_used.tsv $(ECO_DIR)/spares-bad/used.tsv
+	! $(call spare_check,aisrx,$(ECO_FINAL)/aisrx.def,$(CHECK_LEFS),build/aisrx/place/spare_groups.tsv,$(ECO_DIR)/spares-bad/aisrx.settings,$(ECO_DIR)/spares-bad/wrong.rst) \
+	  --used $(ECO_DIR)/spares-bad/used.tsv > $(ECO_DIR)/spares-bad/wrong.log
+	grep "^FAIL  used by an ECO  *spare_[a-z0-9]*_nand0 drives eco_message_set, the ECO's record gives eco_message_set_n" \
+	  $(ECO_DIR)/spares-bad/wrong.log
