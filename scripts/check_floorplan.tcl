@@ -391,13 +391,23 @@ foreach net [$block getNets] {
   if { $wire == "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
-      incr high_wires
-      break
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set segment [odb::dbWirePathShape]
+  set high 0
+  $paths begin $wire
+  while { !$high && [$paths getNextPath $path] } {
+    set layers [list [odb::dbWirePath_layer_get $path]]
+    while { [$paths getNextShape $segment] } {
+      lappend layers [odb::dbWirePathShape_layer_get $segment]
+    }
+    foreach layer $layers {
+      if { $layer != "NULL" && [$layer getRoutingLevel] > $top_level } {
+        set high 1
+      }
     }
   }
+  incr high_wires $high
 }
 result "signal wires" [expr { $high_wires == 0 }] "$high_wires nets with wires above $signal_top_layer"
 
