@@ -242,3 +242,37 @@ define orfs_in_timing
 	  grep -q "ECO $$mode: report written" $(1)/orfs/logs/ihp-sg13g2/$(2)/base/8_timing_$$mode.log || exit 1; \
 	done
 endef
+
+# $(call changed_cone,FOLDER,OLD_NETLIST,NEW_NETLIST,RTL_FILES,LIBS,CLOCKS,HELD)
+# compares two synthesized netlists of the chip register by register: the old
+# one is written as the reference (with the RTL files that declare its
+# blocks), and the registers whose next state differs go to FOLDER/changed.txt.
+define changed_cone
+	rm -rf $(1)/check
+	mkdir -p $(1)/check/in
+	$(SYNTHESIS) ref --top aisrx $(addprefix --lib ,$(5)) --blackbox engine --findings $(1)/check/in/ref.findings \
+	  -o $(1)/check/in/ref.v $(4) $(2) > $(1)/check/ref.log 2>&1 || { tail -5 $(1)/check/ref.log; exit 1; }
+	cp $(3) $(1)/check/in/net.v
+	/usr/bin/python3 scripts/pad_buffers.py $(1)/check/in/ref.v -o $(1)/check/in/ref.v
+	/usr/bin/python3 scripts/pad_buffers.py $(1)/check/in/net.v -o $(1)/check/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: aisrx" \
+	  "verilog_design2_top: aisrx" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(5)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]" \
+	  "control_rule: off" \
+	  "constants: {$(subst |, ,$(subst $(space),$(comma)|,$(foreach input,$(7),$(input):|0)))}" \
+	  "budget_wall_s: 1800" \
+	  "threads: $(THREADS)" \
+	  "report_json: report.json" \
+	  > $(1)/check/job.yaml
+	cd $$(realpath $(1)/check) && $(EQUIVALENCE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; test $$status -ne 0 || { echo "CHANGED CONE FAIL: the netlists are equal"; exit 1; }
+	/usr/bin/python3 tools/eco/changed_points.py $(1)/check/report.json $(1)/changed.txt
+endef
