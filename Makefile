@@ -862,6 +862,28 @@ $(ECO_DIR)/synth/aisrx.v: $(ECO_DIR)/synth/inputs.sha
 
 eco-synth: $(ECO_DIR)/synth/aisrx.v
 
+# CHANGED CONE
+# The patched RTL's synthesis is compared with release 1.2's, register by
+# register, and the registers whose next state differs are the roots of the
+# cone that the ECO maps onto spares. Only the registers in
+# eco/message_cone.txt, MESSAGE's and irq's, may differ.
+
+.PHONY: eco-cone
+eco-cone: $(ECO_DIR)/synth/aisrx.v build/aisrx/synth/aisrx.v
+	$(call changed_cone,$(ECO_DIR)/cone,build/aisrx/synth/aisrx.v,$(ECO_DIR)/synth/aisrx.v,rtl/aisrx_pkg.sv $(wildcard rtl/engine/*.sv),$(AISRX_LIBS),$(AISRX_CLOCKS),scan_en test_mode)
+	sort eco/message_cone.txt | diff - $(ECO_DIR)/cone/changed.txt
+
+# Release 1.2's synthesis against itself must fail, as no register differs.
+.PHONY: eco-cone-bad
+eco-cone-bad: build/aisrx/synth/aisrx.v
+	mkdir -p $(ECO_DIR)/cone-bad
+	! $(MAKE) --no-print-directory eco-cone-same > $(ECO_DIR)/cone-bad/run.log 2>&1
+	grep "^CHANGED CONE FAIL: the netlists are equal" $(ECO_DIR)/cone-bad/run.log
+
+.PHONY: eco-cone-same
+eco-cone-same:
+	$(call changed_cone,$(ECO_DIR)/cone-bad,build/aisrx/synth/aisrx.v,build/aisrx/synth/aisrx.v,rtl/aisrx_pkg.sv $(wildcard rtl/engine/*.sv),$(AISRX_LIBS),$(AISRX_CLOCKS),scan_en test_mode)
+
 # ECO LAYOUT
 # The nets that the change joins are found by their function in release
 # 1.2's final netlist. The ECO stage then works on 1.2's final database as
@@ -1079,7 +1101,7 @@ ECO_ANALYSIS := ANALYSIS_DIR=$(ECO_DIR)/analysis ANALYSIS_CHIP_NETLIST=$(ECO_SIG
 ECO_GATE := GATE_DIR=$(ECO_DIR)/gate GATE_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v GATE_SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
 ECO_POWER := POWER_FINAL_DIR=$(ECO_DIR)/power POWER_FINAL_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v \
   POWER_FINAL_CHIP_SPEF=$(ECO_FINAL)/aisrx.spef
-ECO_CHECKS := eco-floorplan-check eco-pad-list-check eco-spare-check eco-spare-check-bad eco-scan-shift eco-bist-gate eco-xcheck \
+ECO_CHECKS := eco-cone eco-cone-bad eco-floorplan-check eco-pad-list-check eco-spare-check eco-spare-check-bad eco-scan-shift eco-bist-gate eco-xcheck \
   eco-repair-check eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum eco-power-ratios eco-power-breakdown \
   eco-antenna-check gds-compare
 
