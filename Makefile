@@ -1157,3 +1157,15 @@ eco-spare-check-bad: $(ECO_FINAL)/aisrx.def
 	  --used $(ECO_DIR)/spares-bad/used.tsv > $(ECO_DIR)/spares-bad/wrong.log
 	grep "^FAIL  used by an ECO  *spare_[a-z0-9]*_nand0 drives eco_message_set, the ECO's record gives eco_message_set_n" \
 	  $(ECO_DIR)/spares-bad/wrong.log
+
+# The picture in doc/layout/ of the ECO's nets and spares on the routed chip
+# is made by this target and committed.
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL)/aisrx.def
+	mkdir -p doc/layout
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CHECK_LEFS)" PICTURE_DEF=$(ECO_FINAL)/aisrx.def \
+	  PICTURE_NETS="$$(sed -n 's/^nets whose pins changed: //p' $(ECO_DIR)/route/eco.rpt | tr -d ',')" \
+	  PICTURE_CELLS="$$(awk 'NR > 1 {print $$1}' $(ECO_DIR)/route/spares_used.tsv)" \
+	  PICTURE=doc/layout/aisrx_eco.png PICTURE_RESOLUTION=0.05 \
+	  openroad -no_init -exit flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -5 $(ECO_DIR)/picture.log; exit 1; }
+	grep "^ECO picture" $(ECO_DIR)/picture.log
