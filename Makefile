@@ -731,8 +731,8 @@ handoff-views:
 # RELEASE CHECK
 # make release-check RELEASE=name clones this repository at the layout commit
 # of releases/name.json into build/, builds both levels there with the clone's
-# own build folder, and holds the final DEF and GDS of each level to the
-# record. A clone that is already at that commit is built again only where
+# own build folder, and the ECO where the record's layout is an ECO's, and
+# holds the final DEF and GDS of each level to the record. A clone that is already at that commit is built again only where
 # make finds it out of date. RELEASE_BUILD_FLAGS goes to the clone's make.
 # make release-record RELEASE=name writes the record from the hand-off
 # manifest.
@@ -761,6 +761,9 @@ release-check: release-name
 	echo "release $(RELEASE): layout of commit $$commit in $(RELEASE_CLONE), log in $(RELEASE_DIR)/build.log"
 	$(release_make) gds-engine > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
 	$(release_make) gds-aisrx finish-gds >> $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
+	if grep -q '"build/eco/' $(RELEASE_RECORD); then \
+	  $(release_make) eco-layout >> $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }; \
+	fi
 	/usr/bin/python3 scripts/release.py check $(RELEASE_RECORD) --root $(RELEASE_CLONE) > $(RELEASE_DIR)/check.log; \
 	  status=$$?; cat $(RELEASE_DIR)/check.log; exit $$status
 
