@@ -18,7 +18,8 @@ POWER_MODELS := -DFUNCTIONAL \
   -v $(POWER_PDK)/sg13g2_io/verilog/sg13g2_io.v \
   -v $(POWER_PDK)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   -v $(POWER_PDK)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-POWER_BENCH := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_DESIGN ?= design.json
+POWER_BENCH := $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('$(POWER_DESIGN)'))['bench']['files']))")
 POWER_NETLISTS := $(POWER_CHIP_NETLIST) $(POWER_ENGINE_NETLIST)
 
 # Gate-level runs start from random register contents, as at power-up, and
