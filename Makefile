@@ -647,7 +647,7 @@ AISRX_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 AISRX_HANDOFF_LEFS := $(HANDOFF_PLATFORM_LEFS)/sg13g2_tech.lef $(HANDOFF_PLATFORM_LEFS)/sg13g2_stdcell.lef \
   $(HANDOFF_PLATFORM_LEFS)/sg13g2_io.lef $(HANDOFF_PLATFORM_LEFS)/bondpad_70x70.lef \
   $(foreach macro,$(AISRX_SRAMS),$(SRAM_DIR)/lef/$(macro).lef) $(HANDOFF_DIR)/lef/engine.lef
-HANDOFF_LAYOUTS := $(foreach ext,def gds v,build/engine/final/engine.$(ext) $(HANDOFF_CHIP_FINAL)/aisrx.$(ext))
+HANDOFF_LAYOUTS = $(foreach ext,def gds v,build/engine/final/engine.$(ext) $(HANDOFF_CHIP_FINAL)/aisrx.$(ext))
 HANDOFF_SOURCES := $(HANDOFF_DIR)/sources.tsv
 handoff_source = printf '%s\t%s\t%s\n' $(1) $(2) "$(3)" >> $(HANDOFF_SOURCES)
 
@@ -1102,8 +1102,10 @@ ECO_ANALYSIS := ANALYSIS_DIR=$(ECO_DIR)/analysis ANALYSIS_CHIP_NETLIST=$(ECO_SIG
   ANALYSIS_CHIP_SPEF=$(ECO_SIGNOFF)/parasitics/{corner}.spef ANALYSIS_CHIP_DEF=$(ECO_FINAL)/aisrx.def \
   IR_CHIP_RUN=$(ECO_SIGNOFF)
 ECO_GATE := GATE_DIR=$(ECO_DIR)/gate GATE_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v GATE_SCAN_CHAINS=$(ECO_FINAL)/scan_chains.txt
+# The power runs take the patched bench, whose partial-load window ends at the
+# last drain that found a record, since irq no longer rises for each one.
 ECO_POWER := POWER_FINAL_DIR=$(ECO_DIR)/power POWER_FINAL_CHIP_NETLIST=$(ECO_FINAL)/aisrx.v \
-  POWER_FINAL_CHIP_SPEF=$(ECO_FINAL)/aisrx.spef
+  POWER_FINAL_CHIP_SPEF=$(ECO_FINAL)/aisrx.spef POWER_DESIGN=$(ECO_SRC)/design.json
 ECO_CHECKS := eco-cone eco-cone-bad eco-floorplan-check eco-pad-list-check eco-spare-check eco-spare-check-bad eco-scan-shift eco-bist-gate eco-xcheck \
   eco-repair-check eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum eco-power-ratios eco-power-breakdown \
   eco-antenna-check gds-compare
@@ -1140,7 +1142,7 @@ eco-repair-check: $(ECO_FINAL)/aisrx.def
 eco-flat-timing eco-engine-ports eco-clock-skew eco-ir-sum: eco-%:
 	$(MAKE) --no-print-directory $* $(ECO_ANALYSIS)
 
-eco-power-ratios eco-power-breakdown: eco-%: $(ECO_FINAL)/aisrx.def
+eco-power-ratios eco-power-breakdown: eco-%: $(ECO_FINAL)/aisrx.def $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory $* $(ECO_POWER)
 
 eco-antenna-check: $(ECO_FINAL)/aisrx.gds
