@@ -174,6 +174,10 @@ release (it had reached Metal4 after 50 minutes), so that part of ``make
 antenna-check`` is not checked for 1.2. ``make clock-skew`` fails on insertion delay
 alone (chip 3.637 ns against 3.2, engine 1.585 and 1.574 ns against 1.4).
 
+The power records of the three workloads in ``runs/`` at this release were
+release 1.1's (run rel-3), because ``make power-breakdown`` stopped on the
+1.2 netlist. Release 1.3's records replace them.
+
 The engine's setup slack is 0.655 ns smaller than in release 1.1, on the
 same end (``ring_data[2]`` into the second CORDIC's first stage): synthesis
 mapped the path into more cells and hold repair put a delay cell on the
@@ -201,7 +205,8 @@ Open items
      - not judged by the sign-off
      - The kit's pad abstracts carry no antenna areas ('tool:' row
        ``antenna_pads``, tried again on rel-4). ``make antenna-check``
-       passes on both GDS.
+       passes on the engine's GDS; on the chip's it had not finished at
+       the release.
    * - the kit's extra DRC rules at the chip level
      - run drc-full-2 on the 1.2 GDS had no verdict at the release; the
        179 extra front-end rules were still running
