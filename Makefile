@@ -1174,3 +1174,10 @@ eco-picture: $(ECO_FINAL)/aisrx.def
 	  PICTURE=doc/layout/aisrx_eco.png PICTURE_RESOLUTION=0.05 \
 	  openroad -no_init -exit flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1 || { tail -5 $(ECO_DIR)/picture.log; exit 1; }
 	grep "^ECO picture" $(ECO_DIR)/picture.log
+
+# The power records of release 1.3 (runs/power_*.rst), written from the ECO's
+# power runs, IR sum and sign-off runs: make eco-power-reports RUN=name.
+.PHONY: eco-power-reports
+eco-power-reports:
+	$(MAKE) --no-print-directory power-reports $(ECO_POWER) IR_CHIP_RUN=$(ECO_SIGNOFF) \
+	  POWER_REPORTS_IR_SUM=$(ECO_DIR)/analysis/ir/sum.json

@@ -21,6 +21,28 @@ aisrx,setup_slack_ns,0.299061
 aisrx,synth_cells,24869
 aisrx,timed_endpoints,56036
 aisrx,wire_length_um,3.42205e+06
+aisrx-eco,bench_burst_cycles,1598
+aisrx-eco,bench_busiest_end_ns,234651
+aisrx-eco,bench_busiest_start_ns,225971
+aisrx-eco,bench_full_end_ns,271124
+aisrx-eco,bench_full_start_ns,225971
+aisrx-eco,bench_idle_end_ns,282831
+aisrx-eco,bench_idle_start_ns,22431
+aisrx-eco,bench_partial_end_ns,379580
+aisrx-eco,bench_partial_start_ns,267120
+aisrx-eco,cell_area_um2,667841
+aisrx-eco,core_area_um2,4.22845e+06
+aisrx-eco,die_area_um2,7.73997e+06
+aisrx-eco,excepted_endpoints,1056
+aisrx-eco,exceptions,21
+aisrx-eco,hold_slack_ns,0.100201
+aisrx-eco,max_delays_ns,33.68
+aisrx-eco,period_ns,8.68
+aisrx-eco,power_mw,37.4077
+aisrx-eco,setup_slack_ns,0.299041
+aisrx-eco,synth_cells,24952
+aisrx-eco,timed_endpoints,56036
+aisrx-eco,wire_length_um,3.42254e+06
 engine,bench_burst_cycles,1579
 engine,bench_busiest_end_ns,90927
 engine,bench_busiest_start_ns,82247
