@@ -141,6 +141,8 @@ POWER_UP_SUMMARY = status=0; \
     fi; \
   done
 
+# The inner make takes the netlists and the planted RTL as the outer one
+# made them, so it never rewrites a stamp that another make may be reading.
 .PHONY: power-up-rtl power-up-rtl-bad power-up-gate
 
 power-up-rtl:
@@ -150,7 +152,7 @@ power-up-rtl:
 
 power-up-gate: $(POWER_UP_CHIP_NETLIST) $(POWER_UP_ENGINE_NETLIST)
 	rm -rf $(POWER_UP_DIR)/gate
-	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,gate)
+	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(addprefix -o ,$(POWER_UP_NETLISTS)) $(call power_up_logs,gate)
 	@$(call POWER_UP_SUMMARY,$(call power_up_logs,gate)); exit $$status
 
 # The check must fail on a copy of the RTL whose four engine state gates stay shut
@@ -162,6 +164,6 @@ $(POWER_UP_DIR)/bad/engine.sv: rtl/engine/engine.sv
 
 power-up-rtl-bad: $(POWER_UP_DIR)/bad/engine.sv
 	rm -rf $(POWER_UP_DIR)/rtl-bad
-	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) $(call power_up_logs,rtl-bad)
+	$(MAKE) --no-print-directory -j $(POWER_UP_JOBS) -o $(POWER_UP_DIR)/bad/engine.sv $(call power_up_logs,rtl-bad)
 	@$(call POWER_UP_SUMMARY,$(call power_up_logs,rtl-bad)) > $(POWER_UP_DIR)/rtl-bad/summary.txt; \
 	  grep "^FAIL" $(POWER_UP_DIR)/rtl-bad/summary.txt; test $$status -ne 0
