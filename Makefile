@@ -157,9 +157,13 @@ ci-flow: place-engine place-aisrx-dp
 	$(call flow_checks,engine,$(call ORFS_RESULTS,engine)/3_5_place_dp.odb,constraints/engine/flow.sdc,$(ENGINE_LIBS))
 	$(call flow_checks,aisrx,$(call ORFS_RESULTS,aisrx)/3_5_place_dp.odb,constraints/aisrx/flow.sdc,$(AISRX_LIBS) build/engine/views/engine_slow.lib)
 
-early: build/engine/place/engine_dp.def build/aisrx/place/aisrx_dp.def
-	signoff run signoff/engine.toml --early build/engine/place/engine_dp.def --out build/signoff/engine.early
-	signoff run signoff/aisrx.toml --early build/aisrx/place/aisrx_dp.def --out build/signoff/aisrx.early
+EARLY_JOBS ?= 4
+
+.PHONY: early-engine early-aisrx
+early: early-engine early-aisrx
+
+early-engine early-aisrx: early-%: build/%/place/%_dp.def
+	signoff run signoff/$*.toml --early $< -j $(EARLY_JOBS) --out build/signoff/$*.early
 
 # The last netlist of the CI flow is the detail-placed one at each level.
 AISRX_CLOCKS := clk lane0_clk lane1_clk spi_sclk spi_cs_n
@@ -516,24 +520,34 @@ spare-check-bad:
 	grep "^[0-9., ]* $$spot  *no reason: " $(SPARE_BAD)/spot.rst
 
 # BENCH AND MUTANTS
-.PHONY: bench mutants ci
-bench:
-	signoff run signoff/engine.toml --only lock,design,bench,coverage --out build/signoff/bench-engine
-	signoff run signoff/aisrx.toml --only lock,design,bench,coverage --out build/signoff/bench-aisrx
-
+# The ECO's configuration reads the patched copy of the sources.
+BENCH_JOBS ?= 4
 MUTANT_JOBS ?= 12
 
-mutants:
-	signoff run signoff/engine.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-engine
-	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
+.PHONY: bench bench-engine bench-aisrx bench-aisrx-eco mutants mutants-engine mutants-aisrx mutants-aisrx-eco
+bench: bench-engine bench-aisrx bench-aisrx-eco
+
+bench-engine bench-aisrx: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/bench-$*
+
+bench-aisrx-eco: eco-src
+	signoff run signoff/aisrx_eco.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/bench-aisrx-eco
+
+mutants: mutants-engine mutants-aisrx mutants-aisrx-eco
+
+mutants-engine mutants-aisrx: mutants-%:
+	signoff run signoff/$*.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-$*
+
+mutants-aisrx-eco: eco-src
+	signoff run signoff/aisrx_eco.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx-eco
 
 # The checks that every landing must pass. The chip is placed against the
 # committed engine views, so the engine is placed but not routed.
-.PHONY: ci-checks
+.PHONY: ci ci-checks
 ci:
 	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad bench-exit-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad bench-exit-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate eco-tests eco-race-bad eco-guard-bad eco-assert-bad eco-unit-bad
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
@@ -950,9 +964,10 @@ ECO_UNIT = $(addprefix $(ECO_SRC)/,rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/li
 .PHONY: eco-tests eco-test-runs eco-unit eco-race-bad eco-guard-bad eco-guard-forced eco-guard-sticky \
   eco-assert-bad eco-unit-bad eco-tests-patch eco-tests-rebase
 
-# The run list is read from the copy's design file, so it is made first.
+# The run list is read from the copy's design file, so it is made first, and
+# the inner make takes it as it stands.
 eco-tests: eco-src
-	$(MAKE) --no-print-directory eco-test-runs
+	$(MAKE) --no-print-directory -o $(ECO_SRC)/design.json eco-test-runs
 
 eco-test-runs: $(addprefix eco-run-,$(ECO_RUNS)) eco-unit
 
