@@ -541,13 +541,30 @@ mutants-engine mutants-aisrx: mutants-%:
 mutants-aisrx-eco: eco-src
 	signoff run signoff/aisrx_eco.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx-eco
 
-# The checks that every landing must pass. The chip is placed against the
-# committed engine views, so the engine is placed but not routed.
-.PHONY: ci ci-checks
-ci:
-	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
+# CI RUN
+# The checks that every landing must pass, run side by side by
+# scripts/ci_checks.py, which holds the list and the thread count of each. The
+# chip is placed against the committed engine views, so the engine is placed
+# but not routed.
+CI_LOGS := build/ci
+CI_CHECKS = /usr/bin/python3 scripts/ci_checks.py --cores $$(nproc)
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad bench-exit-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate eco-tests eco-race-bad eco-guard-bad eco-assert-bad eco-unit-bad
+.PHONY: ci ci-bad
+ci:
+	$(CI_CHECKS) --logs $(CI_LOGS) ENGINE_VIEWS_FROM=committed
+
+# With every make call replaced by a command that fails, the patched copy
+# must fail, the ECO's unit twin must be reported as not run, and the run
+# as failed.
+CI_BAD := build/ci-bad
+
+ci-bad:
+	mkdir -p $(CI_BAD)
+	! $(CI_CHECKS) --logs $(CI_BAD)/logs --only eco-src,eco-unit-bad --make false > $(CI_BAD)/run.log 2>&1
+	grep "^FAIL  eco-src .* make exited with 1" $(CI_BAD)/run.log
+	grep "^FAIL  eco-unit-bad  *not run, since eco-src failed" $(CI_BAD)/run.log
+	grep "^--- eco-src: last [0-9]* lines of $(CI_BAD)/logs/eco-src.log" $(CI_BAD)/run.log
+	grep "^CI FAIL: 2 of 2 jobs failed" $(CI_BAD)/run.log
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
