@@ -38,14 +38,15 @@ class Job:
 
 
 # The patched copy of the sources is made first and alone, because several
-# checks read it and it takes seconds. The mutant runs come next, since they
-# set the length of the whole run.
+# checks read it and it takes seconds. The chip's two mutant runs come next,
+# since they set the length of the whole run. The engine's comes after the
+# layout and the benches, so that they are not left with two cores while all
+# three run.
 def job_table():
     return [
         Job("eco-src", ["eco-src"], builds=ECO_SOURCES, first=True),
         Job("mutants-aisrx-eco", ["MUTANT_JOBS={threads}", "mutants-aisrx-eco"], share=1 / 3, after=["eco-src"]),
         Job("mutants-aisrx", ["MUTANT_JOBS={threads}", "mutants-aisrx"], share=4 / 15),
-        Job("mutants-engine", ["MUTANT_JOBS={threads}", "mutants-engine"], share=4 / 15),
         Job("synth-engine", ["THREADS={threads}", "synth-engine"], threads=2, builds=SYNTH_ENGINE),
         Job("synth-aisrx", ["THREADS={threads}", "synth-aisrx"], threads=2, builds=SYNTH_AISRX),
         Job("place-engine", ["THREADS={threads}", "place-engine"], threads=2, after=["synth-engine"], builds=PLACE_ENGINE),
@@ -55,6 +56,7 @@ def job_table():
         Job("bench-aisrx-eco", ["BENCH_JOBS={threads}", "bench-aisrx-eco"], threads=2, after=["eco-src"]),
         Job("bench-aisrx", ["BENCH_JOBS={threads}", "bench-aisrx"], threads=2),
         Job("bench-engine", ["BENCH_JOBS={threads}", "bench-engine"], threads=2),
+        Job("mutants-engine", ["MUTANT_JOBS={threads}", "mutants-engine"], share=4 / 15),
         Job("power-up-rtl", ["POWER_UP_JOBS={threads}", "power-up-rtl"], threads=2),
         Job("power-up-rtl-bad", ["POWER_UP_JOBS={threads}", "power-up-rtl-bad"], threads=2),
         Job("equivalence-aisrx", ["THREADS={threads}", "equivalence-aisrx"], threads=2, after=["place-aisrx"]),
@@ -210,6 +212,9 @@ class Runner:
                 job.state = "failed"
                 job.reason = "stopped by a signal"
                 job.seconds = time.monotonic() - job.started
+            elif job.state == "waiting":
+                job.state = "not run"
+                job.reason = "not run, since the run was stopped"
 
 
 # SUMMARY
