@@ -162,8 +162,11 @@ EARLY_JOBS ?= 4
 .PHONY: early-engine early-aisrx
 early: early-engine early-aisrx
 
-early-engine early-aisrx: early-%: build/%/place/%_dp.def
-	signoff run signoff/$*.toml --early $< -j $(EARLY_JOBS) --out build/signoff/$*.early
+early-engine: build/engine/place/engine_dp.def
+early-aisrx: build/aisrx/place/aisrx_dp.def
+
+early-engine early-aisrx: early-%:
+	signoff run signoff/$*.toml --early build/$*/place/$*_dp.def -j $(EARLY_JOBS) --out build/signoff/$*.early
 
 # The last netlist of the CI flow is the detail-placed one at each level.
 AISRX_CLOCKS := clk lane0_clk lane1_clk spi_sclk spi_cs_n
