@@ -35,28 +35,28 @@ class Job:
         self.process = None
         self.started = 0.0
         self.seconds = 0.0
+        self.cpu = 0.0
 
 
 # The patched copy of the sources is made first and alone, because several
-# checks read it and it takes seconds. The chip's two mutant runs come next,
-# since they set the length of the whole run. The engine's comes after the
-# layout and the benches, so that they are not left with two cores while all
-# three run.
+# checks read it and it takes seconds. The mutant runs set the length of the
+# whole run, so all three start next and take most of the cores. Every other
+# job takes one or two threads, so that none waits long for a larger gap.
 def job_table():
     return [
         Job("eco-src", ["eco-src"], builds=ECO_SOURCES, first=True),
         Job("mutants-aisrx-eco", ["MUTANT_JOBS={threads}", "mutants-aisrx-eco"], share=1 / 3, after=["eco-src"]),
         Job("mutants-aisrx", ["MUTANT_JOBS={threads}", "mutants-aisrx"], share=4 / 15),
+        Job("mutants-engine", ["MUTANT_JOBS={threads}", "mutants-engine"], share=2 / 15),
         Job("synth-engine", ["THREADS={threads}", "synth-engine"], threads=2, builds=SYNTH_ENGINE),
         Job("synth-aisrx", ["THREADS={threads}", "synth-aisrx"], threads=2, builds=SYNTH_AISRX),
         Job("place-engine", ["THREADS={threads}", "place-engine"], threads=2, after=["synth-engine"], builds=PLACE_ENGINE),
         Job("place-aisrx", ["THREADS={threads}", "place-aisrx-dp"], threads=2, after=["synth-aisrx", "place-engine"],
             builds=PLACE_AISRX),
-        Job("power-up-gate", ["POWER_UP_JOBS={threads}", "power-up-gate"], threads=3, after=["synth-engine", "synth-aisrx"]),
+        Job("power-up-gate", ["POWER_UP_JOBS={threads}", "power-up-gate"], threads=2, after=["synth-engine", "synth-aisrx"]),
         Job("bench-aisrx-eco", ["BENCH_JOBS={threads}", "bench-aisrx-eco"], threads=2, after=["eco-src"]),
         Job("bench-aisrx", ["BENCH_JOBS={threads}", "bench-aisrx"], threads=2),
         Job("bench-engine", ["BENCH_JOBS={threads}", "bench-engine"], threads=2),
-        Job("mutants-engine", ["MUTANT_JOBS={threads}", "mutants-engine"], share=4 / 15),
         Job("power-up-rtl", ["POWER_UP_JOBS={threads}", "power-up-rtl"], threads=2),
         Job("power-up-rtl-bad", ["POWER_UP_JOBS={threads}", "power-up-rtl-bad"], threads=2),
         Job("equivalence-aisrx", ["THREADS={threads}", "equivalence-aisrx"], threads=2, after=["place-aisrx"]),
@@ -111,6 +111,34 @@ def make_command(job, jobs, make, settings):
 
 
 # RUN
+def descendants(pid):
+    children = {}
+    for entry in os.listdir("/proc"):
+        if not entry.isdigit():
+            continue
+        try:
+            with open(f"/proc/{entry}/stat") as stream:
+                fields = stream.read().rsplit(")", 1)[1].split()
+        except OSError:
+            continue
+        children.setdefault(int(fields[1]), []).append(int(entry))
+    found = []
+    stack = [pid]
+    while stack:
+        for child in children.get(stack.pop(), []):
+            found.append(child)
+            stack.append(child)
+    return found
+
+
+def signal_all(pids, number):
+    for pid in pids:
+        try:
+            os.kill(pid, number)
+        except ProcessLookupError:
+            pass
+
+
 class Runner:
     def __init__(self, jobs, cores, logs, timeout, make, settings):
         self.jobs = {job.name: job for job in jobs}
@@ -148,15 +176,28 @@ class Runner:
         if job.state == "running":
             self.say(f"start {job.name} ({plural(job.threads)})")
 
+    # The processor time of a finished job is that of its make and all that
+    # make waited for.
+    def reap(self, job, block=False):
+        pid, status, usage = os.wait4(job.process.pid, 0 if block else os.WNOHANG)
+        if pid == 0:
+            return None
+        job.cpu = usage.ru_utime + usage.ru_stime
+        return os.waitstatus_to_exitcode(status)
+
+    # A run under timeout sits in a process group of its own, so every
+    # process below the job's make is signalled, not only its group.
     def stop(self, job):
-        try:
-            os.killpg(job.process.pid, signal.SIGTERM)
-            job.process.wait(timeout=30)
-        except ProcessLookupError:
-            pass
-        except subprocess.TimeoutExpired:
-            os.killpg(job.process.pid, signal.SIGKILL)
-            job.process.wait()
+        family = [job.process.pid] + descendants(job.process.pid)
+        signal_all(family, signal.SIGTERM)
+        for _ in range(30):
+            code = self.reap(job)
+            if code is not None:
+                signal_all(family[1:], signal.SIGKILL)
+                return code
+            time.sleep(1)
+        signal_all(family, signal.SIGKILL)
+        return self.reap(job, block=True)
 
     def finish(self, job, code):
         job.seconds = time.monotonic() - job.started
@@ -169,7 +210,7 @@ class Runner:
         for job in self.order:
             if job.state != "running":
                 continue
-            code = job.process.poll()
+            code = self.reap(job)
             if code is None and time.monotonic() - job.started > self.timeout:
                 self.stop(job)
                 job.reason = f"timed out after {self.timeout} s"
@@ -234,13 +275,13 @@ def summary(runner, tail_lines):
     wall = time.monotonic() - runner.start
     failed = [job for job in runner.order if job.state != "passed"]
     with open(os.path.join(runner.logs, "jobs.tsv"), "w") as table:
-        table.write("job\tresult\tseconds\tthreads\n")
+        table.write("job\tresult\tseconds\tthreads\tcpu_seconds\n")
         for job in runner.order:
-            table.write(f"{job.name}\t{job.state}\t{job.seconds:.0f}\t{job.threads}\n")
+            table.write(f"{job.name}\t{job.state}\t{job.seconds:.0f}\t{job.threads}\t{job.cpu:.0f}\n")
     print("\nCI SUMMARY")
     for job in runner.order:
         result = "PASS" if job.state == "passed" else "FAIL"
-        detail = f"{job.seconds:5.0f} s  {plural(job.threads):10s}" if job.threads else ""
+        detail = f"{job.seconds:5.0f} s  {plural(job.threads):10s} {job.cpu:6.0f} s cpu" if job.threads else ""
         print(f"{result}  {job.name:22s} {detail}  {job.reason}".rstrip())
     for job in failed:
         if job.state == "not run":
