@@ -859,6 +859,54 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - eco_tests
+   * - ci-5
+     - ff6ccda
+     - both
+     - every check of ``make ci`` and the ECO's new ones, each alone with its
+       processor time: passed, 47 min 42 s in all
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
+   * - ci-6
+     - b91adbf
+     - both
+     - ``make ci`` with the checks side by side on a clean clone: stopped
+       after 4 min 16 s, the mutant runs holding 13 of 15 threads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
+   * - ci-7
+     - 5a43914
+     - both
+     - ``make ci`` on a clean clone: failed in 21 min 38 s, both early checks
+       finding no rule
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
+   * - ci-8
+     - 9e539db
+     - both
+     - ``make ci`` on a clean clone, beside other runs: passed in 20 min 3 s,
+       34 of 34 checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

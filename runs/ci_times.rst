@@ -1,0 +1,186 @@
+CI run times
+============
+
+CI now runs its checks side by side (``scripts/ci_checks.py``). Each check
+is one make call with its own log in ``build/ci``, and starts once the
+checks it reads from have passed and its threads fit into the cores that
+``nproc`` gives. It also runs the ECO's tests and twins, and the bench,
+coverage and mutant checks on the ECO's patched copy. Every run below is
+``make ci`` on a clean clone with its own build folder, on the 15-core
+machine while other jobs ran on it (a DRC run on four cores among them).
+The load is ``uptime``'s one-minute average at the start and at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Wall time
+     - Load at start, end
+     - Threads
+     - Result
+   * - ci-5
+     - ff6ccda
+     - 47 min 42 s (sum of the checks, one after the other)
+     - 13.0, 11.0
+     - as before: bench and early checks on all 15 cores, mutants and
+       power-up runs on 12, layout on 4
+     - passed, the ECO's checks included
+   * - ci-6
+     - b91adbf
+     - stopped after 4 min 16 s
+     - 12.0, 22.9
+     - 15 (mutants 5, 4 and 4)
+     - stopped, see below
+   * - ci-7
+     - 5a43914
+     - 21 min 38 s
+     - 17.8, 9.6
+     - 15 (mutants 5, 4, then 4)
+     - failed: both early checks
+   * - ci-8
+     - 9e539db
+     - 20 min 3 s
+     - 7.5, 8.4
+     - 15 (mutants 5, 4 and 2, other checks 1 or 2)
+     - passed, 34 of 34 checks
+
+Run ci-5 ran each check of the old list and each new ECO check alone, with
+its processor time taken, to find what the checks really use. The mutant
+runs took 8,266 of the 13,012 processor seconds, and at ``-j 12`` they kept
+only 5 to 6 cores busy on average. Synthesis and placement of both levels
+took 164 s, and the twins and unit benches a few seconds to a minute each.
+
+Run ci-6 started all three mutant runs first (13 threads) and left two
+cores for everything else, so we stopped it. Run ci-7 started the engine's
+mutant run later, but the smaller checks kept filling every gap, so it
+started only at 985 s on four threads, and the power-up runs on gates
+(three threads, ready at 42 s) only at 570 s. Both early checks also
+failed, because a static pattern replaces only the first
+``%`` of a prerequisite::
+
+    make: *** No rule to make target 'build/aisrx/place/%_dp.def', needed by 'early-aisrx'.
+
+For run ci-8 the three mutant runs start together on 11 threads and every
+other check takes one or two, and each level's early check names its DEF.
+
+Thread plan
+-----------
+
+The plan below is for 15 cores. The mutant runs take a share of the cores
+(a third, four fifteenths and two fifteenths), and the other counts are
+fixed. No count exceeds the cores, and the counts of the checks that run
+at one time never add up to more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Threads
+     - Starts after
+     - Run ci-8 (s)
+     - Processor (s)
+   * - ``eco-src``
+     - 1, alone
+     - nothing
+     - 1
+     - 0
+   * - ``mutants-aisrx-eco``
+     - 5
+     - ``eco-src``
+     - 1,202
+     - 3,401
+   * - ``mutants-aisrx``
+     - 4
+     - ``eco-src``
+     - 1,016
+     - 2,791
+   * - ``mutants-engine``
+     - 2
+     - ``eco-src``
+     - 490
+     - 953
+   * - ``synth-engine``, ``synth-aisrx``
+     - 2 each
+     - ``eco-src``
+     - 24, 40
+     - 25, 43
+   * - ``place-engine``, ``place-aisrx``
+     - 2 each
+     - the level's synthesis, and for the chip the engine's placement
+     - 48, 58
+     - 47, 72
+   * - ``power-up-gate``
+     - 2
+     - both syntheses
+     - 548
+     - 1,143
+   * - ``bench-aisrx-eco``, ``bench-aisrx``, ``bench-engine``
+     - 2 each
+     - ``eco-src``
+     - 269, 209, 147
+     - 468, 389, 279
+   * - ``power-up-rtl``, ``power-up-rtl-bad``
+     - 2 each
+     - ``eco-src``
+     - 260, 259
+     - 513, 511
+   * - ``equivalence-aisrx``, ``equivalence-engine``
+     - 2 each
+     - the level's placement
+     - 69, 8
+     - 106, 10
+   * - ``early-aisrx``, ``early-engine``
+     - 2 each
+     - the level's placement
+     - 174, 62
+     - 230, 81
+   * - ``ci-flow``, ``ci-flow-bad``, ``floorplan-check``
+     - 1 each
+     - placement
+     - 2, 1, 7
+     - 2, 1, 6
+   * - ``xcheck``, ``xcheck-bad``
+     - 1 each
+     - both syntheses
+     - 1, 1
+     - 1, 1
+   * - ``eco-tests``, ``eco-guard-bad``
+     - 2 each
+     - ``eco-src``
+     - 66, 23
+     - 162, 51
+   * - ``eco-race-bad``, ``eco-assert-bad``, ``eco-unit-bad``
+     - 1 each
+     - ``eco-src``
+     - 10, 4, 1
+     - 15, 6, 0
+   * - ``rx-units``, ``rx-units-bad``, ``boundary-bad``
+     - 2 each
+     - ``eco-src``
+     - 20, 5, 12
+     - 40, 8, 21
+   * - ``boundary-checks-bad``, ``survivor-cases-bad``, ``bench-exit-bad``
+     - 1 each
+     - ``eco-src``
+     - 8, 19, 22
+     - 11, 25, 29
+
+Every check but the chip's two mutant runs had ended after 956 s of run
+ci-8, and the ECO's ran alone for the last 3 minutes on 5 threads. It used
+2.8 cores on average, so more threads would shorten it only in part. The wall time of a
+run with the machine to itself has not been taken yet.
+
+Notes
+-----
+
+- The ECO's bench and coverage run (``signoff run signoff/aisrx_eco.toml
+  --only lock,design,bench,coverage``) passed in every run, with none of the
+  configuration's ``[files]`` (the ECO's synthesized netlist, final DEF and
+  GDS) built. It notes ``the runs took 73 s in all; over 40 s makes gatesim
+  and mutants slow``, against 44 s for release 1.2's bench, since the ECO's
+  race and guard runs join it.
+- ``make ci-bad`` passed on commit 9e539db: with every make call replaced
+  by a failing command, the summary gave ``eco-src`` as failed with the end
+  of its log, ``eco-unit-bad`` as not run, and ``CI FAIL: 2 of 2 jobs
+  failed``.
