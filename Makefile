@@ -157,9 +157,16 @@ ci-flow: place-engine place-aisrx-dp
 	$(call flow_checks,engine,$(call ORFS_RESULTS,engine)/3_5_place_dp.odb,constraints/engine/flow.sdc,$(ENGINE_LIBS))
 	$(call flow_checks,aisrx,$(call ORFS_RESULTS,aisrx)/3_5_place_dp.odb,constraints/aisrx/flow.sdc,$(AISRX_LIBS) build/engine/views/engine_slow.lib)
 
-early: build/engine/place/engine_dp.def build/aisrx/place/aisrx_dp.def
-	signoff run signoff/engine.toml --early build/engine/place/engine_dp.def --out build/signoff/engine.early
-	signoff run signoff/aisrx.toml --early build/aisrx/place/aisrx_dp.def --out build/signoff/aisrx.early
+EARLY_JOBS ?= 4
+
+.PHONY: early-engine early-aisrx
+early: early-engine early-aisrx
+
+early-engine: build/engine/place/engine_dp.def
+early-aisrx: build/aisrx/place/aisrx_dp.def
+
+early-engine early-aisrx: early-%:
+	signoff run signoff/$*.toml --early build/$*/place/$*_dp.def -j $(EARLY_JOBS) --out build/signoff/$*.early
 
 # The last netlist of the CI flow is the detail-placed one at each level.
 AISRX_CLOCKS := clk lane0_clk lane1_clk spi_sclk spi_cs_n
@@ -516,24 +523,51 @@ spare-check-bad:
 	grep "^[0-9., ]* $$spot  *no reason: " $(SPARE_BAD)/spot.rst
 
 # BENCH AND MUTANTS
-.PHONY: bench mutants ci
-bench:
-	signoff run signoff/engine.toml --only lock,design,bench,coverage --out build/signoff/bench-engine
-	signoff run signoff/aisrx.toml --only lock,design,bench,coverage --out build/signoff/bench-aisrx
-
+# The ECO's configuration reads the patched copy of the sources.
+BENCH_JOBS ?= 4
 MUTANT_JOBS ?= 12
 
-mutants:
-	signoff run signoff/engine.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-engine
-	signoff run signoff/aisrx.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx
+.PHONY: bench bench-engine bench-aisrx bench-aisrx-eco mutants mutants-engine mutants-aisrx mutants-aisrx-eco
+bench: bench-engine bench-aisrx bench-aisrx-eco
 
-# The checks that every landing must pass. The chip is placed against the
-# committed engine views, so the engine is placed but not routed.
-.PHONY: ci-checks
+bench-engine bench-aisrx: bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/bench-$*
+
+bench-aisrx-eco: eco-src
+	signoff run signoff/aisrx_eco.toml --only lock,design,bench,coverage -j $(BENCH_JOBS) --out build/signoff/bench-aisrx-eco
+
+mutants: mutants-engine mutants-aisrx mutants-aisrx-eco
+
+mutants-engine mutants-aisrx: mutants-%:
+	signoff run signoff/$*.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-$*
+
+mutants-aisrx-eco: eco-src
+	signoff run signoff/aisrx_eco.toml --only mutants -j $(MUTANT_JOBS) --out build/signoff/mutants-aisrx-eco
+
+# CI RUN
+# The checks that every landing must pass, run side by side by
+# scripts/ci_checks.py, which holds the list and the thread count of each. The
+# chip is placed against the committed engine views, so the engine is placed
+# but not routed.
+CI_LOGS := build/ci
+CI_CHECKS = /usr/bin/python3 scripts/ci_checks.py --cores $$(nproc)
+
+.PHONY: ci ci-bad
 ci:
-	$(MAKE) ENGINE_VIEWS_FROM=committed ci-checks
+	$(CI_CHECKS) --logs $(CI_LOGS) ENGINE_VIEWS_FROM=committed
 
-ci-checks: bench mutants rx-units rx-units-bad boundary-bad boundary-checks-bad survivor-cases-bad bench-exit-bad ci-flow ci-flow-bad early equivalence floorplan-check xcheck xcheck-bad power-up-rtl power-up-rtl-bad power-up-gate
+# With every make call replaced by a command that fails, the patched copy
+# must fail, the ECO's unit twin must be reported as not run, and the run
+# as failed.
+CI_BAD := build/ci-bad
+
+ci-bad:
+	mkdir -p $(CI_BAD)
+	! $(CI_CHECKS) --logs $(CI_BAD)/logs --only eco-src,eco-unit-bad --make false > $(CI_BAD)/run.log 2>&1
+	grep "^FAIL  eco-src .* make exited with 1" $(CI_BAD)/run.log
+	grep "^FAIL  eco-unit-bad  *not run, since eco-src failed" $(CI_BAD)/run.log
+	grep "^--- eco-src: last [0-9]* lines of $(CI_BAD)/logs/eco-src.log" $(CI_BAD)/run.log
+	grep "^CI FAIL: 2 of 2 jobs failed" $(CI_BAD)/run.log
 
 # PICTURES
 # The small pictures in doc/layout/ are made by this target from the routed
@@ -975,9 +1009,10 @@ ECO_UNIT = $(addprefix $(ECO_SRC)/,rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/li
 .PHONY: eco-tests eco-test-runs eco-unit eco-race-bad eco-guard-bad eco-guard-forced eco-guard-sticky \
   eco-assert-bad eco-unit-bad eco-tests-patch eco-tests-rebase
 
-# The run list is read from the copy's design file, so it is made first.
+# The run list is read from the copy's design file, so it is made first, and
+# the inner make takes it as it stands.
 eco-tests: eco-src
-	$(MAKE) --no-print-directory eco-test-runs
+	$(MAKE) --no-print-directory -o $(ECO_SRC)/design.json eco-test-runs
 
 eco-test-runs: $(addprefix eco-run-,$(ECO_RUNS)) eco-unit
 
