@@ -1216,3 +1216,60 @@ eco-picture: $(ECO_FINAL)/aisrx.def
 eco-power-reports:
 	$(MAKE) --no-print-directory power-reports $(ECO_POWER) IR_CHIP_RUN=$(ECO_SIGNOFF) \
 	  POWER_REPORTS_IR_SUM=$(ECO_DIR)/analysis/ir/sum.json
+
+# MASK COMPARISON
+# Release 1.3 must equal release 1.2 on every mask that it holds: the base
+# layers (every layer of the kit's table outside Metal1 to TopMetal2) and
+# Metal5 up with its vias. The masks that differ go to masks.json for the
+# release notes. Both GDS files are read as they stand, so build the old one
+# first (make gds-aisrx finish-gds).
+GDS_COMPARE_OLD ?= build/aisrx/final/aisrx.gds
+GDS_COMPARE_NEW ?= build/eco/final/aisrx.gds
+GDS_HELD_MASKS ?= base Metal5 Via4 TopVia1 TopMetal1 TopVia2 TopMetal2
+GDS_COMPARE_DIR ?= build/gds-compare
+GDS_COMPARE_METHOD ?= hierarchical
+GDS_COMPARE_JOBS ?= 4
+GDS_COMPARE_TIMEOUT ?= 3600
+# $(call gds_compare,OLD,NEW,OUT_DIR)
+gds_compare = timeout -k 60 $(GDS_COMPARE_TIMEOUT) klayout -b -r scripts/gds_compare.py -rd old=$(1) -rd new=$(2) \
+  -rd held="$(GDS_HELD_MASKS)" -rd method=$(GDS_COMPARE_METHOD) -rd jobs=$(GDS_COMPARE_JOBS) -rd out=$(3)/masks.json \
+  > $(3)/compare.log 2>&1
+
+.PHONY: gds-compare gds-compare-bad gds-compare-cases
+gds-compare:
+	mkdir -p $(GDS_COMPARE_DIR)
+	$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_NEW),$(GDS_COMPARE_DIR)); status=$$?; \
+	  cat $(GDS_COMPARE_DIR)/compare.log; test $$status -eq 0
+	grep "^GDS COMPARE PASS: " $(GDS_COMPARE_DIR)/compare.log
+
+# One Metal5 fill square of the old GDS moved by one 5 nm grid step must fail
+# on Metal5 alone, and a copy cut short must fail unread.
+GDS_COMPARE_BAD := $(GDS_COMPARE_DIR)/bad
+
+gds-compare-bad:
+	mkdir -p $(GDS_COMPARE_BAD)
+	head -c 100000000 $(GDS_COMPARE_OLD) > $(GDS_COMPARE_BAD)/short.gds
+	! $(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_BAD)/short.gds,$(GDS_COMPARE_BAD))
+	grep "^GDS COMPARE FAIL: cannot read $(GDS_COMPARE_BAD)/short.gds: Unexpected end-of-file" $(GDS_COMPARE_BAD)/compare.log
+	test ! -e $(GDS_COMPARE_BAD)/masks.json
+	rm $(GDS_COMPARE_BAD)/short.gds
+	/usr/bin/python3 scripts/gds_move.py --layer 67/22 --top aisrx $(GDS_COMPARE_OLD) $(GDS_COMPARE_BAD)/metal5.gds
+	! $(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_BAD)/metal5.gds,$(GDS_COMPARE_BAD))
+	cat $(GDS_COMPARE_BAD)/compare.log
+	grep "^FAIL  Metal5: held mask differs in 2 shapes .* first on 67/22 (filler) at " $(GDS_COMPARE_BAD)/compare.log
+	grep "^GDS COMPARE FAIL: held masks differ: Metal5$$" $(GDS_COMPARE_BAD)/compare.log
+
+# The old GDS against itself must pass with no mask changed, and against a
+# copy with one Metal2 wire moved by 5 nm it must pass and list Metal2 alone.
+GDS_COMPARE_CASES := $(GDS_COMPARE_DIR)/cases
+
+gds-compare-cases:
+	mkdir -p $(GDS_COMPARE_CASES)/same $(GDS_COMPARE_CASES)/metal2
+	$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_OLD),$(GDS_COMPARE_CASES)/same); status=$$?; \
+	  cat $(GDS_COMPARE_CASES)/same/compare.log; test $$status -eq 0
+	grep "^GDS COMPARE PASS: [0-9]* masks compared, changed: none$$" $(GDS_COMPARE_CASES)/same/compare.log
+	/usr/bin/python3 scripts/gds_move.py --layer 10/0 --top aisrx $(GDS_COMPARE_OLD) $(GDS_COMPARE_CASES)/metal2/metal2.gds
+	$(call gds_compare,$(GDS_COMPARE_OLD),$(GDS_COMPARE_CASES)/metal2/metal2.gds,$(GDS_COMPARE_CASES)/metal2); status=$$?; \
+	  cat $(GDS_COMPARE_CASES)/metal2/compare.log; test $$status -eq 0
+	grep "^CHANGED  Metal2: differs in 2 shapes .* first on 10/0 (drawing) at " $(GDS_COMPARE_CASES)/metal2/compare.log
+	grep "^GDS COMPARE PASS: [0-9]* masks compared, changed: Metal2$$" $(GDS_COMPARE_CASES)/metal2/compare.log
