@@ -145,3 +145,25 @@ named macro, as it counts the second only as a note, is given by its verdict
 at the end of the run, which the release did not wait for. The fix at the
 cause is the configuration's, made in 45b3dcc; the kit's layout of the
 memory is not the project's to change.
+
+Run drc-full-3 (release 1.2, verdict)
+-------------------------------------
+
+Run drc-full-3 ran the same configuration on the 1.2 chip GDS (SHA-256
+``ab8c68a5...``, equal to rel-4's), started at 07:35 with ``-j 4``, and ended
+after 16,760 s (4 h 39 min) with every part of the deck finished::
+
+    FAIL  drc          3 of 4 items passed, 16760 s
+            fail rule/metal1_pin_Offgrid: 512 of '3.1 metal1_pin_Offgrid: ...' at (1649.81, 1151.14) in aisrx ...
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ...)
+    SIGNOFF FAIL aisrx (not signed off): 0 passed; failed: drc
+
+The verdict is FAIL on one rule. The 179 extra front-end rules found nothing.
+The 843 ``Pad.fR`` markers are counted inside the kit's pad cells, but the
+512 off-grid Metal1 pin shapes, which lie in the kit's memory inside each
+engine, are counted as the chip's: the memory named under ``[[macro]]`` is a
+black box only where the chip places it, not inside the engine's GDS. The
+cause is the kit's own layout of the memory, which the project cannot change,
+and the engine's DRC with the same memory passes as a black box at its own
+level. It stays open for the next session, together with the ECO's run on
+the 1.3 GDS (``signoff/aisrx_eco_drc.toml``), which has not been started.
