@@ -6,6 +6,47 @@ records and the commit from which its layout is built, and
 ``releases/NAME.json`` holds its hand-off manifest for ``make
 release-check``.
 
+Release 1.3 (in preparation)
+----------------------------
+
+Release 1.3 is a metal-only ECO of release 1.2: MESSAGE (IRQ_STATUS bit 0)
+is held while FIFO_LEVEL is not zero, so a clearing write that meets a late
+commit no longer drops ``irq`` with a record waiting (the interface's
+IRQ_STATUS and the integration notes' Reading messages). It is not released
+yet: the clean-clone rebuild and sign-off, the release bars, the release
+record and its rebuild check, and the whole DRC deck on its GDS remain. The
+figures below come from the working build of commit 4651e96 and earlier
+(runs eco-2, eco-so-1).
+
+- Change: ``eco/rtl.patch``; tests ``eco/tests.patch`` (``runs/eco_tests.rst``).
+- Spares used: ``spare_spi_nand0`` and ``spare_spi_inv0`` of group ``spi``,
+  174.5 um from MESSAGE's register; 25 of the group's cells and every other
+  group stay free (``make eco-spare-check``).
+- Frozen figures: 0 cells added, removed, moved or resized, 7 nets
+  rerouted (goal 8 at most). Changed masks from ``make gds-compare``:
+  Metal2, Via1, Via2, Metal3; every base layer, Metal4, Via3 and above
+  unchanged.
+- Timing before and after (sign-off, worst of all modes): setup +0.299 ns,
+  hold +0.100 ns in both; flat +0.297 / +0.100 ns in both. At MESSAGE's
+  register, setup at slow +5.832 ns in 1.2 and +5.078 ns in 1.3, hold at
+  fast +0.222 and +0.223 ns; at ``irq``'s, +4.420 / +4.430 and +0.322 /
+  +0.322 ns (``runs/eco_layout.rst``).
+- Sign-off of the ECO (``signoff/aisrx_eco.toml``, run eco-so-1):
+  SIGNOFF PASS aisrx-eco, 33 passed; not applicable: record. Mutants 93.3%
+  (control 85%), coverage passed, gate simulation 24 of 24.
+- Own checks on the ECO: floorplan, pad list, spare check and twin, scan
+  shift (8 chains), BIST over SPI, unknown outputs, repair check, flat
+  timing in 4 modes, engine ports, IR sum (0.35% on VDD at 1.25 times full
+  load), power ratios (idle 3.3%, partial 25.4% at typ) and antenna deck
+  (0 markers) pass; ``make clock-skew`` fails on insertion as in 1.2.
+- Power records: ``runs/power_*.rst`` are run eco-so-1's. The partial
+  window now ends at the last drain that found a record (379,580 ns against
+  1.2's 353,654 ns), which is why its ratio reads 25.4% against 31.7%.
+- Open: clean-clone ``make signoff``, ``signoff run --release`` for the ECO,
+  ``make handoff`` manifest and ``releases/1.3.json``, ``make release-check
+  RELEASE=1.3``, the whole DRC deck on the 1.3 GDS, and the clock and
+  antenna rows of ``signoff/pending``.
+
 Release 1.2
 -----------
 
