@@ -168,8 +168,12 @@ at one time never add up to more.
 
 Every check but the chip's two mutant runs had ended after 956 s of run
 ci-8, and the ECO's ran alone for the last 3 minutes on 5 threads. It used
-2.8 cores on average, so more threads would shorten it only in part. The wall time of a
-run with the machine to itself has not been taken yet.
+2.8 cores on average, so more threads would shorten it only in part. Run ci-9, a clean clone of commit 4651e96 (``make ci``, the checks above
+plus the ECO's merged ones), passed all 34 checks in 19 min 50 s (1,190 s).
+Its one-minute load was 3.62 at the start (12:42), with only the ECO's
+layout checks of this build idle and no other run on the machine, and 2.79 at
+the end, so it is the nearest to a run with the machine to itself; it was
+not strictly alone.
 
 Notes
 -----
