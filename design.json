@@ -88,7 +88,9 @@
       "+test=resets",
       "+test=limits",
       "+test=review",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=message_race",
+      "+test=message_guard"
     ]
   },
   "spec": "doc/aisrx.rst",
