@@ -35,8 +35,9 @@ irq            out   1      east        interrupt, active high level
 pps            in    1      east        one pulse per second, rising edge counts
 ============== ===== ====== =========== =============================================
 
-``pps`` and ``rst_n`` are asynchronous to every clock. The three clocks
-(``clk``, ``laneK_clk`` and ``spi_sclk``) are asynchronous to each other.
+``pps`` and ``rst_n`` are asynchronous to every clock, and ``pps`` must stay
+high and low for at least two ``clk`` cycles each. The three clocks (``clk``,
+``laneK_clk`` and ``spi_sclk``) are asynchronous to each other.
 
 Sample lanes
 ------------
@@ -46,7 +47,11 @@ complex sample of one antenna, and the antennas alternate period by period.
 The tuner launches I and ``laneK_frame`` at the rising edge of ``laneK_clk``,
 and Q at the falling edge. The chip captures I and ``laneK_frame`` at the
 next falling edge, and Q and ``laneK_frame`` again at the next rising edge.
-``laneK_frame`` is high during the period that carries antenna 2K.
+``laneK_frame`` is high during the period that carries antenna 2K. A sample
+enters the lane FIFO at the rising edge of ``laneK_clk`` after its Q capture,
+and is counted a few ``clk`` cycles later. A lane clock that stops right after
+a sample therefore holds the sample and its count back until the clock runs
+again.
 
 ::
 
@@ -72,7 +77,8 @@ SPI
 
 The SPI port is a mode 0 slave (clock idle low, MOSI sampled on the rising
 edge of ``spi_sclk``, MISO changed on the falling edge). A frame starts at the
-falling edge of ``spi_cs_n`` and ends at its rising edge.
+falling edge of ``spi_cs_n`` and ends at its rising edge. ``spi_cs_n`` must
+stay high for at least 25 ns between frames.
 
 ========== ============================================================
 Byte       Content
@@ -82,11 +88,11 @@ Byte       Content
 3 onwards  32-bit words, most significant bit first
 ========== ============================================================
 
-The address increments after each word, except at FIFO_DATA, which returns
-successive FIFO words. A write takes effect when the 32nd bit of a word has
-been sampled; a partial word is discarded. A read of the register is taken
-during the dummy byte, and each following word is read while the previous one
-is shifted out.
+The address increments after each word and wraps from 0x7F to 0x00, except
+at FIFO_DATA, which returns successive FIFO words. A write takes effect when
+the 32nd bit of a word has been sampled; a partial word is discarded. A read
+of the register is taken during the dummy byte, and each following word is
+read while the previous one is shifted out.
 
 A word of FIFO_DATA is popped at the rising edge of ``spi_sclk`` at which the
 host samples its first bit (bit 31). A frame that ends before that edge pops
@@ -103,8 +109,10 @@ while ``rst_n`` is low is ignored whole, even after ``rst_n`` rises.
 Registers
 ---------
 
-Registers are 32 bits wide. Unused bits read as zero and ignore writes.
-Counters are 32 bits, wrap, and are cleared by ``rst_n`` only.
+Registers are 32 bits wide. Unused bits and unmapped addresses read as zero
+and ignore writes, and BIST_CONTROL reads as zero. Counters are 32 bits, wrap,
+and are cleared by ``rst_n`` only, except that the two halves of FRAME_ERRORS
+are 16-bit counts that wrap without carry.
 
 ======= ==================== ====== ===========================================
 Address Name                 Access Content
@@ -112,7 +120,9 @@ Address Name                 Access Content
 0x00    ID                   RO     0x41495352
 0x01    CONTROL              RW     bits 1:0 hold lane 1:0 in reset; bits 6:4
                                     hold engine 2:0 in reset (an engine held in
-                                    reset takes no burst); reset value 0
+                                    reset takes no burst); reset value 0. With
+                                    two engines, bit 6 reads as zero and
+                                    ignores writes
 0x02    IRQ_STATUS           W1C    event bits, see below
 0x03    IRQ_ENABLE           RW     one enable per IRQ_STATUS bit; reset value 0
 0x04    SYNC_THRESHOLD       RW     bits 5:0, correlation threshold in matching
@@ -138,7 +148,8 @@ Address Name                 Access Content
                                     one decoded burst, from the cycle it takes
                                     the job to the cycle its record's last
                                     word is taken, both counted; saturating
-0x20    BIST_CONTROL         WO     writing 1 to bit 0 starts the memory BIST
+0x20    BIST_CONTROL         WO     writing 1 to bit 0 starts the memory BIST.
+                                    A write while the BIST runs is ignored
 0x21    BIST_STATUS          RO     bit 16 done, bit 17 running; bits 10:0
                                     fail, one per macro (rings 0 to 7, FIFO,
                                     engine 0 and 1 survivor memories)
@@ -200,7 +211,8 @@ word is in the FIFO.
 Word   Content
 ====== ===================================================================
 0      bits 31:29 stream (2 x antenna + channel, channel 0 is AIS 1);
-       bits 7:0 payload length L in bits; other bits zero
+       bits 7:0 payload length L in bits, any length from 0 to 168 and
+       not only whole octets; other bits zero
 1      timestamp: the antenna's sample count at the first sample of the
        training sequence, within 16 samples
 2 ..   ceil(L/32) payload words; the first bit received after the start
@@ -209,7 +221,9 @@ Word   Content
 
 The payload excludes the start flag, the frame check sequence and the end
 flag. The sample count is a free-running 32-bit count of the antenna's
-accepted samples since ``rst_n`` or the lane's reset.
+accepted samples since ``rst_n`` or the lane's reset. Samples that the lane
+FIFO drops are not counted. A lane held in reset keeps its antennas' counts at
+0, so a ``pps`` edge in that time latches 0.
 
 Outcomes where requests meet
 ----------------------------
