@@ -197,7 +197,9 @@ less than 26 ms per record.
 Counters and faults
 -------------------
 
-The counters at 0x10 to 0x19 wrap at 32 bits and clear only with ``rst_n``.
+The counters at 0x10 to 0x17 wrap at 32 bits, each half of FRAME_ERRORS at
+16 bits on its own, and BURST_CYCLES_MAX saturates at 0xFFFF. All of them
+clear only with ``rst_n``.
 LANEx_OVERFLOWS counts samples that the lane FIFO dropped, which only happens
 when a lane clock runs faster than the port limit. RING_OVERRUNS counts
 bursts dropped because no engine took them in time. CRC_ERRORS counts bursts
