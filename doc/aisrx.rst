@@ -104,9 +104,11 @@ A message longer than the trellis window fails the length check and is
 counted, not decoded.
 
 The receiver decodes bursts with a carrier offset of up to 900 Hz at an
-Eb/N0 of 16 dB or more (500 Hz at 12 dB), at any symbol timing, with up to 24
-stuffing bits inside the trellis window, and at baseband amplitudes from 20
-to 6,400 (a range of 50 dB). The sync detector's one-bit differential
+Eb/N0 of 16 dB or more (500 Hz at 12 dB) with a packet error rate of at most
+20%, at any symbol timing, with up to 24 stuffing bits inside the trellis
+window, and at baseband amplitudes from 20 to 6,400 at the channelizer's
+output (ring word units, about 4.5 times the tuner's 12-bit units), a range
+of 50 dB. The sync detector's one-bit differential
 demodulation sets the offset limit, because 1 kHz adds 37.5 degrees of phase
 per bit to the training sequence's smallest phase step of about 66 degrees. Each pass has its own clock gate, so a decoding engine
 clocks only its active pass. Inside the front pass every CORDIC stage is
@@ -470,7 +472,8 @@ functional modes. Every clock gate in front of registers with an
 asynchronous reset also opens while that reset is asserted, and the lane and
 engine resets follow the core reset without waiting for a clock edge. A
 simulation that starts with a reset already low then still begins from
-reset values.
+reset values in the registers on ``clk``. The registers on the lane clocks
+and ``spi_sclk`` need an edge of their own clock while their reset is low.
 
 Interrupt
 ---------
