@@ -170,15 +170,20 @@ module aisrx_tb;
   always @(watching)
     sram_pin_rules::judged = watching;
 
-  real last_irq_rise_ns = 0.0;
+  // DECODING END
+  // The last word that the message FIFO macro takes marks the end of the
+  // decoding. The log is read at the falling edge, once the macro model has
+  // booked the write of the rising edge before it.
+  bit  decoding_log = 1'b0;
+  real last_fifo_write_ns = 0.0;
 
-  always @(posedge irq)
-    last_irq_rise_ns = $realtime;
-
-  // From release 1.3 irq stays high while records wait, so a steady stream
-  // of records gives no rise; the last drain that found a record marks the
-  // end of the traffic instead.
-  real last_record_ns = 0.0;
+  always @(negedge clk)
+    if (decoding_log) begin
+      if (sram_pin_rules::fifo_writes.size() > 0)
+        last_fifo_write_ns = $realtime - clk_period_ns / 2.0;
+      sram_pin_rules::fifo_writes.delete();
+      sram_pin_rules::ring_accesses.delete();
+    end
 
   // RING WORDS
   // Every ring word that the chip writes is compared with a reference of the
@@ -244,8 +249,6 @@ module aisrx_tb;
     int count;
     write_reg(IRQ_STATUS, 32'd1 << MESSAGE);
     read_reg(FIFO_LEVEL, level);
-    if (level != 0)
-      last_record_ns = $realtime;
     if (level > 32'd256)
       fail($sformatf("FIFO_LEVEL is %0d", level));
     while (level != 0 && level <= 32'd256) begin
@@ -706,7 +709,9 @@ module aisrx_tb;
   endtask
 
   // RUN: PARTIAL LOAD
-  // Engine 1 is held in reset. The lanes drop to air rate once every burst is stored.
+  // Engine 1 is held in reset. The lanes drop to air rate once every burst is
+  // stored, and the window runs from there to one cycle after the FIFO macro
+  // takes the decoding's last record word, which holds the record's commit.
 
   task automatic run_partial();
     localparam int AIR_PERIODS = 40;
@@ -733,6 +738,10 @@ module aisrx_tb;
         play_both(0, stored);
         set_lane_period(air_period_ns);
         start_ns = $realtime;
+        sram_pin_rules::fifo_writes.delete();
+        sram_pin_rules::ring_accesses.delete();
+        sram_pin_rules::access_log = 1'b1;
+        decoding_log = 1'b1;
         fork
           play_both(stored, AIR_PERIODS);
           begin
@@ -742,8 +751,13 @@ module aisrx_tb;
               if (status[5])
                 fail("engine 1 busy while held in reset");
             end
+            decoding_log = 1'b0;
+            sram_pin_rules::access_log = 1'b0;
             $display("FIGURE partial_start_ns %0d", longint'(start_ns));
-            $display("FIGURE partial_end_ns %0d", longint'(last_irq_rise_ns > last_record_ns ? last_irq_rise_ns : last_record_ns));
+            if (last_fifo_write_ns > start_ns)
+              $display("FIGURE partial_end_ns %0d", longint'(last_fifo_write_ns + clk_period_ns));
+            else
+              fail("no record word written in the partial-load window");
           end
         join
         serve_stop = 1'b1;
