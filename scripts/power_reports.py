@@ -112,7 +112,8 @@ def read_power(power_dir, corners):
     apart = {f"{workload} {corner}": apart_coverage(power_dir / workload / corner)
              for workload in WORKLOADS for corner in corners}
     ratio_verdict = verdict(power_dir / "ratios.txt", "POWER RATIOS", "make power-ratios")
-    return ratios, breakdown, windows, apart, ratio_verdict
+    window_verdict = verdict(power_dir / "partial" / "window.txt", "PARTIAL WINDOW", "the partial dump's window check")
+    return ratios, breakdown, windows, apart, ratio_verdict, window_verdict
 
 
 def apart_coverage(run_dir):
@@ -505,7 +506,7 @@ def notes_section(workload, engine, chip, apart):
 
 
 def write_report(workload, options, power, engine, chip, summed, scales):
-    ratios, breakdown, windows, apart, ratio_verdict = power
+    ratios, breakdown, windows, apart, ratio_verdict, window_verdict = power
     corners = options.corners
     run_label = options.run
     window = windows[workload]
@@ -525,6 +526,7 @@ def write_report(workload, options, power, engine, chip, summed, scales):
         levels = ratios[corners[0]]["windows"]["partial"]["levels"]
         decoding = max((level for level in levels if level != "aisrx"), key=lambda level: levels[level])
         rows.append(["Decoding engine", level_name(decoding)])
+        rows.append(["Window check", f"``scripts/partial_window.py`` gave ``{window_verdict}``"])
     rows.append(["Run", f"{run_label}, commit {options.commit}"])
     volts = ", ".join(corner_name(corner, ratios[corner]["volts"]) for corner in corners)
     text.append(list_table(f"Run {run_label}, {volts}", ["Item", "Value"], rows))
