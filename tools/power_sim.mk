@@ -42,14 +42,18 @@ $(POWER_DIR)/runs/%.log: $(POWER_BENCH)
 	grep -E "^FIGURE|BENCH (PASS|FAIL)" $@
 
 # $(call power_dump,WINDOW,RUN,DIR,NETLISTS)
+# The partial window must end with engine 0's last job, which
+# scripts/partial_window.py finds in the dump; a dump that fails it is removed.
 define power_dump
-$(3)/$(1)/activity.vcd: $(3)/runs/$(2).log scripts/power_estimate.sv
+$(3)/$(1)/activity.vcd: $(3)/runs/$(2).log scripts/power_estimate.sv $(if $(filter partial,$(1)),scripts/partial_window.py)
 	mkdir -p $$(@D)
 	window="$$$$(/usr/bin/python3 scripts/power_estimate.py window $$< $(1)_start_ns $(1)_end_ns)" && \
 	  $(call power_sim,$(4)) scripts/power_estimate.sv --top power_estimate +test=$(2) \
 	  +power_start_ns=$$$${window% *} +power_end_ns=$$$${window#* } +power_vcd=$$@ > $$(@D)/dump.log 2>&1 || true
 	grep -E "^POWER|BENCH (PASS|FAIL)" $$(@D)/dump.log
 	/usr/bin/python3 scripts/power_estimate.py trim $$@
+	$(if $(filter partial,$(1)),/usr/bin/python3 scripts/partial_window.py $$< $$@ > $$(@D)/window.txt; \
+	  status=$$$$?; cat $$(@D)/window.txt; test $$$$status = 0 || { rm -f $$@; exit 1; })
 endef
 $(foreach window,$(POWER_WINDOWS),\
   $(eval $(call power_dump,$(window),$(if $(filter busiest,$(window)),full,$(window)),$(POWER_DIR),$(POWER_NETLISTS))))

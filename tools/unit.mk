@@ -22,3 +22,8 @@ CHIP_MODELS := $(UNIT_MODELS) -v $(UNIT_PDK)/sg13g2_io/verilog/sg13g2_io.v
 # the simulator's status.
 chip_sim = timeout $(UNIT_TIMEOUT) poppy sim --top aisrx_tb --timescale 1ns/1ps --threads 1 --build-threads 1 \
   $(1) $(CHIP_MODELS) $(2) > $(3) 2>&1
+
+# $(call chip_window,FILES,PLUSARGS,LOG) runs it with scripts/power_estimate.sv
+# beside it, which dumps the window that PLUSARGS give.
+chip_window = timeout $(UNIT_TIMEOUT) poppy sim --top aisrx_tb --top power_estimate --timescale 1ns/1ps --threads 1 \
+  --build-threads 1 $(1) scripts/power_estimate.sv $(CHIP_MODELS) $(2) > $(3) 2>&1
