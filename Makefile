@@ -455,6 +455,41 @@ bench-exit-bad:
 	grep "^BENCH ERROR: watchdog expired in run bist" $(EXIT_BAD_DIR)/watchdog/run.log
 	grep "^BENCH FAIL" $(EXIT_BAD_DIR)/watchdog/run.log
 
+# PARTIAL-LOAD WINDOW
+# Run partial of the chip bench on the RTL, dumped over the window that it
+# prints, which must end with engine 0's last job. The twin moves the window's
+# end PARTIAL_LATE_CYCLES later, the idle tail that the window had while it
+# ended at the host's last drain of a record, and must fail with the line given.
+PARTIAL_DIR := build/unit/partial
+PARTIAL_LATE_CYCLES := 2987
+PARTIAL_PERIOD_NS := $(shell /usr/bin/python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+$(PARTIAL_DIR)/partial.log: $(BOUNDARY_FILES) tb/sram_models.sv
+	mkdir -p $(@D)
+	$(call chip_sim,$(BOUNDARY_FILES),+test=partial,$@) || { tail -20 $@; exit 1; }
+	grep -E "^FIGURE partial_|^BENCH PASS" $@
+
+# $(call partial_window,LOG,DIR) dumps the window that LOG gives into DIR,
+# and fails where the dump or the check fails.
+partial_window = window="$$(/usr/bin/python3 scripts/power_estimate.py window $(1) partial_start_ns partial_end_ns)" && \
+  set -- $$window && \
+  $(call chip_window,$(BOUNDARY_FILES),+test=partial +power_start_ns=$$1 +power_end_ns=$$2 +power_vcd=$(2)/window.vcd,$(2)/dump.log) && \
+  /usr/bin/python3 scripts/power_estimate.py trim $(2)/window.vcd && \
+  { /usr/bin/python3 scripts/partial_window.py $(1) $(2)/window.vcd > $(2)/check.log; status=$$?; cat $(2)/check.log; test $$status = 0; }
+
+.PHONY: partial-window partial-window-bad
+partial-window: $(PARTIAL_DIR)/partial.log scripts/partial_window.py
+	$(call partial_window,$<,$(PARTIAL_DIR))
+
+partial-window-bad: $(PARTIAL_DIR)/partial.log scripts/partial_window.py
+	mkdir -p $(PARTIAL_DIR)/late
+	awk '/^FIGURE partial_end_ns / { $$3 = sprintf("%.0f", $$3 + $(PARTIAL_LATE_CYCLES) * $(PARTIAL_PERIOD_NS)) } { print }' \
+	  $< > $(PARTIAL_DIR)/late/partial.log
+	! cmp -s $< $(PARTIAL_DIR)/late/partial.log
+	! { $(call partial_window,$(PARTIAL_DIR)/late/partial.log,$(PARTIAL_DIR)/late); }
+	grep "^PARTIAL WINDOW FAIL: .*job_busy fell at [0-9]* ns, $(PARTIAL_LATE_CYCLES) cycles before the end of the window .*, over the [0-9]* allowed$$" \
+	  $(PARTIAL_DIR)/late/check.log
+
 # SPARE CELLS
 # Every grid point of the placing stage's rule must lead to a spot that holds
 # a group in the final layout, or have its reason in the report: no free spot
@@ -844,10 +879,19 @@ POWER_REPORTS_IR_SUM ?= $(ANALYSIS_DIR)/ir/sum.json
 power_reports = /usr/bin/python3 scripts/power_reports.py --run $(1) --commit $(POWER_REPORTS_COMMIT) \
   --power $(POWER_FINAL_DIR) --engine $(IR_ENGINE_RUN) --chip $(2) --ir-sum $(POWER_REPORTS_IR_SUM) --out $(3)
 
-.PHONY: power-reports power-reports-bad
+.PHONY: power-reports power-reports-bad power-records
 power-reports:
 	@test -n "$(RUN)" || { echo "make power-reports needs RUN=name, the run that the records give"; exit 1; }
 	$(call power_reports,$(RUN),$(IR_CHIP_RUN),$(POWER_REPORTS_DIR))
+
+# make power-records RUN=name does both steps on the final layout and the
+# sign-off runs as they stand. A ratio or drop over its target still gives
+# the records, which state each verdict, so the first step's status is not
+# the result. A missing input stops the second.
+power-records:
+	@test -n "$(RUN)" || { echo "make power-records needs RUN=name, the run that the records give"; exit 1; }
+	-$(MAKE) --no-print-directory -k power-ratios power-breakdown ir-sum
+	$(MAKE) --no-print-directory power-reports RUN=$(RUN)
 
 # The chip's sign-off folder without its report.json must stop every record.
 POWER_REPORTS_BAD := build/power-reports-bad

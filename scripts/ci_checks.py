@@ -18,6 +18,7 @@ SYNTH_AISRX = ["build/aisrx/synth/aisrx.v"]
 PLACE_ENGINE = ["build/engine/place/engine_dp.def", "build/engine/engine_place.png"]
 PLACE_AISRX = ["build/aisrx/place/aisrx_gp.def", "build/aisrx/place/aisrx_dp.def"]
 ECO_SOURCES = ["build/eco/src/design.json"]
+PARTIAL_RUN = ["build/unit/partial/partial.log"]
 
 
 class Job:
@@ -79,6 +80,8 @@ def job_table():
         Job("boundary-checks-bad", ["boundary-checks-bad"]),
         Job("survivor-cases-bad", ["survivor-cases-bad"]),
         Job("bench-exit-bad", ["bench-exit-bad"]),
+        Job("partial-window", ["partial-window"], builds=PARTIAL_RUN),
+        Job("partial-window-bad", ["partial-window-bad"], after=["partial-window"]),
     ]
 
 
