@@ -907,6 +907,20 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - window-1
+     - 2063c7c
+     - chip
+     - chip bench run ``partial`` on the RTL and the synthesized netlists,
+       with the window check (``make partial-window
+       partial-window-bad``): the window ends with engine 0's last job,
+       267,120 to 353,654 ns, and the former window fails the check
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - partial_window
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
