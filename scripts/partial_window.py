@@ -7,7 +7,7 @@ import sys
 from power_estimate import CLOCK_PERIOD_NS, figures
 
 ENGINE = "u_core.g_engine[0].u_engine"
-IDLE_CYCLES = 2        # low cycles of job_busy at the window's end, for the record's commit
+IDLE_CYCLES = 2        # cycles that job_busy may be low at the window's end
 UNITS_PS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
 
 
@@ -110,7 +110,7 @@ def main():
     options = parser.parse_args()
     try:
         result = check(options.log, options.vcd, options.engine, options.idle_cycles)
-    except (WindowError, OSError, ValueError) as error:
+    except (WindowError, OSError, ValueError, IndexError) as error:
         print(f"PARTIAL WINDOW FAIL: {error}")
         sys.exit(1)
     print(f"PARTIAL WINDOW PASS: {result}")
