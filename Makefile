@@ -458,8 +458,7 @@ bench-exit-bad:
 # PARTIAL-LOAD WINDOW
 # Run partial of the chip bench on the RTL, dumped over the window that it
 # prints, which must end with engine 0's last job. The twin moves the window's
-# end PARTIAL_LATE_CYCLES later, the idle tail that the window had while it
-# ended at the host's last drain of a record, and must fail with the line given.
+# end PARTIAL_LATE_CYCLES later and must fail with the line given.
 PARTIAL_DIR := build/unit/partial
 PARTIAL_LATE_CYCLES := 2987
 PARTIAL_PERIOD_NS := $(shell /usr/bin/python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
