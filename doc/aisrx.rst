@@ -89,7 +89,13 @@ The engine's passes:
    and estimates carrier frequency, phase, amplitude and symbol timing over
    all of them. A sample whose I and Q both lie within one LSB of zero has no
    angle and is left out of every sum, and so is a sample after the first 36
-   whose magnitude is below half the mean of samples 4 to 35.
+   whose magnitude is below half the mean of samples 4 to 35. The
+   frequency comes from sums of doubled angle differences over lags of 1, 2,
+   4, 16 and 32 bits, each kept apart for the even and the odd samples. At a
+   sample phase between bit edges the sign of such a sum moves with the
+   data, so each step takes the doubled angle of its stronger phase's sum.
+   The estimate is then the same for every payload and covers offsets of up
+   to 1,200 Hz (an eighth of a turn per bit); each lag refines the last.
 2. Trellis pass. It reads 248 words (the training sequence to the end of the
    slot), derotates, interpolates to the timing estimate, forms branch
    metrics and runs the 16-state Viterbi detector for GMSK BT 0.4, one

@@ -38,6 +38,7 @@ module engine_estimate (
     SAMPLES_DRAIN,
     SOLVE_FEED,
     SOLVE_WAIT,
+    SOLVE_LAST,
     LINE_READ,
     LINE_DRAIN,
     TIME_FEED,
@@ -61,7 +62,7 @@ module engine_estimate (
 
   assign theta = 7'((angle + 12'd8) >> 4);
   assign word_index = sample_index[8:1];
-  assign partner_needed = word_index[0] ? (word_index >= 8'd64) : (word_index >= 8'd16);
+  assign partner_needed = word_index[0] ? (word_index >= 8'd32) : (word_index >= 8'd16);
 
   // SIGNAL GATE
   // A short message leaves much of the window to noise, whose unit vectors
@@ -82,7 +83,7 @@ module engine_estimate (
     end
   end
 
-  // Lags of 16 and 64 bits come from the store, on even and odd words in turn.
+  // Lags of 16 and 32 bits come from the store, on even and odd words in turn.
   // Only the seven low bits of an angle count in the squared signal, so the
   // eighth bit of each stored sample holds its gate.
   // The partner is read when the even sample leaves the CORDIC and the new
@@ -93,7 +94,7 @@ module engine_estimate (
 
   assign read_partner = (state == SAMPLES) & angle_valid & ~sample_index[0] & partner_needed;
   assign write_pair = (state == SAMPLES) & angle_valid & sample_index[0];
-  assign partner_addr = word_index[0] ? word_index - 8'd64 : word_index - 8'd16;
+  assign partner_addr = word_index[0] ? word_index - 8'd32 : word_index - 8'd16;
 
   // Samples wait two cycles for their partner.
   logic [1:0] delay_valid;
@@ -206,11 +207,11 @@ module engine_estimate (
       term_angle[0] = {current - lag_theta[1], 1'b0};
       term_angle[1] = {current - lag_theta[7], 1'b0};
       term_angle[2] = {current - stored[6:0], 1'b0};
-      term_angle[3] = 8'd0;
+      term_angle[3] = {current - lag_theta[3], 1'b0};
       term_enable[0] = take & current_kept & lag_kept[1];
       term_enable[1] = take & current_kept & lag_kept[7];
       term_enable[2] = take & current_kept & delay_partner[1] & stored[7];
-      term_enable[3] = 1'b0;
+      term_enable[3] = take & current_kept & lag_kept[3];
     end
   end
 
@@ -230,6 +231,7 @@ module engine_estimate (
   logic [3:0]        held_enable;
   logic              held_line;
   logic              held_odd_word;
+  logic              held_odd_sample;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,6 +245,7 @@ module engine_estimate (
 
   always_ff @(posedge clk) begin
     held_odd_word <= delay_odd_word[1];
+    held_odd_sample <= delay_odd[1];
     for (int c = 0; c < 4; c++) begin
       held_cosine[c] <= term_cosine[c];
       held_sine[c] <= term_sine[c];
@@ -250,12 +253,16 @@ module engine_estimate (
   end
 
   // ACCUMULATORS
-  // 456 terms of at most 15 fit in 14 bits.
-  logic signed [13:0] sum_cosine [0:3];
-  logic signed [13:0] sum_sine [0:3];
+  // Each lag of 1, 2, 4, 16 and 32 bits has a sum for the even and one for
+  // the odd samples (sum 2 x lag + phase), since the sign of a sum of doubled
+  // differences moves with the data at a sample phase away from the bit's
+  // edges. 456 terms of at most 15 fit in 14 bits.
+  logic signed [13:0] sum_cosine [0:9];
+  logic signed [13:0] sum_sine [0:9];
   logic signed [13:0] gated_cosine [0:3];
   logic signed [13:0] gated_sine [0:3];
-  logic [1:0]         add_stored;          // stored lag of 16 or of 64 bits
+  logic [1:0]         add_stored;          // stored lag of 16 or of 32 bits
+  logic [3:0]         lag_sum [0:4];
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
@@ -266,10 +273,14 @@ module engine_estimate (
 
   assign add_stored = {held_odd_word, ~held_odd_word} & {2{held_enable[2]}};
 
+  for (genvar lag = 0; lag < 5; lag++) begin : g_lag_sum
+    assign lag_sum[lag] = {3'(lag), held_odd_sample};
+  end
+
   // In the line pass the four channels pair up into the two line sums.
   always_ff @(posedge clk) begin
     if (start | (state == SOLVE_WAIT)) begin
-      for (int c = 0; c < 4; c++) begin
+      for (int c = 0; c < 10; c++) begin
         sum_cosine[c] <= 14'sd0;
         sum_sine[c] <= 14'sd0;
       end
@@ -279,42 +290,78 @@ module engine_estimate (
       sum_cosine[1] <= sum_cosine[1] + gated_cosine[2] + gated_cosine[3];
       sum_sine[1] <= sum_sine[1] + gated_sine[2] + gated_sine[3];
     end else begin
-      sum_cosine[0] <= sum_cosine[0] + gated_cosine[0];
-      sum_sine[0] <= sum_sine[0] + gated_sine[0];
-      sum_cosine[1] <= sum_cosine[1] + gated_cosine[1];
-      sum_sine[1] <= sum_sine[1] + gated_sine[1];
+      sum_cosine[lag_sum[0]] <= sum_cosine[lag_sum[0]] + gated_cosine[0];
+      sum_sine[lag_sum[0]] <= sum_sine[lag_sum[0]] + gated_sine[0];
+      sum_cosine[lag_sum[1]] <= sum_cosine[lag_sum[1]] + gated_cosine[3];
+      sum_sine[lag_sum[1]] <= sum_sine[lag_sum[1]] + gated_sine[3];
+      sum_cosine[lag_sum[2]] <= sum_cosine[lag_sum[2]] + gated_cosine[1];
+      sum_sine[lag_sum[2]] <= sum_sine[lag_sum[2]] + gated_sine[1];
       if (add_stored[0]) begin
-        sum_cosine[2] <= sum_cosine[2] + gated_cosine[2];
-        sum_sine[2] <= sum_sine[2] + gated_sine[2];
+        sum_cosine[lag_sum[3]] <= sum_cosine[lag_sum[3]] + gated_cosine[2];
+        sum_sine[lag_sum[3]] <= sum_sine[lag_sum[3]] + gated_sine[2];
       end
       if (add_stored[1]) begin
-        sum_cosine[3] <= sum_cosine[3] + gated_cosine[2];
-        sum_sine[3] <= sum_sine[3] + gated_sine[2];
+        sum_cosine[lag_sum[4]] <= sum_cosine[lag_sum[4]] + gated_cosine[2];
+        sum_sine[lag_sum[4]] <= sum_sine[lag_sum[4]] + gated_sine[2];
       end
     end
   end
 
   // SUMS TO THE CORDIC
   assign sum_valid = (state == SOLVE_FEED) | (state == TIME_FEED);
-  assign sum_i = 16'(sum_cosine[count[1:0]]);
-  assign sum_q = 16'(sum_sine[count[1:0]]);
+  assign sum_i = 16'(sum_cosine[count[3:0]]);
+  assign sum_q = 16'(sum_sine[count[3:0]]);
 
   // FREQUENCY STEPS
-  // Each sum turns at 2, 8, 32 or 128 times the frequency; every step
-  // removes the ambiguity of the next from the estimate so far.
-  logic [15:0] scaled_angle;
+  // Each lag's sums turn at 2, 4, 8, 32 or 64 times the frequency, with a
+  // sign that moves with the data. Doubling the angle of the stronger
+  // phase's sum removes the sign, so the steps turn at 4, 8, 16, 64 and 128
+  // times the frequency, and every step removes the ambiguity of the next
+  // from the estimate so far.
+  logic [3:0]  angle_count;
+  logic        solve_angle;
+  logic [11:0] even_angle;
+  logic [16:0] even_magnitude;
+  logic        chosen_valid;
+  logic [2:0]  chosen_lag;
+  logic [11:0] chosen_angle;               // doubled, 1/4096 turn
   logic [15:0] residual;
-  logic [1:0]  angle_count;
 
-  assign scaled_angle = {angle, 4'd0};
+  // The first angles return while the last sums are still fed.
+  assign solve_angle = ((state == SOLVE_FEED) | (state == SOLVE_WAIT)) & angle_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chosen_valid <= 1'b0;
+    end else begin
+      chosen_valid <= solve_angle & angle_count[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (solve_angle) begin
+      if (!angle_count[0]) begin
+        even_angle <= angle;
+        even_magnitude <= angle_magnitude;
+      end else begin
+        chosen_lag <= angle_count[3:1];
+        chosen_angle <= (even_magnitude >= angle_magnitude) ? {even_angle[10:0], 1'b0} : {angle[10:0], 1'b0};
+      end
+    end
+  end
+
+  logic [2:0] step_shift;
 
   always_comb begin
-    case (angle_count)
-      2'd1: residual = scaled_angle - 16'(frequency <<< 3);
-      2'd2: residual = scaled_angle - 16'(frequency <<< 5);
-      default: residual = scaled_angle - 16'(frequency <<< 7);
+    case (chosen_lag)
+      3'd1: step_shift = 3'd3;
+      3'd2: step_shift = 3'd4;
+      3'd3: step_shift = 3'd6;
+      default: step_shift = 3'd7;
     endcase
   end
+
+  assign residual = {chosen_angle, 4'd0} - 16'(frequency <<< step_shift);
 
   // TIMING AND PHASE
   logic [11:0] upper_angle;
@@ -334,14 +381,14 @@ module engine_estimate (
       fraction <= 5'd0;
       phase <= 11'd0;
       upper_angle <= 12'd0;
-    end else if ((state == SOLVE_WAIT) & angle_valid) begin
-      if (angle_count == 2'd0) begin
-        frequency <= 16'(signed'(angle + 12'd2048)) <<< 3;
+    end else if (chosen_valid) begin
+      if (chosen_lag == 3'd0) begin
+        frequency <= 16'(signed'(chosen_angle)) <<< 2;
       end else begin
-        frequency <= frequency + (signed'(residual) >>> (2 * angle_count + 1));
+        frequency <= frequency + (signed'(residual) >>> step_shift);
       end
     end else if ((state == TIME_WAIT) & angle_valid) begin
-      if (angle_count == 2'd0) begin
+      if (angle_count == 4'd0) begin
         upper_angle <= angle;
       end else begin
         fraction <= rounded[4:0];
@@ -356,7 +403,7 @@ module engine_estimate (
       state <= IDLE;
       count <= 9'd0;
       sample_index <= 9'd0;
-      angle_count <= 2'd0;
+      angle_count <= 4'd0;
     end else if (start) begin
       state <= SAMPLES;
       count <= 9'd0;
@@ -373,6 +420,7 @@ module engine_estimate (
         end
         SAMPLES_DRAIN: begin
           count <= count + 9'd1;
+          angle_count <= 4'd0;
           if (count == 9'd3) begin
             state <= SOLVE_FEED;
             count <= 9'd0;
@@ -380,19 +428,24 @@ module engine_estimate (
         end
         SOLVE_FEED: begin
           count <= count + 9'd1;
-          angle_count <= 2'd0;
-          if (count == 9'd3) begin
+          if (angle_valid) begin
+            angle_count <= angle_count + 4'd1;
+          end
+          if (count == 9'd9) begin
             state <= SOLVE_WAIT;
           end
         end
         SOLVE_WAIT: begin
           if (angle_valid) begin
-            angle_count <= angle_count + 2'd1;
-            if (angle_count == 2'd3) begin
-              state <= LINE_READ;
-              count <= 9'd0;
+            angle_count <= angle_count + 4'd1;
+            if (angle_count == 4'd9) begin
+              state <= SOLVE_LAST;
             end
           end
+        end
+        SOLVE_LAST: begin
+          state <= LINE_READ;
+          count <= 9'd0;
         end
         LINE_READ: begin
           count <= count + 9'd1;
@@ -410,15 +463,15 @@ module engine_estimate (
         end
         TIME_FEED: begin
           count <= count + 9'd1;
-          angle_count <= 2'd0;
+          angle_count <= 4'd0;
           if (count == 9'd1) begin
             state <= TIME_WAIT;
           end
         end
         TIME_WAIT: begin
           if (angle_valid) begin
-            angle_count <= angle_count + 2'd1;
-            if (angle_count == 2'd1) begin
+            angle_count <= angle_count + 4'd1;
+            if (angle_count == 4'd1) begin
               state <= FINISHED;
             end
           end

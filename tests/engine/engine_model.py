@@ -16,7 +16,7 @@ FLAG_LAST = 48
 FLAG_NOMINAL = 33                               # flag end with the training sequence 2 to 3 words in
 GOOD_RESIDUE = 0xF0B8
 PM_BITS = 10
-STORED_LAGS = (32, 128)                         # samples, partners of even and odd words
+STORED_LAGS = (32, 64)                          # samples, partners of even and odd words
 LEVEL_FIRST = 4                                 # samples summed for the training level
 LEVEL_LAST = 35
 LEVEL_SHIFT = 6                                 # gate at half the mean of 32 magnitudes
@@ -83,7 +83,7 @@ class Engine:
         phases = []
         valid = []
         level = 0
-        sums = [[0, 0] for _ in range(4)]
+        sums = [[[0, 0], [0, 0]] for _ in range(5)]      # lag, sample phase
         for n in range(2 * self.estimate_words):
             i, q = samples_of(ring[(start + n // 2) % 512])[n % 2]
             angle, magnitude = cordic_vector(i, q)
@@ -93,19 +93,23 @@ class Engine:
                 level += magnitude
             elif n > LEVEL_LAST and magnitude < level >> LEVEL_SHIFT:
                 ok = False
-            stored = (2, STORED_LAGS[0]) if (n // 2) % 2 == 0 else (3, STORED_LAGS[1])
-            for slot, lag in ((0, 2), (1, 8), stored):
+            stored = (3, STORED_LAGS[0]) if (n // 2) % 2 == 0 else (4, STORED_LAGS[1])
+            for slot, lag in ((0, 2), (1, 4), (2, 8), stored):
                 if n >= lag and ok and valid[n - lag]:
                     c, s = unit_vector(2 * (theta - phases[n - lag]))
-                    sums[slot][0] += c
-                    sums[slot][1] += s
+                    sums[slot][n % 2][0] += c
+                    sums[slot][n % 2][1] += s
             phases.append(theta)
             valid.append(ok)
         self.valid = valid
-        frequency = signed(cordic(-sums[0][0], -sums[0][1]), 12) * 8
+        doubled = []
+        for even, odd in sums:
+            (even_angle, even_magnitude), (odd_angle, odd_magnitude) = cordic_vector(*even), cordic_vector(*odd)
+            doubled.append(2 * (even_angle if even_magnitude >= odd_magnitude else odd_angle) % TURN)
+        frequency = signed(doubled[0], 12) * 4
         steps = [frequency]
-        for slot, shift in ((1, 3), (2, 5), (3, 7)):
-            residual = signed(cordic(*sums[slot]) * 16 - (frequency << shift), 16)
+        for slot, shift in ((1, 3), (2, 4), (3, 6), (4, 7)):
+            residual = signed(doubled[slot] * 16 - (frequency << shift), 16)
             frequency = signed(frequency + (residual >> shift), 16)
             steps.append(frequency)
         self.trace.update(sums=sums, steps=steps, frequency=frequency, level=level)

@@ -336,7 +336,7 @@ def carryover(case):
 # on a channel that was quiet before the burst. The model decodes each, but
 # not when those samples count as valid in the estimate.
 QUIET_SEED = 40000
-QUIET_DRAWS = (23, 31, 154, 182)
+QUIET_DRAWS = (141, 167, 198, 239)
 QUIET_WORDS = 2
 
 
