@@ -96,6 +96,9 @@ The engine's passes:
    data, so each step takes the doubled angle of its stronger phase's sum.
    The estimate is then the same for every payload and covers offsets of up
    to 1,200 Hz (an eighth of a turn per bit); each lag refines the last.
+   Where the one-bit sums are under an eighth of the two-bit ones, as with
+   few ones in the payload and the samples a quarter bit from the edges, the
+   two-bit estimate within 600 Hz stands in for the one-bit one.
 2. Trellis pass. It reads 248 words (the training sequence to the end of the
    slot), derotates, interpolates to the timing estimate, forms branch
    metrics and runs the 16-state Viterbi detector for GMSK BT 0.4, one

@@ -325,6 +325,9 @@ module engine_estimate (
   logic        chosen_valid;
   logic [2:0]  chosen_lag;
   logic [11:0] chosen_angle;               // doubled, 1/4096 turn
+  logic [16:0] chosen_magnitude;
+  logic [16:0] coarse_magnitude;
+  logic        coarse_weak;
   logic [15:0] residual;
 
   // The first angles return while the last sums are still fed.
@@ -345,7 +348,13 @@ module engine_estimate (
         even_magnitude <= angle_magnitude;
       end else begin
         chosen_lag <= angle_count[3:1];
-        chosen_angle <= (even_magnitude >= angle_magnitude) ? {even_angle[10:0], 1'b0} : {angle[10:0], 1'b0};
+        if (even_magnitude >= angle_magnitude) begin
+          chosen_angle <= {even_angle[10:0], 1'b0};
+          chosen_magnitude <= even_magnitude;
+        end else begin
+          chosen_angle <= {angle[10:0], 1'b0};
+          chosen_magnitude <= angle_magnitude;
+        end
       end
     end
   end
@@ -362,6 +371,17 @@ module engine_estimate (
   end
 
   assign residual = {chosen_angle, 4'd0} - 16'(frequency <<< step_shift);
+
+  // Near a quarter bit of timing the one-bit sums of a payload with few
+  // ones nearly vanish and their angle is unsound. The coarse step then
+  // takes the two-bit estimate nearest zero, within 600 Hz.
+  always_ff @(posedge clk) begin
+    if (chosen_valid & (chosen_lag == 3'd0)) begin
+      coarse_magnitude <= chosen_magnitude;
+    end
+  end
+
+  assign coarse_weak = {coarse_magnitude, 3'd0} < {3'd0, chosen_magnitude};
 
   // TIMING AND PHASE
   logic [11:0] upper_angle;
@@ -384,6 +404,8 @@ module engine_estimate (
     end else if (chosen_valid) begin
       if (chosen_lag == 3'd0) begin
         frequency <= 16'(signed'(chosen_angle)) <<< 2;
+      end else if ((chosen_lag == 3'd1) & coarse_weak) begin
+        frequency <= 16'(signed'(chosen_angle)) <<< 1;
       end else begin
         frequency <= frequency + (signed'(residual) >>> step_shift);
       end

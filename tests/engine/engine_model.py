@@ -17,6 +17,7 @@ FLAG_NOMINAL = 33                               # flag end with the training seq
 GOOD_RESIDUE = 0xF0B8
 PM_BITS = 10
 STORED_LAGS = (32, 64)                          # samples, partners of even and odd words
+WEAK_RATIO = 8                                  # one-bit sums this much weaker than two-bit ones are unsound
 LEVEL_FIRST = 4                                 # samples summed for the training level
 LEVEL_LAST = 35
 LEVEL_SHIFT = 6                                 # gate at half the mean of 32 magnitudes
@@ -103,10 +104,15 @@ class Engine:
             valid.append(ok)
         self.valid = valid
         doubled = []
+        strength = []
         for even, odd in sums:
             (even_angle, even_magnitude), (odd_angle, odd_magnitude) = cordic_vector(*even), cordic_vector(*odd)
             doubled.append(2 * (even_angle if even_magnitude >= odd_magnitude else odd_angle) % TURN)
-        frequency = signed(doubled[0], 12) * 4
+            strength.append(max(even_magnitude, odd_magnitude))
+        if strength[0] * WEAK_RATIO < strength[1]:
+            frequency = signed(doubled[1], 12) * 2
+        else:
+            frequency = signed(doubled[0], 12) * 4
         steps = [frequency]
         for slot, shift in ((1, 3), (2, 4), (3, 6), (4, 7)):
             residual = signed(doubled[slot] * 16 - (frequency << shift), 16)
