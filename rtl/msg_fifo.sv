@@ -41,7 +41,6 @@ module msg_fifo #(
   logic [8:0]             read_ptr;
   logic                   granted;
   logic [SELECT_BITS-1:0] grant_engine;
-  logic [N-1:0]           dropping;
   logic                   read_in_flight;
 
   // READY AND ACCEPT
@@ -60,7 +59,7 @@ module msg_fifo #(
     end
   end
 
-  assign msg_ready = (owner & ~engine_hold & {N{~full & ~bist_hold}}) | dropping;
+  assign msg_ready = owner & ~engine_hold & {N{~full & ~bist_hold}};
   assign accept = msg_valid & msg_ready;
   assign write_word = |(accept & owner);
   assign write_last = |(accept & owner & msg_last);
@@ -73,7 +72,7 @@ module msg_fifo #(
   logic [SELECT_BITS-1:0] request_first;
   logic [N-1:0]           requesting;
 
-  assign requesting = msg_valid & ~dropping & ~engine_hold;
+  assign requesting = msg_valid & ~engine_hold;
 
   always_comb begin
     request_any = 1'b0;
@@ -101,18 +100,18 @@ module msg_fifo #(
       read_ptr <= 9'd0;
       granted <= 1'b0;
       grant_engine <= '0;
-      dropping <= '0;
       head_valid <= 1'b0;
       read_in_flight <= 1'b0;
       record_commit <= '0;
       full_event <= 1'b0;
     end else if (bist_hold) begin
-      // A record cut by the BIST is accepted and dropped to its last word.
+      // The grant is only released here. An engine drops a record cut by
+      // the BIST itself, from the BIST's second cycle, and no word is taken
+      // while the hold lasts.
       write_ptr <= 9'd0;
       commit_ptr <= 9'd0;
       read_ptr <= 9'd0;
       granted <= 1'b0;
-      dropping <= (dropping | owner) & ~engine_hold & ~(accept & msg_last);
       head_valid <= 1'b0;
       read_in_flight <= 1'b0;
       record_commit <= '0;
@@ -120,7 +119,6 @@ module msg_fifo #(
     end else begin
       record_commit <= '0;
       full_event <= |(owner & msg_valid) & full;
-      dropping <= dropping & ~engine_hold & ~(accept & msg_last);
       read_in_flight <= read_word;
 
       if (write_word) begin
@@ -156,7 +154,7 @@ module msg_fifo #(
 
   assign level = commit_ptr - read_ptr;
 
-  assign clock_request = |msg_valid | pop | bist_hold | granted | |dropping | read_in_flight | |record_commit | full_event | ((read_ptr != commit_ptr) & ~head_valid);
+  assign clock_request = |msg_valid | pop | bist_hold | granted | read_in_flight | |record_commit | full_event | ((read_ptr != commit_ptr) & ~head_valid);
 
   // MACRO
   sram_1p #(

@@ -409,6 +409,25 @@ module engine (
     .mem_data       (mem_data)
   );
 
+  // The BIST overwrites the survivor memory, which holds the payload, so a
+  // job held at its start, or taken in that cycle, is cut until it ends. The
+  // record words of a cut job are taken here and never offered, and the frame
+  // unit still runs to its end.
+  logic record_cut;
+  logic frame_msg_valid;
+  logic frame_msg_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_cut <= 1'b0;
+    end else begin
+      record_cut <= (record_cut | bist_start) & (state_next != IDLE);
+    end
+  end
+
+  assign msg_valid = frame_msg_valid & ~record_cut;
+  assign msg_last = frame_msg_last & ~record_cut;
+
   engine_frame u_frame (
     .clk            (back_clk),
     .rst_n          (rst_n),
@@ -427,9 +446,9 @@ module engine (
     .length_error   (length_fail),
     .finished       (frame_finished),
     .msg_data       (msg_data),
-    .msg_valid      (msg_valid),
-    .msg_ready      (msg_ready),
-    .msg_last       (msg_last)
+    .msg_valid      (frame_msg_valid),
+    .msg_ready      (msg_ready | record_cut),
+    .msg_last       (frame_msg_last)
   );
 
   // SURVIVOR MEMORY

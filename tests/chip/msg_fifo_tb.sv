@@ -15,6 +15,7 @@ module msg_fifo_tb;
   logic [N-1:0]       msg_last = '0;
   logic [N-1:0]       msg_ready;
   logic [N-1:0]       engine_hold = '0;
+  logic [N-1:0]       cut = '0;          // the engine drops its record, as at a BIST start
   logic [8:0]         level;
   logic               head_valid;
   logic [31:0]        head_data;
@@ -64,6 +65,10 @@ module msg_fifo_tb;
       $error("ready while full");
       errors++;
     end
+    if (rst_n && bist_hold && msg_ready != '0) begin
+      $error("ready during the BIST");
+      errors++;
+    end
   end
 
   task automatic check(input bit condition, input string message);
@@ -75,7 +80,8 @@ module msg_fifo_tb;
 
   // ENGINE MODEL
   // Words are driven at the falling edge and ready is sampled just before the
-  // rising edge. A record stops early when its engine is held in reset.
+  // rising edge. A record stops early when its engine is held in reset or
+  // drops it.
   task automatic send_record(input int engine, input int words, input logic [31:0] base);
     bit taken;
     for (int k = 0; k < words; k++) begin
@@ -83,12 +89,12 @@ module msg_fifo_tb;
       msg_data[engine] = base + 32'(k);
       msg_last[engine] = (k == words - 1);
       taken = 1'b0;
-      while (!taken && !engine_hold[engine]) begin
+      while (!taken && !engine_hold[engine] && !cut[engine]) begin
         #4;
         taken = msg_ready[engine];
         @(negedge clk);
       end
-      if (engine_hold[engine]) break;
+      if (engine_hold[engine] || cut[engine]) break;
     end
     msg_valid[engine] = 1'b0;
     msg_last[engine] = 1'b0;
@@ -191,7 +197,7 @@ module msg_fifo_tb;
     repeat (3) @(negedge clk);
     check(level == 0 && expected.size() == 0, "orphan or lost words after the engine reset");
 
-    // the BIST empties the FIFO and drops the cut record
+    // the BIST empties the FIFO and releases the grant of a cut record
     expect_record(3, 32'h4000_0000);
     send_record(0, 3, 32'h4000_0000);
     fork
@@ -200,8 +206,11 @@ module msg_fifo_tb;
         @(negedge clk);
         @(negedge clk);
         bist_hold = 1'b1;
-        repeat (20) @(negedge clk);
+        @(negedge clk);
+        cut[1] = 1'b1;
+        repeat (19) @(negedge clk);
         bist_hold = 1'b0;
+        cut[1] = 1'b0;
       end
     join
     repeat (3) @(negedge clk);
