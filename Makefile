@@ -431,6 +431,27 @@ survivor-cases-bad:
 	grep -m 3 -E "stream [0-7] (estimate|trellis) pass (starts at|read) word [0-9]*" $(SURVIVOR_DIR)/hold/run.log
 	grep "^BENCH FAIL" $(SURVIVOR_DIR)/hold/run.log
 
+# BIST AT A WAITING RECORD
+# Run bist_cut of the engine bench, in which the survivor memory's BIST starts
+# while a record waits for the port, on the RTL, and on a copy of the engine
+# that never marks the job cut, which must fail with the line given.
+BIST_CUT_DIR := build/unit/bist-cut
+BIST_CUT_NEVER := "s/record_cut <= (record_cut | bist_start) \& (state_next != IDLE);/record_cut <= 1'b0;/"
+
+.PHONY: bist-cut bist-cut-bad
+bist-cut:
+	mkdir -p $(BIST_CUT_DIR)
+	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+test=bist_cut,$(BIST_CUT_DIR)/bist_cut.log) || { tail -20 $(BIST_CUT_DIR)/bist_cut.log; exit 1; }
+	grep -H "^BENCH PASS" $(BIST_CUT_DIR)/bist_cut.log
+
+bist-cut-bad:
+	mkdir -p $(BIST_CUT_DIR)/never
+	sed $(BIST_CUT_NEVER) rtl/engine/engine.sv > $(BIST_CUT_DIR)/never/engine.sv
+	! cmp -s rtl/engine/engine.sv $(BIST_CUT_DIR)/never/engine.sv
+	! $(call unit_sim,engine_tb,$(filter-out rtl/engine/engine.sv,$(BOUNDARY_ENGINE_FILES)) $(BIST_CUT_DIR)/never/engine.sv,+test=bist_cut,$(BIST_CUT_DIR)/never/run.log)
+	grep -m 1 "^ERROR job 0: [1-9][0-9]* record words taken after the BIST start, expected none" $(BIST_CUT_DIR)/never/run.log
+	grep "^BENCH FAIL" $(BIST_CUT_DIR)/never/run.log
+
 # FAILING RUNS
 # A failing run must end with a non-zero exit as well as its BENCH FAIL line.
 # The engine bench runs case engine_clean on a copy of the frame unit whose

@@ -79,6 +79,8 @@ def job_table():
         Job("boundary-checks-bad", ["boundary-checks-bad"]),
         Job("survivor-cases-bad", ["survivor-cases-bad"]),
         Job("bench-exit-bad", ["bench-exit-bad"]),
+        Job("bist-cut", ["bist-cut"]),
+        Job("bist-cut-bad", ["bist-cut-bad"]),
     ]
 
 

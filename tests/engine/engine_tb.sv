@@ -140,12 +140,13 @@ module engine_tb;
   logic [7:0] ready_count = 8'd0;
   logic       ready_state = 1'b1;
   logic       granted = 1'b0;
+  logic       sink_stopped = 1'b0;
   int         record_word = 0;
   int         record_start = 0;
   int         records_seen = 0;
   int         record_total;
 
-  assign msg_ready = full_load ? granted : ready_state;
+  assign msg_ready = (full_load ? granted : ready_state) & ~sink_stopped;
 
   always @(posedge clk) begin
     granted <= granted ? ~(msg_valid & msg_last) : msg_valid;
@@ -303,6 +304,61 @@ module engine_tb;
     $display("survivor memory BIST: %0d cycles", bist_cycles);
   endtask
 
+  // BIST AT A WAITING RECORD
+  // The record port is held off, as while the other engine holds the FIFO's
+  // grant, and the survivor memory's BIST starts once the record is offered.
+  // The port stays off until the BIST is done, as the FIFO's own march takes
+  // longer. No word of the record may be taken after the BIST's start.
+  task automatic cut_job(input int number);
+    int first_word;
+    int waited;
+    current_job = number;
+    current_base = jobs[number + 1][40:32];
+    hold_cycles = 4'd0;
+    sink_stopped = 1'b1;
+    @(negedge clk);
+    job_valid = 1'b1;
+    job_stream = jobs[number + 1][46:44];
+    job_start = current_base;
+    job_timestamp = jobs[number + 1][31:0];
+    @(negedge clk);
+    job_valid = 1'b0;
+    waited = 0;
+    while (!msg_valid && waited < 4 * CYCLE_LIMIT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!msg_valid) begin
+      $display("ERROR job %0d offered no record", number);
+      errors++;
+    end
+    first_word = record_word;
+    bist_start = 1'b1;
+    @(negedge clk);
+    bist_start = 1'b0;
+    waited = 0;
+    while (!bist_done && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    sink_stopped = 1'b0;
+    repeat (2) @(negedge clk);
+    while (job_busy && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (job_busy || !bist_done || bist_fail) begin
+      $display("ERROR job %0d cut by the BIST: busy %0b done %0b fail %0b", number, job_busy, bist_done, bist_fail);
+      errors++;
+    end
+    if (record_word != first_word) begin
+      $display("ERROR job %0d: %0d record words taken after the BIST start, expected none", number,
+               record_word - first_word);
+      errors++;
+    end
+    $display("job %0d cut by the BIST, engine free %0d cycles after the start", number, waited);
+  endtask
+
   // SEQUENCE
   // The full-load run decodes its jobs back to back with no BIST between them.
   // Its busiest 1,000 cycles end as the middle job takes its last ring word.
@@ -317,6 +373,9 @@ module engine_tb;
     if (test_name == "full") begin
       full_load = 1'b1;
       case_name = "engine_full";
+    end
+    if (test_name == "bist_cut") begin
+      case_name = "engine_clean";
     end
     void'($value$plusargs("case=%s", case_name));
     $readmemh({"tests/cases/", case_name, "/ring.hex"}, images);
@@ -339,8 +398,15 @@ module engine_tb;
     if (!full_load) begin
       run_bist(1);
     end
-    for (int number = 0; number < job_count; number++) begin
-      run_job(number);
+    if (test_name == "bist_cut") begin
+      // The same burst again must decode whole.
+      record_total = 1;
+      cut_job(0);
+      run_job(0);
+    end else begin
+      for (int number = 0; number < job_count; number++) begin
+        run_job(number);
+      end
     end
     repeat (4) @(negedge clk);
     if (!full_load) begin
