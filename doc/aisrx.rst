@@ -555,6 +555,11 @@ and the MISO register launches on the falling edge.
 Clock gates use the test-enable gate ``sg13g2_slgcp_1``. Memory BIST is
 started over SPI, and each macro's result is readable in BIST_STATUS.
 
+The BIST overwrites the survivor memory, which holds a decoded payload, so
+each engine marks the job that it holds at its BIST's start, or takes in that
+cycle, as cut. A cut job runs to its end, but its record words never leave
+the engine. The FIFO only clears its pointers and releases the grant.
+
 Pads
 ----
 
@@ -1157,13 +1162,15 @@ paths end. Every functional port has the budget above in modes ``func`` and
      - 40%
    * - ``msg_valid``
      - out
-     - record state, payload length compare and ``pair_ready`` (9 cells)
+     - record state, payload length compare and ``pair_ready`` (9 cells),
+       masked by ``record_cut``
      - FIFO grant and write pointers, the FIFO macro's enable, the FIFO
        root gate's enable, the engine's root gate enable
      - 40%
    * - ``msg_ready``
      - in
-     - ``words_left``, the pair fetch and ``finished`` (4 cells)
+     - an OR with ``record_cut``, then ``words_left``, the pair fetch and
+       ``finished`` (4 cells)
      - grant owner, ``engine_hold``, BIST hold, and the FIFO full compare
        of the pointers
      - 40%
@@ -1179,7 +1186,7 @@ paths end. Every functional port has the budget above in modes ``func`` and
      - 40%
    * - ``bist_start``
      - in
-     - BIST gate enable and sequencer (5 cells)
+     - BIST gate enable and sequencer (5 cells), and ``record_cut``
      - register in ``mbist``
      - 40%
    * - ``bist_done``, ``bist_fail``

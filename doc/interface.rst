@@ -263,9 +263,9 @@ SPI write against a core update           counters and status bits are not
 BIST start while traffic runs             the BIST takes the rings and FIFO
                                           from the next cycle; traffic is
                                           lost and the FIFO is empty after
-                                          it; a record cut by the BIST is
-                                          dropped whole, so its engine does
-                                          not hang
+                                          it. A burst that an engine holds
+                                          when the BIST starts is lost; no
+                                          word of its record is written
 BIST start with an engine held in reset   that engine's memory is not tested
                                           and its fail bit is set
 ========================================= ====================================
@@ -348,7 +348,9 @@ msg_ready           in    1      the word is taken in this cycle
 msg_last            out   1      the word is the record's last
 cfg_estimate_words  in    8      words read by the estimate pass (228)
 cfg_trellis_words   in    9      words read by the trellis pass (248)
-bist_start          in    1      starts the survivor memory's March C- test
+bist_start          in    1      starts the survivor memory's March C- test. A job
+                                 that the engine holds or takes in that cycle
+                                 offers no record word
 bist_done           out   1      BIST finished, held until the next start
 bist_fail           out   1      BIST found a fault, held until the next start
 scan_in             in    2      scan chain inputs
