@@ -82,6 +82,8 @@ def job_table():
         Job("bench-exit-bad", ["bench-exit-bad"]),
         Job("partial-window", ["partial-window"], builds=PARTIAL_RUN),
         Job("partial-window-bad", ["partial-window-bad"], after=["partial-window"]),
+        Job("bist-cut", ["bist-cut"]),
+        Job("bist-cut-bad", ["bist-cut-bad"]),
     ]
 
 
