@@ -45,7 +45,8 @@
       "+case=engine_threshold",
       "+case=engine_window",
       "+case=engine_carryover",
-      "+case=engine_quiet"
+      "+case=engine_quiet",
+      "+test=bist_cut"
     ]
   },
   "spec": "doc/aisrx.rst",
