@@ -455,6 +455,54 @@ bench-exit-bad:
 	grep "^BENCH ERROR: watchdog expired in run bist" $(EXIT_BAD_DIR)/watchdog/run.log
 	grep "^BENCH FAIL" $(EXIT_BAD_DIR)/watchdog/run.log
 
+# BIST AGAINST A RECORD
+# Run bist_cut of the chip bench starts the BIST at planned edges across a
+# record's life, with engine 0 alone (set one) and with both engines (set
+# two, which ends on a full FIFO). Every point waits for a whole BIST of
+# 49,235 cycles, so the run stays out of the sign-off bench's list, which
+# holds the twelve runs allowed, and the two sets run side by side.
+BIST_CUT_DIR := build/unit/bist-cut
+BIST_CUT_SETS := one two
+BIST_CUT_BENCH := $(filter-out $(call design_files,design.json),$(BOUNDARY_FILES))
+
+.PHONY: bist-cut bist-cut-bad $(BIST_CUT_SETS:%=bist-cut-%)
+bist-cut: $(BIST_CUT_SETS:%=bist-cut-%)
+
+$(BIST_CUT_SETS:%=bist-cut-%): UNIT_TIMEOUT = 900
+$(BIST_CUT_SETS:%=bist-cut-%): bist-cut-%:
+	mkdir -p $(BIST_CUT_DIR)
+	$(call chip_sim,$(BOUNDARY_FILES),+test=bist_cut +set=$*,$(BIST_CUT_DIR)/$*.log) || { grep "^bist_cut set" $(BIST_CUT_DIR)/$*.log; tail -5 $(BIST_CUT_DIR)/$*.log; exit 1; }
+	grep -H "^BENCH PASS" $(BIST_CUT_DIR)/$*.log
+
+# The twin runs the bench on the RTL of commit 85bd802, in which a record
+# whose engine holds no grant as the BIST starts is written after the BIST:
+# engine 0 alone at the edge before its grant, and the second engine while
+# it waits behind the first one's record. A third point runs on a copy of
+# that RTL whose FIFO does not end the drop of a cut record at its last word
+# while the BIST runs, so that it drops the engine's next record too.
+BIST_CUT_BAD_DIR := $(BIST_CUT_DIR)/bad
+BIST_CUT_STUCK := "s/dropping <= (dropping | owner) & ~engine_hold & ~(accept & msg_last);/dropping <= (dropping | owner) \& ~engine_hold;/"
+
+# $(call bist_cut_bad,NAME,RTL,PLUSARGS,LINE) runs one point, which must fail with LINE.
+define bist_cut_bad
+	! $(call chip_sim,$(2) $(BIST_CUT_BENCH),+test=bist_cut $(3),$(BIST_CUT_BAD_DIR)/$(1).log)
+	grep -m 3 "$(4)" $(BIST_CUT_BAD_DIR)/$(1).log
+	grep "^BENCH FAIL" $(BIST_CUT_BAD_DIR)/$(1).log
+endef
+
+$(BIST_CUT_BAD_DIR)/design.json:
+	rm -rf $(BIST_CUT_BAD_DIR)
+	mkdir -p $(BIST_CUT_BAD_DIR)/stuck
+	git archive 85bd802 design.json rtl | tar -x -C $(BIST_CUT_BAD_DIR)
+
+bist-cut-bad: $(BIST_CUT_BAD_DIR)/design.json
+	$(call bist_cut_bad,one,$(addprefix $(BIST_CUT_BAD_DIR)/,$(call design_files,$<)),+set=one +offset=-3,: one -3: FIFO_LEVEL after the BIST is 00000008$(comma) expected 00000000)
+	grep ": one -3: 8 FIFO words written after the BIST started" $(BIST_CUT_BAD_DIR)/one.log
+	$(call bist_cut_bad,two,$(addprefix $(BIST_CUT_BAD_DIR)/,$(call design_files,$<)),+set=two +offset=9,: two +9: FIFO_LEVEL after the BIST is 00000008$(comma) expected 00000000)
+	sed $(BIST_CUT_STUCK) $(BIST_CUT_BAD_DIR)/rtl/msg_fifo.sv > $(BIST_CUT_BAD_DIR)/stuck/msg_fifo.sv
+	! cmp -s $(BIST_CUT_BAD_DIR)/rtl/msg_fifo.sv $(BIST_CUT_BAD_DIR)/stuck/msg_fifo.sv
+	$(call bist_cut_bad,stuck,$(filter-out %/msg_fifo.sv,$(addprefix $(BIST_CUT_BAD_DIR)/,$(call design_files,$<))) $(BIST_CUT_BAD_DIR)/stuck/msg_fifo.sv,+set=one +offset=3,: one +3: [0-9]* records of the next slot$(comma) expected 8)
+
 # SPARE CELLS
 # Every grid point of the placing stage's rule must lead to a spot that holds
 # a group in the final layout, or have its reason in the report: no free spot

@@ -1933,6 +1933,10 @@ module aisrx_tb;
   longint read_end_edges;              // host step start to the first edge after the read frame
   longint clear_edges;                 // host step start to the edge at which the write acts
 
+  longint cut_watch_from = -1;        // a FIFO word written at or after this edge is late
+  int     cut_late_words = 0;
+  longint cut_late_first_edge = -1;
+
   always @(posedge clk) begin
     sram_pin_rules::fifo_write_t word;
     clk_edges++;
@@ -1947,6 +1951,11 @@ module aisrx_tb;
         record_words_left--;
         if (record_words_left == 0)
           record_last_edge.push_back(word.cycle + 1);
+        if (cut_watch_from >= 0 && word.cycle + 1 >= cut_watch_from) begin
+          if (cut_late_words == 0)
+            cut_late_first_edge = word.cycle + 1;
+          cut_late_words++;
+        end
       end
       sram_pin_rules::ring_accesses.delete();
     end
@@ -2456,6 +2465,326 @@ module aisrx_tb;
     sram_pin_rules::access_log = 1'b0;
   endtask
 
+  // RUN: BIST AGAINST A RECORD
+  // A BIST starts at a planned clk edge in the life of a record. Each point
+  // stores slot 0 of case full from a chip reset with both engines held,
+  // releases engine 0, or both engines by one write, at a fixed clk phase,
+  // and times the BIST write to act at its edge. A calibration pass without
+  // a BIST finds the edges at which the records are written. After each BIST
+  // the FIFO must be empty, the FIFO macro must have taken no word from the
+  // cycle after the BIST's start, and the lanes then play slot 0 again, whose
+  // records must all be whole and right. The last point of set two fills
+  // the FIFO until both engines wait on it. +set=one or +set=two picks the points of
+  // one engine or of both, and +offset=N the single point at offset N.
+
+  int     cut_stop_at;                 // lane periods stored for slot 0
+  longint cut_write_edges = -1;        // host step start to the edge at which its write acts
+  longint cut_first_edges [1:2][0:1]; // by engines released: release step to each record's first word
+  longint cut_last_edges [1:2][0:1];  // and to its last word
+  longint cut_bist_edges = -1;         // the BIST write's edge to BIST_DONE's
+  int     cut_points_run = 0;
+  int     cut_points_failed = 0;
+  string  cut_failed_names = "";
+
+  task automatic cut_store();
+    int last_training;
+    message_log = 1'b0;
+    cut_watch_from = -1;
+    @(posedge clk);
+    chip_reset();
+    write_reg(CONTROL, ENGINE0_RESET | ENGINE1_RESET);
+    set_lane_period(lane_period_ns);
+    last_training = 0;
+    for (int record = 0; record < u_check.expected_count; record++)
+      if (u_check.training_period(record) < SLOT_PERIODS && u_check.training_period(record) > last_training)
+        last_training = u_check.training_period(record);
+    cut_stop_at = last_training + 2 * u_check.due_max_samples + 64;
+    cut_stop_at += cut_stop_at % 2;
+    play_both(0, cut_stop_at);
+
+    sram_pin_rules::cycle_ns = clk_period_ns;
+    sram_pin_rules::fifo_writes.delete();
+    sram_pin_rules::ring_accesses.delete();
+    sram_pin_rules::access_log = 1'b1;
+    record_first_edge.delete();
+    record_last_edge.delete();
+    record_length.delete();
+    record_words_left = 0;
+    cut_late_words = 0;
+    message_log = 1'b1;
+  endtask
+
+  // Releases engine 0 alone, or both engines, at the edge that it returns.
+  task automatic cut_release(input int engines, output longint release_edge);
+    message_align(clk_edges + 1);
+    release_edge = clk_edges;
+    write_reg(CONTROL, engines == 1 ? ENGINE1_RESET : 32'd0);
+  endtask
+
+  // A host write that sets an interrupt enable with its event waiting
+  // raises irq at the edge at which the write acts.
+  task automatic cut_calibrate_write();
+    longint start;
+    pulse_pps();
+    start = clk_edges + 1;
+    irq_rise_edge = -1;
+    message_align(start);
+    write_reg(IRQ_ENABLE, 32'd1 << PPS);
+    if (irq_rise_edge < 0)
+      fail("bist_cut calibration: irq did not rise at the enabling write");
+    cut_write_edges = irq_rise_edge - start;
+    write_reg(IRQ_ENABLE, 0);
+    write_reg(IRQ_STATUS, 32'hFF);
+  endtask
+
+  // Engine 0 alone, then both engines, decode without a BIST. The records
+  // must be right, and the second engine's record must follow the first one's
+  // within two edges, so that it waited for the grant.
+  task automatic cut_calibrate();
+    longint release_edge;
+    logic [31:0] level;
+    for (int engines = 1; engines <= 2; engines++) begin
+      cut_store();
+      if (cut_write_edges < 0)
+        cut_calibrate_write();
+      cut_release(engines, release_edge);
+      message_wait_records("bist_cut calibration", engines);
+      write_reg(CONTROL, ENGINE0_RESET | ENGINE1_RESET);
+      if (record_last_edge.size() < engines)
+        return;
+      for (int record = 0; record < engines; record++) begin
+        cut_first_edges[engines][record] = record_first_edge[record] - release_edge;
+        cut_last_edges[engines][record] = record_last_edge[record] - release_edge;
+      end
+      note_play(0, 0, cut_stop_at, 1'b1);
+      note_play(1, 0, cut_stop_at, 1'b1);
+      read_reg(FIFO_LEVEL, level);
+      if (level > 0 && level <= 64) begin
+        u_spi.read_regs(FIFO_DATA, int'(level));
+        for (int index = 0; index < int'(level); index++)
+          u_check.push_word(u_spi.words[index]);
+      end
+      finish_records(u_check.expected_count);
+      expect_value("bist_cut calibration: records", u_check.received_count, engines);
+      $display("bist_cut calibration, %0d engine%s: records written from edge %0d to %0d%s of the release; writes act at edge %0d of a host step",
+               engines, engines == 1 ? "" : "s", cut_first_edges[engines][0], cut_last_edges[engines][engines - 1],
+               engines == 1 ? "" : $sformatf(", the second from edge %0d", cut_first_edges[2][1]), cut_write_edges);
+    end
+    if (cut_first_edges[2][1] > cut_last_edges[2][0] + 2)
+      fail($sformatf("bist_cut calibration: the second record starts at edge %0d, the first ends at %0d",
+                     cut_first_edges[2][1], cut_last_edges[2][0]));
+  endtask
+
+  // Waits for BIST_DONE and checks the BIST's result and the empty FIFO.
+  // Words that the FIFO still shows are read, so that the next slot starts
+  // from an empty FIFO, and each is an error.
+  task automatic cut_check_bist(input string name, input logic [31:0] status);
+    logic [31:0] value;
+    logic [31:0] level;
+    int waited;
+    waited = 0;
+    while (!irq && waited < 400000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!irq)
+      fail({name, ": no BIST_DONE interrupt"});
+    else if (cut_bist_edges < 0)
+      cut_bist_edges = clk_edges - (cut_watch_from - 2);
+    read_reg(BIST_STATUS, value);
+    expect_value({name, ": BIST_STATUS"}, value, status);
+    read_reg(FIFO_LEVEL, level);
+    expect_value({name, ": FIFO_LEVEL after the BIST"}, level, 0);
+    if (level > 0 && level <= 64) begin
+      u_spi.read_regs(FIFO_DATA, int'(level));
+      for (int index = 0; index < int'(level); index++)
+        fail($sformatf("%s: FIFO word %0d read after the BIST: %08x", name, index, u_spi.words[index]));
+    end
+    read_reg(FIFO_DATA, value);
+    expect_value({name, ": FIFO_DATA after the BIST"}, value, 0);
+    write_reg(IRQ_STATUS, 32'hFF);
+  endtask
+
+  // Lanes are reset, which clears the hit queue of bursts that the BIST
+  // wiped, and slot 0 is played again with both engines free. No FIFO word
+  // may come before the slot's records.
+  task automatic cut_next_slot(input string name);
+    repeat (2000) @(posedge clk);
+    if (cut_late_words != 0)
+      fail($sformatf("%s: %0d FIFO words written after the BIST started, the first %0d edges after its write acted",
+                     name, cut_late_words, cut_late_first_edge - (cut_watch_from - 2)));
+    cut_watch_from = -1;
+    write_reg(CONTROL, LANE0_RESET | LANE1_RESET);
+    write_reg(CONTROL, 0);
+    fork
+      u_lane0.idle_periods(4);
+      u_lane1.idle_periods(4);
+    join
+    u_ring_ref.restart(0);
+    u_ring_ref.restart(1);
+    u_check.clear();
+    write_reg(IRQ_ENABLE, 32'd1 << MESSAGE);
+    run_case(cut_stop_at);
+    settle(40000);
+    finish_records(0);
+    if (u_check.received_count != u_check.required_count)
+      fail($sformatf("%s: %0d records of the next slot, expected %0d", name, u_check.received_count,
+                     u_check.required_count));
+    write_reg(IRQ_ENABLE, 0);
+  endtask
+
+  task automatic cut_report(input string name, input int errors_before);
+    cut_points_run++;
+    if (errors != errors_before) begin
+      cut_points_failed++;
+      cut_failed_names = {cut_failed_names, " ", name};
+    end
+    $display("bist_cut point %s: %s with %0d errors", name, errors == errors_before ? "passed" : "failed",
+             errors - errors_before);
+  endtask
+
+  // One point: the BIST write acts at edge offset of the release step.
+  task automatic cut_point(input int engines, input longint offset, input string name);
+    longint release_edge;
+    longint start;
+    int     errors_before;
+    errors_before = errors;
+    cut_store();
+    write_reg(IRQ_ENABLE, 32'd1 << BIST_DONE);
+    cut_release(engines, release_edge);
+    start = release_edge + offset - cut_write_edges;
+    message_align(start);
+    write_reg(BIST_CONTROL, 32'd1);
+    cut_watch_from = start + cut_write_edges + 2;
+
+    // Engine 1, held in reset, reports its memory untested.
+    cut_check_bist(name, engines == 1 ? 32'h0001_0400 : 32'h0001_0000);
+
+    // A record begun before the BIST must have started at the calibrated
+    // edge, which shows that the point ran as planned.
+    if (record_first_edge.size() > 0 && record_first_edge[0] < cut_watch_from
+        && record_first_edge[0] - release_edge != cut_first_edges[engines][0])
+      fail($sformatf("%s: the first record began at edge %0d of the release, at %0d on the calibration pass",
+                     name, record_first_edge[0] - release_edge, cut_first_edges[engines][0]));
+    cut_next_slot(name);
+    cut_report(name, errors_before);
+  endtask
+
+  // The engines decode until the FIFO is full and both wait on it.
+  task automatic cut_full_fifo();
+    localparam int MAX_SLOTS = 8;
+    logic [31:0] value;
+    int slots;
+    int waited;
+    int errors_before;
+    longint start;
+    errors_before = errors;
+    message_log = 1'b0;
+    @(posedge clk);
+    chip_reset();
+    set_lane_period(lane_period_ns);
+    write_reg(IRQ_ENABLE, 32'd1 << FIFO_FULL);
+    slots = 0;
+    while (!irq && slots < MAX_SLOTS) begin
+      play_both(slots * SLOT_PERIODS, SLOT_PERIODS);
+      slots++;
+    end
+    value = 32'd0;
+    waited = 0;
+    while (value[5:4] != 2'b11 && waited < 20000) begin
+      repeat (500) @(posedge clk);
+      waited += 500;
+      read_reg(STATUS, value);
+    end
+    if (!irq || value[5:4] != 2'b11)
+      fail($sformatf("bist_cut full: FIFO_FULL %b and engines busy %b after %0d slots", irq, value[5:4], slots));
+    read_reg(FIFO_LEVEL, value);
+    $display("bist_cut full: FIFO_LEVEL %0d after %0d slots, both engines waiting", value, slots);
+    write_reg(IRQ_STATUS, 32'hFF);
+    write_reg(IRQ_ENABLE, 32'd1 << BIST_DONE);
+
+    sram_pin_rules::fifo_writes.delete();
+    record_words_left = 0;
+    cut_late_words = 0;
+    message_log = 1'b1;
+    start = clk_edges + 1;
+    message_align(start);
+    write_reg(BIST_CONTROL, 32'd1);
+    cut_watch_from = start + cut_write_edges + 2;
+    cut_check_bist("two full", 32'h0001_0000);
+    cut_next_slot("two full");
+    cut_report("two full", errors_before);
+  endtask
+
+  // Adds the points from first to last, both included, relative to the
+  // record's first word, in steps of step edges.
+  longint cut_offsets [$];
+
+  task automatic cut_span(input longint first, input longint last, input longint step);
+    for (longint offset = first; offset <= last; offset += step)
+      cut_offsets.push_back(offset);
+  endtask
+
+  function automatic string cut_name(input string set, input longint offset);
+    return $sformatf("%s %s%0d", set, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  task automatic run_bist_cut();
+    string  set;
+    longint only;
+    longint first;
+    longint length;
+    int     engines;
+    bit     pick_one;
+    set = "one";
+    void'($value$plusargs("set=%s", set));
+    pick_one = $value$plusargs("offset=%d", only);
+    load_case("full");
+    cut_calibrate();
+    if (errors != 0)
+      return;
+
+    // Offsets count from the first record's first word. One engine: its
+    // decoding and frame pass in coarse steps, every edge around the end of
+    // the frame pass and around the first word, and the record's words.
+    // Both engines: every edge while the first record starts, while the
+    // second engine waits behind it, and around the grant's change.
+    if (set == "one") begin
+      engines = 1;
+      first = cut_first_edges[1][0];
+      length = cut_last_edges[1][0] - first;
+      cut_span(-1024, -512, 256);
+      cut_span(-256, -64, 48);
+      cut_span(-36, -24, 1);
+      cut_span(-20, -8, 4);
+      cut_span(-6, 1, 1);
+      cut_span(3, length + 1, 4);
+    end else if (set == "two") begin
+      engines = 2;
+      first = cut_first_edges[2][0];
+      length = cut_first_edges[2][1] - first;
+      cut_span(-6, 1, 1);
+      cut_span(3, length - 4, 3);
+      cut_span(length - 3, length + 1, 1);
+      cut_span(length + 3, cut_last_edges[2][1] - first + 1, 4);
+    end else begin
+      fail({"no bist_cut set named ", set});
+      return;
+    end
+
+    $display("bist_cut set %s: %0d points", set, cut_offsets.size() + (set == "two" && !pick_one));
+    for (int point = 0; point < cut_offsets.size(); point++)
+      if (!pick_one || cut_offsets[point] == only)
+        cut_point(engines, first + cut_offsets[point], cut_name(set, cut_offsets[point]));
+    if (set == "two" && !pick_one)
+      cut_full_fifo();
+    if (cut_points_run == 0)
+      fail($sformatf("no bist_cut point of set %s at offset %0d", set, only));
+    $display("bist_cut set %s: %0d points run, %0d failed:%s", set, cut_points_run, cut_points_failed,
+             cut_failed_names);
+    $display("bist_cut: the BIST took %0d cycles", cut_bist_edges);
+  endtask
+
   // MAIN
 
   initial begin
@@ -2485,7 +2814,7 @@ module aisrx_tb;
       u_spi.reset_clocks();
     join
 
-    watchdog_ns = 10.0e6;
+    watchdog_ns = (test_name == "bist_cut") ? 100.0e6 : 10.0e6;
     fork
       begin
         #(watchdog_ns);
@@ -2508,6 +2837,7 @@ module aisrx_tb;
       "boundary": run_boundary();
       "message_race": run_message_race();
       "message_guard": run_message_guard();
+      "bist_cut": run_bist_cut();
       default:   fail({"unknown run ", test_name});
     endcase
 
