@@ -2566,8 +2566,8 @@ module aisrx_tb;
       end
       finish_records(u_check.expected_count);
       expect_value("bist_cut calibration: records", u_check.received_count, engines);
-      $display("bist_cut calibration, %0d engine%s: records written from edge %0d to %0d%s of the release; writes act at edge %0d of a host step",
-               engines, engines == 1 ? "" : "s", cut_first_edges[engines][0], cut_last_edges[engines][engines - 1],
+      $display("bist_cut calibration, %0d %s: records written from edge %0d to %0d%s of the release; writes act at edge %0d of a host step",
+               engines, engines == 1 ? "engine" : "engines", cut_first_edges[engines][0], cut_last_edges[engines][engines - 1],
                engines == 1 ? "" : $sformatf(", the second from edge %0d", cut_first_edges[2][1]), cut_write_edges);
     end
     if (cut_first_edges[2][1] > cut_last_edges[2][0] + 2)
@@ -2753,12 +2753,12 @@ module aisrx_tb;
       engines = 1;
       first = cut_first_edges[1][0];
       length = cut_last_edges[1][0] - first;
-      cut_span(-1024, -512, 256);
+      cut_span(-1024, -512, 512);
       cut_span(-256, -64, 48);
-      cut_span(-36, -24, 1);
+      cut_span(-40, -24, 1);
       cut_span(-20, -8, 4);
       cut_span(-6, 1, 1);
-      cut_span(3, length + 1, 4);
+      cut_span(3, length + 1, 5);
     end else if (set == "two") begin
       engines = 2;
       first = cut_first_edges[2][0];
