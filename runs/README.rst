@@ -907,6 +907,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - bist-cut-1
+     - bd270b2 (RTL of 85bd802)
+     - chip
+     - chip bench run ``bist_cut``, the BIST started at 67 points in a
+       record's life: failed at 37, where a record is written after the
+       BIST; its twin fails as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects_bist
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

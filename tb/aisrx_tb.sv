@@ -2655,6 +2655,10 @@ module aisrx_tb;
     start = release_edge + offset - cut_write_edges;
     message_align(start);
     write_reg(BIST_CONTROL, 32'd1);
+
+    // The BIST starts in the cycle after the write acts and takes the FIFO
+    // from the cycle after that, so a word written at the second edge after
+    // the write is late.
     cut_watch_from = start + cut_write_edges + 2;
 
     // Engine 1, held in reset, reports its memory untested.
