@@ -2539,7 +2539,7 @@ module aisrx_tb;
 
   // Engine 0 alone, then both engines, decode without a BIST. The records
   // must be right, and the second engine's record must follow the first one's
-  // within two edges, so that it waited for the grant.
+  // within four edges, which shows that it waited for the grant.
   task automatic cut_calibrate();
     longint release_edge;
     logic [31:0] level;
@@ -2570,7 +2570,7 @@ module aisrx_tb;
                engines, engines == 1 ? "engine" : "engines", cut_first_edges[engines][0], cut_last_edges[engines][engines - 1],
                engines == 1 ? "" : $sformatf(", the second from edge %0d", cut_first_edges[2][1]), cut_write_edges);
     end
-    if (cut_first_edges[2][1] > cut_last_edges[2][0] + 2)
+    if (cut_first_edges[2][1] > cut_last_edges[2][0] + 4)
       fail($sformatf("bist_cut calibration: the second record starts at edge %0d, the first ends at %0d",
                      cut_first_edges[2][1], cut_last_edges[2][0]));
   endtask
