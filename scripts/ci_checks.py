@@ -82,7 +82,9 @@ def job_table():
         Job("bench-exit-bad", ["bench-exit-bad"]),
         Job("partial-window", ["partial-window"], builds=PARTIAL_RUN),
         Job("partial-window-bad", ["partial-window-bad"], after=["partial-window"]),
-        Job("bist-cut", ["bist-cut"]),
+        Job("engine-bist-cut", ["engine-bist-cut"]),
+        Job("engine-bist-cut-bad", ["engine-bist-cut-bad"]),
+        Job("bist-cut", ["-j{threads}", "bist-cut"], threads=2),
         Job("bist-cut-bad", ["bist-cut-bad"]),
     ]
 
