@@ -17,18 +17,16 @@ SYNTH_ENGINE = ["build/engine/synth/engine.v"]
 SYNTH_AISRX = ["build/aisrx/synth/aisrx.v"]
 PLACE_ENGINE = ["build/engine/place/engine_dp.def", "build/engine/engine_place.png"]
 PLACE_AISRX = ["build/aisrx/place/aisrx_gp.def", "build/aisrx/place/aisrx_dp.def"]
-ECO_SOURCES = ["build/eco/src/design.json"]
 
 
 class Job:
-    def __init__(self, name, words, threads=1, share=None, after=(), builds=(), first=False):
+    def __init__(self, name, words, threads=1, share=None, after=(), builds=()):
         self.name = name
         self.words = words
         self.fixed = threads
         self.share = share
         self.after = list(after)
         self.builds = list(builds)
-        self.first = first
         self.state = "waiting"
         self.reason = ""
         self.threads = 0
@@ -38,15 +36,12 @@ class Job:
         self.cpu = 0.0
 
 
-# The patched copy of the sources is made first and alone, because several
-# checks read it and it takes seconds. The mutant runs set the length of the
-# whole run, so all three start next and take most of the cores. Every other
-# job takes one or two threads, so that none waits long for a larger gap.
+# The mutant runs set the length of the whole run, so both start first and
+# take a share of the cores. Every other job takes one or two threads, so that
+# none waits long for a larger gap.
 def job_table():
     return [
-        Job("eco-src", ["eco-src"], builds=ECO_SOURCES, first=True),
-        Job("mutants-aisrx-eco", ["MUTANT_JOBS={threads}", "mutants-aisrx-eco"], share=1 / 3, after=["eco-src"]),
-        Job("mutants-aisrx", ["MUTANT_JOBS={threads}", "mutants-aisrx"], share=4 / 15),
+        Job("mutants-aisrx", ["MUTANT_JOBS={threads}", "mutants-aisrx"], share=1 / 3),
         Job("mutants-engine", ["MUTANT_JOBS={threads}", "mutants-engine"], share=2 / 15),
         Job("synth-engine", ["THREADS={threads}", "synth-engine"], threads=2, builds=SYNTH_ENGINE),
         Job("synth-aisrx", ["THREADS={threads}", "synth-aisrx"], threads=2, builds=SYNTH_AISRX),
@@ -54,7 +49,6 @@ def job_table():
         Job("place-aisrx", ["THREADS={threads}", "place-aisrx-dp"], threads=2, after=["synth-aisrx", "place-engine"],
             builds=PLACE_AISRX),
         Job("power-up-gate", ["POWER_UP_JOBS={threads}", "power-up-gate"], threads=2, after=["synth-engine", "synth-aisrx"]),
-        Job("bench-aisrx-eco", ["BENCH_JOBS={threads}", "bench-aisrx-eco"], threads=2, after=["eco-src"]),
         Job("bench-aisrx", ["BENCH_JOBS={threads}", "bench-aisrx"], threads=2),
         Job("bench-engine", ["BENCH_JOBS={threads}", "bench-engine"], threads=2),
         Job("power-up-rtl", ["POWER_UP_JOBS={threads}", "power-up-rtl"], threads=2),
@@ -68,11 +62,6 @@ def job_table():
         Job("floorplan-check", ["floorplan-check"], after=["place-aisrx"]),
         Job("xcheck", ["xcheck"], after=["synth-engine", "synth-aisrx"]),
         Job("xcheck-bad", ["xcheck-bad"], after=["synth-engine", "synth-aisrx"]),
-        Job("eco-tests", ["-j{threads}", "eco-tests"], threads=2, after=["eco-src"]),
-        Job("eco-guard-bad", ["-j{threads}", "eco-guard-bad"], threads=2, after=["eco-src"]),
-        Job("eco-race-bad", ["eco-race-bad"], after=["eco-src"]),
-        Job("eco-assert-bad", ["eco-assert-bad"], after=["eco-src"]),
-        Job("eco-unit-bad", ["eco-unit-bad"], after=["eco-src"]),
         Job("rx-units", ["-j{threads}", "rx-units"], threads=2),
         Job("rx-units-bad", ["-j{threads}", "rx-units-bad"], threads=2),
         Job("boundary-bad", ["-j{threads}", "boundary-bad"], threads=2),
@@ -236,10 +225,7 @@ class Runner:
         while True:
             self.poll()
             self.settle_blocked()
-            first_pending = any(job.first and job.state in ("waiting", "running") for job in self.order)
             for job in self.order:
-                if first_pending and not job.first:
-                    break
                 if self.ready(job) and thread_count(job, self.cores) <= self.free_cores():
                     self.launch(job)
             if all(job.state in ("passed", "failed", "not run") for job in self.order):

@@ -45,20 +45,19 @@ def = "build/aisrx/final/aisrx.def"
 gds = "build/aisrx/final/aisrx.gds"
 
 # HAND-OFF VIEWS
-# The small views of both levels are committed; make handoff writes them again
-# from the final layouts before each sign-off run, release 1.2's chip views
-# into a folder of their own.
+# The small views of both levels are committed, and make handoff writes them
+# again from the final layouts before each sign-off run.
 [[rebuilt]]
 committed = "views/*.lef"
-built = "build/handoff-1.2/lef/*.lef"
+built = "build/handoff/lef/*.lef"
 
 [[rebuilt]]
 committed = "views/*.lib"
-built = "build/handoff-1.2/lib/*.lib"
+built = "build/handoff/lib/*.lib"
 
 [[rebuilt]]
 committed = "views/*.sdc"
-built = "build/handoff-1.2/sdc/*.sdc"
+built = "build/handoff/sdc/*.sdc"
 
 # PLATFORM
 # The layout holds the platform's I/O cells and bond pads, whose views are
