@@ -317,14 +317,128 @@ rx-cases-bad:
 	$(call rx_mutant,cases-bad,rtl/rx_front.sv,$(RX_CASE_MUTANT))
 	$(call rx_unit_bad,cases-bad,rx_front_case_tb,$(RX_CASE_FILES),rtl/rx_front.sv,+case=tests/cases/lengths,8 hits for 6 bursts)
 
+# CHIP BENCH RUNS
+# Every run of the chip bench in the simulator on the RTL, here and in the
+# twins below, binds the MESSAGE watch into the core. The sign-off's own
+# bench runs leave it out, since a bench may not reach inside the chip and
+# the netlists keep no such names.
+CHIP_RUNS_DIR := build/unit/chip
+MESSAGE_WATCH := tests/chip/message_watch.sv
+CHIP_FILES := $(call design_files,design.json) \
+  $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") \
+  $(MESSAGE_WATCH)
+CHIP_RUNS := $(shell /usr/bin/python3 -c "import json; print(' '.join(arg.split('=')[1] for arg in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: chip-runs $(CHIP_RUNS:%=chip-run-%)
+chip-runs: $(CHIP_RUNS:%=chip-run-%)
+	test -n "$(CHIP_RUNS)"
+
+$(CHIP_RUNS:%=chip-run-%): chip-run-%:
+	mkdir -p $(CHIP_RUNS_DIR)
+	$(call chip_sim,$(CHIP_FILES),+test=$*,$(CHIP_RUNS_DIR)/$*.log) || { tail -20 $(CHIP_RUNS_DIR)/$*.log; exit 1; }
+	grep -H "^BENCH PASS" $(CHIP_RUNS_DIR)/$*.log
+	grep -H "^MESSAGE WATCH: .*, 0 with MESSAGE clear" $(CHIP_RUNS_DIR)/$*.log
+
+# REGISTER FILE UNIT BENCH
+# MESSAGE and irq behind the register file's root gate, with the message
+# FIFO, row by row.
+REGS_UNIT_DIR := build/unit/regs
+REGS_UNIT_FILES := rtl/aisrx_pkg.sv rtl/lib/clock_gate.sv rtl/lib/sram_1p.sv rtl/msg_fifo.sv rtl/regs_counter.sv \
+  rtl/regs.sv tests/chip/regs_tb.sv
+
+.PHONY: regs-unit
+regs-unit:
+	mkdir -p $(REGS_UNIT_DIR)
+	$(call unit_sim,regs_tb,$(REGS_UNIT_FILES),,$(REGS_UNIT_DIR)/regs_unit.log) || { tail -20 $(REGS_UNIT_DIR)/regs_unit.log; exit 1; }
+	grep "^ROW " $(REGS_UNIT_DIR)/regs_unit.log
+	grep -H "^BENCH PASS" $(REGS_UNIT_DIR)/regs_unit.log
+
+# MESSAGE TWINS
+# Each twin plants one fault into a copy of rtl/regs.sv and must fail with
+# the line given. Without the held term MESSAGE works as in release 1.2,
+# where a clearing write that meets a late commit loses the bit. The forced
+# and sticky faults hold MESSAGE whatever FIFO_LEVEL is: bit 0 of the next
+# status forced to 1, and the bit held once set.
+MESSAGE_FAULT_DIR := build/unit/message
+MESSAGE_FAULT_UNHELD := "s/ | irq_events | irq_held;/ | irq_events;/"
+MESSAGE_FAULT_FORCED := "s/| irq_events | irq_held;/| irq_events | irq_held | (IRQ_BITS'(1) << IRQ_MESSAGE);/"
+MESSAGE_FAULT_STICKY := "s/assign irq_held = .*;/assign irq_held = irq_status \& (IRQ_BITS'(1) << IRQ_MESSAGE);/"
+MESSAGE_BENCH := $(filter-out rtl/regs.sv $(MESSAGE_WATCH),$(CHIP_FILES))
+
+# $(call message_fault,NAME,SED) writes regs.sv with one fault into the
+# twin's folder and fails if the change did not apply.
+define message_fault
+	mkdir -p $(MESSAGE_FAULT_DIR)/$(1)
+	sed $(2) rtl/regs.sv > $(MESSAGE_FAULT_DIR)/$(1)/regs.sv
+	! cmp -s rtl/regs.sv $(MESSAGE_FAULT_DIR)/$(1)/regs.sv
+endef
+
+.PHONY: message-race-bad message-guard-bad message-guard-forced message-guard-sticky message-watch-bad regs-unit-bad
+
+# Every race case must lose MESSAGE without the held term, with its commit
+# where it was planned. The watch is left out, so that the bench's own checks
+# fail the run.
+MESSAGE_RACE_CASES := after_read middle late3 late2 late1
+
+message-race-bad:
+	$(call message_fault,race,$(MESSAGE_FAULT_UNHELD))
+	! $(call chip_sim,$(MESSAGE_BENCH) $(MESSAGE_FAULT_DIR)/race/regs.sv,+test=message_race,$(MESSAGE_FAULT_DIR)/race/run.log)
+	for name in $(MESSAGE_RACE_CASES); do \
+	  grep -m 1 "race $$name: MESSAGE reads 0 after the clearing write, with a record waiting" $(MESSAGE_FAULT_DIR)/race/run.log || exit 1; \
+	done
+	! grep "planned" $(MESSAGE_FAULT_DIR)/race/run.log
+	grep "^BENCH FAIL" $(MESSAGE_FAULT_DIR)/race/run.log
+
+# Each guard case runs alone on each holding fault, without the watch.
+MESSAGE_GUARD_CASES := empty earliest disabled bist engine_reset reset
+
+# $(call message_guard_bad,NAME) runs every guard case on the fault in NAME.
+define message_guard_bad
+	for name in $(MESSAGE_GUARD_CASES); do \
+	  ! $(call chip_sim,$(MESSAGE_BENCH) $(MESSAGE_FAULT_DIR)/$(1)/regs.sv,+test=message_guard +case=$$name,$(MESSAGE_FAULT_DIR)/$(1)/$$name.log) || exit 1; \
+	  grep -m 1 "guard $$name: .*MESSAGE reads 1, expected 0" $(MESSAGE_FAULT_DIR)/$(1)/$$name.log || exit 1; \
+	  grep -q "^BENCH FAIL" $(MESSAGE_FAULT_DIR)/$(1)/$$name.log || exit 1; \
+	done
+endef
+
+message-guard-bad: message-guard-forced message-guard-sticky
+
+message-guard-forced:
+	$(call message_fault,guard-forced,$(MESSAGE_FAULT_FORCED))
+	$(call message_guard_bad,guard-forced)
+
+message-guard-sticky:
+	$(call message_fault,guard-sticky,$(MESSAGE_FAULT_STICKY))
+	$(call message_guard_bad,guard-sticky)
+
+# Without the held term, a clear that meets a waiting record must trip the
+# watch.
+message-watch-bad:
+	$(call message_fault,watch,$(MESSAGE_FAULT_UNHELD))
+	! $(call chip_sim,$(MESSAGE_BENCH) $(MESSAGE_FAULT_DIR)/watch/regs.sv $(MESSAGE_WATCH),+test=message_race +case=late1,$(MESSAGE_FAULT_DIR)/watch/run.log)
+	grep -m 1 "MESSAGE WATCH: MESSAGE clear at [0-9]* ns, with FIFO_LEVEL [1-9][0-9]* in the cycle before" $(MESSAGE_FAULT_DIR)/watch/run.log
+	grep "^MESSAGE WATCH: .*, [1-9][0-9]* with MESSAGE clear" $(MESSAGE_FAULT_DIR)/watch/run.log
+
+# Without the held term the unit bench must fail exactly the rows whose
+# outcome the held term decides.
+REGS_UNIT_CHANGED := clear_after_commit clear_before_last_pop clear_at_last_pop clear_in_bist_first_cycle \
+  engine_reset_record_waiting
+REGS_UNIT_SAME := clear_before_commit clear_at_commit clear_after_last_pop clear_after_bist_emptied \
+  engine_reset_fifo_empty rst_n
+
+regs-unit-bad:
+	$(call message_fault,unit,$(MESSAGE_FAULT_UNHELD))
+	! $(call unit_sim,regs_tb,$(filter-out rtl/regs.sv,$(REGS_UNIT_FILES)) $(MESSAGE_FAULT_DIR)/unit/regs.sv,,$(MESSAGE_FAULT_DIR)/unit/run.log)
+	for row in $(REGS_UNIT_CHANGED); do grep "^ROW $$row FAIL" $(MESSAGE_FAULT_DIR)/unit/run.log || exit 1; done
+	for row in $(REGS_UNIT_SAME); do grep "^ROW $$row PASS" $(MESSAGE_FAULT_DIR)/unit/run.log || exit 1; done
+	grep "^BENCH FAIL" $(MESSAGE_FAULT_DIR)/unit/run.log
+
 # ENGINE BOUNDARY
 # Run boundary of the chip bench on the RTL, and on copies of the RTL with one
 # wrong change each at the engine boundary, which must fail it with the line
 # given: job_busy falls a cycle late, ring_ack ignores a word write in its
 # own cycle, and ring_ack comes a cycle late.
 BOUNDARY_DIR := build/unit/boundary
-BOUNDARY_FILES := $(call design_files,design.json) \
-  $(shell /usr/bin/python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 
 BOUNDARY_BUSY_LATE := "s/job_busy <= (state_next != IDLE) | bist_hold_next;/job_busy <= (state_next != IDLE) | bist_hold_next | (state != IDLE) | bist_hold;/"
 BOUNDARY_ACK_WRITE := "s/assign read_ready_next = ~write_next \& ~bist_hold_next;/assign read_ready_next = ~bist_hold_next;/"
@@ -336,7 +450,7 @@ define boundary_bad
 	mkdir -p $(BOUNDARY_DIR)/$(1)
 	sed $(3) $(2) > $(BOUNDARY_DIR)/$(1)/$(notdir $(2))
 	! cmp -s $(2) $(BOUNDARY_DIR)/$(1)/$(notdir $(2))
-	! $(call chip_sim,$(filter-out $(2),$(BOUNDARY_FILES)) $(BOUNDARY_DIR)/$(1)/$(notdir $(2)),+test=boundary,$(BOUNDARY_DIR)/$(1)/run.log)
+	! $(call chip_sim,$(filter-out $(2),$(CHIP_FILES)) $(BOUNDARY_DIR)/$(1)/$(notdir $(2)),+test=boundary,$(BOUNDARY_DIR)/$(1)/run.log)
 	grep -m 3 "$(4)" $(BOUNDARY_DIR)/$(1)/run.log
 	grep "^BENCH FAIL" $(BOUNDARY_DIR)/$(1)/run.log
 endef
@@ -344,7 +458,7 @@ endef
 .PHONY: boundary boundary-bad boundary-busy-late boundary-ack-write boundary-ack-late
 boundary:
 	mkdir -p $(BOUNDARY_DIR)
-	$(call chip_sim,$(BOUNDARY_FILES),+test=boundary,$(BOUNDARY_DIR)/boundary.log) || { tail -20 $(BOUNDARY_DIR)/boundary.log; exit 1; }
+	$(call chip_sim,$(CHIP_FILES),+test=boundary,$(BOUNDARY_DIR)/boundary.log) || { tail -20 $(BOUNDARY_DIR)/boundary.log; exit 1; }
 	grep -H "^BENCH PASS" $(BOUNDARY_DIR)/boundary.log
 
 boundary-bad: boundary-busy-late boundary-ack-write boundary-ack-late
@@ -413,7 +527,7 @@ survivor-cases:
 	mkdir -p $(SURVIVOR_DIR)
 	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_quiet,$(SURVIVOR_DIR)/quiet.log) || { tail -20 $(SURVIVOR_DIR)/quiet.log; exit 1; }
 	grep -H "^BENCH PASS" $(SURVIVOR_DIR)/quiet.log
-	$(call chip_sim,$(BOUNDARY_FILES),+test=bist,$(SURVIVOR_DIR)/bist.log) || { tail -20 $(SURVIVOR_DIR)/bist.log; exit 1; }
+	$(call chip_sim,$(CHIP_FILES),+test=bist,$(SURVIVOR_DIR)/bist.log) || { tail -20 $(SURVIVOR_DIR)/bist.log; exit 1; }
 	grep -H "^BENCH PASS" $(SURVIVOR_DIR)/bist.log
 
 survivor-cases-bad:
@@ -427,7 +541,7 @@ survivor-cases-bad:
 	! cmp -s rtl/mbist.sv $(SURVIVOR_DIR)/hold/mbist.sv
 	sed $(SURVIVOR_NO_READY_CHECK) rtl/rx_front.sv > $(SURVIVOR_DIR)/hold/rx_front.sv
 	! cmp -s rtl/rx_front.sv $(SURVIVOR_DIR)/hold/rx_front.sv
-	! $(call chip_sim,$(filter-out rtl/mbist.sv rtl/rx_front.sv,$(BOUNDARY_FILES)) $(SURVIVOR_DIR)/hold/mbist.sv $(SURVIVOR_DIR)/hold/rx_front.sv,+test=bist,$(SURVIVOR_DIR)/hold/run.log)
+	! $(call chip_sim,$(filter-out rtl/mbist.sv rtl/rx_front.sv,$(CHIP_FILES)) $(SURVIVOR_DIR)/hold/mbist.sv $(SURVIVOR_DIR)/hold/rx_front.sv,+test=bist,$(SURVIVOR_DIR)/hold/run.log)
 	grep -m 3 -E "stream [0-7] (estimate|trellis) pass (starts at|read) word [0-9]*" $(SURVIVOR_DIR)/hold/run.log
 	grep "^BENCH FAIL" $(SURVIVOR_DIR)/hold/run.log
 
@@ -451,7 +565,7 @@ bench-exit-bad:
 	grep "^BENCH FAIL [0-9]* errors" $(EXIT_BAD_DIR)/engine/run.log
 	sed $(EXIT_BAD_NO_JOB) rtl/sched.sv > $(EXIT_BAD_DIR)/watchdog/sched.sv
 	! cmp -s rtl/sched.sv $(EXIT_BAD_DIR)/watchdog/sched.sv
-	! $(call chip_sim,$(filter-out rtl/sched.sv,$(BOUNDARY_FILES)) $(EXIT_BAD_DIR)/watchdog/sched.sv,+test=bist,$(EXIT_BAD_DIR)/watchdog/run.log)
+	! $(call chip_sim,$(filter-out rtl/sched.sv,$(CHIP_FILES)) $(EXIT_BAD_DIR)/watchdog/sched.sv,+test=bist,$(EXIT_BAD_DIR)/watchdog/run.log)
 	grep "^BENCH ERROR: watchdog expired in run bist" $(EXIT_BAD_DIR)/watchdog/run.log
 	grep "^BENCH FAIL" $(EXIT_BAD_DIR)/watchdog/run.log
 
