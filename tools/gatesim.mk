@@ -110,7 +110,11 @@ POWER_UP_MODELS := -DFUNCTIONAL \
 # The netlists' registers are the kit's sequential tables, which the
 # two-state start garbles, so -initreg draws their start instead.
 POWER_UP_SIM = timeout $(POWER_UP_TIMEOUT) poppy sim --top aisrx_tb --timescale 1ns/1ps --threads 1 --build-threads 1 -nospecify
-power_up_rtl_sim = $(POWER_UP_SIM) --two-state=random:$(2) --two-state-module aisrx $(1) $(POWER_UP_BENCH) $(POWER_UP_MODELS)
+
+# The RTL runs bind the MESSAGE watch into the core. The netlists keep no
+# names for it.
+POWER_UP_WATCH := tests/chip/message_watch.sv
+power_up_rtl_sim = $(POWER_UP_SIM) --two-state=random:$(2) --two-state-module aisrx $(1) $(POWER_UP_WATCH) $(POWER_UP_BENCH) $(POWER_UP_MODELS)
 power_up_gate_sim = $(POWER_UP_SIM) -initreg random:$(2) $(1) $(POWER_UP_BENCH) $(POWER_UP_MODELS)
 
 # $(call power_up_logs,KIND) lists one log for each run and seed.
