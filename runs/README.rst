@@ -907,6 +907,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - ci-10
+     - 70d5c09
+     - both
+     - the CI checks without the ECO's, with the MESSAGE watch runs and the
+       register file's unit bench, on five cores beside other runs: passed
+       in 27 min 29 s, 32 of 32 checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -4,10 +4,11 @@ CI run times
 CI now runs its checks side by side (``scripts/ci_checks.py``). Each check
 is one make call with its own log in ``build/ci``, and starts once the
 checks it reads from have passed and its threads fit into the cores that
-``nproc`` gives. It also runs the ECO's tests and twins, and the bench,
-coverage and mutant checks on the ECO's patched copy. Every run below is
-``make ci`` on a clean clone with its own build folder, on the 15-core
-machine while other jobs ran on it (a DRC run on four cores among them).
+``nproc`` gives. Up to run ci-9 it also ran the ECO's tests and twins, and
+the bench, coverage and mutant checks on the ECO's patched copy. Every run
+below up to ci-9 is ``make ci`` on a clean clone with its own build folder,
+on the 15-core machine while other jobs ran on it (a DRC run on four cores
+among them).
 The load is ``uptime``'s one-minute average at the start and at the end.
 
 .. list-table::
@@ -44,6 +45,12 @@ The load is ``uptime``'s one-minute average at the start and at the end.
      - 7.5, 8.4
      - 15 (mutants 5, 4 and 2, other checks 1 or 2)
      - passed, 34 of 34 checks
+   * - ci-10
+     - 70d5c09
+     - 27 min 29 s
+     - 9.3, 5.3
+     - 5 (mutants 2 and 1, other checks 1 or 2)
+     - passed, 32 of 32 checks
 
 Run ci-5 ran each check of the old list and each new ECO check alone, with
 its processor time taken, to find what the checks really use. The mutant
@@ -188,3 +195,72 @@ Notes
   by a failing command, the summary gave ``eco-src`` as failed with the end
   of its log, ``eco-unit-bad`` as not run, and ``CI FAIL: 2 of 2 jobs
   failed``.
+
+Without the ECO's checks
+------------------------
+
+The tree's RTL and tests now carry release 1.3's change, so CI leaves out
+the patched copy and the eight checks that read it. Six checks of the tree
+take the place of the ECO's tests:
+
+- ``chip-runs``, every chip bench run with the MESSAGE watch, on 2 threads
+- ``regs-unit``, the register file's unit bench
+- ``message-race-bad``, ``message-guard-bad`` (2 threads),
+  ``message-watch-bad`` and ``regs-unit-bad``, each on a copy of
+  ``rtl/regs.sv`` with one planted fault
+
+The chip's mutant run now takes a third of the cores, as the ECO's did, and
+the engine's keeps two fifteenths, which on five cores gives two threads and
+one.
+
+Run ci-10 is the scheduler on commit 70d5c09 in a work tree with an empty
+build folder, held to five cores (``scripts/ci_checks.py --cores 5
+ENGINE_VIEWS_FROM=committed``, the call of ``make ci`` with five in place
+of ``nproc``). Other runs shared the machine, and the one-minute load
+reached 17.5 during the run. All 32 checks passed in 27 min 29 s (1,649 s)
+with 7,118 processor seconds in all. The chip's mutant run set the length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Threads
+     - Run ci-10 (s)
+     - Processor (s)
+   * - ``mutants-aisrx``
+     - 2
+     - 1,371
+     - 2,607
+   * - ``mutants-engine``
+     - 1
+     - 869
+     - 856
+   * - ``power-up-gate``
+     - 2
+     - 589
+     - 1,170
+   * - ``power-up-rtl``, ``power-up-rtl-bad``
+     - 2 each
+     - 263, 241
+     - 524, 478
+   * - ``bench-aisrx``, ``bench-engine``
+     - 2 each
+     - 221, 135
+     - 398, 247
+   * - ``chip-runs``
+     - 2
+     - 46
+     - 139
+   * - ``message-guard-bad``, ``message-race-bad``, ``message-watch-bad``
+     - 2, 1, 1
+     - 13, 9, 4
+     - 45, 12, 5
+   * - ``regs-unit``, ``regs-unit-bad``
+     - 1 each
+     - 1, 1
+     - 0, 0
+
+``make ci-bad`` passed on the same commit: with every make call replaced by
+a failing command, the engine's synthesis failed with the end of its log,
+its placement was reported as not run, and the summary gave ``CI FAIL: 2 of
+2 jobs failed``. Not run: ``make ci`` on all 15 cores, and on a clean clone.
