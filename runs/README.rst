@@ -907,6 +907,19 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - ci-10
+     - 70d5c09
+     - both
+     - the CI checks without the ECO's, with the MESSAGE watch runs and the
+       register file's unit bench, on five cores beside other runs: passed
+       in 27 min 29 s, 32 of 32 checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
    * - window-1
      - 2063c7c
      - chip
