@@ -431,6 +431,18 @@ survivor-cases-bad:
 	grep -m 3 -E "stream [0-7] (estimate|trellis) pass (starts at|read) word [0-9]*" $(SURVIVOR_DIR)/hold/run.log
 	grep "^BENCH FAIL" $(SURVIVOR_DIR)/hold/run.log
 
+# ENGINE PAYLOADS
+# Case engine_payloads on the engine's own bench: clean bursts of payloads with
+# many level changes and of a 56-bit pattern, and a few at 16 dB and 900 Hz,
+# each of which must give its record.
+PAYLOADS_DIR := build/unit/payloads
+
+.PHONY: engine-payloads
+engine-payloads:
+	mkdir -p $(PAYLOADS_DIR)
+	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_payloads,$(PAYLOADS_DIR)/engine.log) || { grep "^ERROR" $(PAYLOADS_DIR)/engine.log; tail -3 $(PAYLOADS_DIR)/engine.log; exit 1; }
+	grep -H "^BENCH PASS" $(PAYLOADS_DIR)/engine.log
+
 # FAILING RUNS
 # A failing run must end with a non-zero exit as well as its BENCH FAIL line.
 # The engine bench runs case engine_clean on a copy of the frame unit whose

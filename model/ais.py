@@ -107,6 +107,56 @@ def assignment(rng):
     return pack_fields(fields)
 
 
+def moored_report(rng, mmsi):
+    """Message 1 of a moored ship (navigational status 5, ROT, SOG and COG 0,
+    heading not available), 168 bits in message order."""
+    fields = [
+        (1, 6), (0, 2), (mmsi, 30),
+        (5, 4),                               # moored
+        (0, 8), (0, 10),
+        (int(rng.integers(0, 2)), 1),
+        (int(rng.integers(-180 * 600000, 180 * 600000)), 28),
+        (int(rng.integers(-90 * 600000, 90 * 600000)), 27),
+        (0, 12), (511, 9),
+        (int(rng.integers(0, 60)), 6),
+        (0, 2), (0, 3),
+        (int(rng.integers(0, 2)), 1),
+        (int(rng.integers(0, 1 << 19)), 19),
+    ]
+    return pack_fields(fields)
+
+
+def six_bit_text(text, characters):
+    """Six-bit ASCII of the standard, padded with '@' (code 0)."""
+    codes = [ord(c) - 64 if ord(c) >= 64 else ord(c) for c in text.ljust(characters, "@")]
+    return pack_fields((code, 6) for code in codes)
+
+
+def static_data_a(mmsi, name):
+    """Message 24 part A, 168 bits in message order."""
+    return pack_fields([(24, 6), (0, 2), (mmsi, 30), (0, 2)]) + six_bit_text(name, 20) + [0] * 8
+
+
+def sparse_payload(rng, length, ones):
+    """Random air-order payload with about `ones` of its bits set."""
+    return [int(bit) for bit in rng.random(length) < ones]
+
+
+# A 56-bit payload in air order, about half ones.
+PATTERN_56 = bits_from_int(0x29F39A2F353328, 56)
+
+
+def estimate_payloads(rng):
+    """Named air-order payloads of many level changes, or of a fixed pattern,
+    that a clean burst must decode with whatever its data."""
+    mmsi = int(rng.integers(200000000, 780000000))
+    return [("72 zeros", [0] * 72),
+            ("168 zeros", [0] * 168),
+            ("message 24A ANNA", air_order(static_data_a(mmsi, "ANNA"))),
+            ("message 1 moored", air_order(moored_report(rng, mmsi))),
+            ("56-bit pattern", list(PATTERN_56))]
+
+
 MESSAGE_MAKERS = {168: position_report, 72: utc_inquiry, 96: assignment}
 
 
@@ -306,6 +356,7 @@ class Burst:
     expected: bool = True
     bits: list = field(default_factory=list, repr=False)
     training_offset: int = RAMP_BITS
+    level: int = 1              # NRZI level of the ramp-up
 
     def __post_init__(self):
         if not self.bits:
@@ -340,7 +391,7 @@ def burst_samples(burst, num_samples, samples_per_bit=SAMPLES_PER_BIT, channel_h
     channel_hz is given (0.0 for the burst at zero frequency)."""
     scale = samples_per_bit / SAMPLES_PER_BIT
     start = burst.start * scale
-    levels = nrzi_encode(burst.bits)
+    levels = nrzi_encode(burst.bits, burst.level)
     first = max(0, int(math.floor(start)) - 1)
     last = min(num_samples, int(math.ceil(start + (len(levels) + 1) * samples_per_bit)))
     out = np.zeros(num_samples, dtype=complex)

@@ -259,6 +259,12 @@ module engine_tb;
                saw_last, saw_crc, saw_length);
       errors++;
     end
+
+    // A missing record is skipped, so that the next job's record is compared with its own.
+    if (expected == 4'd0 && !saw_last && record_word == record_start) begin
+      record_word = record_start + 2 + (int'(records[record_start + 1][7:0]) + 31) / 32;
+      record_start = record_word;
+    end
     $display("job %0d: outcome %0d in %0d cycles", number, expected, job_cycles);
     if (job_cycles > worst_cycles) begin
       worst_cycles = job_cycles;

@@ -14,6 +14,7 @@ sys.path.insert(0, HERE)
 
 import ais  # noqa: E402
 import engine_model  # noqa: E402
+import receiver  # noqa: E402
 from frontend_model import TAPS, chan_model  # noqa: E402
 
 CASES = os.path.join(HERE, "..", "cases")
@@ -51,6 +52,21 @@ def scheduled_job(burst, shift_bits, error_samples):
     start = (training - 4) // 2
     timestamp = int(ais.DECIMATION * training + ais.DECIMATION - 1 - CHAN_DELAY)
     return start, timestamp
+
+
+def reference_decode(words, burst):
+    """Outcome of the floating-point receiver on a stream's ring words: the
+    status of its decode at the burst's training sequence, or 'nosync'."""
+    baseband = ais.baseband_from_words(words)
+    status = "nosync"
+    for hit in receiver.sync_detect(baseband):
+        result = receiver.decode_burst(baseband, hit, burst.stream, len(TAPS))
+        if abs(result.training_time - burst.training_start) > TIMESTAMP_TOLERANCE:
+            continue
+        if result.status == "ok" and result.payload != list(burst.payload):
+            return "wrong payload"
+        status = result.status
+    return status
 
 
 def job_image(words, start):
@@ -106,11 +122,13 @@ class Case:
         self.sync_rng = np.random.default_rng(seed + 1000)
         self.jobs = []
 
-    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None, hold=0, quiet=0):
+    def add(self, words, start, timestamp, burst, expected, payload=None, ring_base=None, hold=0, quiet=0,
+            reference=False):
         """One job: its ring image, start word, timestamp and the expected outcome.
         With no expected outcome given, the model's is taken. A job with a hold
         has the last word of its trellis pass acknowledged that many cycles late.
-        A quiet job has its first image words set to zero."""
+        A quiet job has its first image words set to zero. A reference job is
+        held to the floating-point receiver instead of the engine model."""
         base = int(self.rng.integers(0, 512)) if ring_base is None else ring_base
         image = job_image(words, start)
         image[:quiet] = [0] * quiet
@@ -131,15 +149,18 @@ class Case:
             job["late"] = LateEstimate(stale).run(ring, base, burst.stream, timestamp)[0]
         if quiet:
             job["kept"] = KeepsQuiet().run(ring, base, burst.stream, timestamp)[0]
+        if reference:
+            job["reference"] = reference_decode(words, burst)
+            job["frequency"] = model.trace["frequency"]
         self.jobs.append(job)
 
     def burst(self, stream, payload, amplitude, freq_offset, ebn0=None, offset_bits=0,
-              extra=(), slot_start=2048.0, bits=None):
+              extra=(), slot_start=2048.0, bits=None, level=1):
         """A burst through the channelizer, plus any other bursts of its antenna."""
         phase = float(self.rng.uniform(0, 2 * math.pi))
         kwargs = dict(bits=bits) if bits is not None else {}
         burst = ais.Burst(stream=stream, start=slot_start + float(self.rng.uniform(0, 8)), payload=payload,
-                          amplitude=amplitude, freq_offset=freq_offset, phase=phase, **kwargs)
+                          amplitude=amplitude, freq_offset=freq_offset, phase=phase, level=level, **kwargs)
         noise_sigma = amplitude * math.sqrt(ais.SAMPLES_PER_BIT / (2 * 10 ** (ebn0 / 10))) if ebn0 else 0.0
         total = int(slot_start) + 3 * ais.SLOT_SAMPLES
         words = channel_ring([burst, *extra], stream, noise_sigma, self.rng, total)
@@ -168,6 +189,15 @@ class Case:
         worst = 0
         for number, job in enumerate(self.jobs):
             outcome, record = job["model"]
+            if "reference" in job:
+                if job["reference"] != job["expected"]:
+                    print(f"{self.name} job {number}: reference receiver gives {job['reference']}, "
+                          f"expected {job['expected']}")
+                    bad += 1
+                if outcome != job["expected"]:
+                    print(f"{self.name} job {number}: note: engine model gives {outcome}, "
+                          f"frequency {job['frequency']}")
+                continue
             want = job["record"]
             miss = 0
             same = True
@@ -371,9 +401,50 @@ def full(case):
         case.add(words, start, timestamp, burst, "ok", payload)
 
 
+# Clean bursts at 700 and 0 Hz of payloads with many level changes, and of a
+# 56-bit pattern, over both NRZI levels and random bit timing and carrier
+# phase, then a few at 16 dB and 900 Hz. The floating-point receiver decodes
+# every one, and so must the engine. The engine model's outcome is printed
+# where it differs, and not judged.
+PAYLOAD_AMPLITUDE = 700.0
+NAMED_DRAWS = 2
+SPARSE_DRAWS = 8
+PATTERN_DRAWS = 24
+NOISY_EBN0 = 16.0
+NOISY_OFFSET = 900.0
+
+
+def payloads(case):
+    named = ais.estimate_payloads(case.rng)
+    pattern = named[-1][1]
+    jobs = []
+    for name, payload in named[:-1]:
+        jobs += [(payload, level, None) for _ in range(NAMED_DRAWS) for level in (1, -1)]
+    for number in range(SPARSE_DRAWS):
+        ones = float(case.rng.uniform(0.1, 0.3))
+        jobs.append((ais.sparse_payload(case.rng, 168, ones), 1 - 2 * (number % 2), None))
+    jobs += [(pattern, 1 - 2 * (number % 2), None) for number in range(PATTERN_DRAWS)]
+    noisy = [payload for name, payload in named] + [ais.sparse_payload(case.rng, 168, 0.2) for _ in range(2)]
+    noisy.append(pattern)
+    jobs += [(payload, 1 - 2 * (number % 2), NOISY_OFFSET * (1 - 2 * (number // 2 % 2)))
+             for number, payload in enumerate(noisy)]
+
+    # A noisy draw that the reference receiver misses is drawn again.
+    for number, (payload, level, offset) in enumerate(jobs):
+        ebn0 = NOISY_EBN0 if offset is not None else None
+        while True:
+            words, start, timestamp, burst = case.burst(number % 8, payload, PAYLOAD_AMPLITUDE, offset or 0.0,
+                                                        ebn0=ebn0, level=level)
+            case.add(words, start, timestamp, burst, "ok", payload, reference=True)
+            if ebn0 is None or case.jobs[-1]["reference"] == "ok":
+                break
+            case.jobs.pop()
+
+
 MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
           "engine_threshold": (threshold, 14), "engine_window": (window, 15),
-          "engine_carryover": (carryover, 16), "engine_full": (full, 17), "engine_quiet": (quiet, 18)}
+          "engine_carryover": (carryover, 16), "engine_full": (full, 17), "engine_quiet": (quiet, 18),
+          "engine_payloads": (payloads, 19)}
 
 
 def main():
