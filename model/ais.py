@@ -266,6 +266,17 @@ def deframe(bits):
     return payload, "ok"
 
 
+def flag_end(bits):
+    """Bits after the start flag up to and including the end flag, or None
+    when no end flag is found."""
+    ones = 0
+    for k, bit in enumerate(bits):
+        ones = ones + 1 if bit else 0
+        if ones == 6:
+            return k + 2
+    return None
+
+
 # NRZI
 
 def nrzi_encode(bits, level=1):

@@ -242,6 +242,92 @@ def case_lengths():
                 "over 168 bits", sigma=[quiet] * 4, exact_hits=True)
 
 
+# Clean bursts at 700 and 0 Hz: the all-zero payloads, message 24A of ANNA and
+# message 1 of a moored ship at both NRZI levels, random payloads of 10 to 30%
+# ones, and the 56-bit pattern, at random bit timing and carrier phase.
+PAYLOAD_AMPLITUDE = 700.0
+
+
+def level_burst(rng, stream, start, payload, amplitude, freq, level, note):
+    return ais.Burst(stream=stream, start=start + rng.uniform(0.0, 2.0) * ais.SAMPLES_PER_BIT, payload=payload,
+                     amplitude=amplitude, freq_offset=freq, phase=rng.uniform(0, 2 * np.pi), level=level,
+                     note=note)
+
+
+def case_payloads():
+    rng = np.random.default_rng(2101)
+    named = ais.estimate_payloads(rng)
+    rounds = [[(payload, level, name) for name, payload in named[:-1] for level in (1, -1)]]
+    rounds.append([(ais.sparse_payload(rng, 168, rng.uniform(0.1, 0.3)), 1 - 2 * (stream % 2), "sparse")
+                   for stream in range(8)])
+    rounds += [[(named[-1][1], 1 - 2 * ((stream + slot) % 2), named[-1][0]) for stream in range(8)]
+               for slot in range(2)]
+    bursts = [level_burst(rng, stream, slot_start(slot), payload, PAYLOAD_AMPLITUDE, 0.0, level, note)
+              for slot, group in enumerate(rounds) for stream, (payload, level, note) in enumerate(group)]
+    return Case("payloads", 2101, slot_start(len(rounds)) + 256, bursts,
+                "clean bursts at 0 Hz: 72 and 168-bit all-zero payloads, message 24A and a moored message 1 "
+                "at both NRZI levels, 168 bits of 10 to 30% ones, and a 56-bit pattern",
+                sigma=[0.0] * 4)
+
+
+# Each burst's bit timing and carrier phase come from a generator of its own,
+# seeded with NOISY_SEED + 100 x burst + draw. The draws are the first at which
+# the burst keeps a sync score of 29 or more at every decimation phase with
+# both filters, which few draws do at this corner.
+NOISY_SEED = 2201
+NOISY_DRAWS = (1, 0, 4, 34, 1, 7)
+
+
+def case_payloads_noisy(draws=NOISY_DRAWS):
+    rng = np.random.default_rng(NOISY_SEED)
+    named = ais.estimate_payloads(rng)
+    group = [(payload, name) for name, payload in named]
+    group.insert(4, (ais.sparse_payload(rng, 168, 0.2), "sparse"))
+    amplitude = ais.amplitude_for(16.0, NOISE_SIGMA)
+    bursts = []
+    for number, ((payload, note), draw) in enumerate(zip(group, draws)):
+        source = np.random.default_rng(NOISY_SEED + 100 * number + draw)
+        bursts.append(level_burst(source, (2 * number) % 8 + number // 4, slot_start(0), payload, amplitude,
+                                  900.0 * (1 - 2 * (number % 2)), 1 - 2 * (number // 2 % 2), note))
+    return Case("payloads_noisy", NOISY_SEED, slot_start(1) + 256, bursts,
+                "the payloads of case payloads and 168 bits of 20% ones at Eb/N0 16 dB and 900 Hz, "
+                "both signs and NRZI levels")
+
+
+def stuffed_bits(rng, length, stuffing):
+    """Random payload that needs exactly `stuffing` stuffing bits."""
+    while True:
+        payload = ais.sparse_payload(rng, length, rng.uniform(0.6, 1.0))
+        if ais.stuffing_count(payload) == stuffing:
+            return payload
+
+
+# Messages whose end flag ends within the trellis window, up to its last bit (248
+# bits from the training sequence), and others 1 to 8 bits past it, which are
+# length errors. Bursts on a stream are 304 bits apart, so that a ramp-down
+# past the slot never meets the next burst.
+WINDOW_INSIDE = [(168, stuffing) for stuffing in (20, 21, 22, 23, 24, 24)] + \
+    [(160, stuffing) for stuffing in (28, 30, 31, 32, 32)]
+WINDOW_PAST = [(168, stuffing) for stuffing in range(25, 33)]
+
+
+def case_window():
+    rng = np.random.default_rng(2301)
+    frames = [(length, stuffing, True) for length, stuffing in WINDOW_INSIDE]
+    frames += [(length, stuffing, False) for length, stuffing in WINDOW_PAST]
+    bursts = []
+    for number, (length, stuffing, inside) in enumerate(frames):
+        start = (number // 8) * LENGTH_ROUND_SAMPLES + LEAD
+        burst = level_burst(rng, number % 8, start, stuffed_bits(rng, length, stuffing), PAYLOAD_AMPLITUDE,
+                            0.0, 1 - 2 * (number % 2), "inside" if inside else "past the window")
+        burst.expected = inside
+        bursts.append(burst)
+    return Case("window", 2301, 3 * LENGTH_ROUND_SAMPLES, bursts,
+                "168-bit messages with 20 to 24 stuffing bits and 160-bit ones with up to 32, ending up to "
+                "the trellis window's last bit, and 168-bit ones ending 1 to 8 bits past it, clean at 0 Hz",
+                sigma=[0.0] * 4)
+
+
 CASES = {
     "full": case_full,
     "idle": case_idle,
@@ -255,6 +341,9 @@ CASES = {
     "queue": case_queue,
     "fullmatch": case_fullmatch,
     "lengths": case_lengths,
+    "payloads": case_payloads,
+    "payloads_noisy": case_payloads_noisy,
+    "window": case_window,
 }
 
 
@@ -306,13 +395,15 @@ def build(case, out_dir):
                 scores[variant] = max(scores[variant], r.hit.score)
         sync = min(scores)
         error = decodes[0].training_time - burst.training_start if decodes else float("nan")
+        sigma = case.sigma[burst.antenna]
+        ebn0 = ais.ebn0_db(burst.amplitude, sigma) if sigma else float("inf")
         if variants == VARIANTS and sync >= case.sync_margin:
             if burst.expected:
                 records.append(ais.record_words(burst.stream, burst.training_start, burst.payload))
         else:
             failures.append(f"stream {burst.stream} at {burst.training_start}")
         print(f"  {burst.stream:6d}  {burst.training_start:8d}  {len(burst.payload):4d}  "
-              f"{burst.stuffing:5d}  {ais.ebn0_db(burst.amplitude, case.sigma[burst.antenna]):5.1f}  "
+              f"{burst.stuffing:5d}  {ebn0:5.1f}  "
               f"{burst.freq_offset:9.0f}  {sync:4d}  {variants:4d}/{VARIANTS}  {error:10.1f}  {burst.note}")
 
     for variant, r in found:

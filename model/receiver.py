@@ -222,6 +222,13 @@ def decode_burst(x, hit, stream, filter_length=ais.FILTER_TAPS):
     if best_errors > 4:
         return Decoded(stream, hit, "nosync", [], training_time, freq_hz, best_errors)
     payload, status = ais.deframe(bits[best_offset + len(pattern):])
+
+    # The chip's trellis window ends 248 bits after the training sequence's
+    # first bit, so a frame whose end flag ends later is a length error even
+    # where the model's longer window holds it.
+    end = ais.flag_end(bits[best_offset + len(pattern):])
+    if status != "length" and end is not None and len(pattern) + end > TRELLIS_BITS:
+        payload, status = None, "length"
     return Decoded(stream, hit, status, payload or [], training_time, freq_hz, best_errors)
 
 
