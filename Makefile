@@ -443,6 +443,17 @@ engine-payloads:
 	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_payloads,$(PAYLOADS_DIR)/engine.log) || { grep "^ERROR" $(PAYLOADS_DIR)/engine.log; tail -3 $(PAYLOADS_DIR)/engine.log; exit 1; }
 	grep -H "^BENCH PASS" $(PAYLOADS_DIR)/engine.log
 
+# Runs payloads, payloads_noisy and window of the chip bench, one at a time.
+RECEIVER_RUNS := payloads payloads_noisy window
+
+.PHONY: receiver-runs
+receiver-runs:
+	mkdir -p $(PAYLOADS_DIR)
+	status=0; for run in $(RECEIVER_RUNS); do \
+	  $(call chip_sim,$(BOUNDARY_FILES),+test=$$run,$(PAYLOADS_DIR)/$$run.log) || status=1; \
+	  grep -H "^BENCH \(PASS\|FAIL\)" $(PAYLOADS_DIR)/$$run.log || status=1; \
+	done; exit $$status
+
 # FAILING RUNS
 # A failing run must end with a non-zero exit as well as its BENCH FAIL line.
 # The engine bench runs case engine_clean on a copy of the frame unit whose

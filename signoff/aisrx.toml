@@ -142,6 +142,23 @@ input_ns = [0.0, 4.34]
 name = ["u_pad_east_spi_miso/pad", "u_pad_east_irq/pad", "g_pad_east_scan_out*/pad"]
 reason = "the pads' Liberty capacitance limit (2.1 to 2.6 pF at the slow corner) lies below the 10 pF board load, while their tables reach 15 and 30 pF"
 
+# RECEIVER RUNS
+# The chip bench's runs for the frequency estimate over payloads with many
+# level changes and for the end of the trellis window. They stand here
+# because design.json holds the bench's limit of twelve runs.
+[[extra_bench]]
+top = "aisrx_tb"
+files = [
+  "tb/spi_host.sv",
+  "tb/lane_driver.sv",
+  "tb/record_checker.sv",
+  "tb/ring_reference.sv",
+  "tb/burst_read_checker.sv",
+  "tb/aisrx_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=payloads", "+test=payloads_noisy", "+test=window"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -826,6 +826,55 @@ module aisrx_tb;
     decode_case("neighbour", lane_period_ns, THRESHOLD_RESET);
   endtask
 
+  // RUN: PAYLOADS
+  // Every burst must give its record whatever its data, clean at 0 Hz and at
+  // the 16 dB, 900 Hz corner.
+
+  task automatic run_payloads();
+    decode_case("payloads", lane_period_ns, THRESHOLD_RESET);
+  endtask
+
+  task automatic run_payloads_noisy();
+    decode_case("payloads_noisy", lane_period_ns, THRESHOLD_RESET);
+  endtask
+
+  // RUN: TRELLIS WINDOW
+  // Frames that end on the window's last bit or before give their records,
+  // and the eight that end 1 to 8 bits past it give length errors, at the
+  // port limit and at a third of its rate.
+  localparam int WINDOW_PAST = 8;
+
+  task automatic run_window();
+    decode_case_rejects("window", lane_period_ns, WINDOW_PAST);
+    decode_case_rejects("window", 3.0 * lane_period_ns, WINDOW_PAST);
+  endtask
+
+  // Every burst of the case gives one hit, and all but `rejects` of them a
+  // record. The others end as length errors.
+  task automatic decode_case_rejects(input string name, input real period_ns, input int rejects);
+    logic [31:0] counters [0:9];
+    string run;
+    run = $sformatf("%s at %0.2f ns", name, period_ns);
+    chip_reset();
+    write_reg(IRQ_ENABLE, 32'd1 << MESSAGE);
+    load_case(name);
+    set_lane_period(period_ns);
+    run_case(lane_periods(0) + TAIL_PERIODS);
+    settle(60000);
+    finish_records(0);
+    read_counters(counters);
+    expect_value({run, " MSG_COUNT"}, counters[0], u_check.received_count);
+    expect_value({run, " CRC_ERRORS"}, counters[1], 0);
+    expect_value({run, " LENGTH_ERRORS"}, counters[2], rejects);
+    expect_value({run, " HIT_COUNT"}, counters[3], u_check.expected_count + rejects);
+    expect_value({run, " QUEUE_DROPS"}, counters[4], 0);
+    expect_value({run, " RING_OVERRUNS"}, counters[5], 0);
+    expect_value({run, " LANE0_OVERFLOWS"}, counters[6], 0);
+    expect_value({run, " LANE1_OVERFLOWS"}, counters[7], 0);
+    expect_value({run, " FRAME_ERRORS"}, counters[8], 0);
+    expect_value({run, " records"}, u_check.received_count, u_check.expected_count);
+  endtask
+
   // RUN: SPI, REGISTERS AND INTERRUPT
 
   task automatic spi_first_frames();
@@ -2500,6 +2549,9 @@ module aisrx_tb;
       "idle":    run_idle();
       "partial": run_partial();
       "impair":  run_impair();
+      "payloads": run_payloads();
+      "payloads_noisy": run_payloads_noisy();
+      "window":  run_window();
       "spi":     run_spi();
       "bist":    run_bist();
       "resets":  run_resets();
