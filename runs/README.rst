@@ -907,6 +907,31 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - defects-1
+     - 6b425f9 (RTL of 85bd802)
+     - both
+     - engine case ``engine_payloads`` (``make engine-payloads``) and chip
+       bench runs ``payloads``, ``payloads_noisy`` and ``window`` (``make
+       receiver-runs``) in the simulator: all four fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects
+   * - defects-2
+     - the same
+     - chip
+     - ``make bench-aisrx``: bench passes, coverage stops on the first
+       failing extra run, the three logs as in defects-1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
