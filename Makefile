@@ -451,7 +451,8 @@ receiver-runs:
 	mkdir -p $(PAYLOADS_DIR)
 	status=0; for run in $(RECEIVER_RUNS); do \
 	  $(call chip_sim,$(BOUNDARY_FILES),+test=$$run,$(PAYLOADS_DIR)/$$run.log) || status=1; \
-	  grep -H "^BENCH \(PASS\|FAIL\)" $(PAYLOADS_DIR)/$$run.log || status=1; \
+	  grep -H "^BENCH PASS" $(PAYLOADS_DIR)/$$run.log || \
+	    { grep -H -m 30 "BENCH ERROR\|missing record\|^BENCH FAIL" $(PAYLOADS_DIR)/$$run.log; status=1; }; \
 	done; exit $$status
 
 # FAILING RUNS
