@@ -242,9 +242,10 @@ def case_lengths():
                 "over 168 bits", sigma=[quiet] * 4, exact_hits=True)
 
 
-# Clean bursts at 700 and 0 Hz: the all-zero payloads, message 24A of ANNA and
-# message 1 of a moored ship at both NRZI levels, random payloads of 10 to 30%
-# ones, and the 56-bit pattern, at random bit timing and carrier phase.
+# Clean bursts at amplitude 700 and 0 Hz: the all-zero payloads, message 24A
+# of ANNA and message 1 of a moored ship at both NRZI levels, random payloads
+# of 10 to 30% ones, and the 56-bit pattern, at random bit timing and carrier
+# phase.
 PAYLOAD_AMPLITUDE = 700.0
 
 
@@ -278,14 +279,14 @@ NOISY_SEED = 2201
 NOISY_DRAWS = (1, 0, 4, 34, 1, 7)
 
 
-def case_payloads_noisy(draws=NOISY_DRAWS):
+def case_payloads_noisy():
     rng = np.random.default_rng(NOISY_SEED)
     named = ais.estimate_payloads(rng)
     group = [(payload, name) for name, payload in named]
     group.insert(4, (ais.sparse_payload(rng, 168, 0.2), "sparse"))
     amplitude = ais.amplitude_for(16.0, NOISE_SIGMA)
     bursts = []
-    for number, ((payload, note), draw) in enumerate(zip(group, draws)):
+    for number, ((payload, note), draw) in enumerate(zip(group, NOISY_DRAWS)):
         source = np.random.default_rng(NOISY_SEED + 100 * number + draw)
         bursts.append(level_burst(source, (2 * number) % 8 + number // 4, slot_start(0), payload, amplitude,
                                   900.0 * (1 - 2 * (number % 2)), 1 - 2 * (number // 2 % 2), note))

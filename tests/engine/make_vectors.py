@@ -401,11 +401,11 @@ def full(case):
         case.add(words, start, timestamp, burst, "ok", payload)
 
 
-# Clean bursts at 700 and 0 Hz of payloads with many level changes, and of a
-# 56-bit pattern, over both NRZI levels and random bit timing and carrier
-# phase, then a few at 16 dB and 900 Hz. The floating-point receiver decodes
-# every one, and so must the engine. The engine model's outcome is printed
-# where it differs, and not judged.
+# Clean bursts at amplitude 700 and 0 Hz of payloads with many level changes,
+# and of a 56-bit pattern, over both NRZI levels and random bit timing and
+# carrier phase, then a few at 16 dB and 900 Hz. The floating-point receiver
+# decodes every one, and so must the engine. The engine model's outcome is
+# printed where it differs, and not judged.
 PAYLOAD_AMPLITUDE = 700.0
 NAMED_DRAWS = 2
 SPARSE_DRAWS = 8
