@@ -107,7 +107,13 @@ counters as the simulator, and stopped with an error on the first::
            error run: run test=payloads of aisrx_tb does not pass: BENCH FAIL, after: BENCH ERROR at 959961 ns: 20 records missing, 0 allowed
 
 The coverage check is listed in signoff/pending until the RTL is mended, so
-no coverage figure was measured.
+no coverage figure was measured. With that row, a second run ended SIGNOFF
+PARTIAL with coverage OPEN.
+
+The engine bench now skips the record of a job that gives none, so that a
+failing job no longer shifts every later comparison. ``make bench-engine``
+(``-j 2``) passed with it: bench 11 of 11, and coverage at 95.7% of lines
+and 92.0% of branches by the engine's own bench, as before.
 
 Model
 -----
@@ -125,5 +131,5 @@ Not run
 
 - The ECO's configuration, whose bench is release 1.3's, carries none of the
   new runs.
-- Mutants, the gate-level bench and the engine's sign-off bench.
+- Mutants and the gate-level bench.
 - The mended RTL. Every test above must pass on it with no change.
