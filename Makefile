@@ -455,6 +455,19 @@ receiver-runs:
 	    { grep -H -m 30 "BENCH ERROR\|missing record\|^BENCH FAIL" $(PAYLOADS_DIR)/$$run.log; status=1; }; \
 	done; exit $$status
 
+# Run window on a copy of the package whose trellis pass reads 256 words, so
+# that frames ending past the window decode. It must fail on their records.
+WINDOW_LONG := "s/TRELLIS_WORDS  = 248;/TRELLIS_WORDS  = 256;/"
+
+.PHONY: window-bad
+window-bad:
+	mkdir -p $(PAYLOADS_DIR)/window-bad
+	sed $(WINDOW_LONG) rtl/aisrx_pkg.sv > $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
+	! cmp -s rtl/aisrx_pkg.sv $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
+	! $(call chip_sim,$(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv $(filter-out rtl/aisrx_pkg.sv,$(BOUNDARY_FILES)),+test=window,$(PAYLOADS_DIR)/window-bad/run.log)
+	grep -m 3 "unexpected record: stream [0-7] length 168" $(PAYLOADS_DIR)/window-bad/run.log
+	grep "^BENCH FAIL" $(PAYLOADS_DIR)/window-bad/run.log
+
 # FAILING RUNS
 # A failing run must end with a non-zero exit as well as its BENCH FAIL line.
 # The engine bench runs case engine_clean on a copy of the frame unit whose

@@ -79,6 +79,7 @@ def job_table():
         Job("boundary-checks-bad", ["boundary-checks-bad"]),
         Job("survivor-cases-bad", ["survivor-cases-bad"]),
         Job("bench-exit-bad", ["bench-exit-bad"]),
+        Job("window-bad", ["window-bad"]),
     ]
 
 
