@@ -932,6 +932,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - receiver_defects
+   * - defects-3
+     - the same
+     - chip
+     - ``make mutants-aisrx``: stops on run ``payloads`` with no mutant on,
+       no mutant judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -95,11 +95,18 @@ turn per bit) shows the estimate moving with the data:
 ``make -C model check`` prints these as notes and judges each job by the
 floating-point receiver, which decodes every one.
 
+Run ``window`` must also fail when frames past the window decode. ``make
+window-bad`` runs it on a copy of the package whose trellis pass reads 256
+words. There all 11 frames inside the window decode, and the six that end 1
+to 6 bits past it give records, which the bench rejects::
+
+   BENCH ERROR at 824744 ns: unexpected record: stream 4 length 168 timestamp 2759 payload f3ffffff
+   counters: 17 records, 0 CRC errors, 2 length errors, 19 hits, 0 queue drops, 0 overruns
+
 Run defects-2: the sign-off bench
 ---------------------------------
 
-``make bench-aisrx`` (``--only lock,design,bench,coverage -j 3``) on commit
-6b425f9. The bench check passed its twelve runs (50 s of runs). Coverage
+``make bench-aisrx BENCH_JOBS=3`` on commit 6b425f9. The bench check passed its twelve runs (50 s of runs). Coverage
 ran the three extra runs in Verilator, which gave the same lines and
 counters as the simulator, and stopped with an error on the first::
 
@@ -111,9 +118,23 @@ no coverage figure was measured. With that row, a second run ended SIGNOFF
 PARTIAL with coverage OPEN.
 
 The engine bench now skips the record of a job that gives none, so that a
-failing job no longer shifts every later comparison. ``make bench-engine``
-(``-j 2``) passed with it: bench 11 of 11, and coverage at 95.7% of lines
+failing job no longer shifts every later comparison. ``make
+bench-engine BENCH_JOBS=2`` passed with it: bench 11 of 11, and coverage at 95.7% of lines
 and 92.0% of branches by the engine's own bench, as before.
+
+Run defects-3: the mutant check
+-------------------------------
+
+``make mutants-aisrx MUTANT_JOBS=3`` on the same RTL. The check
+runs every bench with no mutant on before it draws any, and stopped on the
+extra bench::
+
+   ERROR mutants      0 of 1 items passed, 178 s
+           error run: with no mutant on, run test=payloads of aisrx_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: BENCH ERROR at 959961 ns: 20 records missing, 0 allowed
+
+No chip mutant was judged. The check is listed in signoff/pending beside
+coverage until the RTL is mended, and with that row a second run ended
+SIGNOFF PARTIAL with mutants OPEN.
 
 Model
 -----
@@ -131,5 +152,7 @@ Not run
 
 - The ECO's configuration, whose bench is release 1.3's, carries none of the
   new runs.
-- Mutants and the gate-level bench.
-- The mended RTL. Every test above must pass on it with no change.
+- The gate-level bench, and the mutants of the chip (see defects-3).
+- The mended RTL. Every test above must pass on it with no change, and
+  ``make window-bad`` still edits the line of ``TRELLIS_WORDS`` as it stands
+  at 85bd802, so a mend that changes that line must change the twin too.
