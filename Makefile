@@ -566,6 +566,43 @@ engine-bist-cut-bad:
 	grep -m 1 "^ERROR job 0: [1-9][0-9]* record words taken after the BIST start, expected none" $(ENGINE_BIST_CUT_DIR)/never/run.log
 	grep "^BENCH FAIL" $(ENGINE_BIST_CUT_DIR)/never/run.log
 
+# ENGINE PAYLOADS
+# Case engine_payloads on the engine's own bench: clean bursts of payloads with
+# many level changes and of a 56-bit pattern, and a few at 16 dB and 900 Hz,
+# each of which must give its record.
+PAYLOADS_DIR := build/unit/payloads
+
+.PHONY: engine-payloads
+engine-payloads:
+	mkdir -p $(PAYLOADS_DIR)
+	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_payloads,$(PAYLOADS_DIR)/engine.log) || { grep "^ERROR" $(PAYLOADS_DIR)/engine.log; tail -3 $(PAYLOADS_DIR)/engine.log; exit 1; }
+	grep -H "^BENCH PASS" $(PAYLOADS_DIR)/engine.log
+
+# Runs payloads, payloads_noisy and window of the chip bench, one at a time.
+RECEIVER_RUNS := payloads payloads_noisy window
+
+.PHONY: receiver-runs
+receiver-runs:
+	mkdir -p $(PAYLOADS_DIR)
+	status=0; for run in $(RECEIVER_RUNS); do \
+	  $(call chip_sim,$(CHIP_FILES),+test=$$run,$(PAYLOADS_DIR)/$$run.log) || status=1; \
+	  grep -H "^BENCH PASS" $(PAYLOADS_DIR)/$$run.log || \
+	    { grep -H -m 30 "BENCH ERROR\|missing record\|^BENCH FAIL" $(PAYLOADS_DIR)/$$run.log; status=1; }; \
+	done; exit $$status
+
+# Run window on a copy of the package whose trellis pass reads 256 words, so
+# that frames ending past the window decode. It must fail on their records.
+WINDOW_LONG := "s/TRELLIS_WORDS  = 248;/TRELLIS_WORDS  = 256;/"
+
+.PHONY: window-bad
+window-bad:
+	mkdir -p $(PAYLOADS_DIR)/window-bad
+	sed $(WINDOW_LONG) rtl/aisrx_pkg.sv > $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
+	! cmp -s rtl/aisrx_pkg.sv $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
+	! $(call chip_sim,$(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv $(filter-out rtl/aisrx_pkg.sv,$(CHIP_FILES)),+test=window,$(PAYLOADS_DIR)/window-bad/run.log)
+	grep -m 3 "unexpected record: stream [0-7] length 168" $(PAYLOADS_DIR)/window-bad/run.log
+	grep "^BENCH FAIL" $(PAYLOADS_DIR)/window-bad/run.log
+
 # FAILING RUNS
 # A failing run must end with a non-zero exit as well as its BENCH FAIL line.
 # The engine bench runs case engine_clean on a copy of the frame unit whose

@@ -81,6 +81,7 @@ def job_table():
         Job("engine-bist-cut-bad", ["engine-bist-cut-bad"]),
         Job("bist-cut", ["-j{threads}", "bist-cut"], threads=2),
         Job("bist-cut-bad", ["bist-cut-bad"]),
+        Job("window-bad", ["window-bad"]),
     ]
 
 
