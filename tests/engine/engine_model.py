@@ -14,6 +14,7 @@ UNIT = [round(15 * math.cos(2 * math.pi * i / 256)) for i in range(256)]
 FLAG_FIRST = 16
 FLAG_LAST = 48
 FLAG_NOMINAL = 33                               # flag end with the training sequence 2 to 3 words in
+FRAME_SYMBOLS = 216                             # start flag's end to the slot's last bit
 GOOD_RESIDUE = 0xF0B8
 PM_BITS = 10
 STORED_LAGS = (32, 128)                         # samples, partners of even and odd words
@@ -73,7 +74,7 @@ def crc_step(crc, bit):
 
 
 class Engine:
-    def __init__(self, estimate_words=228, trellis_words=248):
+    def __init__(self, estimate_words=228, trellis_words=256):
         self.estimate_words = estimate_words
         self.trellis_words = min(trellis_words, 256)
         self.trace = {}
@@ -265,7 +266,7 @@ class Engine:
             else:
                 ones = 0
                 data.append(0)
-            if len(data) - 7 > 184:
+            if len(data) - 7 > 184 or m - position >= FRAME_SYMBOLS:
                 return 'length', None
         return 'length', None
 

@@ -5,7 +5,7 @@ module engine_tb;
   localparam int MAX_JOBS = 64;
   localparam int IMAGE_WORDS = 256;
   localparam int ESTIMATE_WORDS = 228;
-  localparam int TRELLIS_WORDS = 248;
+  localparam int TRELLIS_WORDS = 256;
   localparam int MAX_RECORD_WORDS = 1024;
   localparam int RING_LATENCY = 3;
   localparam int CYCLE_LIMIT = 2000;

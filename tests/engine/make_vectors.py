@@ -18,7 +18,7 @@ from frontend_model import TAPS, chan_model  # noqa: E402
 
 CASES = os.path.join(HERE, "..", "cases")
 IMAGE_WORDS = 256                      # ring words kept per job, from its start word
-TRELLIS_WORDS = 248                    # ring words of the trellis pass, one more than its steps
+TRELLIS_WORDS = 256                    # ring words of the trellis pass, one more than its steps
 OUTCOME = {"ok": 0, "crc": 1, "length": 2}
 TIMESTAMP_TOLERANCE = 16               # samples, record word 1 against the training start
 CHAN_DELAY = (len(TAPS) - 1) / 2       # tuner samples
@@ -270,18 +270,25 @@ def threshold(case):
         case.add(words, start, timestamp, burst, None, payload, ring_base=int(rng.integers(0, 512)))
 
 
-def stuffed_payload(rng, stuffing, length=168):
+def stuffed_payload(rng, stuffing, length=168, ones=0.75):
     """Random payload, mostly ones, that needs exactly `stuffing` stuffing bits."""
     while True:
-        payload = [int(bit) for bit in rng.random(length) < 0.75]
+        payload = [int(bit) for bit in rng.random(length) < ones]
         if ais.stuffing_count(payload) == stuffing:
             return payload
 
 
-# 168-bit messages with 19 to 23 stuffing bits, whose end flag closes within the last
-# three symbols of the trellis window.
+# 168-bit messages with 19 to 23 stuffing bits, whose end flag closes within the
+# last six bits of the slot.
 WINDOW_SEED = 3000
 WINDOW_DRAWS = (1, 2, 4, 9, 17, 21)
+
+# Messages whose end flag closes on the slot's last bit (168 bits with 24 stuffing
+# bits, 160 with 32) and ones that close 1, 2 or 8 bits past it, with the sync peak
+# up to 4 bits off.
+SLOT_END_SEED = 3100
+SLOT_END_JOBS = ((168, 24, "ok"), (168, 24, "ok"), (160, 32, "ok"), (160, 32, "ok"),
+                 (168, 25, "length"), (160, 33, "length"), (168, 26, "length"), (168, 32, "length"))
 
 
 def window(case):
@@ -293,6 +300,15 @@ def window(case):
         words, start, timestamp, burst = source.burst(draw % 8, payload, 600.0, float(rng.uniform(-900, 900)),
                                                       offset_bits=offset_bits)
         case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)))
+
+    for number, (length, stuffing, expected) in enumerate(SLOT_END_JOBS):
+        source = Case(case.name, SLOT_END_SEED + number)
+        rng = source.rng
+        payload = stuffed_payload(rng, stuffing, length, ones=0.9 if stuffing < 30 else 0.95)
+        offset_bits = int(rng.integers(-4, 5))
+        words, start, timestamp, burst = source.burst(number % 8, payload, 700.0, float(rng.uniform(-900, 900)),
+                                                      offset_bits=offset_bits)
+        case.add(words, start, timestamp, burst, expected, payload, ring_base=int(rng.integers(0, 512)))
 
 
 # Weak bursts that the model decodes, but not with their estimate one sample
