@@ -13,7 +13,7 @@ package aisrx_pkg;
   localparam int RING_WORDS    = 512;
   localparam int RING_ADDR_BITS = 9;
   localparam int ESTIMATE_WORDS = 228; // training sequence to end flag, 4 stuffing bits
-  localparam int TRELLIS_WORDS  = 248; // training sequence to end of slot
+  localparam int TRELLIS_WORDS  = 256; // from the start word, past the end of the slot
   localparam int DROP_SLACK_WORDS = 32;
   localparam int HIT_QUEUE_DEPTH = 16;
 

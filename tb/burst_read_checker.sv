@@ -1,7 +1,7 @@
 module burst_read_checker;
 
   localparam int ESTIMATE_WORDS = 228;
-  localparam int TRELLIS_WORDS = 248;
+  localparam int TRELLIS_WORDS = 256;
   localparam int ESTIMATE_SPACING = 2;       // the estimate pass asks for a word every other cycle
   localparam int TRELLIS_SPACING = 1;
   localparam int QUIET_CYCLES = 1000;        // a ring read after this long starts a new burst

@@ -38,6 +38,11 @@ module engine_frame (
   // to three words after the job's start word.
   localparam logic [7:0]  FLAG_NOMINAL = 8'd33;
 
+  // The slot's last bit lies this many symbols after the start flag's end.
+  // The trellis pass decodes past it, so an end flag later than that fails
+  // the length check here rather than at the end of the symbols.
+  localparam logic [7:0]  FRAME_SYMBOLS = 8'd216;
+
   typedef enum logic [2:0] {
     IDLE,
     FETCH,
@@ -92,6 +97,7 @@ module engine_frame (
   logic [7:0]   pushed;
   logic [15:0]  crc;
   logic [7:0]   length;
+  logic [7:0]   frame_left;            // symbols to the slot's last bit, the current one included
   logic [4:0]   align_left;
   logic [3:0]   words_left;          // record words still to send, the current one included
   logic [2:0]   payload_words;
@@ -181,7 +187,7 @@ module engine_frame (
               state <= ALIGN;
               length <= pushed - 8'd23;
               align_left <= 5'(8'd23 - pushed);
-            end else if ((push & (pushed == 8'd191)) | last_symbol) begin
+            end else if ((push & (pushed == 8'd191)) | last_symbol | (frame_left == 8'd1)) begin
               state <= IDLE;
               length_error <= 1'b1;
               finished <= 1'b1;
@@ -222,6 +228,11 @@ module engine_frame (
     if (running) begin
       previous <= level;
       flag_shift <= flag_next[6:0];
+    end
+    if (flag_match) begin
+      frame_left <= FRAME_SYMBOLS;
+    end else if (state == FRAME) begin
+      frame_left <= frame_left - 8'd1;
     end
     if (flag_match) begin
       flag_offset <= 6'(symbol - FLAG_NOMINAL);

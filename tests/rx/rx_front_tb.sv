@@ -176,7 +176,7 @@ module rx_front_tb;
   end
 
   // ENGINE MODELS
-  // Each engine reads its burst's 248 words once, back to back, and checks them against the samples sent.
+  // Each engine reads its burst's 256 words once, back to back, and checks them against the samples sent.
   int unsigned jobs = 0;
   int unsigned words_checked = 0;
   int unsigned worst_time_error = 0;

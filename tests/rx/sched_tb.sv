@@ -3,7 +3,7 @@
 module sched_tb;
 
   localparam int ENGINES = 2;
-  localparam int TRELLIS = 248;
+  localparam int TRELLIS = 256;
 
   logic clk = 1'b0;
   always #4.34 clk = ~clk;
@@ -350,7 +350,7 @@ module sched_tb;
     rst_n <= 1'b1;
     lane_rst_n <= 2'b11;
 
-    // Hit in the first cycle after reset, then a dispatch only after 248 words
+    // Hit in the first cycle after reset, then a dispatch only after 256 words
     wait_cycles(1);
     lane_rst_n <= 2'b11;
     clear();
