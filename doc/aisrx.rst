@@ -78,9 +78,9 @@ window, only a strictly higher count restarts it, and it closes 12 bits
 after the best count, so a lone early crossing on a shifted copy of the
 pattern cannot hide the true peak. No new crossing is taken until 32 bits
 past the peak, when the whole pattern has left the correlator. A hit enters the hit queue of
-``sched`` with a timestamp and the ring address of the training sequence.
-Once the ring holds the whole burst, ``sched`` hands the burst to a free
-engine, which reads the ring twice and writes a message record to the FIFO.
+``sched`` with a timestamp and the start word of its job.
+Once the ring holds every word that the engine will read, ``sched`` hands
+the burst to a free engine, which reads the ring twice and writes a message record to the FIFO.
 
 The engine's passes:
 
@@ -90,23 +90,29 @@ The engine's passes:
    all of them. A sample whose I and Q both lie within one LSB of zero has no
    angle and is left out of every sum, and so is a sample after the first 36
    whose magnitude is below half the mean of samples 4 to 35.
-2. Trellis pass. It reads 248 words (the training sequence to the end of the
-   slot), derotates, interpolates to the timing estimate, forms branch
-   metrics and runs the 16-state Viterbi detector for GMSK BT 0.4, one
-   trellis step per cycle. The add-compare-select recursion closes in one
-   cycle with modulo path metrics. Each step writes 16 decisions to the
-   survivor memory.
+2. Trellis pass. It reads 256 words from the job's start word,
+   derotates, interpolates to the timing estimate, forms branch metrics and
+   runs the 16-state Viterbi detector for GMSK BT 0.4, one trellis step per
+   cycle. The add-compare-select recursion closes in one cycle with modulo
+   path metrics. Each step writes 16 decisions to the survivor memory.
 3. Traceback over the survivor memory, NRZI decoding, start-flag search, bit
    unstuffing, CRC-16 as in ITU-R M.1371 (Annex 2, section 3.2.2, packet format), the
    end-flag check and the record.
 
-A message longer than the trellis window fails the length check and is
-counted, not decoded.
+The trellis window runs from the training sequence to the end of its slot,
+248 bits. The job's start word lies 2 to 3 words ahead of the training
+sequence, so 5 to 6 of the 256 words follow the slot's last bit. They carry
+its successors, which the detector needs to decide that bit as well as any
+other, and they keep the slot's end inside the pass for a sync peak up to 4
+bits early. The frame is held to the window from the start flag that was
+found. An end flag that closes more than 216 bits after the start flag's
+last bit lies past the slot's end and fails the length check, as does a
+payload over 168 bits. Such a burst is counted, not decoded.
 
 The receiver decodes bursts with a carrier offset of up to 900 Hz at an
 Eb/N0 of 16 dB or more (500 Hz at 12 dB), at any symbol timing, with up to 24
-stuffing bits inside the trellis window, and at baseband amplitudes from 20
-to 6,400 (a range of 50 dB). The sync detector's one-bit differential
+stuffing bits in a 168-bit message (32 in a 160-bit one), and at baseband
+amplitudes from 20 to 6,400 (a range of 50 dB). The sync detector's one-bit differential
 demodulation sets the offset limit, because 1 kHz adds 37.5 degrees of phase
 per bit to the training sequence's smallest phase step of about 66 degrees. Each pass has its own clock gate, so a decoding engine
 clocks only its active pass. Inside the front pass every CORDIC stage is
@@ -178,23 +184,23 @@ Burst budget
      - Cycles (estimate)
    * - estimate pass, 228 words and pipeline
      - 240
-   * - trellis pass, 248 steps and pipeline
-     - 290
-   * - traceback, 248 steps
-     - 260
+   * - trellis pass, 255 steps and pipeline
+     - 300
+   * - traceback, 255 steps
+     - 270
    * - NRZI, unstuffing, CRC, record of 8 words
      - 250
    * - total
-     - about 1,040, against the specification's 2,000
+     - about 1,060, against the specification's 2,000
 
 At the port limit eight bursts arrive per slot of 24,576 cycles. Two engines
-at 1,040 cycles each are busy about 17% of a slot, so the hit queue and
+at 1,060 cycles each are busy about 17% of a slot, so the hit queue and
 rings never back up in normal operation.
 
-A ring holds 512 words, two slots. A burst occupies 248 words from its
-training sequence. It is dispatched once the write pointer has passed the
-last of them, and a queued burst is dropped when the write pointer comes
-within 32 words of its start. A dispatched burst therefore has at least 32
+A ring holds 512 words, two slots. A burst is dispatched once the write
+pointer has passed the last of the 256 words that the trellis pass reads
+from its start word, and a queued burst is dropped when the write pointer
+comes within 32 words of its start. A dispatched burst therefore has at least 32
 bit periods before it is overwritten, which is 3,072 cycles at the port limit
 and more than an engine needs.
 

@@ -39,7 +39,7 @@ Findings of the first review
        burst 1 kHz off sets the frequency estimate of a weak one.
      - medium
      - The estimate pass covers the burst's own 228 bit periods. The trellis
-       pass reads 248 words (case 11).
+       pass reads on to the slot's end (case 11).
      - Bench run ``review`` (case nearfar): a weak burst followed by one 50 dB
        stronger and 1 kHz off on the same stream, both decoded. Passes
        (run ci-1).
@@ -139,8 +139,9 @@ Cases of the second review
        stored words, the trellis pass reads words 228 to 231 before they are
        written when samples arrive at air rate.
      - high
-     - A burst is fully stored at 248 words from the training sequence, and
-       the trellis pass reads all 248. The estimate pass keeps 228.
+     - A burst is dispatched once the ring holds all 256 words that the
+       trellis pass reads from its start word, which reach past the slot's
+       end. The estimate pass keeps 228.
      - Bench run ``review`` (case stuff8): 8 stuffing bits at twice the lane
        period, where the engine would overtake the writer. Passes (run
        ci-1).

@@ -126,8 +126,9 @@ Address Name                 Access Content
                                     antennas 1 to 3
 0x10    MSG_COUNT            RO     records written to the FIFO
 0x11    CRC_ERRORS           RO     bursts whose CRC failed
-0x12    LENGTH_ERRORS        RO     bursts with no end flag within the trellis
-                                    window, or a payload over 168 bits
+0x12    LENGTH_ERRORS        RO     bursts whose end flag does not close by the
+                                    slot's last bit, 216 bits after the start
+                                    flag, or with a payload over 168 bits
 0x13    HIT_COUNT            RO     hits reported by the sync detectors
 0x14    QUEUE_DROPS          RO     hits dropped because the hit queue was full
 0x15    RING_OVERRUNS        RO     bursts dropped before an engine took them
@@ -322,14 +323,15 @@ clk                 in    1      core clock, gated at the chip level
 rst_n               in    1      reset, active low, asynchronous assertion
 job_valid           in    1      starts a burst; taken when ``job_busy`` is low
 job_stream          in    3      stream of the burst
-job_start           in    9      ring word two bit periods before the training
-                                 sequence's first bit, within one word
+job_start           in    9      ring word 2 to 3 words ahead of the training
+                                 sequence's first bit (the start word)
 job_timestamp       in    32     sample count for record word 1
 job_busy            out   1      high from the job until its record is written, and
                                  while the survivor memory's BIST holds the engine;
                                  from a register
 job_crc_error       out   1      one-cycle pulse: the burst's CRC failed
-job_length_error    out   1      one-cycle pulse: no end flag, or payload over 168 bits
+job_length_error    out   1      one-cycle pulse: no end flag by the slot's end, or a
+                                 payload over 168 bits
 ring_req            out   1      read request, held until it is taken; from a register.
                                  No two engines hold one stream: the scheduler
                                  dispatches no burst of a stream that an engine reads
@@ -347,7 +349,8 @@ msg_valid           out   1      ``msg_data`` is valid
 msg_ready           in    1      the word is taken in this cycle
 msg_last            out   1      the word is the record's last
 cfg_estimate_words  in    8      words read by the estimate pass (228)
-cfg_trellis_words   in    9      words read by the trellis pass (248)
+cfg_trellis_words   in    9      words read by the trellis pass from the start
+                                 word (256)
 bist_start          in    1      starts the survivor memory's March C- test
 bist_done           out   1      BIST finished, held until the next start
 bist_fail           out   1      BIST found a fault, held until the next start
