@@ -203,7 +203,7 @@ def deframe(bits):
         if ones == 6:
             end = k - 6
             break
-    if end is None or end < 0 or (end + 7 < len(bits) and bits[end + 7] != 0):
+    if end is None or end < 0 or end + 7 >= len(bits) or bits[end + 7] != 0:
         return None, "length"
     data = unstuff(bits[:end])
     if data is None or len(data) < 16:

@@ -6,7 +6,7 @@ import ais
 
 BASEBAND_PER_BIT = 2
 ESTIMATE_BITS = 228
-TRELLIS_BITS = 248
+TRELLIS_BITS = 248             # training sequence to the end of its slot
 LEAD_BITS = 4                   # decoded ahead of the expected training start
 PEAK_WINDOW = 24                # baseband samples after the best count, 12 bits
 HOLD_OFF = 39                   # baseband samples after the hit, to 32 bits past the peak
@@ -198,7 +198,9 @@ def decode_burst(x, hit, stream, filter_length=ais.FILTER_TAPS):
     tau, frequency, phase = estimate(x, training_guess)
     first = tau - BASEBAND_PER_BIT * LEAD_BITS
     available = int((len(x) - 2 - first) // BASEBAND_PER_BIT)
-    count = min(TRELLIS_BITS + LEAD_BITS, available)
+    # The training sequence is searched up to 2 x LEAD_BITS in, and the slot's
+    # last bit then still needs its successor.
+    count = min(TRELLIS_BITS + 2 * LEAD_BITS + 1, available)
     k = np.arange(count)
     # bit k's mid sample at first + 2k; derotate from the estimate's origin
     times = first + BASEBAND_PER_BIT * k
@@ -221,7 +223,7 @@ def decode_burst(x, hit, stream, filter_length=ais.FILTER_TAPS):
     freq_hz = frequency * ais.BIT_RATE
     if best_errors > 4:
         return Decoded(stream, hit, "nosync", [], training_time, freq_hz, best_errors)
-    payload, status = ais.deframe(bits[best_offset + len(pattern):])
+    payload, status = ais.deframe(bits[best_offset + len(pattern):best_offset + TRELLIS_BITS])
     return Decoded(stream, hit, status, payload or [], training_time, freq_hz, best_errors)
 
 
