@@ -185,6 +185,11 @@ module rx_front_case_tb;
   endtask
 
   // TUNER MODELS
+  // A burst is dispatched only once its ring holds words past the end of its
+  // slot, so the lanes go on with the file's start after the vectors, as in
+  // the chip testbench. Otherwise the last slot's bursts get no job.
+  localparam int TAIL_PERIODS = 512;
+
   bit          sending = 1'b0;
   int unsigned sent[2] = '{0, 0};
 
@@ -192,8 +197,8 @@ module rx_front_case_tb;
     logic [11:0] next_q;
 
     always @(posedge lane_clk[l]) begin
-      if (sending && sent[l] < lane_word[l].size()) begin
-        automatic logic [27:0] word = lane_word[l][sent[l]];
+      if (sending && sent[l] < lane_word[l].size() + TAIL_PERIODS) begin
+        automatic logic [27:0] word = lane_word[l][sent[l] % lane_word[l].size()];
         sent[l]++;
         #3;
         lane_frame[l] = word[24];
@@ -269,7 +274,7 @@ module rx_front_case_tb;
     repeat (5) @(negedge lane_clk[0]);
     sending = 1'b1;
 
-    wait (sent[0] == lane_word[0].size() && sent[1] == lane_word[1].size());
+    wait (sent[0] == lane_word[0].size() + TAIL_PERIODS && sent[1] == lane_word[1].size() + TAIL_PERIODS);
     repeat (5000) @(posedge clk);
 
     // Each record needs a job of its stream with a close time stamp
