@@ -590,16 +590,17 @@ receiver-runs:
 	    { grep -H -m 30 "BENCH ERROR\|missing record\|^BENCH FAIL" $(PAYLOADS_DIR)/$$run.log; status=1; }; \
 	done; exit $$status
 
-# Run window on a copy of the package whose trellis pass reads 256 words, so
-# that frames ending past the window decode. It must fail on their records.
-WINDOW_LONG := "s/TRELLIS_WORDS  = 248;/TRELLIS_WORDS  = 256;/"
+# Run window on a copy of the frame unit that holds a frame to 8 symbols
+# past the slot's last bit, so that frames ending past the window decode. It
+# must fail on their records.
+WINDOW_LONG := "s/FRAME_SYMBOLS = 8'd216;/FRAME_SYMBOLS = 8'd224;/"
 
 .PHONY: window-bad
 window-bad:
 	mkdir -p $(PAYLOADS_DIR)/window-bad
-	sed $(WINDOW_LONG) rtl/aisrx_pkg.sv > $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
-	! cmp -s rtl/aisrx_pkg.sv $(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv
-	! $(call chip_sim,$(PAYLOADS_DIR)/window-bad/aisrx_pkg.sv $(filter-out rtl/aisrx_pkg.sv,$(CHIP_FILES)),+test=window,$(PAYLOADS_DIR)/window-bad/run.log)
+	sed $(WINDOW_LONG) rtl/engine/engine_frame.sv > $(PAYLOADS_DIR)/window-bad/engine_frame.sv
+	! cmp -s rtl/engine/engine_frame.sv $(PAYLOADS_DIR)/window-bad/engine_frame.sv
+	! $(call chip_sim,$(PAYLOADS_DIR)/window-bad/engine_frame.sv $(filter-out rtl/engine/engine_frame.sv,$(CHIP_FILES)),+test=window,$(PAYLOADS_DIR)/window-bad/run.log)
 	grep -m 3 "unexpected record: stream [0-7] length 168" $(PAYLOADS_DIR)/window-bad/run.log
 	grep "^BENCH FAIL" $(PAYLOADS_DIR)/window-bad/run.log
 
