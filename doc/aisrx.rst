@@ -440,9 +440,10 @@ Modes
      - ``test_mode`` low
      - all functional clocks
    * - ``shift``
-     - ``test_mode`` and ``scan_en`` high
+     - ``test_mode`` high, ``scan_en`` free
      - every flop on ``clk`` at 40 ns through the test clock multiplexers,
-       eight scan chains
+       eight scan chains, and ``scan_en`` as data from the tester's window
+       to every scan flop and clock gate
    * - ``capture``
      - ``test_mode`` high, ``scan_en`` low
      - ``clk`` at 40 ns, setup and hold between the former clock domains,
@@ -551,6 +552,25 @@ In the test modes the tester works against ``clk`` at 40 ns:
 
 The functional pins get the narrower window because the lanes' Q flops capture
 and the MISO register launches on the falling edge.
+
+``scan_en`` is timed as data in mode ``shift`` against its window, at both
+levels and every corner. The window counts from ``clk`` at its pad, and the
+clock reaches the chip's flops about 3.6 ns later at slow, which sets two
+bounds on the scan enable tree:
+
+- It must be slower than the clock tree to every rising-edge flop and clock
+  gate, so that the tester's change at 0 ns does not reach them ahead of
+  their own edge.
+- The falling-edge flops (the lanes' Q and frame flops and the MISO
+  register) capture 4 ns after the tester's latest change, so their branch
+  may take at most those 4 ns more than the clock tree to them, less setup
+  and uncertainty. They have no hold check from the enable.
+
+Each engine's ``scan_en`` pin is given 0 to 24 ns after the mean arrival of
+``clk`` at the engine's registers. The chip delays the enable for the
+tester's 0 ns edge once, ahead of both engines, and its tree and those
+delays may add up to 8 ns to the tester's 16 ns. The engine keeps the rest
+of the period for its own tree, which needs about 2 ns.
 
 Clock gates use the test-enable gate ``sg13g2_slgcp_1``. Memory BIST is
 started over SPI, and each macro's result is readable in BIST_STATUS.
@@ -1197,7 +1217,7 @@ paths end. Every functional port has the budget above in modes ``func`` and
      - every clock gate's test enable and the scan flops; ``test_mode`` has
        no load
      - pads through the chip's scan enable tree
-     - 16 ns in ``shift`` and ``capture``
+     - ``scan_en`` 0 to 24 ns in ``shift`` (see Test), held otherwise
 
 Three ports keep logic on both sides:
 

@@ -18,7 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 
 # MODE
 # The flow leaves the test inputs free, so that shift and capture paths are
-# repaired along with the functional ones.
+# repaired along with the functional ones. Mode shift leaves scan_en free as
+# well, so that its moves between shift and capture are timed as data.
 if {$test_mode ne "free"} {
     set_case_analysis $test_mode [get_ports test_mode]
 }
@@ -49,3 +50,13 @@ set_input_delay {*}$outside -max [expr {0.4 * $period}] $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max [expr {0.4 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN ENABLE
+# The chip delays scan_en so that it reaches this pin no earlier than clk
+# reaches the engine's registers, which covers the tester's 0 ns edge once
+# for both engines. The chip's tree and those delays may then bring it up to
+# 8 ns after the tester's latest 16 ns, and the engine keeps the rest of the
+# 40 ns period for its own tree.
+if {$scan_en eq "free" && $test_mode eq "1"} {
+    set_input_delay {*}$outside -max 24.0 [get_ports scan_en]
+}

@@ -23,7 +23,9 @@ set_timing_derate -late 1.05 -net_delay
 
 # MODE
 # test_mode selects the test clocks and the reset bypass, scan_en the shift
-# path of the scan flops and the clock gates' test enable.
+# path of the scan flops and the clock gates' test enable. Mode shift leaves
+# scan_en free, so that its rise and fall are timed against the tester's
+# window below.
 set_case_analysis $test_mode [get_ports test_mode]
 if {$scan_en ne "free"} {
     set_case_analysis $scan_en [get_ports scan_en]
@@ -141,10 +143,12 @@ if {!$test_mode} {
 } else {
     # TESTER PINS
     # The tester drives and strobes every pin against clk at 25 MHz. The scan
-    # pins have 16 ns. The functional inputs change 5 ns after the rising edge
-    # and settle within 12 ns, and the functional outputs are strobed 8 ns
-    # before the next one, because the lanes' Q flops capture and MISO
-    # launches on the falling edge.
+    # pins have 16 ns, counted from clk at its pad, so the 0 ns edge of
+    # scan_en must outlast the clock's insertion delay to every rising-edge
+    # scan flop and clock gate. The functional inputs change 5 ns after the
+    # rising edge and settle within 12 ns, and the functional outputs are
+    # strobed 8 ns before the next one, because the lanes' Q flops capture and
+    # MISO launches on the falling edge.
     set scan_inputs [get_ports "scan_in* scan_en"]
     set_input_delay -clock clk -max 16.0 $scan_inputs
     set_input_delay -clock clk -min 0.0 $scan_inputs
