@@ -146,10 +146,12 @@ ci-flow-bad: place-engine
 
 # ECO
 # $(call orfs_eco,LEVEL,MODES) runs flow/common/eco.tcl on the final database
-# once for each mode, the functional one with setup repair, and the final
-# stage after each. Hold repair pads only the ends that miss the margin
-# (laypnr's -hold_missed_only), since by default it also pads ends that meet
-# it narrowly, hundreds of scan paths in mode capture.
+# once for each mode, the functional and shift ones with setup repair, and the
+# final stage after each. Mode shift needs setup repair because the tester's
+# latest change of scan_en leaves the falling-edge flops 4 ns. Hold repair
+# pads only the ends that miss the margin (laypnr's -hold_missed_only), since
+# by default it also pads ends that meet it narrowly, hundreds of scan paths
+# in mode capture.
 ECO_HOLD_OPTIONS := -hold_missed_only
 define orfs_eco
 	for mode in $(2); do \
@@ -158,7 +160,7 @@ define orfs_eco
 	    FLOW_ROOT=$(CURDIR) LEVEL_BUILD=$(CURDIR)/build/$(1) ENGINE_VIEWS=$(CURDIR)/build/engine/views \
 	    WORK_HOME=$(CURDIR)/build/$(1)/orfs OPENROAD_EXE=$(ROUTER) NUM_CORES=$(ROUTE_THREADS) \
 	    RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=7_eco_$$mode \
-	    ECO_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc ECO_SETUP=$$([ $$mode = func ] && echo 1 || echo 0) \
+	    ECO_SDC=$(CURDIR)/constraints/$(1)/$$mode.sdc ECO_SETUP=$$(case $$mode in (func|shift) echo 1;; (*) echo 0;; esac) \
 	    ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	    run > /dev/null; \
 	  grep -q "ECO $$mode: routed database written" build/$(1)/orfs/logs/ihp-sg13g2/$(1)/base/7_eco_$$mode.log || exit 1; \
