@@ -75,14 +75,39 @@ if {!$test_mode} {
     set_input_delay -clock clk -min 0.0 [get_ports scan_in*]
     set scan_flops [get_cells -hierarchical -filter "ref_name =~ sg13g2_sdf*"]
     # The flow leaves scan_en free so that its buffer tree is built and the
-    # shift paths get hold repair. Scan enable and scan data change only in
-    # the test modes, where clk runs at 40 ns, so their setup is left to the
-    # mode shift and not timed at the functional period here.
+    # shift paths get hold repair from the tester's 0 ns edge. Scan enable and
+    # scan data change only in the test modes, where clk runs at 40 ns, so
+    # their setup is not timed at the functional period here.
     if {$scan_en eq "free"} {
         set_input_delay -clock clk -max 0.0 [get_ports scan_en]
         set_input_delay -clock clk -min 0.0 [get_ports scan_en]
         if {[llength $scan_flops] > 0} {
-            set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD || name == SCE"]
+            # The falling-edge flops (the lanes' Q and frame flops and the
+            # MISO register) capture scan_en at the falling edge of clk in the
+            # test modes, 4 ns after the tester's latest change, and have no
+            # hold check from it there. Their enables get those 4 ns here and
+            # no hold check, because the lane and SPI clocks line up with the
+            # edges of clk in this mode, and hold repair would otherwise put
+            # the tree's hold delays ahead of them too. The frame flop runs on
+            # the rising edge of clk in the test modes.
+            set falling_names [lmap flop [all_registers -cells -edge_triggered \
+                -fall_clock [get_clocks {clk lane0_clk lane1_clk spi_sclk}]] {get_full_name $flop}]
+            set rising_enables {}
+            set falling_enables {}
+            foreach flop $scan_flops {
+                set enable [get_pins -of_objects $flop -filter "name == SCE"]
+                if {[get_full_name $flop] in $falling_names} {
+                    lappend falling_enables $enable
+                } else {
+                    lappend rising_enables $enable
+                }
+            }
+            set_false_path -setup -to [get_pins -of_objects $scan_flops -filter "name == SCD"]
+            set_false_path -setup -to $rising_enables
+            if {[llength $falling_enables] > 0} {
+                set_max_delay 4.0 -from [get_ports scan_en] -to $falling_enables
+                set_false_path -hold -from [get_ports scan_en] -to $falling_enables
+            }
         }
     }
 

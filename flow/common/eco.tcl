@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # One session for each mode, on the final database with its extracted
 # parasitics. The flow repaired hold in the functional constraints alone, so
-# the test modes get their hold repair here, and the functional mode its last
-# setup and hold repair. Cells that repair adds or resizes are legalized among
+# the test modes get their hold repair here. The functional mode gets its last
+# setup repair, and so does mode shift, which alone times scan_en against the
+# tester's window. Cells that repair adds or resizes are legalized among
 # the routed ones, only their nets lose their wires, and the router completes
 # them. The result replaces the routed database, from which the final stage
 # runs again.
