@@ -1,5 +1,5 @@
 # PROJECT ANALYSES
-# make -f Makefile -f tools/analysis.mk flat-timing clock-skew ir-sum power-ratios
+# make -f Makefile -f tools/analysis.mk flat-timing scan-enable-timing clock-skew ir-sum power-ratios
 # Each has a *-bad target that shows it failing on a spoiled input.
 # Flat timing and the clock report read what the sign-off timed: each level's
 # netlist and its parasitics of each corner from its sign-off run.
@@ -150,6 +150,38 @@ clock-skew-bad: $(ANALYSIS_BUILT)
 	  > $(SKEW_BAD)/session.log 2>&1
 	grep "^SKEW func slow_1p08V_125C FAIL .*no clocked register in u_core.g_engine\[1\]" $(SKEW_BAD)/session.log
 	grep "^SKEW func slow_1p08V_125C FAIL .*[0-9][0-9]* register clock pins that no clock reaches" $(SKEW_BAD)/session.log
+
+# SCAN ENABLE
+# Setup and hold from the scan_en port to the test enable of every scan flop
+# and clock gate in mode shift, at every corner: flat across the chip and
+# both engines, and in the engine alone against its own budget.
+SCAN_ENABLE_DIR := $(ANALYSIS_DIR)/scan_enable
+SCAN_ENABLE_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+.PHONY: scan-enable-timing scan-enable-timing-bad
+scan-enable-timing: $(ANALYSIS_BUILT)
+	ls $(sort $(foreach corner,$(SCAN_ENABLE_CORNERS),$(subst {corner},$(corner),$(ANALYSIS_INPUTS)))) > /dev/null
+	mkdir -p $(SCAN_ENABLE_DIR)
+	rm -f $(SCAN_ENABLE_DIR)/summary.txt
+	status=0; \
+	for level in aisrx engine; do for corner in $(SCAN_ENABLE_CORNERS); do \
+	  out=$(SCAN_ENABLE_DIR)/$$level/$$corner; mkdir -p $$out; \
+	  SCAN_LEVEL=$$level $(call flat_session,scripts/scan_enable_timing.tcl,shift,$$corner,$$out,$(ANALYSIS_CHIP_NETLIST)) \
+	    > $$out/session.log 2>&1 || status=1; \
+	  grep "^SCAN_EN " $$out/session.log >> $(SCAN_ENABLE_DIR)/summary.txt || { status=1; \
+	    echo "SCAN_EN $$level shift $$corner FAIL: the session stopped, see $$out/session.log" >> $(SCAN_ENABLE_DIR)/summary.txt; }; \
+	done; done; cat $(SCAN_ENABLE_DIR)/summary.txt; exit $$status
+
+# With one engine's scan_en pin tied low, its flops and clock gates are no
+# longer reached from the port.
+SCAN_ENABLE_BAD := $(ANALYSIS_DIR)/scan-enable-bad
+
+scan-enable-timing-bad: $(ANALYSIS_BUILT)
+	mkdir -p $(SCAN_ENABLE_BAD)
+	$(call engine_pin,$(ANALYSIS_CHIP_NETLIST),1,scan_en,1'b0,0) > $(SCAN_ENABLE_BAD)/aisrx.v
+	! SCAN_LEVEL=aisrx $(call flat_session,scripts/scan_enable_timing.tcl,shift,slow_1p08V_125C,$(SCAN_ENABLE_BAD),$(SCAN_ENABLE_BAD)/aisrx.v) \
+	  > $(SCAN_ENABLE_BAD)/session.log 2>&1
+	grep "^SCAN_EN aisrx shift slow_1p08V_125C FAIL (setup reaches [0-9]* of [0-9]* flops" $(SCAN_ENABLE_BAD)/session.log
 
 # SUMMED IR DROP
 ir-sum:
