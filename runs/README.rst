@@ -907,6 +907,29 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - se-1
+     - 495f2ac (layout), 668f166 (constraints)
+     - both
+     - release 1.2's layout timed with ``scan_en`` free in mode ``shift``
+     - -4.157 (shift, slow)
+     - -63.39 (shift, slow)
+     - +0.100 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - scan_enable
+   * - se-2
+     - 241fee9
+     - both
+     - trial layout with the flow's scan enable constraints, sign-off
+       slack and electrical
+     - +0.178
+     - 0
+     - +0.101 (fast)
+     - not read
+     - not read
+     - not read
+     - scan_enable
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

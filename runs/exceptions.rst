@@ -5,7 +5,9 @@ The chip's path exceptions all stand in the functional branch of its
 constraints, which modes ``func`` and ``bist`` share. The test modes
 ``shift`` and ``capture`` have none, and the engine's constraints hold case
 analysis only, so the engine reports no excepted endpoint. There is no
-multicycle path at either level.
+multicycle path at either level. Case analysis holds ``test_mode`` in every
+signed-off mode and ``scan_en`` in all but ``shift``, where it is timed as
+data.
 
 The sign-off of the chip-3 layout counted 13,188 excepted endpoints, the same
 6,594 in each functional mode. We listed every endpoint under each exception
@@ -210,10 +212,16 @@ bound and lies between two clocks, except these:
   netlists with the RTL. The bench covers each reset alone in ``test=resets``.
 - ``irq`` is a level that the host reads at any time (AISRX interface,
   Registers).
-- In the flow's mode only, ``set_false_path -setup`` to the scan data and
-  scan enable pins lies inside each clock. These paths are timed in mode
-  ``shift``. No testbench assertion holds ``scan_en`` low while ``test_mode``
-  is low, and the flow's mode is not signed off.
+- In the flow's mode only, ``set_false_path -setup`` to the scan data pins
+  and to the scan enable pins of the rising-edge flops lies inside each
+  clock, and the scan enable pins of the falling-edge flops get
+  ``set_max_delay`` 4 ns and ``set_false_path -hold`` from ``scan_en``.
+  Scan data and ``scan_en`` are timed in mode ``shift``, ``scan_en`` as data
+  from the tester's window (``runs/scan_enable.rst``). The 4 ns are what the
+  tester's latest change leaves the falling-edge flops in the test modes,
+  where they have no hold check from the enable. No testbench assertion
+  holds ``scan_en`` low while ``test_mode`` is low, and the flow's mode is
+  not signed off.
 
 Chip rebuilt (runs chip-4 and chip-5)
 -------------------------------------
