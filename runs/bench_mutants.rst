@@ -686,3 +686,40 @@ and the search flag above.
 Not run in tests-6: the gate-level bench check and the make targets that run
 the chip bench outside the sign-off (``make bist-gate``, ``make
 power-up-rtl``, ``make power-up-gate`` and the power workloads).
+
+Mutants of release 1.4's RTL (run mutants-14)
+---------------------------------------------
+
+``make mutants MUTANT_JOBS=6`` on commit 325e44f, which holds the new
+frequency estimate, the trellis pass to the slot's end and the BIST's cut
+mark. Both levels passed (PASS mutants, 2 of 2 items each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, by the own bench
+     - Control
+   * - engine
+     - 86.7%
+     - 80.0%
+   * - chip
+     - 93.3%
+     - 80.0%
+
+The survivors, as the sign-off names them, are open. None was argued or met
+with a new test in this run:
+
+- engine: ``engine_acs.sv:73`` (best_state bit 2), ``engine_branch.sv:211``
+  and ``:259`` (error size and quarter), ``march_bist.sv:198`` twice (read
+  issue), ``engine_estimate.sv:379`` (``chosen_valid`` inverted where the
+  coarse magnitude is taken; the magnitude it takes a cycle later is the
+  same, so this one looks equivalent), ``engine_frame.sv:119`` (bit index
+  never reset) and ``engine_acs.sv:44``.
+- chip: ``clock_gate.sv:9``, ``engine_unit_vector.sv:88``,
+  ``engine_acs.sv:73`` (search flag never reset), ``sync_det.sv:32``,
+  ``engine_estimate.sv:287`` in engine 0 (the accumulators' line-pass arm)
+  and ``engine_frame.sv:190`` in engine 1. A like change of the first of
+  those two, made by hand (the line-pass condition held true), fails the
+  engine bench's cases engine_clean, engine_impair and engine_payloads, so
+  the chip bench's runs alone leave it alive there.

@@ -147,12 +147,39 @@ rebuilt every earlier case byte for byte. The receive path's case bench
 (``make rx-cases``) passes on the three new chip cases, so their hits come
 from the front end as the index states.
 
+After the mend (run defects-4)
+------------------------------
+
+On commit ef74bbd, which holds the new frequency estimate
+(``runs/frequency_estimate.rst``) and the trellis pass of 256 words from the
+start word with the frame held to the slot's last bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``make engine-payloads``
+     - BENCH PASS, 56 of 56 jobs with their records
+   * - ``make receiver-runs``
+     - ``payloads``, ``payloads_noisy`` and ``window`` pass; ``window`` gives
+       its 11 records and 8 length errors at both lane rates
+   * - ``make window-bad``
+     - fails as it must, on records of frames past the window; since the
+       window is now set by the frame unit's limit of 216 symbols after the
+       start flag, the twin plants 224 there in place of a longer
+       ``TRELLIS_WORDS``
+   * - ``make -C model check``, ``tests/engine/make_vectors.py --check``
+     - every kept case rebuilt byte for byte
+
+With the mend in place, the two rows for the chip's coverage and mutants
+left ``signoff/pending``. On commit 6d91d91 the sign-off's bench and
+coverage checks passed at both levels (``make bench``), and on commit
+325e44f, whose RTL is the same, so did its mutant check (``make mutants``:
+chip 93.3%, control 80.0%; engine 86.7% and 80.0%). The surviving mutants
+are listed in ``runs/bench_mutants.rst``.
+
 Not run
 -------
 
-- The ECO's configuration, whose bench is release 1.3's, carries none of the
-  new runs.
-- The gate-level bench, and the mutants of the chip (see defects-3).
-- The mended RTL. Every test above must pass on it with no change, and
-  ``make window-bad`` still edits the line of ``TRELLIS_WORDS`` as it stands
-  at 85bd802, so a mend that changes that line must change the twin too.
+- The gate-level bench of the new runs.

@@ -139,15 +139,27 @@ b900111, which differs from bd270b2 only in set one's list and a message
 and two +24, run in Verilator from that build, gave the same calibration
 edges and the same results as in the simulator.
 
+After the mend (run bist-cut-2)
+------------------------------
+
+On commit c587010, which holds the mend (each engine marks the job it holds
+as cut when the BIST starts, and a cut job offers no record word), ``make
+-j2 bist-cut`` passed both sets, every one of the 67 points, and ``make
+bist-cut-bad`` still fails as required on the RTL of 85bd802. The engine
+bench's own run ``bist_cut`` (``make engine-bist-cut``, listed in the
+engine's bench so that the mutant check sees it) passed, and its twin
+``make engine-bist-cut-bad`` failed on a copy of the engine that never
+marks the job. Both chip targets and both engine targets now run in CI.
+
 Not run or not checked
 ----------------------
 
-- The mended RTL. The run is to pass on it, with every point passing.
 - The phases before the frame pass, between the coarse points, are not
   swept edge by edge.
 - A BIST started while the FIFO is full was tried at one edge only, since
   nothing changes while both engines wait.
 - Whether the points that pass before -36 end in a CRC or length error is
   not read from the counters.
-- The run is in neither CI nor the sign-off bench, and the sign-off's
-  coverage, mutant and gate-level checks do not include it.
+- The run is in CI but not in the sign-off bench, whose twelve runs are
+  its limit, so the sign-off's coverage, mutant and gate-level checks do
+  not include it.
