@@ -6,17 +6,18 @@ records and the commit from which its layout is built, and
 ``releases/NAME.json`` holds its hand-off manifest for ``make
 release-check``.
 
-Release 1.3 (in preparation)
-----------------------------
+Release 1.3 (not released)
+--------------------------
 
-Release 1.3 is a metal-only ECO of release 1.2: MESSAGE (IRQ_STATUS bit 0)
+Release 1.3 was a metal-only ECO of release 1.2: MESSAGE (IRQ_STATUS bit 0)
 is held while FIFO_LEVEL is not zero, so a clearing write that meets a late
 commit no longer drops ``irq`` with a record waiting (the interface's
-IRQ_STATUS and the integration notes' Reading messages). It is not released
-yet: the clean-clone rebuild and sign-off, the release bars, the release
-record and its rebuild check, and the whole DRC deck on its GDS remain. The
-figures below come from the working build of commit 4651e96 and earlier
-(runs eco-2, eco-so-1).
+IRQ_STATUS and the integration notes' Reading messages). It has not been
+released: release 1.4 lays out the engine and the chip again with the same
+change in the RTL. Its scripts and patches stay in ``eco/``, ``flow/eco``,
+``tools/eco`` and ``eco/eco.mk`` and run at commit 495f2ac. The figures
+below come from the working build of commit 4651e96 and earlier (runs eco-2,
+eco-so-1), and the whole DRC deck from run drc-eco-1.
 
 - Change: ``eco/rtl.patch``; tests ``eco/tests.patch`` (``runs/eco_tests.rst``).
 - Spares used: ``spare_spi_nand0`` and ``spare_spi_inv0`` of group ``spi``,
@@ -39,9 +40,13 @@ figures below come from the working build of commit 4651e96 and earlier
   timing in 4 modes, engine ports, IR sum (0.35% on VDD at 1.25 times full
   load), power ratios (idle 3.3%, partial 25.4% at typ) and antenna deck
   (0 markers) pass; ``make clock-skew`` fails on insertion as in 1.2.
-- Power records: ``runs/power_*.rst`` are run eco-so-1's. The partial
-  window now ends at the last drain that found a record (379,580 ns against
-  1.2's 353,654 ns), which is why its ratio reads 25.4% against 31.7%.
+- Power records of run eco-so-1: their partial-load window ran 2,987 idle
+  cycles past the decoding (to 379,580 ns, where 1.2's ended at 353,654 ns),
+  because it ended at the host's last drain that found a record, so its
+  25.4% of full load understates the chip. Engine 0's energy over both
+  windows agrees to 0.2%, so one engine decoding still draws about 9.0 mW,
+  31.7% of full load. The window now ends with the decoding itself
+  (``runs/partial_window.rst``).
 - Open: clean-clone ``make signoff``, ``signoff run --release`` for the ECO,
   ``make handoff`` manifest and ``releases/1.3.json``, ``make release-check
   RELEASE=1.3``, the whole DRC deck on the 1.3 GDS, and the clock and
