@@ -82,6 +82,7 @@ def job_table():
         Job("bist-cut", ["-j{threads}", "bist-cut"], threads=2),
         Job("bist-cut-bad", ["bist-cut-bad"]),
         Job("window-bad", ["window-bad"]),
+        Job("engine-payloads", ["engine-payloads"]),
     ]
 
 
