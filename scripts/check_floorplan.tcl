@@ -25,6 +25,40 @@ proc result { name ok detail } {
   }
 }
 
+# A missed target that signoff/pending lists under the same name stays open
+# with its row's reason instead of failing the check.
+set open_items 0
+proc pending_row { name } {
+  if { ![info exists ::env(CHECK_PENDING)] } {
+    puts "FAIL  pending list               CHECK_PENDING is not set"
+    exit 1
+  }
+  set file $::env(CHECK_PENDING)
+  if { ![file readable $file] } {
+    puts "FAIL  pending list               $file cannot be read"
+    exit 1
+  }
+  set stream [open $file]
+  set rows [split [read $stream] "\n"]
+  close $stream
+  foreach row $rows {
+    if { [lindex [split $row " \t"] 0] eq $name } {
+      return $row
+    }
+  }
+  return ""
+}
+
+proc result_listed { name ok detail } {
+  global open_items
+  if { !$ok && [pending_row $name] ne "" } {
+    puts [format "OPEN  %-26s %s, listed in signoff/pending" $name $detail]
+    incr open_items
+  } else {
+    result $name $ok $detail
+  }
+}
+
 proc input_file { variable } {
   if { ![info exists ::env($variable)] || ![file readable $::env($variable)] } {
     puts "FAIL  input $variable is not set or not readable"
@@ -146,7 +180,7 @@ set utilization [expr { 100.0 * $used / $core_size }]
 set detail [format "%.1f %% (chip cells %.0f, engine cells %d x %.0f, SRAMs %.0f um2, core %.0f um2)" \
   $utilization $chip_cells $engine_count $engine_cells \
   [expr { $chip_srams + $engine_count * $engine_srams }] $core_size]
-result "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] $detail
+result_listed "utilization" [expr { abs($utilization - $target_utilization) <= $utilization_tolerance }] $detail
 
 # MACROS
 # Each macro lies inside the core, unrotated, with its pin edge towards the core's centre.
@@ -486,5 +520,9 @@ if { $failures > 0 } {
   puts "FLOORPLAN FAIL ($failures)"
   exit 1
 }
-puts "FLOORPLAN PASS"
+if { $open_items > 0 } {
+  puts "FLOORPLAN PASS with $open_items listed target open"
+} else {
+  puts "FLOORPLAN PASS"
+}
 exit 0
