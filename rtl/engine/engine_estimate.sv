@@ -309,8 +309,13 @@ module engine_estimate (
 
   // SUMS TO THE CORDIC
   assign sum_valid = (state == SOLVE_FEED) | (state == TIME_FEED);
-  assign sum_i = 16'(sum_cosine[count[3:0]]);
-  assign sum_q = 16'(sum_sine[count[3:0]]);
+  // The count runs past the last sum in the line pass, where no sum is fed,
+  // so the index stays on the sums.
+  logic [3:0] feed_index;
+
+  assign feed_index = (count[3:0] > 4'd9) ? 4'd9 : count[3:0];
+  assign sum_i = 16'(sum_cosine[feed_index]);
+  assign sum_q = 16'(sum_sine[feed_index]);
 
   // FREQUENCY STEPS
   // Each lag's sums turn at 2, 4, 8, 32 or 64 times the frequency, with a
