@@ -984,6 +984,55 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - receiver_defects
+   * - estimate-1
+     - 0da9529
+     - engine
+     - ``scripts/estimate_study.py --bursts 400``: release 1.2's estimate
+       against the present one over payload classes and corners; all-zero
+       payloads 0 of 400 to 400 of 400 clean
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frequency_estimate
+   * - defects-4
+     - ef74bbd
+     - both
+     - the runs of defects-1 on the mended RTL: all pass, and
+       ``make window-bad`` fails as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects
+   * - bist-cut-2
+     - c587010
+     - chip
+     - ``make -j2 bist-cut`` on the mended RTL: all 67 points pass; the
+       twin fails as required
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - receiver_defects_bist
+   * - mutants-14
+     - 325e44f
+     - both
+     - ``make mutants``: engine 86.7% (control 80.0%), chip 93.3%
+       (control 80.0%), survivors listed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
    * - se-1
      - 495f2ac (layout), 668f166 (constraints)
      - both
