@@ -1033,6 +1033,30 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - bench_mutants
+   * - ci-11a
+     - 8d5a7f9
+     - both
+     - CI scheduler on a clean clone, five cores: 2 of 39 jobs failed
+       (engine equivalence with no answer, floorplan utilization)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
+   * - ci-11
+     - 602f725
+     - both
+     - CI scheduler on a clean clone, five cores beside the release build:
+       passed, 41 jobs in 1,863 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
    * - se-1
      - 495f2ac (layout), 668f166 (constraints)
      - both

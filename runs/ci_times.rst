@@ -264,3 +264,18 @@ with 7,118 processor seconds in all. The chip's mutant run set the length:
 a failing command, the engine's synthesis failed with the end of its log,
 its placement was reported as not run, and the summary gave ``CI FAIL: 2 of
 2 jobs failed``. Not run: ``make ci`` on all 15 cores, and on a clean clone.
+
+Run ci-11
+---------
+
+The scheduler on a clean clone of commit 602f725, the first with all of
+release 1.4's RTL, with ``--cores 5`` beside the release build and the ECO's
+DRC run: ``CI PASS: 41 jobs passed in 1863 s on 5 cores`` (31 min 3 s). The
+new jobs (``bist-cut``, ``bist-cut-bad``, ``engine-bist-cut``,
+``engine-bist-cut-bad``, ``window-bad``, ``partial-window``,
+``partial-window-bad``, ``engine-payloads``, ``floorplan-check-unlisted``)
+each took under four minutes. A run on commit 8d5a7f9 (run ci-11a), before the
+last RTL change, failed two jobs: the engine's equivalence check ended with no answer, on a
+read of the estimate's sums past the array, and the floorplan check on
+utilization, which is now listed (``signoff/pending``, row utilization).
+Not run: ``make ci`` on all 15 cores.
