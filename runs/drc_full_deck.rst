@@ -165,5 +165,23 @@ engine, are counted as the chip's: the memory named under ``[[macro]]`` is a
 black box only where the chip places it, not inside the engine's GDS. The
 cause is the kit's own layout of the memory, which the project cannot change,
 and the engine's DRC with the same memory passes as a black box at its own
-level. It stays open for the next session, together with the ECO's run on
-the 1.3 GDS (``signoff/aisrx_eco_drc.toml``), which has not been started.
+level. It stays open.
+
+Run drc-eco-1 (release 1.3's ECO, verdict)
+------------------------------------------
+
+Run drc-eco-1 ran ``signoff/aisrx_eco_drc.toml`` (``--only drc -j 4``) on the
+ECO's GDS as ``make eco-layout`` rebuilt it at commit 495f2ac (SHA-256
+07f5c510ab5a1c15fadc436764f581de94a9def0c41f830c66dba6daaf8cfd51, the
+working build's), beside other runs. It ended after 8,657 s (2 h 24 min)::
+
+    FAIL  drc          3 of 4 items passed, 8657 s
+            fail rule/metal1_pin_Offgrid: 512 of '3.1 metal1_pin_Offgrid: ...' at (1649.81, 1151.14) in aisrx ...
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2 ...)
+    SIGNOFF FAIL aisrx-eco (not signed off): 0 passed; failed: drc
+
+It is the verdict of drc-full-3 on the 1.2 GDS, marker for marker at the
+first three places: the ECO's wires on Metal2 and Metal3 add no marker.
+
+The whole deck was not run on release 1.4's GDS; its sign-off runs the
+deck without the extra rules, as the releases before it.
