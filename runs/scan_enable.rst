@@ -189,3 +189,37 @@ Not run
   flat timing and the layout of release 1.4 were not run here.
 - The final repair stage's setup repair in mode ``shift`` found nothing to
   repair on the trial, so it has not been seen to act.
+
+Release 1.4 (run rel-5)
+-----------------------
+
+On release 1.4's layout (a build begun empty at commit 602f725), the
+sign-off's slack check passed in mode ``shift`` at every corner at both
+levels (chip 84 of 84 items, engine 72 of 72), with ``scan_en`` timed from
+the port. ``make scan-enable-timing`` passed at both levels and all three
+corners, and its twin failed as required:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, chip level
+     - slow
+     - fast
+   * - setup into the scan flops (9,807 ends)
+     - +1.814 ns (``spi_miso`` register)
+     - +2.957 ns
+   * - setup into the clock gates' test enables (177)
+     - +15.056 ns
+     - +20.083 ns
+   * - hold into the scan flops
+     - +0.499 ns
+     - +0.224 ns
+   * - hold into the clock gates' test enables
+     - +1.42 ns
+     - +0.451 ns
+   * - ``scan_en`` at each engine's pin after its clock
+     - 3.333 to 20.923 ns (engine 0), 3.468 to 21.008 ns (engine 1)
+     - 1.319 to 18.159 ns, 1.357 to 18.177 ns
+
+The engines' pins stay inside their 0 to 24 ns budget. 71 spare flops and
+71 spare clock gates have their test enable tied low and are counted apart.
