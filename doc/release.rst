@@ -6,6 +6,279 @@ records and the commit from which its layout is built, and
 ``releases/NAME.json`` holds its hand-off manifest for ``make
 release-check``.
 
+Release 1.4
+-----------
+
+Release 1.4 of AISRX is recorded in ``releases/1.4.json``, and its layout
+is built from commit 03c1f76. Both levels were laid out again from the RTL in a build
+folder emptied at commit 602f725, whose layout inputs are those of 03c1f76
+(03c1f76 adds the hand-off views that this build wrote), signed off and
+handed over from there (run rel-5). ``make release-check RELEASE=1.4``
+rebuilt the four layout files byte for byte from commit 7001979, whose
+layout inputs equal those of the record's commit d6049a6 (run
+rebuild-1.4). Commits after 03c1f76 change records, documents and checks that
+no layout step reads. The RTL carries release 1.3's change itself (MESSAGE held while
+a record waits).
+
+What changed from 1.2, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - The estimate pass keeps a sum for the even and the odd samples at
+       lags of 1, 2, 4, 16 and 32 bits, and each step doubles the angle of
+       the stronger phase's sum; a weak one-bit sum gives way to the two-bit
+       one
+     - the coarse step assumed that one sum over both phases points half a
+       turn from the frequency whatever the data; clean bursts of payloads
+       with few ones, and one 56-bit payload, failed their CRC
+     - ``runs/frequency_estimate.rst``, ``runs/receiver_defects.rst``
+   * - The trellis pass reads 256 words from the start word, past the end
+       of the slot, and the frame unit holds the end flag to the slot's
+       last bit, 216 symbols after the start flag found; a job waits for all
+       256 words
+     - the pass read 248 words from the start word, which lies 2 to 3 words
+       ahead of the training sequence, so messages ending on the slot's
+       last bit were lost
+     - ``runs/receiver_defects.rst``
+   * - Each engine marks the job it holds, or takes, as the BIST starts as
+       cut, and a cut job offers no record word; the FIFO no longer drops
+       the granted engine's record itself
+     - an engine past its CRC check but without the FIFO's grant wrote a
+       record of stale payload words after the BIST
+     - ``runs/receiver_defects_bist.rst``
+   * - Mode ``shift`` leaves ``scan_en`` free at both levels, with the
+       tester's 16 and 0 ns at the pin; the flow gives the falling-edge
+       flops' scan enable 4 ns, and the final repair also works in mode
+       ``shift``
+     - ``scan_en`` was held by case analysis in every signed-off mode, so
+       its budget was never timed; release 1.2's layout misses it by 4.157
+       ns at slow
+     - ``runs/scan_enable.rst``, ``runs/exceptions.rst``
+   * - MESSAGE is held while FIFO_LEVEL is not zero
+     - release 1.3's change, now in the RTL
+     - ``runs/eco_tests.rst``
+   * - The partial-load window ends with the decoding engine's last record
+       word in the FIFO macro, held to a check that the engine is busy in
+       its last cycles
+     - release 1.3's window ran 2,987 idle cycles past the decoding
+     - ``runs/partial_window.rst``
+   * - The engine's outline is 1.1 times as tall as wide (669.6 x 737.1 um)
+     - the larger estimate made the square outline 702 um wide, which left
+       232 um between the engines against the 250 um that the chip's
+       floorplan keeps
+     - the specification's floorplan
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - rebuild and sign-off
+     - from an empty build folder at commit 602f725: ``make gds-engine``,
+       ``make gds-aisrx finish-gds``, ``make handoff`` and ``make
+       handoff-views`` (committed as 03c1f76), then ``signoff run ...
+       --record`` at both levels and the project's own scripts (run rel-5)
+     - engine SIGNOFF PASS (30 checks), chip SIGNOFF PASS (32 checks); the
+       project's own scripts all pass but ``make clock-skew``, the
+       floorplan check with utilization open
+   * - hand-off set
+     - ``make handoff-manifest HANDOFF_RUN=rel-5``
+     - 28 files, both verdicts PASS, in ``releases/1.4.json`` (below)
+   * - release record and rebuild
+     - ``make release-record RELEASE=1.4``, ``make release-check
+       RELEASE=1.4``
+     - ``RELEASE CHECK PASS 1.4: 4 of 4 layout files match`` (run
+       rebuild-1.4, on a record of commit 7001979 with the same layout
+       files); ``signoff run --release`` was not run
+   * - CI
+     - ``scripts/ci_checks.py --cores 5`` on a clean clone of 602f725 (run
+       ci-11)
+     - 41 jobs passed in 31 min 3 s
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+     - Release 1.2 (chip, engine)
+   * - setup slack, worst mode and corner
+     - +0.248 ns
+     - +0.612 ns
+     - +0.299, +0.588 ns
+   * - hold slack
+     - +0.102 ns
+     - +0.101 ns
+     - +0.100, +0.102 ns
+   * - mutants caught (all, control)
+     - 93.3%, 80.0%
+     - 86.7%, 80.0%
+     - 90.0% and 93.3% (all)
+   * - sign-off power of the busiest window at typ
+     - 41.19 mW with the engines' views
+     - 12.05 mW
+     - 37.41, 10.13 mW
+   * - cells after synthesis
+     - 24,667
+     - 18,296
+     - 24,869 and 16,336
+
+The project's own scripts on the same layout: floorplan (utilization 57.4%
+against 56%, listed in ``signoff/pending``, every other target met), pad
+list, spare check and its twin, scan shift through all eight chains, BIST
+over SPI through all 11 macros, unknown outputs after reset, the repair check
+and its twin, flat timing in all four modes (setup +0.247 ns, hold +0.100
+ns) and its twin, the scan enable's timing and its twin, the engine port
+report, the power ratios (idle 3.2% and partial load 33.8% of 30.98 mW at
+typ) and the kit's antenna deck with the strict diode rule (0 markers on the engine's and the chip's GDS) all pass. ``make clock-skew`` fails on the chip's insertion (3.938 ns
+against 3.2), the skew over every clk register with the engines' (0.754 ns
+against 0.60), and the engines' insertion (1.621 and 1.606 ns against 1.4)
+and clock cells (457 against 450).
+
+Manifest
+~~~~~~~~
+
+Record ``releases/1.4.json``: release 1.4, run ``rel-5``, commit ``d6049a60c9b7b0ba8fd1a65613af974fd33091d2``, tree clean: no; sign-off verdicts: chip PASS, engine PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``def/engine.def``
+     - 22,660,732
+     - ``05cbb7dd986ebecf646c3f3ed62692840ef3176ccae13b5bf835b6d01fe74a55``
+   * - ``gds/engine.gds``
+     - 26,859,878
+     - ``835bd8b9dd5b10cb5d526b2f0f08e4698b166751845d2cd60d321eba4a8f7d51``
+   * - ``netlist/engine.v``
+     - 2,451,172
+     - ``1e7f1ac180d008195fb1ad321a331fb46d6b3d1c3b0b74e76db1128988605896``
+   * - ``spef/engine_slow_1p08V_125C.spef``
+     - 20,129,279
+     - ``fd58a2a449a375fb2860896447ab6e26eb12b364b727e4e8d83784adb506b663``; without the ``*DATE line``: ``a51848207a331921b46d110bc468268276a0c617d0e27653cdd4afebfb42727b``
+   * - ``spef/engine_typ_1p20V_25C.spef``
+     - 20,129,276
+     - ``e8cd975715a5bccaacd60d7f127f7e2a5cfddcf7784b124b6da4d14ed57eccef``; without the ``*DATE line``: ``e441fa94c98091579dc07fc857275c13a50713d58e4d8ee3eb6098b782784ce9``
+   * - ``spef/engine_fast_1p32V_m40C.spef``
+     - 20,129,279
+     - ``2a2854c4231c4269915d4760378f3641ff0ad1b0e1c81be6f65af59555b55735``; without the ``*DATE line``: ``915594ff775084cb6a5ef4a37ec8e2eff84a03a6749b123e39bc80be2b2318ec``
+   * - ``sdc/engine_func.sdc``
+     - 2,488
+     - ``12808c91e28248c424fe4a2da01507d4c6e19caedb12eadf9b001c10aa421077``
+   * - ``sdc/engine_shift.sdc``
+     - 2,619
+     - ``4369b215215d1d8d9a1e595895051bb60d61fd22f515c1fb526a48c362339115``
+   * - ``sdc/engine_bist.sdc``
+     - 2,695
+     - ``962b8f47f37dcd96f852e1e9db0a4f9f1730ea1112b14681f99f37e41faf2134``
+   * - ``sdc/engine_capture.sdc``
+     - 2,488
+     - ``cff2be74c464ab4c9b3ae2dd5e3b27f5c17b63c8042b31346073dfa1afd73491``
+   * - ``def/aisrx.def``
+     - 74,359,690
+     - ``fb041a4db3d18a7824cb08c4f1e49b7963c5a3ecabe7ea1c6f5b1162eb4b491d``
+   * - ``gds/aisrx.gds``
+     - 153,368,982
+     - ``087d5a03ffcfb4be67394020a961dbc25fdb38dbab6f5de27e753d2570897e9c``
+   * - ``netlist/aisrx.v``
+     - 5,448,842
+     - ``46589350a87d5a9dabe2f0c5500c87d818e4422031794b5b41b08d6901277b6d``
+   * - ``spef/aisrx_slow_1p08V_125C.spef``
+     - 48,715,535
+     - ``bebeb4eb0f10d64d3e88f3812fda4a609b7061f1c43f4013cf3272b70fec24a2``; without the ``*DATE line``: ``359ee0be249970acf0ee4c7b808d2fc5632dca4e2774540870d75c0f210d0ef9``
+   * - ``spef/aisrx_typ_1p20V_25C.spef``
+     - 48,715,532
+     - ``282e24bf71e3b140dd4377b2b30fd92298180009d5a5343c5ebe315e989b57c0``; without the ``*DATE line``: ``1a763519a3f3a56059d6f6e76e21fb39863079549c2dd95ec9b916eb40177835``
+   * - ``spef/aisrx_fast_1p32V_m40C.spef``
+     - 48,715,535
+     - ``aefcf3a7db82af031aa89cd62c10ba89fa85085f416b07ad9ac73fc740c9dfa2``; without the ``*DATE line``: ``5b073322ec15e67a0e4acea8215be33c469609dcab256b5c24d2c2529132a2f1``
+   * - ``sdc/aisrx_func.sdc``
+     - 10,186
+     - ``cd6cc69a353ce10ccf36074b4499907d81275b781cf88c15303ff6cebe831b58``
+   * - ``sdc/aisrx_shift.sdc``
+     - 10,338
+     - ``5589d180e480dc405c94228cd34ab393cb89618f8d4d87eb4fe32ff695a11737``
+   * - ``sdc/aisrx_bist.sdc``
+     - 10,439
+     - ``d0e463c112d8c47ca40b90b324a83c364d65dbe19ecaa1d4787d898f3a3d75b2``
+   * - ``sdc/aisrx_capture.sdc``
+     - 10,189
+     - ``3894d08588b830dbca441dc86ea282bc1ea2d0769762d464c5863aabab475dd4``
+   * - ``lib/engine_slow_1p08V_125C.lib``
+     - 709,740
+     - ``470dfda9e2d93debfbfd94f3d3f8d5ebe3ca47c5f4d41bf05ca1451f948840d5``
+   * - ``lib/engine_typ_1p20V_25C.lib``
+     - 704,992
+     - ``e15e953c9a6823f5f251e98df6505e7ece63bcb73510e64048b2ddca9d56bae1``
+   * - ``lib/engine_fast_1p32V_m40C.lib``
+     - 705,265
+     - ``9a634d1d52529d6c7e889be89b29d046800d11795108b935b29fd26353e081c1``
+   * - ``lef/engine.lef``
+     - 91,490
+     - ``24abad0324f805e57f053344894eef1e8b8eb3ea0abef8bcae3bdd5af1779a8d``
+   * - ``lib/aisrx_slow_1p08V_125C.lib``
+     - 204,887
+     - ``2a5fc0012c8a862510a6485b87693033065449afaca9d9a6e502f2cd2224f55c``
+   * - ``lib/aisrx_typ_1p20V_25C.lib``
+     - 204,454
+     - ``9e48c0cc2a08b002d72cedd74b02bd819991aaec7bf6f8cd87b6980f30556d3c``
+   * - ``lib/aisrx_fast_1p32V_m40C.lib``
+     - 204,434
+     - ``f90c89305b8887f1153c356bebba1b792deeecb335e4bc1924528352dfc07c44``
+   * - ``lef/aisrx.lef``
+     - 28,987
+     - ``86db8da32ef28eb1a16153e125ee11e2112ecbc825c64d7a9a7342eb72730c8b``
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - utilization
+     - 57.4% against 56%
+     - The payload-independent estimate adds about 28,000 um2 of cells to
+       each engine, and the core stays as fixed at RTL freeze.
+   * - chip clock insertion and skew over every register
+     - 3.938 ns against 3.2, 0.754 ns against 0.60
+     - The core tree is balanced on the engines' branch, which the engine's
+       longer tree moves later.
+   * - engine clock insertion and clock cells
+     - 1.621 and 1.606 ns against 1.4; 457 cells against 450
+     - The engine has 250 more registers, spread by the spare groups.
+   * - antenna check of the nets into the output pads
+     - not judged by the sign-off
+     - The kit's pad abstracts carry no antenna areas ('tool:' row
+       ``antenna_pads``).
+   * - the kit's whole DRC deck at the chip level
+     - not run on release 1.4's GDS
+     - Its last two runs, on 1.2 and 1.3, failed only on the kit's
+       memory's off-grid pins inside the engines (``runs/drc_full_deck.rst``).
+   * - frequency estimate on payloads with 10 to 30% ones
+     - 1% of bursts lost at 16 dB and 900 Hz, 3% at 12 dB and 900 Hz
+     - Near a quarter bit of timing their one-bit sums are weak, and above
+       600 Hz the fallback cannot serve (``runs/frequency_estimate.rst``).
+   * - surviving mutants
+     - listed in ``runs/bench_mutants.rst`` (run mutants-14)
+     - not yet met with new tests
+
 Release 1.3 (not released)
 --------------------------
 
