@@ -1057,6 +1057,43 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - rel-5
+     - 602f725 (build), 03c1f76 (views)
+     - both
+     - release 1.4 from an empty build folder: both layouts, hand-off,
+       ``signoff run --record`` (SIGNOFF PASS engine 30, chip 32), own
+       scripts (all but clock-skew pass)
+     - +0.248 (chip), +0.612 (engine), +0.247 (flat)
+     - 0
+     - +0.102 (chip), +0.101 (engine), +0.100 (flat)
+     - not read
+     - deck 0 at both levels
+     - 6.716e5 chip, 3.190e5 engine (sign-off cell area)
+     - release (doc)
+   * - rebuild-1.4
+     - 7001979
+     - both
+     - ``make release-check RELEASE=1.4``: 4 of 4 layout files match
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release (doc)
+   * - drc-eco-1
+     - 495f2ac
+     - chip
+     - the kit's whole DRC deck on release 1.3's ECO GDS: FAIL on
+       metal1_pin_Offgrid alone (512, in the kit's memory inside the
+       engines), 2 h 24 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc_full_deck
    * - se-1
      - 495f2ac (layout), 668f166 (constraints)
      - both
