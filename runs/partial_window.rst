@@ -78,12 +78,29 @@ The sign-off's bench and coverage passed (18 of 18 bench items, 3 of 3
 coverage items), with its note that the runs took 42 s against 40 s.
 ``make partial-window`` took 8 s and ``make partial-window-bad`` 6 s.
 
-Not run
--------
+Release 1.4 (run rel-5)
+-----------------------
 
-The power records of the three workloads were not written again, because
-the layout that ships is still being built. Once its final netlists and
-both sign-off runs exist, ``make power-records RUN=name`` writes them in
-one step, with the partial ratio against the 35% target. Until then no
-partial ratio on the new window is claimed. The new window has the same
-span as release 1.2's, whose record gave 31.7% at typ (run rel-4).
+On release 1.4's layout the partial-load window runs from 267,120 to
+361,891 ns (10,918 cycles). It is longer than release 1.2's because a job
+now waits for all 256 words of its trellis pass. ``make power-ratios``
+passed with every partial-load dump held to the window check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - typ 1.20 V
+     - slow 1.08 V
+   * - full load
+     - 30.98 mW
+     - 25.17 mW
+   * - idle
+     - 0.98 mW, 3.2%
+     - 0.84 mW, 3.3%
+   * - partial load (one engine decoding)
+     - 10.46 mW, 33.8%
+     - 8.48 mW, 33.7%
+
+The partial ratio meets the 35% target. Engine 0 draws 7.76 mW over the
+window at typ, and engine 1, held in reset, 0.004 mW.
