@@ -104,3 +104,7 @@ passed with every partial-load dump held to the window check:
 
 The partial ratio meets the 35% target. Engine 0 draws 7.76 mW over the
 window at typ, and engine 1, held in reset, 0.004 mW.
+
+The three records (``runs/power_full.rst``, ``runs/power_idle.rst`` and
+``runs/power_partial.rst``, with the partial record's window check line)
+were written from these runs by ``make power-records RUN=rel-5``.
