@@ -581,8 +581,9 @@ engine-bist-cut-bad:
 
 # ENGINE PAYLOADS
 # Case engine_payloads on the engine's own bench: clean bursts of payloads with
-# many level changes and of a 56-bit pattern, and a few at 16 dB and 900 Hz,
-# each of which must give its record.
+# many level changes, of a 56-bit pattern, of repeated patterns and of few ones
+# at up to 900 Hz, and some at 16 dB and 900 Hz and at 12 dB and 500 Hz, each
+# of which must give its record.
 PAYLOADS_DIR := build/unit/payloads
 
 .PHONY: engine-payloads
@@ -591,8 +592,9 @@ engine-payloads:
 	$(call unit_sim,engine_tb,$(BOUNDARY_ENGINE_FILES),+case=engine_payloads,$(PAYLOADS_DIR)/engine.log) || { grep "^ERROR" $(PAYLOADS_DIR)/engine.log; tail -3 $(PAYLOADS_DIR)/engine.log; exit 1; }
 	grep -H "^BENCH PASS" $(PAYLOADS_DIR)/engine.log
 
-# Runs payloads, payloads_noisy and window of the chip bench, one at a time.
-RECEIVER_RUNS := payloads payloads_noisy window
+# Runs payloads, payloads_noisy, patterns and window of the chip bench, one at
+# a time.
+RECEIVER_RUNS := payloads payloads_noisy patterns window
 
 .PHONY: receiver-runs
 receiver-runs:

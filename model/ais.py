@@ -157,6 +157,36 @@ def estimate_payloads(rng):
             ("56-bit pattern", list(PATTERN_56))]
 
 
+def pattern_payload(pattern, length=168, span=None, rng=None):
+    """Air-order payload of `pattern` repeated. With a span (first, last), only
+    bits first to last hold it, from its first bit at `first`, and the other
+    bits are random."""
+    first, last = (0, length - 1) if span is None else span
+    payload = [0] * length if span is None else sparse_payload(rng, length, 0.5)
+    for k in range(first, last + 1):
+        payload[k] = pattern[(k - first) % len(pattern)]
+    return payload
+
+
+# Repeated patterns, and the spans of a random payload that hold 0, 0, 1.
+ONE_IN_THREE = (0, 0, 1)
+TWO_IN_SIX = (0, 0, 0, 0, 1, 1)
+PATTERN_SPANS = ((20, 115), (20, 139), (20, 163))
+
+
+def pattern_kinds(rng):
+    """Named makers of 168-bit air-order payloads of repeated patterns and of
+    few ones, whose bursts a frequency estimate must decode whatever their
+    data. Each call of a maker draws a new payload."""
+    kinds = [("0,0,1", lambda: pattern_payload(ONE_IN_THREE)),
+             ("0,0,0,0,1,1", lambda: pattern_payload(TWO_IN_SIX))]
+    kinds += [(f"0,0,1 in bits {first} to {last}",
+               lambda span=(first, last): pattern_payload(ONE_IN_THREE, span=span, rng=rng))
+              for first, last in PATTERN_SPANS]
+    kinds.append(("10 to 30% ones", lambda: sparse_payload(rng, 168, float(rng.uniform(0.1, 0.3)))))
+    return kinds
+
+
 MESSAGE_MAKERS = {168: position_report, 72: utc_inquiry, 96: assignment}
 
 

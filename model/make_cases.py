@@ -295,6 +295,63 @@ def case_payloads_noisy():
                 "both signs and NRZI levels")
 
 
+# Clean bursts at amplitude 700 and -900 to +900 Hz of the payloads of
+# ais.pattern_kinds, four of each whole pattern and two of each other kind, at
+# both NRZI levels and random bit timing and carrier phase. Each slot holds one
+# burst per antenna, on one channel, and the other channel is silent.
+PATTERN_DRAWS = (4, 4, 2, 2, 2, 2)      # per kind
+PATTERN_OFFSET = 900.0
+
+
+def case_patterns():
+    rng = np.random.default_rng(2401)
+    kinds = ais.pattern_kinds(rng)
+    group = [(kinds[kind], 1 - 2 * (draw % 2)) for draw in range(max(PATTERN_DRAWS))
+             for kind in range(len(kinds)) if draw < PATTERN_DRAWS[kind]]
+    bursts = []
+    for number, ((note, make), level) in enumerate(group):
+        slot, antenna = divmod(number, 4)
+        stream = 2 * antenna + (antenna + slot) % 2
+        bursts.append(level_burst(rng, stream, slot_start(slot), make(), PAYLOAD_AMPLITUDE,
+                                  rng.uniform(-PATTERN_OFFSET, PATTERN_OFFSET), level, note))
+    return Case("patterns", 2401, slot_start(len(group) // 4) + 256, bursts,
+                "clean bursts at -900 to +900 Hz of 0,0,1 and 0,0,0,0,1,1 repeated, of 0,0,1 in bits 20 to "
+                "115, 139 or 163 of random payloads, and of 10 to 30% ones, one per antenna and slot",
+                sigma=[0.0] * 4)
+
+
+# Bursts of 0, 0, 1 repeated and of the three spans of it at 16 dB and 900 Hz
+# in slot 0 and at 12 dB and 500 Hz in slot 1, one per antenna and slot. Each
+# burst's bit timing and carrier phase come from a generator of its own, seeded
+# with PATTERNS_NOISY_SEED + 100 x burst + draw. The draws are the first at
+# which the burst decodes with a sync score of 29 or more at every decimation
+# phase with both filters.
+PATTERNS_NOISY_SEED = 2501
+PATTERNS_NOISY_DRAWS = (17, 9, 17, 0, 0, 0, 0, 0)
+PATTERNS_NOISY_CORNERS = ((16.0, 900.0), (12.0, 500.0))
+
+
+def case_patterns_noisy():
+    rng = np.random.default_rng(PATTERNS_NOISY_SEED)
+    kinds = ais.pattern_kinds(rng)
+    kinds = [kinds[0], *kinds[2:5]]
+    bursts = []
+    number = 0
+    for slot, (ebn0, offset) in enumerate(PATTERNS_NOISY_CORNERS):
+        amplitude = ais.amplitude_for(ebn0, NOISE_SIGMA)
+        for antenna, (note, make) in enumerate(kinds):
+            source = np.random.default_rng(PATTERNS_NOISY_SEED + 100 * number + PATTERNS_NOISY_DRAWS[number])
+            stream = 2 * antenna + (antenna + slot) % 2
+            sign = 1 - 2 * ((antenna + slot) % 2)
+            level = 1 - 2 * ((antenna // 2 + slot) % 2)
+            bursts.append(level_burst(source, stream, slot_start(slot), make(), amplitude, sign * offset,
+                                      level, note))
+            number += 1
+    return Case("patterns_noisy", PATTERNS_NOISY_SEED, slot_start(2) + 256, bursts,
+                "0,0,1 repeated and in bits 20 to 115, 139 or 163 at Eb/N0 16 dB and 900 Hz, then at 12 dB "
+                "and 500 Hz, both signs and NRZI levels, one per antenna and slot")
+
+
 def stuffed_bits(rng, length, stuffing):
     """Random payload that needs exactly `stuffing` stuffing bits."""
     while True:
@@ -345,6 +402,8 @@ CASES = {
     "payloads": case_payloads,
     "payloads_noisy": case_payloads_noisy,
     "window": case_window,
+    "patterns": case_patterns,
+    "patterns_noisy": case_patterns_noisy,
 }
 
 

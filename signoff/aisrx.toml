@@ -143,8 +143,9 @@ reason = "the pads' Liberty capacitance limit (2.1 to 2.6 pF at the slow corner)
 
 # RECEIVER RUNS
 # The chip bench's runs for the frequency estimate over payloads with many
-# level changes and for the end of the trellis window. They stand here
-# because design.json holds the bench's limit of twelve runs.
+# level changes, repeated patterns and few ones, and for the end of the
+# trellis window. They stand here because design.json holds the bench's limit
+# of twelve runs.
 [[extra_bench]]
 top = "aisrx_tb"
 files = [
@@ -156,7 +157,7 @@ files = [
   "tb/aisrx_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=payloads", "+test=payloads_noisy", "+test=window"]
+plusargs = ["+test=payloads", "+test=payloads_noisy", "+test=patterns", "+test=window"]
 
 # SCAN
 [[inserted]]

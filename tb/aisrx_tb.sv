@@ -852,6 +852,16 @@ module aisrx_tb;
     decode_case("payloads_noisy", lane_period_ns, THRESHOLD_RESET);
   endtask
 
+  // RUN: PATTERNS
+  // Bursts of repeated patterns and of few ones must give their records at any
+  // offset up to 900 Hz, clean, and at the 16 dB, 900 Hz and 12 dB, 500 Hz
+  // corners.
+
+  task automatic run_patterns();
+    decode_case("patterns", lane_period_ns, THRESHOLD_RESET);
+    decode_case("patterns_noisy", lane_period_ns, THRESHOLD_RESET);
+  endtask
+
   // RUN: TRELLIS WINDOW
   // Frames that end on the window's last bit or before give their records,
   // and the eight that end 1 to 8 bits past it give length errors, at the
@@ -2898,6 +2908,7 @@ module aisrx_tb;
       "impair":  run_impair();
       "payloads": run_payloads();
       "payloads_noisy": run_payloads_noisy();
+      "patterns": run_patterns();
       "window":  run_window();
       "spi":     run_spi();
       "bist":    run_bist();

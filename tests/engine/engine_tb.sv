@@ -2,7 +2,7 @@
 `timescale 1ns / 1ps
 module engine_tb;
 
-  localparam int MAX_JOBS = 64;
+  localparam int MAX_JOBS = 128;
   localparam int IMAGE_WORDS = 256;
   localparam int ESTIMATE_WORDS = 228;
   localparam int TRELLIS_WORDS = 256;

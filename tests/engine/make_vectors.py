@@ -419,15 +419,55 @@ def full(case):
 
 # Clean bursts at amplitude 700 and 0 Hz of payloads with many level changes,
 # and of a 56-bit pattern, over both NRZI levels and random bit timing and
-# carrier phase, then a few at 16 dB and 900 Hz. The floating-point receiver
-# decodes every one, and so must the engine. The engine model's outcome is
-# printed where it differs, and not judged.
+# carrier phase, then a few at 16 dB and 900 Hz. Then clean bursts at -900 to
+# +900 Hz of 0, 0, 1 repeated, of 0, 0, 0, 0, 1, 1 repeated, of random payloads
+# whose bits 20 to 115, 139 or 163 hold 0, 0, 1 repeated and of random payloads
+# of 10 to 30% ones, each at both NRZI levels, and the same kinds at 16 dB and
+# 900 Hz and at 12 dB and 500 Hz, both signs, and last six clean draws kept by
+# seed. The floating-point receiver decodes every one, and so must the engine.
+# The engine model's outcome is printed where it differs, and not judged.
 PAYLOAD_AMPLITUDE = 700.0
 NAMED_DRAWS = 2
 SPARSE_DRAWS = 8
 PATTERN_DRAWS = 24
 NOISY_EBN0 = 16.0
 NOISY_OFFSET = 900.0
+CLEAN_OFFSET = 900.0
+CLEAN_DRAWS = (8, 8, 4, 4, 4, 8)        # per kind of ais.pattern_kinds
+CORNERS = ((16.0, 900.0), (12.0, 500.0))
+
+
+# Clean draws that release 1.4's estimate lost, one of each NRZI level per
+# kind, each from its own seed. They are the first such draws of the spans of
+# 0, 0, 1 that end at bits 115 and 139 and of the payloads of 10 to 30% ones.
+# Of 2,000 draws of each it lost about one in 30, 6 and 250, too seldom for a
+# loss to be sure among the draws of the case.
+LOST_SEED = 19000
+LOST_DRAWS = ((2, (44, 160)), (3, (8, 25)), (5, (188, 1140)))    # kind, draws
+
+
+def lost_job(case, kind, draw):
+    source = Case(case.name, LOST_SEED + 10000 * kind + draw)
+    rng = source.rng
+    payload = ais.pattern_kinds(rng)[kind][1]()
+    level = 1 - 2 * int(rng.integers(0, 2))
+    offset = float(rng.uniform(-CLEAN_OFFSET, CLEAN_OFFSET))
+    words, start, timestamp, burst = source.burst(draw % 8, payload, PAYLOAD_AMPLITUDE, offset, level=level)
+    case.add(words, start, timestamp, burst, "ok", payload, ring_base=int(rng.integers(0, 512)),
+             reference=True)
+
+
+def payload_jobs(case, jobs):
+    """Jobs of (payload, level, offset, Eb/N0) at amplitude 700. A noisy draw
+    that the reference receiver misses is drawn again."""
+    for number, (payload, level, offset, ebn0) in enumerate(jobs, len(case.jobs)):
+        while True:
+            words, start, timestamp, burst = case.burst(number % 8, payload, PAYLOAD_AMPLITUDE, offset,
+                                                        ebn0=ebn0, level=level)
+            case.add(words, start, timestamp, burst, "ok", payload, reference=True)
+            if ebn0 is None or case.jobs[-1]["reference"] == "ok":
+                break
+            case.jobs.pop()
 
 
 def payloads(case):
@@ -444,17 +484,29 @@ def payloads(case):
     noisy.append(pattern)
     jobs += [(payload, 1 - 2 * (number % 2), NOISY_OFFSET * (1 - 2 * (number // 2 % 2)))
              for number, payload in enumerate(noisy)]
+    payload_jobs(case, [(payload, level, offset or 0.0, None if offset is None else NOISY_EBN0)
+                        for payload, level, offset in jobs])
 
-    # A noisy draw that the reference receiver misses is drawn again.
-    for number, (payload, level, offset) in enumerate(jobs):
-        ebn0 = NOISY_EBN0 if offset is not None else None
-        while True:
-            words, start, timestamp, burst = case.burst(number % 8, payload, PAYLOAD_AMPLITUDE, offset or 0.0,
-                                                        ebn0=ebn0, level=level)
-            case.add(words, start, timestamp, burst, "ok", payload, reference=True)
-            if ebn0 is None or case.jobs[-1]["reference"] == "ok":
-                break
-            case.jobs.pop()
+    # Repeated patterns, clean
+    kinds = ais.pattern_kinds(case.rng)
+    jobs = []
+    for draws, (name, make) in zip(CLEAN_DRAWS, kinds):
+        jobs += [(make(), 1 - 2 * (number % 2), float(case.rng.uniform(-CLEAN_OFFSET, CLEAN_OFFSET)), None)
+                 for number in range(draws)]
+
+    # Repeated patterns at the corners. Each whole pattern meets both signs and
+    # both NRZI levels at every corner, and all four pairs over the two.
+    for index, (ebn0, offset) in enumerate(CORNERS):
+        corner = [kinds[0], kinds[0], kinds[1], kinds[1], *kinds[2:]]
+        for number, (name, make) in enumerate(corner):
+            level = 1 - 2 * ((number + number // 2 + index) % 2)
+            jobs.append((make(), level, offset * (1 - 2 * (number % 2)), ebn0))
+    payload_jobs(case, jobs)
+
+    # Kept draws
+    for kind, draws in LOST_DRAWS:
+        for draw in draws:
+            lost_job(case, kind, draw)
 
 
 MAKERS = {"engine_clean": (clean, 11), "engine_impair": (impair, 12), "engine_errors": (errors, 13),
