@@ -17,8 +17,9 @@ FLAG_NOMINAL = 33                               # flag end with the training seq
 FRAME_SYMBOLS = 216                             # start flag's end to the slot's last bit
 GOOD_RESIDUE = 0xF0B8
 PM_BITS = 10
-STORED_LAGS = (32, 64)                          # samples, partners of even and odd words
-WEAK_RATIO = 8                                  # one-bit sums this much weaker than two-bit ones are unsound
+TRAINING_LAG = 8                                # samples, the training sequence's period of 4 bits
+TRAINING_FIRST = 8                              # earlier samples of the pairs, words 4 to 21
+TRAINING_LAST = 43
 LEVEL_FIRST = 4                                 # samples summed for the training level
 LEVEL_LAST = 35
 LEVEL_SHIFT = 6                                 # gate at half the mean of 32 magnitudes
@@ -83,48 +84,34 @@ class Engine:
     # ESTIMATE PASS
     def estimate(self, ring, start):
         phases = []
+        angles = []
         valid = []
         level = 0
-        sums = [[[0, 0], [0, 0]] for _ in range(5)]      # lag, sample phase
+        training = [0, 0]
         for n in range(2 * self.estimate_words):
             i, q = samples_of(ring[(start + n // 2) % 512])[n % 2]
             angle, magnitude = cordic_vector(i, q)
-            theta = ((angle + 8) >> 4) & 127
+            theta = ((angle + 8) >> 4) & 255
             ok = sample_valid(i, q)
             if LEVEL_FIRST <= n <= LEVEL_LAST:
                 level += magnitude
             elif n > LEVEL_LAST and magnitude < level >> LEVEL_SHIFT:
                 ok = False
-            stored = (3, STORED_LAGS[0]) if (n // 2) % 2 == 0 else (4, STORED_LAGS[1])
-            for slot, lag in ((0, 2), (1, 4), (2, 8), stored):
-                if n >= lag and ok and valid[n - lag]:
-                    c, s = unit_vector(2 * (theta - phases[n - lag]))
-                    sums[slot][n % 2][0] += c
-                    sums[slot][n % 2][1] += s
-            phases.append(theta)
+            if TRAINING_FIRST <= n - TRAINING_LAG <= TRAINING_LAST and ok and valid[n - TRAINING_LAG]:
+                c, s = unit_vector(theta - angles[n - TRAINING_LAG])
+                training[0] += c
+                training[1] += s
+            angles.append(theta)
+            phases.append(theta & 127)
             valid.append(ok)
         self.valid = valid
-        doubled = []
-        strength = []
-        for even, odd in sums:
-            (even_angle, even_magnitude), (odd_angle, odd_magnitude) = cordic_vector(*even), cordic_vector(*odd)
-            doubled.append(2 * (even_angle if even_magnitude >= odd_magnitude else odd_angle) % TURN)
-            strength.append(max(even_magnitude, odd_magnitude))
-        if strength[0] * WEAK_RATIO < strength[1]:
-            frequency = signed(doubled[1], 12) * 2
-        else:
-            frequency = signed(doubled[0], 12) * 4
-        steps = [frequency]
-        for slot, shift in ((1, 3), (2, 4), (3, 6), (4, 7)):
-            residual = signed(doubled[slot] * 16 - (frequency << shift), 16)
-            frequency = signed(frequency + (residual >> shift), 16)
-            steps.append(frequency)
-        self.trace.update(sums=sums, steps=steps, frequency=frequency, level=level)
+        frequency = signed(cordic(*training), 12) * 4
+        self.trace.update(training=training, frequency=frequency, level=level)
         return phases, frequency
 
     # TIMING AND PHASE
     def timing(self, phases, frequency):
-        line = [[0, 0], [0, 0]]
+        line = [[[0, 0], [0, 0]] for _ in range(2)]
         accumulator = 0
         for n, theta in enumerate(phases):
             psi = (theta - ((accumulator + 256) >> 9)) & 255
@@ -132,18 +119,21 @@ class Engine:
             ramp = 64 * (n % 4)
             if not self.valid[n]:
                 continue
+            half = 1 if n // 2 >= self.estimate_words // 2 else 0
             for slot, sign in ((0, -1), (1, 1)):
                 c, s = unit_vector(2 * psi + sign * ramp)
-                line[slot][0] += c
-                line[slot][1] += s
-        upper = cordic(*line[0])
-        lower = cordic(*line[1])
-        offset = (lower - upper) % TURN
+                line[half][slot][0] += c
+                line[half][slot][1] += s
+        upper = [cordic(*line[half][0]) for half in range(2)]
+        lower = [cordic(*line[half][1]) for half in range(2)]
+        first = (lower[0] - upper[0]) % TURN
+        second = (lower[1] - upper[1]) % TURN
+        offset = (first + (signed(second - first, 12) >> 1)) % TURN
         fraction = (offset + 64) >> 7
         if fraction == 32:
             offset -= TURN
             fraction = 0
-        phase = ((2 * upper + offset) % (2 * TURN)) >> 2
+        phase = ((2 * upper[0] + offset) % (2 * TURN)) >> 2
         self.trace.update(line=line, upper=upper, lower=lower, fraction=fraction, phase=phase)
         return fraction, phase
 

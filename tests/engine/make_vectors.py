@@ -348,7 +348,7 @@ def window(case):
 # CORDICs as the pass ends. A shorter hold lets them drain and a longer one
 # ends the pass before the word arrives.
 CARRYOVER_SEED = 6000
-CARRYOVER_DRAWS = (17, 6, 3)
+CARRYOVER_DRAWS = (17, 2, 3)
 CARRYOVER_HOLDS = (4, 6, 8)
 
 
@@ -382,7 +382,7 @@ def carryover(case):
 # on a channel that was quiet before the burst. The model decodes each, but
 # not when those samples count as valid in the estimate.
 QUIET_SEED = 40000
-QUIET_DRAWS = (141, 167, 198, 239)
+QUIET_DRAWS = (102, 269, 377, 458)
 QUIET_WORDS = 2
 
 
