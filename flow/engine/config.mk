@@ -16,9 +16,6 @@ export CORNERS ?= slow fast
 
 # FLOORPLAN
 export ENGINE_UTILIZATION = 0.65
-# Taller than wide, so that two engines side by side leave the chip level's
-# ENGINE_GAP between them.
-export ENGINE_ASPECT = 1.10
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/engine/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 export MAKE_TRACKS = $(FLOW_ROOT)/flow/common/tracks.tcl

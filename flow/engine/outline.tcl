@@ -1,7 +1,7 @@
 # BLOCK OUTLINE
-# An outline at ENGINE_UTILIZATION of standard cells and the survivor memory,
-# ENGINE_ASPECT times as tall as it is wide. Flops count at the area of their
-# scan twins, which replace them after the floorplan.
+# A square outline at ENGINE_UTILIZATION of standard cells and the survivor
+# memory. Flops count at the area of their scan twins, which replace them
+# after the floorplan.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,9 +30,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # The outline stays on the site and row grid, with a margin of two rows, so
 # that every copy has its rows and tracks on the same grid as the chip level.
-set side [expr {sqrt($cell_area / $::env(ENGINE_UTILIZATION) / $::env(ENGINE_ASPECT))}]
+set side [expr {sqrt($cell_area / $::env(ENGINE_UTILIZATION))}]
 set width [expr {ceil($side / $site_width) * $site_width}]
-set height [expr {ceil($side * $::env(ENGINE_ASPECT) / $row_height) * $row_height}]
+set height [expr {ceil($side / $row_height) * $row_height}]
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 
