@@ -86,19 +86,22 @@ The engine's passes:
 
 1. Estimate pass. It reads the burst's own 228 bit periods once (training
    sequence, start flag, 168 data bits, CRC, 4 stuffing bits and end flag)
-   and estimates carrier frequency, phase, amplitude and symbol timing over
-   all of them. A sample whose I and Q both lie within one LSB of zero has no
-   angle and is left out of every sum, and so is a sample after the first 36
-   whose magnitude is below half the mean of samples 4 to 35. The
-   frequency comes from sums of doubled angle differences over lags of 1, 2,
-   4, 16 and 32 bits, each kept apart for the even and the odd samples. At a
-   sample phase between bit edges the sign of such a sum moves with the
-   data, so each step takes the doubled angle of its stronger phase's sum.
-   The estimate is then the same for every payload and covers offsets of up
-   to 1,200 Hz (an eighth of a turn per bit); each lag refines the last.
-   Where the one-bit sums are under an eighth of the two-bit ones, as with
-   few ones in the payload and the samples a quarter bit from the edges, the
-   two-bit estimate within 600 Hz stands in for the one-bit one.
+   and estimates carrier frequency, phase, amplitude and symbol timing. A
+   sample whose I and Q both lie within one LSB of zero has no angle and is
+   left out of every sum, and so is a sample after the first 36 whose
+   magnitude is below half the mean of samples 4 to 35. The frequency comes
+   from the training sequence alone. Its phase repeats every four bits at any
+   symbol timing and NRZI level, so the angle differences between samples
+   four bits apart turn by the carrier only. Their sum over the pairs that
+   begin on words 4 to 21 lies inside the training sequence for a start word
+   2 to 3 words ahead of it, and its angle gives the frequency within 1,200 Hz
+   (an eighth of a turn per bit). The estimate is then the same for every
+   payload. A second read of the stored angles, derotated by that frequency,
+   sums each half of the burst apart for symbol timing and phase. The two
+   halves' timing offsets are averaged as angles, since a residual frequency
+   error turns both halves alike, and the carrier phase comes from the first
+   half, nearest the trellis pass's start. The trellis pass tracks what
+   frequency error remains.
 2. Trellis pass. It reads 256 words from the job's start word,
    derotates, interpolates to the timing estimate, forms branch metrics and
    runs the 16-state Viterbi detector for GMSK BT 0.4, one trellis step per

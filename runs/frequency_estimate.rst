@@ -76,8 +76,8 @@ and the fourth (4 to 11 dB) fails its CRC, so draws 141, 167, 198 and 239,
 the first four of 400 that qualify, replaced them. The engine bench and the
 chip bench passed on the RTL with the sign-off's bench check (11 and 18 runs).
 
-Open
-----
+Open after release 1.4
+----------------------
 
 Payloads with 10 to 30% ones still fail 1% of bursts at 16 dB and 900 Hz
 and 3% at 12 dB and 900 Hz, against none for random payloads. Near a quarter
@@ -86,3 +86,112 @@ cannot serve. The 12 dB limit of the specification is 500 Hz, where they
 lose 2%. Offsets beyond 1,200 Hz now fold back, where release 1.2 reached
 2,400 Hz; the specification's 900 Hz and the sync detector's 1 kHz lie
 inside.
+
+Release 1.5: the estimate from the training sequence
+----------------------------------------------------
+
+Release 1.4's estimate still moved with some payloads. 168 bits of 0, 0, 1
+repeated decoded on fewer than half of the clean bursts at 0 Hz. Under NRZI
+that pattern holds one level for two bits of every three, and GMSK's
+intersymbol interference moves the sampled phase by an amount that repeats
+with the pattern. The doubled differences at lags of 1, 2 and 4 bits then
+carry a bias of 300 to 600 Hz, the 16- and 32-bit steps can only refine
+within 75 and 37.5 Hz of it, and the error stays. The lag-16 sum alone reads
+about 25 Hz off on this pattern, since its pairs meet the pattern at
+different phases. No sum over unknown data is free of such a bias.
+
+The frequency now comes from the training sequence alone. Its NRZI levels
+repeat every four bits (two up, two down), so its phase returns to the same
+value four bits later at any symbol timing and NRZI level, and the
+difference of two sample angles four bits apart is the carrier's turn over
+four bits. One sum of these differences over the pairs that begin on words
+4 to 21 gives the frequency within 1,200 Hz. The timing and phase pass then
+sums each half of the burst apart and averages the halves' timing offsets as
+angles, since the residual frequency error turns both halves alike; over the
+whole burst a 20 Hz error would turn the squared signal by 3 rad and smear
+the sums. The carrier phase comes from the first half, and the trellis
+pass's phase tracking takes up the rest. The per-phase sums at five lags,
+the reads of the stored lags and the two-bit fallback are gone, so the
+engine's synthesis gives 261,857 um2 and 1,950 registers, against 289,350
+and 2,165 in release 1.4.
+
+Run estimate-2
+--------------
+
+``python3 scripts/estimate_study.py --bursts 400 --jobs 6`` on the engine
+model of commit 7185b79, which is the RTL bit for bit on every engine case,
+with release 1.4's estimate and the present one. The clean rows marked
++-900 Hz draw the offset across that range. Bursts decoded with the right
+payload, of 400:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload
+     - Eb/N0, offset
+     - 1.4
+     - present
+   * - 168 bits of 0, 0, 1 repeated
+     - clean, 0 Hz / clean, +-900 Hz / 16 dB, 900 Hz / 12 dB, 500 Hz / 12 dB, 900 Hz
+     - 177 / 148 / 87 / 132 / 95
+     - 400 / 400 / 400 / 393 / 389
+   * - 168 bits of 0, 0, 0, 0, 1, 1 repeated
+     - the same
+     - 375 / 363 / 286 / 349 / 278
+     - 400 / 400 / 400 / 392 / 394
+   * - random, 0, 0, 1 in bits 20 to 115
+     - the same
+     - 396 / 390 / 363 / 359 / 344
+     - 400 / 400 / 399 / 390 / 392
+   * - random, 0, 0, 1 in bits 20 to 139
+     - the same
+     - 338 / 329 / 285 / 305 / 260
+     - 400 / 400 / 400 / 392 / 391
+   * - random, 0, 0, 1 in bits 20 to 163
+     - the same
+     - 251 / 252 / 179 / 229 / 167
+     - 400 / 400 / 400 / 391 / 391
+   * - 168 bits, 10 to 30% ones
+     - the same
+     - 400 / 399 / 396 / 397 / 393
+     - 400 / 400 / 400 / 395 / 397
+   * - 72 bits, all 0
+     - the same
+     - 400 / 400 / 400 / 400 / 397
+     - 400 / 400 / 400 / 397 / 395
+   * - 168 bits, all 0
+     - the same
+     - 400 / 400 / 400 / 399 / 400
+     - 400 / 400 / 400 / 393 / 394
+   * - 56 bits, 29f39a2f353328
+     - the same
+     - 400 / 400 / 400 / 399 / 398
+     - 400 / 400 / 400 / 388 / 391
+   * - 168 bits, random
+     - the same
+     - 400 / 400 / 400 / 400 / 400
+     - 400 / 400 / 399 / 395 / 394
+   * - 168 bits, random
+     - 10 dB, 900 Hz / 8 dB, 300 Hz
+     - 390 / 302
+     - 355 / 229
+
+Every clean burst decodes now, whatever its payload. At the specification's
+corners (16 dB and 900 Hz, 12 dB and 500 Hz, packet error rate at most 20%)
+the worst count is 388 of 400, a 3% packet error rate. The training sequence
+holds 24 bits against the burst's 228, so the estimate is noisier: at 12 dB
+the frequency error is about 11 Hz rms against 3 Hz, and below the
+specification's corners the receiver loses more than release 1.4 did, 11%
+of random bursts at 10 dB and 900 Hz against 2.5%, and 43% at 8 dB and
+300 Hz against 25%. A frequency integrator in the trellis pass's phase
+tracking, tried at two gains on a copy of the model, did not win them back. Offsets beyond
+1,200 Hz fold back, as in release 1.4.
+
+The engine bench's cases were made again with the new model. engine_threshold
+expects what the model gives. engine_carryover keeps its draws 17 and 3 and
+takes draw 2 for draw 6, whose weak burst the model no longer decodes.
+engine_quiet takes the first four draws that still need the signal gate
+(102, 269, 377, 458). The engine bench case engine_payloads (114 jobs)
+and the chip bench's run ``patterns`` (24 bursts) hold the payloads above,
+and both failed on release 1.4's RTL (16 and 9 bursts lost) and pass on the
+present RTL.
