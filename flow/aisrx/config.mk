@@ -85,6 +85,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/common/clock_tree.tcl
 export CLOCK_TRUNK_CELL = sg13g2_buf_16
 export CLOCK_TREE_MAX_SKEW = 0.45
+export CLOCK_TREE_CORE_CELLS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/common/post_cts.tcl
 

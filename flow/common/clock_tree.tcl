@@ -240,7 +240,15 @@ set test_mode [get_ports -quiet test_mode]
 if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
   set_case_analysis 1 $test_mode
 }
-clock_tree_synthesis -clk_nets [list [$root getName]] {*}$tree_options
+# The tree builder drove the engine's five top branches through a 1x buffer
+# at 0.36 ns of slew, 0.44 ns of its insertion delay, and put 1x and 2x
+# stages into the chip's core tree, so each level names the cells of its
+# core tree.
+set core_options {}
+if {[info exists ::env(CLOCK_TREE_CORE_CELLS)]} {
+  set core_options [list -buf_list $::env(CLOCK_TREE_CORE_CELLS)]
+}
+clock_tree_synthesis -clk_nets [list [$root getName]] {*}$core_options {*}$tree_options
 if {[llength $muxed] > 0 && [llength $test_mode] == 1} {
   set_case_analysis 0 $test_mode
 }
