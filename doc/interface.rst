@@ -378,3 +378,10 @@ test_mode           in    1      test mode
 
 A ring word holds one bit period as two baseband samples:
 ``{I0, Q0, I1, Q1}`` with I0 in bits 63:48, each 16-bit two's complement.
+
+An engine reads the ring twice per burst, first ``cfg_estimate_words`` words
+for the estimate pass and then ``cfg_trellis_words`` words for the trellis
+pass, both from the start word. Between the two reads it works on fixed
+cycle counts, so with 228 estimate words its first trellis request comes
+exactly 289 cycles after the estimate pass's last word arrives
+(``ring_valid``), unless a BIST start meets the job.

@@ -10,6 +10,7 @@ module engine_tb;
   localparam int RING_LATENCY = 3;
   localparam int CYCLE_LIMIT = 2000;
   localparam int STAMP_TOLERANCE = 16;
+  localparam int PASS_GAP_CYCLES = ESTIMATE_WORDS + 61;
 
   // CLOCK AND RESET
   real  period_ns = 8.68;
@@ -196,10 +197,26 @@ module engine_tb;
   bit  saw_length;
   bit  saw_last;
   int  words_taken;
+  int  words_read;
+  int  estimate_last_cycle;
+  int  trellis_first_cycle;
+  bit  saw_bist;
   real trellis_end_ns [0:MAX_JOBS-1];
 
   always @(posedge clk) begin
     cycles++;
+    if (ring_valid) begin
+      words_read++;
+      if (words_read == ESTIMATE_WORDS) begin
+        estimate_last_cycle = cycles;
+      end
+    end
+    if (ring_req & (words_read >= ESTIMATE_WORDS) & (trellis_first_cycle < 0)) begin
+      trellis_first_cycle = cycles;
+    end
+    if (bist_start) begin
+      saw_bist = 1'b1;
+    end
     if (ring_ack) begin
       words_taken++;
       if (words_taken == ESTIMATE_WORDS + TRELLIS_WORDS) begin
@@ -236,6 +253,10 @@ module engine_tb;
     saw_length = 1'b0;
     saw_last = 1'b0;
     words_taken = 0;
+    words_read = 0;
+    estimate_last_cycle = -1;
+    trellis_first_cycle = -1;
+    saw_bist = 1'b0;
     cycles = 0;
     @(negedge clk);
     job_valid = 1'b0;
@@ -265,6 +286,14 @@ module engine_tb;
     if (expected == 4'd0 && !saw_last && record_word == record_start) begin
       record_word = record_start + 2 + (int'(records[record_start + 1][7:0]) + 31) / 32;
       record_start = record_word;
+    end
+    // The passes between the ring reads run on fixed cycle counts, so a job
+    // that no BIST met asks for its trellis pass's first word the interface's
+    // count of cycles after the estimate pass's last word arrives.
+    if (!saw_bist && trellis_first_cycle - estimate_last_cycle != PASS_GAP_CYCLES) begin
+      $display("ERROR job %0d: trellis pass asks for its first word %0d cycles after the estimate pass's last, expected %0d",
+               number, trellis_first_cycle - estimate_last_cycle, PASS_GAP_CYCLES);
+      errors++;
     end
     $display("job %0d: outcome %0d in %0d cycles", number, expected, job_cycles);
     if (job_cycles > worst_cycles) begin
