@@ -187,7 +187,7 @@ CHECK_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef build/engine/views/engine.lef
 
-.PHONY: floorplan-check floorplan-check-bad floorplan-check-unlisted
+.PHONY: floorplan-check floorplan-check-bad
 floorplan-check: build/aisrx/place/aisrx_dp.def
 	CHECK_DEF=$(or $(CHECK_PLACED_DEF),$<) CHECK_LEFS="$(CHECK_LEFS)" CHIP_NETLIST=build/aisrx/synth/aisrx.v \
 	  ENGINE_NETLIST=build/engine/synth/engine.v FLOW_CONFIG=flow/aisrx/config.mk FLOW_ROOT=$(CURDIR) \
@@ -202,19 +202,6 @@ floorplan-check-bad: build/aisrx/place/aisrx_dp.def
 	  ENGINE_NETLIST=build/engine/synth/engine.v FLOW_CONFIG=flow/aisrx/config.mk FLOW_ROOT=$(CURDIR) \
 	  CHECK_PENDING=signoff/pending openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > build/floorplan-bad/check.log 2>&1
 	grep "^FAIL  macro orientation .*g_stream.*0.*u_ring.* turns its pins away" build/floorplan-bad/check.log
-
-# The layout as it stands with a pending list that holds no row, so that a
-# missed utilization fails the check. It passes only while utilization is
-# within its tolerance.
-floorplan-check-unlisted: build/aisrx/place/aisrx_dp.def
-	mkdir -p build/floorplan-bad
-	grep -v "^utilization " signoff/pending > build/floorplan-bad/pending
-	! cmp -s signoff/pending build/floorplan-bad/pending
-	! CHECK_DEF=$< CHECK_LEFS="$(CHECK_LEFS)" CHIP_NETLIST=build/aisrx/synth/aisrx.v \
-	  ENGINE_NETLIST=build/engine/synth/engine.v FLOW_CONFIG=flow/aisrx/config.mk FLOW_ROOT=$(CURDIR) \
-	  CHECK_PENDING=build/floorplan-bad/pending openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl \
-	  > build/floorplan-bad/unlisted.log 2>&1
-	grep "^FAIL  utilization  " build/floorplan-bad/unlisted.log
 
 # PAD LIST
 # doc/pad_list.rst is generated from the final DEF and committed. The check

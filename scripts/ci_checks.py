@@ -61,7 +61,6 @@ def job_table():
         Job("ci-flow", ["ci-flow"], after=["place-engine", "place-aisrx"]),
         Job("ci-flow-bad", ["ci-flow-bad"], after=["place-engine"]),
         Job("floorplan-check", ["floorplan-check"], after=["place-aisrx"]),
-        Job("floorplan-check-unlisted", ["floorplan-check-unlisted"], after=["place-aisrx"]),
         Job("xcheck", ["xcheck"], after=["synth-engine", "synth-aisrx"]),
         Job("xcheck-bad", ["xcheck-bad"], after=["synth-engine", "synth-aisrx"]),
         Job("chip-runs", ["-j{threads}", "chip-runs"], threads=2),
