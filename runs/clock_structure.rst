@@ -869,3 +869,72 @@ engine's insertion, ends at 3.689 ns against 3.2. Run spare-3 is commit
 the release build of commit 36b0dfb, and run rel-3 the release build of
 commit 80db644, which gave the same layout byte for byte and the same
 figures.
+
+Release 1.5: the core trees' cells
+----------------------------------
+
+Release 1.4's engine, with 250 more registers and a taller outline, read
+1.621 and 1.606 ns of insertion delay and the chip 3.938 ns, with 0.754 ns
+over every clk register and 457 clock cells per engine. Release 1.5's
+estimate brings the engine back to 1,950 registers and its square outline.
+We laid out both levels in four runs and read each with ``scripts/clock_skew.tcl``
+in mode func at slow. Runs clk-b to clk-d read the flow's own final
+extraction, which gave exactly the sign-off extraction's figures on run
+clk-c. Run clk-a read the sign-off extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - clk-a
+     - clk-b
+     - clk-c
+     - clk-d
+   * - chip insertion
+     - 3.637
+     - 3.557
+     - 3.678
+     - 3.869
+     - 3.489
+   * - engine insertion, ``g_engine[0]`` / ``[1]``
+     - 1.585 / 1.574
+     - 1.560 / 1.575
+     - 1.668 / 1.666
+     - 1.550 / 1.510
+     - 1.550 / 1.511
+   * - engine skew
+     - met
+     - 0.143 / 0.143
+     - 0.156 / 0.156
+     - 0.142 / 0.137
+     - 0.142 / 0.137
+   * - every clk register
+     - 0.608
+     - 0.480
+     - 0.610
+     - 0.731
+     - 0.479
+   * - engine clock cells
+     - within 450
+     - 360
+     - 361
+     - 344
+     - 344
+
+Run clk-a (commit d61b191) missed release 1.2's figure on engine 1 by 1 ps.
+Its engine tree drove the five branches above the pass gates through a 1x
+buffer at 0.36 ns of slew, 0.44 ns of the engine's insertion delay:
+
+::
+
+     5    0.056    0.359    0.440    2.084 ^ u_core.g_engine[1].u_engine/clkbuf_0_clk/X (sg13g2_buf_1)
+
+Naming an 8x root cell (clk-b) only added a stage, since the tree builder
+hung the same 1x buffer below it. Building each level's core tree from 4x,
+8x and 16x buffers alone (``CLOCK_TREE_CORE_CELLS``) removed it in the
+engine (clk-c), but the chip's tree, still free to use 1x and 2x stages,
+then reached a sync detector's gated registers at 3.869 ns. With the same
+cell list at both levels (clk-d, commit 01b8953) every figure is better
+than release 1.2's. The specification's 3.2 and 1.4 ns stay missed, and so
+stand in ``signoff/pending``.
