@@ -723,3 +723,53 @@ with a new test in this run:
   those two, made by hand (the line-pass condition held true), fails the
   engine bench's cases engine_clean, engine_impair and engine_payloads, so
   the chip bench's runs alone leave it alive there.
+
+Mutants of release 1.5's RTL (run mutants-15)
+---------------------------------------------
+
+The new estimate pass changed both draws. ``make mutants MUTANT_JOBS=3`` on
+the RTL of commit 7185b79 failed the engine at 83.3% of all mutants (25 of
+30, at least 85% needed). The new survivor was
+``engine_estimate.sv:378``, the drain before the timing sums stuck to one
+cycle. It ends the pass three cycles early and changes no record, because
+the sums of the burst's second half, whose last terms are still on their
+way, are fed last and are complete by then. A check inside the bench that
+the sums wait for their last term caught it, but the mutant check builds the
+bench on a flattened netlist, where the bench cannot name the estimate unit.
+
+The interface now gives the engine's gap between its two ring reads, which
+runs on fixed cycle counts: 289 cycles from the estimate pass's last word to
+the first trellis request, with 228 estimate words. The engine bench holds
+every job that no BIST meets to it (194 jobs over the cases, all at 289),
+and with the mutant written in by hand every job fails::
+
+    ERROR job 0: trellis pass asks for its first word 286 cycles after the estimate pass's last, expected 289
+
+On commit 217abdb both levels passed (PASS mutants, 2 of 2 items each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, by the own bench
+     - Control
+   * - engine
+     - 86.7%
+     - 85.0%
+   * - chip
+     - 90.0%
+     - 85.0%
+
+The other survivors are open:
+
+- engine: ``engine_acs.sv:73`` (best_state bit 2), ``engine_branch.sv:259``
+  (quarter) and ``:220`` (a reference bit), ``march_bist.sv:198`` twice
+  (read issue), ``engine_frame.sv:119`` (bit index never reset) and
+  ``engine_acs.sv:44``.
+- chip: ``engine_estimate.sv:318`` in engine 1 (the frequency written in
+  every state, which leaves fraction and phase unwritten; written in by hand
+  on the condition's line 317 it fails every job of the engine bench's
+  engine_clean with a CRC error, so the chip bench's runs alone leave it
+  alive),
+  ``clock_gate.sv:9``, ``engine_unit_vector.sv:88``, ``engine_acs.sv:73``
+  (search flag never reset), ``sync_det.sv:32`` and ``engine_frame.sv:190``.
