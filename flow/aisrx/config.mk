@@ -79,6 +79,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # read +0.010 ns in the ECO and -0.043 ns at sign-off, so the last setup
 # repair keeps a margin.
 export ECO_SETUP_MARGIN = 0.15
+export ECO_CAP_MARGIN = 5
 # Hold into the ring and FIFO memories needs margin at the fast corner.
 export HOLD_SLACK_MARGIN = 0.1
 # The clock trees are built by the hook, ahead of the flow's own step.

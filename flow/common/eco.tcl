@@ -61,6 +61,12 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+
+# The sign-off's extraction read one chip net 1% above its capacitance limit
+# where the flow's read it within, so a level may keep a margin here.
+if {[info exists ::env(ECO_CAP_MARGIN)]} {
+    repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+}
 if {$::env(ECO_SETUP)} {
     if {[info exists ::env(ECO_SETUP_MARGIN)]} {
         repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
