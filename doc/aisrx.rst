@@ -676,8 +676,8 @@ rounded up to a multiple of 30.24 um, which is a whole number of rows
 bond pad 70 um, pad 180 um), and 42.88 um carry the core ring. The core is
 fixed at RTL freeze from the measured area, at 2056.32 um square for the
 core and 2782.08 um square for the die (run chip-3). The engines are hardened at
-about 65% of their own outline, 1.1 times as tall as wide (669.6 x 737.1
-um), so that the two leave at least 250 um between them for the ring, job
+about 65% of their own outline, square (668.64 x 669.06 um in release
+1.5; release 1.4's larger estimate made it 670.08 x 737.1 um), so that the two leave at least 250 um between them for the ring, job
 and message buses, and the chip level sees about 62%.
 
 - The rings stand in two banks of four along the north and south core edges,

@@ -1117,6 +1117,104 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - not read
      - not read
      - scan_enable
+   * - estimate-2
+     - 7185b79
+     - engine model
+     - release 1.4's estimate against the training-sequence estimate over
+       ten payload classes and five corners, 400 bursts each: every clean
+       burst decodes, worst 388 of 400 at the specification's corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - frequency_estimate
+   * - clk-a
+     - d61b191
+     - both
+     - layout with the new estimate and square engine, clock report on the
+       sign-off extraction: chip 3.557 ns, engines 1.560 / 1.575 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clock_structure
+   * - clk-b
+     - d61b191 and an 8x root cell
+     - both
+     - clock report on the flow's extraction: chip 3.678 ns, engines 1.668 /
+       1.666 ns, engine skew 0.156 ns
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clock_structure
+   * - clk-c
+     - d61b191 and the engine's core tree cells
+     - both
+     - chip 3.869 ns, engines 1.550 / 1.510 ns, 0.731 ns over every clk
+       register (the same on the flow's and the sign-off's extraction)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clock_structure
+   * - clk-d
+     - 01b8953
+     - both
+     - core tree cells at both levels: chip 3.489 ns, engines 1.550 / 1.511
+       ns, 0.479 ns over every clk register
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - clock_structure
+   * - mutants-15
+     - 217abdb
+     - both
+     - ``make mutants``: engine 86.7% / 85.0%, chip 90.0% / 85.0% (all,
+       control); on 7185b79 the engine had failed at 83.3%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_mutants
+   * - ci-12
+     - 853b0c0
+     - both
+     - ``scripts/ci_checks.py --cores 5`` on a clean clone: 40 jobs passed
+       in 1,816 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
+   * - rel-6
+     - 01b8953 (build), c365eb9 (layout)
+     - both
+     - release 1.5 from a build folder begun empty: both layouts, hand-off,
+       ``signoff run --record`` (SIGNOFF PASS engine 30, chip 32 after the
+       ECO's capacitance margin), own scripts (all but clock-skew pass)
+     - +0.354 (chip), +0.337 (engine), +0.360 (flat)
+     - 0
+     - +0.101 (chip), +0.098 (engine), +0.101 (flat)
+     - not read
+     - deck 0 at both levels
+     - 6.790e5 chip, 2.838e5 engine (sign-off cell area)
+     - release (doc), signoff_1_5
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
@@ -1125,6 +1223,6 @@ constraint checks at both levels (PARTIAL), both placed netlists were
 proved equal to the RTL, and the floorplan check passed.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote in run
-rel-4 (``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of commit
-65c8395), against which ``signoff run --release`` compares. It is
+rel-6 (``signoff run --record`` at both levels on that run's build), against
+which ``signoff run --release`` compares. It is
 generated, and is written again by the next such run.

@@ -279,3 +279,13 @@ last RTL change, failed two jobs: the engine's equivalence check ended with no a
 read of the estimate's sums past the array, and the floorplan check on
 utilization, which is now listed (``signoff/pending``, row utilization).
 Not run: ``make ci`` on all 15 cores.
+
+Run ci-12
+---------
+
+The scheduler on a clean clone of commit 853b0c0, with release 1.5's RTL
+and tests, with ``--cores 5`` beside the release build's sign-off: ``CI
+PASS: 40 jobs passed in 1816 s on 5 cores`` (30 min 16 s). The longest jobs
+were the mutant checks (1,491 s at the chip level, 1,139 s in the engine).
+``make floorplan-check-unlisted`` left CI with the utilization row it
+tested. Not run: ``make ci`` on all 15 cores.

@@ -223,3 +223,39 @@ corners, and its twin failed as required:
 
 The engines' pins stay inside their 0 to 24 ns budget. 71 spare flops and
 71 spare clock gates have their test enable tied low and are counted apart.
+
+Release 1.5 (run rel-6)
+-----------------------
+
+On release 1.5's layout (a build begun empty at commit 01b8953, the chip
+laid out again at c365eb9), the sign-off's slack check passed at both
+levels (chip 84 of 84 items), and ``make scan-enable-timing`` passed at
+both levels and all three corners; its twin failed as required, with
+``scan_en`` reaching 7,427 of 9,377 flops once engine 1's pin is tied low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, chip level
+     - slow
+     - fast
+   * - setup into the scan flops (9,377 ends)
+     - +1.705 ns (a lane's falling-edge flop)
+     - +2.932 ns
+   * - setup into the clock gates' test enables (177)
+     - +15.971 ns
+     - +20.421 ns
+   * - hold into the scan flops
+     - +0.793 ns
+     - +0.301 ns
+   * - hold into the clock gates' test enables
+     - +1.029 ns
+     - +0.397 ns
+   * - ``scan_en`` at each engine's pin after its clock
+     - 1.450 to 18.790 ns (engine 0), 2.285 to 19.875 ns (engine 1)
+     - 0.523 to 17.253 ns, 0.900 to 17.730 ns
+
+The engines' pins stay inside their 0 to 24 ns budget. In the engine alone
+the enable meets setup by +11.858 ns at slow and hold by +0.112 ns at fast.
+69 spare flops and 69 spare clock gates have their test enable tied low and
+are counted apart.
