@@ -6,6 +6,260 @@ records and the commit from which its layout is built, and
 ``releases/NAME.json`` holds its hand-off manifest for ``make
 release-check``.
 
+Release 1.5
+-----------
+
+Release 1.5 of AISRX is recorded in ``releases/1.5.json``, and its layout is
+built from commit c365eb9. Both levels were laid out in a build folder begun
+empty at commit 01b8953 and laid out again at c365eb9, whose only layout
+change is the chip ECO's capacitance margin (the engine came out byte for
+byte the same), then signed off and handed over from there (run rel-6).
+``make release-check RELEASE=1.5`` cloned the record's commit 0c9290f, whose
+layout inputs are those of c365eb9, built both levels there and matched all
+four layout files byte for byte (run rebuild-1.5). Commits after c365eb9
+change records, documents and checks that no layout step reads.
+
+What changed from 1.4, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why
+     - Record
+   * - The estimate pass takes the frequency from one sum of angle
+       differences four bits apart over the training sequence, and sums
+       each half of the burst apart for timing and phase
+     - sums over the payload carry a bias that repeats with the data; clean
+       bursts of repeated 0, 0, 1 payloads decoded less than half the time
+     - ``runs/frequency_estimate.rst``
+   * - The engine's outline is square again (668.64 x 669.06 um)
+     - the estimate is back to release 1.2's size, 1,950 registers
+     - ``runs/frequency_estimate.rst``
+   * - Each level's core clock tree is built from 4x, 8x and 16x buffers
+     - the tree builder drove the engine's top branches through a 1x
+       buffer at 0.36 ns of slew and padded the chip's tree with 1x and 2x
+       stages
+     - ``runs/clock_structure.rst``
+   * - The chip ECO repairs capacitance with a 5% margin
+     - the sign-off read one net 1% above its limit
+     - ``runs/signoff_1_5.rst``
+   * - The engine bench holds each job to the interface's 289-cycle gap
+       between the two ring reads
+     - a mutant that ended the timing pass's drain early survived
+     - ``runs/bench_mutants.rst``
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Result
+   * - rebuild and sign-off
+     - from an empty build folder at commit 01b8953: ``make gds-engine``,
+       ``make gds-aisrx finish-gds``, ``make handoff`` and ``make
+       handoff-views`` (committed as 808d092), then ``signoff run ...
+       --record`` at both levels; the chip failed electrical on one net, so
+       the chip was laid out again at c365eb9 with the ECO's capacitance
+       margin, its views committed as 30ec12f, and its sign-off run again
+       (run rel-6, ``runs/signoff_1_5.rst``), then the project's own
+       scripts
+     - engine SIGNOFF PASS (30 checks), chip SIGNOFF PASS (32 checks); the
+       project's own scripts all pass but ``make clock-skew``
+   * - hand-off set
+     - ``make handoff-manifest HANDOFF_RUN=rel-6``
+     - 28 files, both verdicts PASS, in ``releases/1.5.json`` (below)
+   * - release record and rebuild
+     - ``make release-record RELEASE=1.5``, ``make release-check
+       RELEASE=1.5``
+     - ``RELEASE CHECK PASS 1.5: 4 of 4 layout files match`` (run
+       rebuild-1.5); its twin, with one engine cell moved, fails on both
+       engine files; ``signoff run --release`` was not run
+   * - CI
+     - ``scripts/ci_checks.py --cores 5`` on a clean clone of 853b0c0 (run
+       ci-12)
+     - 40 jobs passed in 30 min 16 s
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Chip level
+     - Engine
+     - Release 1.4 (chip, engine)
+   * - setup slack, worst mode and corner
+     - +0.354 ns
+     - +0.337 ns
+     - +0.248, +0.612 ns
+   * - hold slack
+     - +0.101 ns
+     - +0.098 ns
+     - +0.102, +0.101 ns
+   * - mutants caught (all, control)
+     - 90.0%, 85.0%
+     - 86.7%, 85.0%
+     - 93.3%, 80.0% and 86.7%, 80.0%
+   * - sign-off power of the busiest window at typ
+     - 36.29 mW with the engines' views
+     - 9.46 mW
+     - 41.19, 12.05 mW
+   * - cells after synthesis
+     - 24,667
+     - 16,284
+     - 24,667 and 18,296
+
+The project's own scripts on the same layout: floorplan (utilization 55.9%
+against 56%, every other target met), pad list, spare check and its twin,
+scan shift through all eight chains, BIST over SPI through all 11 macros,
+unknown outputs after reset, the repair check and its twin, flat timing in
+all four modes (setup +0.360 ns, hold +0.101 ns) and its twin, the scan
+enable's timing and its twin, the engine port report, the summed IR drop
+(0.31% on VDD at 1.25 times full load), the power ratios (idle 3.7% and
+partial load 31.8% of 28.78 mW at typ) and the kit's antenna deck with the
+strict diode rule (0 markers on the engine's and the chip's GDS) all pass.
+``make clock-skew`` fails on the chip's insertion (3.489 ns against 3.2)
+and the engines' (1.550 and 1.511 ns against 1.4); every other clock target
+is met, the skew over every clk register with the engines' among them
+(0.479 ns against 0.60).
+
+Manifest
+~~~~~~~~
+
+Record ``releases/1.5.json``: release 1.5, run ``rel-6``, commit ``0c9290f9d326acd1539c19fb2accca80b4d698ba``, tree clean: yes; sign-off verdicts: chip PASS, engine PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``def/engine.def``
+     - 20,007,974
+     - ``10f95bf084e5218435568d8c81795266308784443ec17724d99e8d3c69acd22d``
+   * - ``gds/engine.gds``
+     - 23,919,996
+     - ``ea9de53d9dd0095deb2b878303d125f95faefc9e976d7948bfdc010bd9582f41``
+   * - ``netlist/engine.v``
+     - 2,153,579
+     - ``0ea8d231f3b9dfba582cc548e633aa99f5cc39d65226d05bc954999afc1c56a2``
+   * - ``spef/engine_slow_1p08V_125C.spef``
+     - 17,714,235
+     - ``b0a240d96b175fa4b9caf6b806fa2b45e4dfa17c68c82ab2fa32dce24d693744``; without the ``*DATE line``: ``b63f3186e26e7012cac4cdc2f2c409ce0ce711150293a420df04cf3d3a679b6e``
+   * - ``spef/engine_typ_1p20V_25C.spef``
+     - 17,714,232
+     - ``dfa19ac7fd5427679b01c9ace9079b9a6392d05ad0c67c5c9fedda3a5c9a9bc3``; without the ``*DATE line``: ``82c3fa699817ae48f07b93dad7885c996139cff140ce1dfb60d16275f5460dc1``
+   * - ``spef/engine_fast_1p32V_m40C.spef``
+     - 17,714,235
+     - ``79e78dfdd9d91e5aebac70068eb66a8142926678f75f81019b40f9aeb991f426``; without the ``*DATE line``: ``a67e62ac6efa755da550ebac039826c9e7068e944e029554f471cd2bc0c9ce1e``
+   * - ``sdc/engine_func.sdc``
+     - 2,488
+     - ``12808c91e28248c424fe4a2da01507d4c6e19caedb12eadf9b001c10aa421077``
+   * - ``sdc/engine_shift.sdc``
+     - 2,619
+     - ``4369b215215d1d8d9a1e595895051bb60d61fd22f515c1fb526a48c362339115``
+   * - ``sdc/engine_bist.sdc``
+     - 2,695
+     - ``962b8f47f37dcd96f852e1e9db0a4f9f1730ea1112b14681f99f37e41faf2134``
+   * - ``sdc/engine_capture.sdc``
+     - 2,488
+     - ``cff2be74c464ab4c9b3ae2dd5e3b27f5c17b63c8042b31346073dfa1afd73491``
+   * - ``def/aisrx.def``
+     - 76,479,564
+     - ``1fa832ab3826a501ae5e08926bb4f6ad3e4fbf5bb2f7f0cd771ac1f6f0fc4ee9``
+   * - ``gds/aisrx.gds``
+     - 152,404,712
+     - ``d901ba71efe3c0bcd85797100f8c9a13e893ef2b1acb6cf2de2adc77f69052a2``
+   * - ``netlist/aisrx.v``
+     - 5,471,326
+     - ``68122edc28985c803e4eb151e02867eeaa3947bf8ec1219c29c5aa8535245163``
+   * - ``spef/aisrx_slow_1p08V_125C.spef``
+     - 49,152,662
+     - ``df06a87a821499c966d607c14614b94466f95b076b4b2429c9c4e1b7269376c8``; without the ``*DATE line``: ``7f1dbd25718698b293d12a8da9e7240a7c869d5c12c0a9cfaaef4512cde55528``
+   * - ``spef/aisrx_typ_1p20V_25C.spef``
+     - 49,152,659
+     - ``f422c1938f910be52238dfa081c3751e8e372cff06243467a81dfadb861a553f``; without the ``*DATE line``: ``884d9e90dd3dca17a6614dff2d132cd16f77f499a1a26db464ef9c68daa2620f``
+   * - ``spef/aisrx_fast_1p32V_m40C.spef``
+     - 49,152,662
+     - ``44b4b0243aed7ed5b5b62a1629382e4041652e779eca3b8eb070d68770dd7fc2``; without the ``*DATE line``: ``257760a3f63652848d5d0a520b7c11f5b66da5b2d93229eadd2230067222e0bc``
+   * - ``sdc/aisrx_func.sdc``
+     - 10,186
+     - ``cd6cc69a353ce10ccf36074b4499907d81275b781cf88c15303ff6cebe831b58``
+   * - ``sdc/aisrx_shift.sdc``
+     - 10,338
+     - ``5589d180e480dc405c94228cd34ab393cb89618f8d4d87eb4fe32ff695a11737``
+   * - ``sdc/aisrx_bist.sdc``
+     - 10,439
+     - ``d0e463c112d8c47ca40b90b324a83c364d65dbe19ecaa1d4787d898f3a3d75b2``
+   * - ``sdc/aisrx_capture.sdc``
+     - 10,189
+     - ``3894d08588b830dbca441dc86ea282bc1ea2d0769762d464c5863aabab475dd4``
+   * - ``lib/engine_slow_1p08V_125C.lib``
+     - 701,689
+     - ``70b4d5ee18dae21ef14ff607288cdfb3ea202c5657fc847ff205801c4596b1de``
+   * - ``lib/engine_typ_1p20V_25C.lib``
+     - 706,259
+     - ``300271599db8c4820df4fb4c63104fb1cc82b6c57fa0fffcf19cccfa541ec299``
+   * - ``lib/engine_fast_1p32V_m40C.lib``
+     - 701,579
+     - ``173f63f0bb69668aa9e76ea95944e8433928811517d91ecf8f188c4dafcb06bc``
+   * - ``lef/engine.lef``
+     - 92,062
+     - ``f6a0d5c6578c64aaf1393ac27f36e463e3051b492a0e8f2ccd169609fc727b19``
+   * - ``lib/aisrx_slow_1p08V_125C.lib``
+     - 205,040
+     - ``7a4868ae12aa69130624b7d904fbe9339ed9c87cb1c224464c6212a2cc4b2f3b``
+   * - ``lib/aisrx_typ_1p20V_25C.lib``
+     - 204,395
+     - ``99ee4d209dc1d6431e0edc8f679aee2a92f32c7427b72f4ca6aab8759be2de2c``
+   * - ``lib/aisrx_fast_1p32V_m40C.lib``
+     - 204,471
+     - ``30a7d9ce79a6d57dbd649192a4d4770581020415d02c736de77eaefb0d7dbe04``
+   * - ``lef/aisrx.lef``
+     - 28,987
+     - ``86db8da32ef28eb1a16153e125ee11e2112ecbc825c64d7a9a7342eb72730c8b``
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Reason
+   * - chip clock insertion
+     - 3.489 ns against 3.2 (release 1.2: 3.637)
+     - The core tree is balanced on the engines' branch, which the engine's
+       own tree moves later.
+   * - engine clock insertion
+     - 1.550 and 1.511 ns against 1.4 (release 1.2: 1.585 and 1.574)
+     - The spare groups spread the engine's registers; the skew bound
+       balances its early registers onto its latest.
+   * - antenna check of the nets into the output pads
+     - not judged by the sign-off
+     - The kit's pad abstracts carry no antenna areas ('tool:' row
+       ``antenna_pads``).
+   * - the kit's whole DRC deck at the chip level
+     - not run on release 1.5's GDS
+     - Its last two runs, on 1.2 and 1.3, failed only on the kit's
+       memory's off-grid pins inside the engines (``runs/drc_full_deck.rst``).
+   * - noise performance below the specification's corners
+     - 11% of random bursts lost at 10 dB and 900 Hz, 43% at 8 dB and 300
+       Hz (release 1.4: 2.5% and 25%)
+     - The estimate reads the training sequence alone; at the
+       specification's corners the worst class loses 3%
+       (``runs/frequency_estimate.rst``, run estimate-2).
+   * - surviving mutants
+     - listed in ``runs/bench_mutants.rst`` (run mutants-15)
+     - not yet met with new tests
+
 Release 1.4
 -----------
 

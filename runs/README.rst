@@ -1215,6 +1215,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - deck 0 at both levels
      - 6.790e5 chip, 2.838e5 engine (sign-off cell area)
      - release (doc), signoff_1_5
+   * - rebuild-1.5
+     - 0c9290f
+     - both
+     - ``make release-check RELEASE=1.5``: 4 of 4 layout files match;
+       ``make release-check-bad RELEASE=1.5`` fails on both engine files
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release (doc)
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
