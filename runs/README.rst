@@ -1227,6 +1227,18 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - release (doc)
+   * - ci-13
+     - 2ed455b
+     - both
+     - ``scripts/ci_checks.py --cores 5`` on a clean clone: 40 jobs passed
+       in 1,749 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

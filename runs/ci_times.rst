@@ -289,3 +289,12 @@ PASS: 40 jobs passed in 1816 s on 5 cores`` (30 min 16 s). The longest jobs
 were the mutant checks (1,491 s at the chip level, 1,139 s in the engine).
 ``make floorplan-check-unlisted`` left CI with the utilization row it
 tested. Not run: ``make ci`` on all 15 cores.
+
+Run ci-13
+---------
+
+The scheduler on a clean clone of commit 2ed455b, release 1.5 with its
+records, with ``--cores 5`` beside the whole-deck DRC run: ``CI PASS: 40
+jobs passed in 1749 s on 5 cores`` (29 min 9 s). The longest jobs were the
+mutant checks (1,459 s at the chip level, 1,135 s in the engine). Not run:
+``make ci`` on all 15 cores.
