@@ -80,9 +80,9 @@ Runs
        rebuild-1.5); its twin, with one engine cell moved, fails on both
        engine files; ``signoff run --release`` was not run
    * - CI
-     - ``scripts/ci_checks.py --cores 5`` on a clean clone of 853b0c0 (run
-       ci-12)
-     - 40 jobs passed in 30 min 16 s
+     - ``scripts/ci_checks.py --cores 5`` on clean clones of 853b0c0 (run
+       ci-12) and of 2ed455b, with the records (run ci-13)
+     - 40 jobs passed in 30 min 16 s and in 29 min 9 s
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
