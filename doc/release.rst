@@ -79,6 +79,12 @@ Runs
      - ``RELEASE CHECK PASS 1.5: 4 of 4 layout files match`` (run
        rebuild-1.5); its twin, with one engine cell moved, fails on both
        engine files; ``signoff run --release`` was not run
+   * - the kit's whole DRC deck, extra rules included
+     - ``signoff run signoff/aisrx_drc.toml --only drc -j 4`` and the same
+       with ``signoff/engine_drc.toml`` (runs drc-full-15 and
+       drc-engine-15)
+     - PASS at both levels: 863 rules and density on the chip, with the
+       engines as signed-off blocks, 862 rules on the engine
    * - CI
      - ``scripts/ci_checks.py --cores 5`` on clean clones of 853b0c0 (run
        ci-12) and of 2ed455b, with the records (run ci-13)
@@ -246,10 +252,6 @@ Open items
      - not judged by the sign-off
      - The kit's pad abstracts carry no antenna areas ('tool:' row
        ``antenna_pads``).
-   * - the kit's whole DRC deck at the chip level
-     - not run on release 1.5's GDS
-     - Its last two runs, on 1.2 and 1.3, failed only on the kit's
-       memory's off-grid pins inside the engines (``runs/drc_full_deck.rst``).
    * - noise performance below the specification's corners
      - 11% of random bursts lost at 10 dB and 900 Hz, 43% at 8 dB and 300
        Hz (release 1.4: 2.5% and 25%)

@@ -1227,6 +1227,31 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - release (doc)
+   * - drc-full-15
+     - c365eb9 (layout)
+     - chip
+     - the kit's whole DRC deck, ``signoff/aisrx_drc.toml --only drc -j 4``,
+       on release 1.5's chip GDS: PASS, 863 rules and density, the engines
+       as signed-off blocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc_full_deck
+   * - drc-engine-15
+     - c365eb9 (layout)
+     - engine
+     - the kit's whole DRC deck, ``signoff/engine_drc.toml --only drc -j
+       4``, on release 1.5's engine GDS: PASS, 862 rules
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - drc_full_deck
    * - ci-13
      - 2ed455b
      - both

@@ -183,5 +183,40 @@ working build's), beside other runs. It ended after 8,657 s (2 h 24 min)::
 It is the verdict of drc-full-3 on the 1.2 GDS, marker for marker at the
 first three places: the ECO's wires on Metal2 and Metal3 add no marker.
 
-The whole deck was not run on release 1.4's GDS; its sign-off runs the
-deck without the extra rules, as the releases before it.
+The whole deck was not run on release 1.4's GDS.
+
+Runs drc-full-15 and drc-engine-15 (release 1.5, verdicts)
+----------------------------------------------------------
+
+Run drc-full-15 ran ``signoff/aisrx_drc.toml`` (``--only drc -j 4``) on the
+chip GDS of run rel-6 (SHA-256 ``d901ba71...``, the file of
+``releases/1.5.json``), beside the release check and CI runs, from 15:21.
+Every part of the deck finished; the 179 extra front-end rules were last,
+at 17:00::
+
+    PASS  drc          3 of 3 items passed, 6203 s
+            note: black boxes, not checked inside: engine (passed in .../signoff/engine/report.json)
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL aisrx (not signed off): 1 passed; not run: lock, design, ...
+
+The deck item reads ``ran 863 KLayout rules, density``. The run took each
+engine as a block whose own sign-off passed, so it did not read the engines'
+layout, and the off-grid pins of the engines' memory, on which runs
+drc-full-3 and drc-eco-1 failed, were not met.
+
+The engine's layout is therefore read by a configuration of its own,
+``signoff/engine_drc.toml``, which turns the extra rules on for the engine
+and keeps the kit's memory a black box as the main configuration does. Run
+drc-engine-15 ran it (``--only drc -j 4``) on the engine GDS of run rel-6
+(SHA-256 ``ea9de53d...``)::
+
+    PASS  drc          3 of 3 items passed, 335 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x16_c2_bm_bist (the kit's)
+            note: density was not checked
+    SIGNOFF PARTIAL engine (not signed off): 1 passed; not run: lock, design, ...
+
+with ``ran 862 KLayout rules``. Density is judged on the whole die, in the
+chip's run. The ``SIGNOFF PARTIAL`` lines are those of a run limited to one
+check; the release's verdicts are those of the main configurations (run
+rel-6). Not run: the whole deck on a GDS in which the engines' memory is
+read inside the chip.
