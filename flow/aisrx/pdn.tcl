@@ -15,15 +15,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # A cell rail meets a TopMetal1 strap of its own net every 37.8 um, half the platform's pitch,
 # because the rails carried most of the estimated drop. The ring takes what the 43 um between
-# core and pads allows.
+# core and pads allows: two 15 um conductors 5 um apart, the kit's recommended TopMetal2 space
+# beside a line over 5 um wide on a run over 50 um (TM2.bR), 2 um outside the core and
+# 5.9 um short of the pads, whose TopMetal2 pins run along that edge.
 # The ring is joined to the pads' abutted supply rails by a strap at every pad. An IOPadVdd gets
 # no VDD strap of its own (its vdd pin also faces the bond pad), so its current reaches the ring
 # through the rails of the pads beside it.
 # Metal5 straps are centred between two cell rails, so that no strap covers a rail of the other
 # net and blocks its via stack to TopMetal1.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 3.0 \
-  -core_offsets 4.0 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 15.0 -spacings 5.0 \
+  -core_offsets 2.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer Metal5 -width 2.2 -pitch 75.6 -offset 1.89 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 13.6 -extend_to_core_ring
