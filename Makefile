@@ -872,7 +872,7 @@ repair-check-bad:
 # Every step runs, and the target fails at the end if any step failed.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := floorplan-check pad-list-check spare-check spare-check-bad scan-shift bist-gate xcheck-final repair-check repair-check-bad flat-timing flat-timing-bad scan-enable-timing scan-enable-timing-bad engine-ports clock-skew ir-sum power-ratios antenna-check
+SIGNOFF_CHECKS := floorplan-check pad-list-check spare-check spare-check-bad scan-shift bist-gate xcheck-final repair-check repair-check-bad flat-timing flat-timing-bad scan-enable-timing scan-enable-timing-bad engine-ports clock-skew ir-sum power-ratios antenna-check wide-space-check wide-space-check-bad
 
 .PHONY: signoff xcheck-final
 signoff:

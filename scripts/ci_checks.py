@@ -83,6 +83,7 @@ def job_table():
         Job("bist-cut-bad", ["bist-cut-bad"]),
         Job("window-bad", ["window-bad"]),
         Job("engine-payloads", ["engine-payloads"]),
+        Job("wide-space-check-bad", ["wide-space-check-bad"]),
     ]
 
 

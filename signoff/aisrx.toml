@@ -38,6 +38,10 @@ lib = { slow = "build/engine/views/engine_slow.lib", typical = "build/engine/vie
 # every run here; the main rules, density and fill rules run in full.
 [decks]
 extra_rules = false
+# The kit's recommended TopMetal2 space beside a wide line (TM2.bR), with the
+# project's own deck, since the kit's deck as run here gave no marker on a
+# core ring whose TopMetal2 conductors stood 3 um apart.
+own = ["flow/aisrx/wide_space.drc"]
 
 [files]
 synth = "build/aisrx/synth/aisrx.v"

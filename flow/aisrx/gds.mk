@@ -104,3 +104,36 @@ antenna-check-bad: $(ANTENNA_DECK)
 	  cat $(ANTENNA_DIR)/bad/markers$$driven.txt; \
 	  test $$status -ne 0 && grep -q "^Ant.b_Metal2: " $(ANTENNA_DIR)/bad/markers$$driven.txt || exit 1; \
 	done
+
+# TOPMETAL2 BESIDE A WIDE LINE
+# The kit's recommended TopMetal2 space beside a wide line (TM2.bR) on the
+# chip's GDS, with the project's own deck, which the sign-off also runs among
+# its decks. The sign-off's run of the kit's deck gave no TM2.bR marker on
+# release 1.5's core ring, whose TopMetal2 conductors stood 3 um apart.
+WIDE_SPACE_DIR ?= build/wide-space
+WIDE_SPACE_GDS ?= $(FINISH_GDS_OUT)
+WIDE_SPACE_TOP ?= aisrx
+WIDE_SPACE_RULES = klayout -b -r flow/aisrx/wide_space.drc -rd threads=$(FINISH_THREADS)
+
+.PHONY: wide-space-check wide-space-check-bad
+wide-space-check: $(WIDE_SPACE_GDS) flow/aisrx/wide_space.drc
+	mkdir -p $(WIDE_SPACE_DIR)
+	rm -f $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).lyrdb
+	$(WIDE_SPACE_RULES) -rd input=$(abspath $(WIDE_SPACE_GDS)) -rd top_cell=$(WIDE_SPACE_TOP) \
+	  -rd report=$(abspath $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).lyrdb) > $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).log 2>&1 \
+	  || { tail -5 $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).log; exit 1; }
+	grep "^TM2.bR: [0-9][0-9]*$$" $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).log
+	python3 flow/aisrx/markers.py $(WIDE_SPACE_DIR)/$(WIDE_SPACE_TOP).lyrdb
+
+# Cases of two lines side by side: the check must fail on them, and mark
+# exactly the cases that break the rule (two wide lines, a wide line beside a
+# narrow one, a notch in a wide line) and none of the others (5 um apart, a
+# 40 um run, two 5 um lines, one wide line alone).
+wide-space-check-bad: flow/aisrx/wide_space_cases.py
+	mkdir -p $(WIDE_SPACE_DIR)/bad
+	klayout -b -r flow/aisrx/wide_space_cases.py -rd gds_out=$(WIDE_SPACE_DIR)/bad/cases.gds
+	! $(MAKE) --no-print-directory wide-space-check WIDE_SPACE_GDS=$(WIDE_SPACE_DIR)/bad/cases.gds \
+	  WIDE_SPACE_DIR=$(WIDE_SPACE_DIR)/bad > $(WIDE_SPACE_DIR)/bad/check.log 2>&1
+	cat $(WIDE_SPACE_DIR)/bad/check.log
+	grep -q "^TM2.bR: 3$$" $(WIDE_SPACE_DIR)/bad/check.log
+	python3 flow/aisrx/wide_space_cases.py $(WIDE_SPACE_DIR)/bad/aisrx.lyrdb
