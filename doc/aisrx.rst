@@ -701,8 +701,12 @@ Power grid
 
 Metal5 carries horizontal stripes (also across the macros, which have their
 supply pins on Metal4), TopMetal1 vertical stripes and TopMetal2 horizontal
-ones, with a core ring on both top metals joined to the pad ring. Six VDD and
-six VSS core pads feed it, spread over the four sides. Each engine has its
+ones, with a core ring on both top metals joined to the pad ring. The ring's
+two conductors are 15 um wide and 5 um apart, the kit's recommended
+TopMetal2 space beside a line wider than 5 um over a run of more than 50 um
+(TM2.bR), 2 um from the core and 5.88 um from the pads, whose TopMetal2 pins
+run along their inner edge. Six VDD and six VSS core pads feed it, spread
+over the four sides. Each engine has its
 own Metal5 and TopMetal1 grid with pins on TopMetal1, joined from TopMetal2.
 Signals route on Metal1 to Metal5.
 

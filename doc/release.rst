@@ -17,7 +17,21 @@ byte the same), then signed off and handed over from there (run rel-6).
 ``make release-check RELEASE=1.5`` cloned the record's commit 0c9290f, whose
 layout inputs are those of c365eb9, built both levels there and matched all
 four layout files byte for byte (run rebuild-1.5). Commits after c365eb9
-change records, documents and checks that no layout step reads.
+up to 71ae0a7 change records, documents and checks that no layout step
+reads; commit e41bbc2 redraws the chip's core ring (below).
+
+Known issue
+~~~~~~~~~~~
+
+``aisrx:drc:rule/TM2.bR``: release 1.5's chip GDS breaks the kit's
+recommended TopMetal2 space beside a line wider than 5 um over a run of more
+than 50 um (5.0 um) twice, at (1391.04, 342.38) and (1391.04, 2439.70) um,
+where the core ring's two 15 um TopMetal2 conductors stand 3 um apart. The
+sign-off's run of the kit's deck does not report it (runs drc-full-15 and
+drc-tm2-15); the project's own deck does (run tm2-15,
+``runs/drc_full_deck.rst``). Commit e41bbc2 sets the conductors 5 um apart;
+its layout (run rel-7, ``runs/signoff_ring.rst``) passes both levels'
+sign-off and the own deck, and is not a recorded release.
 
 What changed from 1.4, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1264,6 +1264,59 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - tm2-15
+     - 71ae0a7
+     - chip
+     - release 1.5's chip rebuilt in an empty build folder (DEF and GDS equal
+       to ``releases/1.5.json``); ``make wide-space-check`` on its GDS fails
+       with the 2 TM2.bR markers of the ring; ``signoff run --only drc``
+       with the own deck (run drc-tm2-15) fails on them too
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - own deck 2 (TM2.bR), kit's main rules 0 but the memory's 512
+       off-grid pins
+     - n/a
+     - drc_full_deck
+   * - rel-7
+     - e41bbc2 (layout), 3966970 (sign-off)
+     - both
+     - both levels from an empty build folder, hand-off, ``make signoff
+       SIGNOFF_FLAGS=--record`` (SIGNOFF PASS engine 30, chip 32), own
+       scripts (all but clock-skew pass)
+     - +0.425 (chip), +0.337 (engine), +0.424 (flat)
+     - 0
+     - +0.100 (chip), +0.098 (engine), +0.101 (flat)
+     - not read
+     - router 0; deck 0 at both levels, own TM2.bR deck 0
+     - 6.702e5 chip, 2.838e5 engine (sign-off cell area)
+     - signoff_ring
+   * - drc-full-16
+     - e41bbc2 (layout)
+     - chip
+     - the kit's whole DRC deck and the own TM2.bR deck,
+       ``signoff/aisrx_drc.toml --only drc -j 4``, on run rel-7's chip GDS:
+       PASS, 863 rules and density, the engines as signed-off blocks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - drc_full_deck
+   * - ci-14
+     - 3966970
+     - both
+     - ``scripts/ci_checks.py --cores 5`` on a clean clone: 41 jobs passed
+       in 1,788 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ci_times
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through
@@ -1272,6 +1325,6 @@ constraint checks at both levels (PARTIAL), both placed netlists were
 proved equal to the RTL, and the floorplan check passed.
 
 ``signoff.csv`` holds the figures that the sign-off command wrote in run
-rel-6 (``signoff run --record`` at both levels on that run's build), against
+rel-7 (``signoff run --record`` at both levels on that run's build), against
 which ``signoff run --release`` compares. It is
 generated, and is written again by the next such run.

@@ -298,3 +298,13 @@ records, with ``--cores 5`` beside the whole-deck DRC run: ``CI PASS: 40
 jobs passed in 1749 s on 5 cores`` (29 min 9 s). The longest jobs were the
 mutant checks (1,459 s at the chip level, 1,135 s in the engine). Not run:
 ``make ci`` on all 15 cores.
+
+Run ci-14
+---------
+
+The scheduler on a clean clone of commit 3966970, with the own TopMetal2
+deck's cases (``make wide-space-check-bad``, 7 s), with ``--cores 5``
+beside the sign-off of run rel-7 and a DRC run on four cores: ``CI PASS: 41
+jobs passed in 1788 s on 5 cores`` (29 min 48 s). The longest jobs were the
+mutant checks (1,435 s at the chip level, 1,124 s in the engine). Not run:
+``make ci`` on all 15 cores.

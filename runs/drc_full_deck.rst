@@ -220,3 +220,59 @@ chip's run. The ``SIGNOFF PARTIAL`` lines are those of a run limited to one
 check; the release's verdicts are those of the main configurations (run
 rel-6). Not run: the whole deck on a GDS in which the engines' memory is
 read inside the chip.
+
+TopMetal2 beside a wide line (TM2.bR)
+-------------------------------------
+
+The kit's recommended rule TM2.bR asks 5.0 um between TopMetal2 lines where
+at least one is wider than 5.0 um and they run side by side for more than
+50.0 um. Release 1.5's chip GDS breaks it twice: the core ring's two 15 um
+TopMetal2 conductors stood 3 um apart along the south and north core edges,
+over 2,094 um. The sign-off's run of the kit's deck reported neither place,
+in the main configuration and with the extra rules (run drc-full-15 above).
+The project's own deck, ``flow/aisrx/wide_space.drc``, checks the rule; the
+sign-off runs it among its decks in both chip configurations (item
+``own/wide_space/TM2.bR``), and ``make wide-space-check`` runs it alone.
+
+Run tm2-15 rebuilt release 1.5's chip from commit 71ae0a7 in a build folder
+of its own; its final DEF and GDS equal ``releases/1.5.json`` byte for byte
+(GDS SHA-256 ``d901ba71...``). On that GDS:
+
+- ``make wide-space-check`` fails with two markers, the edge pairs
+  (343.88, 340.88)-(2438.2, 343.88) and (343.88, 2438.2)-(2438.2, 2441.2) um,
+  centred at (1391.04, 342.38) and (1391.04, 2439.70).
+- ``signoff run signoff/aisrx.toml --only drc -j 4`` with the new
+  configuration (run drc-tm2-15, 1,722 s)::
+
+      FAIL  drc          4 of 6 items passed, 1722 s
+              fail own/wide_space/TM2.bR: 2 of 'TopMetal2 space beside a line wider than 5.0 um, ...' at (1391.04, 342.38) in aisrx, (1391.04, 2439.70) in aisrx
+              fail rule/metal1_pin_Offgrid: 512 of '3.1 metal1_pin_Offgrid: ...' at (1776.56, 1151.14) in aisrx, ...
+              note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+  The kit's main rules gave no TM2.bR marker there. The off-grid markers
+  are those of the engines' memory (runs drc-full-3 and drc-eco-1): that
+  build folder held no engine sign-off, so the run read inside the engines.
+
+Commit e41bbc2 sets the ring's conductors 5 um apart and 2 um from the core,
+so that the outer one keeps its 5.88 um from the pads' TopMetal2 pins. The
+deck's own cases (``make wide-space-check-bad``, in CI) must fail, with
+markers on two wide lines 3 um apart, on a wide line 4 um from a narrow
+one and on a 3 um notch in a wide line, and none on two wide lines 5 um
+apart, on a 40 um run, on two 5 um lines or on a lone wide line.
+
+On the layout of e41bbc2 (run rel-7, ``runs/signoff_ring.rst``) ``make
+wide-space-check`` gives 0 markers, and the chip's sign-off passed its DRC
+check with the item ``own/wide_space`` (``1 rules ran``) and the kit's main
+rules (``ran 591 KLayout rules, density``). Run drc-full-16 ran
+``signoff/aisrx_drc.toml`` (``--only drc -j 4``), the whole deck with the
+extra rules and the own deck, on the same chip GDS (SHA-256 ``86da57da...``),
+beside run rel-7's sign-off and CI run ci-14::
+
+    PASS  drc          4 of 4 items passed, 6475 s
+            note: black boxes, not checked inside: engine (passed in .../signoff/engine/report.json)
+            note: not counted: 843 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL aisrx (not signed off): 1 passed; not run: lock, design, ...
+
+with the items ``own/wide_space`` (``1 rules ran``) and ``deck`` (``ran 863
+KLayout rules, density``). The engine's GDS is release 1.5's file, on which
+run drc-engine-15 passed.

@@ -259,3 +259,38 @@ The engines' pins stay inside their 0 to 24 ns budget. In the engine alone
 the enable meets setup by +11.858 ns at slow and hold by +0.112 ns at fast.
 69 spare flops and 69 spare clock gates have their test enable tied low and
 are counted apart.
+
+Redrawn core ring (run rel-7)
+-----------------------------
+
+On the layout of commit e41bbc2 (run rel-7, ``runs/signoff_ring.rst``), the
+sign-off's slack check passed at both levels (chip 84 of 84 items), and
+``make scan-enable-timing`` passed at both levels and all three corners; its
+twin failed as required.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, chip level
+     - slow
+     - fast
+   * - setup into the scan flops (9,377 ends)
+     - +1.596 ns (a lane's falling-edge flop)
+     - +2.871 ns
+   * - setup into the clock gates' test enables (177)
+     - +15.592 ns
+     - +20.272 ns
+   * - hold into the scan flops
+     - +0.883 ns
+     - +0.322 ns
+   * - hold into the clock gates' test enables
+     - +1.144 ns
+     - +0.410 ns
+   * - ``scan_en`` at each engine's pin after its clock
+     - 2.797 to 20.227 ns (engine 0), 2.481 to 20.081 ns (engine 1)
+     - 1.107 to 17.867 ns, 0.965 to 17.785 ns
+
+The engines' pins stay inside their 0 to 24 ns budget. In the engine alone,
+whose layout is release 1.5's, the enable meets setup by +11.858 ns at slow
+and hold by +0.112 ns at fast. 68 spare flops and 68 spare clock gates have
+their test enable tied low and are counted apart.

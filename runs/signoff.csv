@@ -8,19 +8,19 @@ aisrx,bench_idle_end_ns,282831
 aisrx,bench_idle_start_ns,22431
 aisrx,bench_partial_end_ns,361335
 aisrx,bench_partial_start_ns,267120
-aisrx,cell_area_um2,678968
+aisrx,cell_area_um2,670238
 aisrx,core_area_um2,4.22845e+06
 aisrx,die_area_um2,7.73997e+06
 aisrx,excepted_endpoints,1056
 aisrx,exceptions,21
-aisrx,hold_slack_ns,0.100546
+aisrx,hold_slack_ns,0.100285
 aisrx,max_delays_ns,33.68
 aisrx,period_ns,8.68
-aisrx,power_mw,36.2941
-aisrx,setup_slack_ns,0.354474
+aisrx,power_mw,35.944
+aisrx,setup_slack_ns,0.424511
 aisrx,synth_cells,24667
 aisrx,timed_endpoints,61630
-aisrx,wire_length_um,3.45644e+06
+aisrx,wire_length_um,3.44545e+06
 aisrx-eco,bench_burst_cycles,1598
 aisrx-eco,bench_busiest_end_ns,234651
 aisrx-eco,bench_busiest_start_ns,225971
