@@ -121,14 +121,27 @@ found. An end flag that closes more than 216 bits after the start flag's
 last bit lies past the slot's end and fails the length check, as does a
 payload over 168 bits. Such a burst is counted, not decoded.
 
-The receiver decodes bursts with a carrier offset of up to 900 Hz at an
-Eb/N0 of 16 dB or more (500 Hz at 12 dB) with a packet error rate of at most
-20%, at any symbol timing, with up to 24 stuffing bits in a 168-bit message (32
+The receiver decodes bursts with a packet error rate of at most 20% at a
+carrier offset of up to 700 Hz at an Eb/N0 of 16 dB or more (500 Hz at
+12 dB) at any symbol timing, and up to 900 Hz at 16 dB over random symbol
+timing. It does so with up to 24 stuffing bits in a 168-bit message (32
 in a 160-bit one), and at baseband amplitudes from 20 to 6,400 at the channelizer's
 output (ring word units, about 4.5 times the tuner's 12-bit units), a range
-of 50 dB. The sync detector's one-bit differential
-demodulation sets the offset limit, because 1 kHz adds 37.5 degrees of phase
-per bit to the training sequence's smallest phase step of about 66 degrees. Each pass has its own clock gate, so a decoding engine
+of 50 dB.
+
+The sync detector's one-bit differential demodulation sets the offset
+limit. After the channelizer, the training sequence's smallest phase step
+over one bit, in the better of the two sample phases, is about 62 degrees
+when one sample of each bit sits at its centre (the best symbol timing) and
+about 35 degrees when the two sit a quarter bit either side of it (the
+worst). An offset of 1 kHz adds 37.5 degrees per bit and 900 Hz adds 33.75,
+so at the worst timing 900 Hz leaves about one degree on those bits, and
+the sync detector misses about half of the bursts at 16 dB. At 700 Hz about
+9 degrees are left, and the worst timing loses 5% of the bursts. Over
+random timing 900 Hz loses 13% (runs offset-1 and offset-2,
+``runs/offset_timing.rst``).
+
+Each pass has its own clock gate, so a decoding engine
 clocks only its active pass. Inside the front pass every CORDIC stage is
 clocked only when the stage before it holds a sample, so the second CORDIC
 stays still through the estimate pass.

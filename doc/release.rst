@@ -20,8 +20,8 @@ four layout files byte for byte (run rebuild-1.5). Commits after c365eb9
 up to 71ae0a7 change records, documents and checks that no layout step
 reads; commit e41bbc2 redraws the chip's core ring (below).
 
-Known issue
-~~~~~~~~~~~
+Known issues
+~~~~~~~~~~~~
 
 ``aisrx:drc:rule/TM2.bR``: release 1.5's chip GDS breaks the kit's
 recommended TopMetal2 space beside a line wider than 5 um over a run of more
@@ -32,6 +32,11 @@ drc-tm2-15); the project's own deck does (run tm2-15,
 ``runs/drc_full_deck.rst``). Commit e41bbc2 sets the conductors 5 um apart;
 its layout (run rel-7, ``runs/signoff_ring.rst``) passes both levels'
 sign-off and the own deck, and is not a recorded release.
+
+Release 1.5's specification stated its offset limit of 900 Hz at 16 dB for
+every symbol timing. It holds over random timing only. The specification's
+Data flow now gives the limits at every timing (runs offset-1 and offset-2,
+``runs/offset_timing.rst``). The design is unchanged.
 
 What changed from 1.4, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1122,7 +1122,8 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - engine model
      - release 1.4's estimate against the training-sequence estimate over
        ten payload classes and five corners, 400 bursts each: every clean
-       burst decodes, worst 388 of 400 at the specification's corners
+       burst decodes in the engine model, worst 388 of 400 at the
+       specification's corners
      - n/a
      - n/a
      - n/a
@@ -1317,6 +1318,34 @@ sign-off's KLayout deck. Area is standard cells of the level.
      - n/a
      - n/a
      - ci_times
+   * - offset-1
+     - 4fc38f2
+     - chip (RTL)
+     - the chip bench's run ``patterns`` on scratch stimulus, random
+       payloads at 16 symbol timings a 32nd of a bit apart and at random
+       timing, 16 dB at 700 to 900 Hz, 12 dB at 500 Hz and clean at 900 Hz,
+       96 bursts each: at the worst timing 42 of 96 decode at 16 dB and
+       900 Hz, 91 of 96 at 700 Hz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - offset_timing
+   * - offset-2
+     - 4fc38f2
+     - chip (RTL)
+     - offset-1's worst timings and random timing on new seeds, 384 bursts
+       each: 185 of 384 decode at 16 dB and 900 Hz at the worst timing, 335
+       at random timing, 364 at 700 Hz, 359 at 12 dB and 500 Hz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - offset_timing
 
 Run ci-1 is ``make ci`` on a clean clone of commit ad91b43, which passed. Its one failing setup path ends at engine 1's ``ring_ack`` pin: the
 engine's view asks 2.18 ns of setup there, and the chip reaches it through

@@ -176,7 +176,10 @@ payload, of 400:
      - 390 / 302
      - 355 / 229
 
-Every clean burst decodes now, whatever its payload. At the specification's
+Every clean burst decodes now in the engine model, whatever its payload.
+That model is handed each burst's start word and so leaves out the sync
+detector, which misses bursts near 900 Hz at some symbol timings
+(``runs/offset_timing.rst``). At the specification's
 corners (16 dB and 900 Hz, 12 dB and 500 Hz, packet error rate at most 20%)
 the worst count is 388 of 400, a 3% packet error rate. The training sequence
 holds 24 bits against the burst's 228, so the estimate is noisier: at 12 dB
